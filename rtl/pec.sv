@@ -464,7 +464,22 @@ module pec (
     .rdata       (sb1_rdata)
   );
 
-  assign sb_rdata = engine_buffer ? sb1_rdata : sb0_rdata;
+  // Read data select. The sequencer's engine_buffer is far away and fans out widely, so
+  // a copy follows it through the two cycles of the read and sits beside the select.
+  logic sb_select_access;
+  logic sb_select;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_select_access <= 1'b0;
+      sb_select        <= 1'b0;
+    end else begin
+      sb_select_access <= engine_buffer;
+      sb_select        <= sb_select_access;
+    end
+  end
+
+  assign sb_rdata = sb_select ? sb1_rdata : sb0_rdata;
 
   // working doses
   pec_sram_dp512x16 wd (

@@ -267,18 +267,23 @@ module pec_interpolator (
   logic [31:0] row_scaled_dose;
   logic [31:0] column_scaled_dose;
 
-  // Weighting
+  // Weighting: corner a and the differences b - a, c - a and d - c of each level, then the
+  // top row and the step from top to bottom row, then the column sum
   logic        row_valid;
   shot_t       row_shot;
+  logic [2:0][5:0] row_fx;
   logic [2:0][5:0] row_fy;
-  logic [16:0] row_step_top    [3];
-  logic [16:0] row_step_bottom [3];
-  logic [21:0] row_top    [3];
-  logic [21:0] row_bottom [3];
-  logic [22:0] column_step [3];
+  logic [15:0] row_corner  [3];
+  logic [16:0] row_across  [3];
+  logic [16:0] row_down    [3];
+  logic [16:0] row_lower   [3];
+  logic [17:0] row_twist   [3];
   logic        column_valid;
   shot_t       column_shot;
-  logic [27:0] column_sum [3];
+  logic [2:0][5:0] column_fy;
+  logic [21:0] column_top  [3];
+  logic [22:0] column_step [3];
+  logic [27:0] column_sum  [3];
 
   logic        done_delay;
 
@@ -765,40 +770,45 @@ module pec_interpolator (
     end
   end
 
-  // Along the rows: top = 64 a + fx (b - a)
+  // Differences of the picked corners
+  always_ff @(posedge clk) begin
+    row_shot        <= pick_shot;
+    row_fx          <= pick_fx;
+    row_fy          <= pick_fy;
+    row_scaled_dose <= pick_scaled_dose;
+    for (int v = 0; v < 3; v++) begin
+      row_corner[v] <= corner[v][0];
+      row_across[v] <= {1'b0, corner[v][1]} - {1'b0, corner[v][0]};
+      row_down[v]   <= {1'b0, corner[v][2]} - {1'b0, corner[v][0]};
+      row_lower[v]  <= {1'b0, corner[v][3]} - {1'b0, corner[v][2]};
+    end
+  end
+
+  // Along the rows: top = 64 a + fx (b - a), and bottom - top = 64 (c - a) + fx ((d - c) - (b - a))
   always_comb begin
     for (int v = 0; v < 3; v++) begin
-      row_step_top[v]    = {1'b0, corner[v][1]} - {1'b0, corner[v][0]};
-      row_step_bottom[v] = {1'b0, corner[v][3]} - {1'b0, corner[v][2]};
+      row_twist[v] = {row_lower[v][16], row_lower[v]} - {row_across[v][16], row_across[v]};
     end
   end
 
   always_ff @(posedge clk) begin
-    row_shot        <= pick_shot;
-    row_fy          <= pick_fy;
-    row_scaled_dose <= pick_scaled_dose;
+    column_shot        <= row_shot;
+    column_fy          <= row_fy;
+    column_scaled_dose <= row_scaled_dose;
     for (int v = 0; v < 3; v++) begin
-      row_top[v]    <= {corner[v][0], 6'd0} + 22'($signed(row_step_top[v]) * $signed({1'b0, pick_fx[v]}));
-      row_bottom[v] <= {corner[v][2], 6'd0} + 22'($signed(row_step_bottom[v]) * $signed({1'b0, pick_fx[v]}));
+      column_top[v]  <= {row_corner[v], 6'd0} + 22'($signed(row_across[v]) * $signed({1'b0, row_fx[v]}));
+      column_step[v] <= 23'($signed({row_down[v], 6'd0}) + $signed(row_twist[v]) * $signed({1'b0, row_fx[v]}));
     end
   end
 
   // Along the columns: sum = 64 top + fy (bottom - top)
   always_comb begin
     for (int v = 0; v < 3; v++) begin
-      column_step[v] = {1'b0, row_bottom[v]} - {1'b0, row_top[v]};
+      column_sum[v] = {column_top[v], 6'd0} + 28'($signed(column_step[v]) * $signed({1'b0, column_fy[v]}));
     end
   end
 
-  always_ff @(posedge clk) begin
-    column_shot        <= row_shot;
-    column_scaled_dose <= row_scaled_dose;
-    for (int v = 0; v < 3; v++) begin
-      column_sum[v] <= {row_top[v], 6'd0} + 28'($signed(column_step[v]) * $signed({1'b0, row_fy[v]}));
-    end
-  end
-
-  // Output stage: truncation only, with slack kept for rounding
+  // Output stage: truncation only. The column sum is the last adder, so rounding can go into it.
   always_ff @(posedge clk) begin
     level_fine   <= column_sum[0][27:12];
     level_32     <= column_sum[1][27:12];

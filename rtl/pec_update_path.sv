@@ -14,10 +14,11 @@
 //                       reads once all its coarse reads are made, one a bank and cycle
 //   3      request      bank read requests; each byte of the dose times target
 //   4      access       bank macro access; the two products are added
-//   5      pick         cells from the read registers and windows, then 64 a + fx (b - a)
-//                       along the rows
-//   6      column       64 top + fy (bottom - top) along the columns
-//   7      level        I_f, I_32, I_16 = sum >> 12 (output stage of the interpolator)
+//   5      pick         cells a, b, c, d from the read registers and windows, and the
+//                       differences b - a, c - a and d - c
+//   6      row          top = 64 a + fx (b - a) and step = 64 (c - a) + fx ((d - c) - (b - a))
+//   7      level        I_f, I_32, I_16 = (64 top + fy step) >> 12 (output stage of the
+//                       interpolator)
 //   8      backscatter  B = I_32 + (k16 I_16) >> 14
 //   9      exposure     E = I_f + (eta B) >> 14
 //   10     table        normalise max(E, 1), seed s0, Newton residue in carry-save form, and
