@@ -21,11 +21,13 @@
 //                       interpolator)
 //   8      backscatter  B = I_32 + (k16 I_16) >> 14
 //   9      exposure     E = I_f + (eta B) >> 14
-//   10     table        normalise max(E, 1), seed s0, Newton residue in carry-save form, and
-//                       the scaled dose shifted by 21 - n times s0 in carry-save form
-//   11     newton       d = residue >> 15, q = (s0 d) >> 16, carry of the s0 product
-//   12     product      add q times the scaled dose, slice at 2^37 and overflow
-//   13     clip         sat16 into the WD write data or the output word (output stage)
+//   10     table        normalise max(E, 1), seed s0, residue base and Booth digits of s0 from
+//                       the table, and the scaled dose shifted by the upper bits of 21 - n
+//   11     newton       d = (base - s0 l) >> 15, the rest of the dose shift, and the shifted
+//                       dose times s0 in carry-save form
+//   12     product      q = (s0 d) >> 16 in Booth digits, and the s0 product resolved
+//   13     output       add the shifted dose times q, slice at 2^37, sat16 into the WD write
+//                       data or the output word (output stage)
 //   14     write        WD port A write request, or the word handed to the streamer
 //
 // A shot that waits at the head, for its own extra coarse reads or behind a shot that did,
