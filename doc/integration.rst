@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``pec`` is one flat hard block with nine SRAMs, 3:1 and about 3,318 x
-1,106 um until its outline is frozen at RTL freeze. It takes shot words
+``pec`` is one flat hard block with nine SRAMs. Its die is 4,263.84 x
+1,421.28 um (3:1, 6.06 mm2) until the outline is frozen at RTL freeze. It takes shot words
 from the pattern decompressor at its north edge and hands corrected shot
 words to the deflection sequencer at its south edge. Kernel weights,
 backscatter ratio, target and pass count are set through an AXI4-Lite port

@@ -433,9 +433,71 @@ all four words of a bank new, costs four cycles a shot.
 
 The path from the shot buffer read to the new dose written into WD, or
 handed to the output streamer, is 14 cycles when no stall holds it, and
-14 cycles plus the time held at the head otherwise. The stages are listed
-in the header of the update path's RTL. The
-next pass's build starts once the last shot has made its reads, so the
+14 cycles plus the time held at the head otherwise. Counted from the
+cycle in which the shot buffer read request is in its register, the stages
+of a shot that nothing holds are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - issue
+     - shot buffer read request, and the WD port B read in passes 2 and 3
+   * - 1
+     - access
+     - shot buffer and WD macro access
+   * - 2
+     - head
+     - word in the read register or the queue, coarse window lookup, first
+       coarse read of each bank, departure with the fine reads once every
+       coarse read is made
+   * - 3
+     - request
+     - bank read requests, each byte of the dose times target
+   * - 4
+     - access
+     - bank macro access, the two dose products added
+   * - 5
+     - pick
+     - cells ``a``, ``b``, ``c``, ``d`` from the read registers and windows,
+       differences ``b - a``, ``c - a`` and ``d - c``
+   * - 6
+     - row
+     - ``top = 64 a + fx (b - a)`` and ``step = 64 (c - a) + fx ((d - c) - (b - a))``
+   * - 7
+     - level
+     - ``I = (64 top + fy step) >> 12`` for the three levels (output stage of
+       the interpolator)
+   * - 8
+     - backscatter
+     - ``B = I_32 + (k16 I_16) >> 14``
+   * - 9
+     - exposure
+     - ``E = I_f + (eta B) >> 14``
+   * - 10
+     - table
+     - normalise ``max(E, 1)``, seed ``s0``, residue base and the upper bits
+       of the dose shift
+   * - 11
+     - newton
+     - ``d = (base - s0 l) >> 15``, the rest of the dose shift, dose times
+       ``s0`` in carry-save form
+   * - 12
+     - product
+     - ``q = (s0 d) >> 16``, dose times ``s0`` resolved
+   * - 13
+     - output
+     - dose times ``q`` added, slice at ``2^37``, ``sat16`` into the WD write
+       data or the output word (output stage of the updater)
+   * - 14
+     - write
+     - WD port A write request, or the word handed to the output streamer
+
+The next pass's build starts once the last shot has made its reads, so the
 path's tail overlaps the next build. In a tile of fewer than 16 shots the
 build would read WD before the last new doses are written, so there the
 next build starts only once the path is empty.

@@ -505,7 +505,158 @@ Limits of the bench
   ``2N + 10`` cycles, so only the stop of ``TILE_CYCLES`` is exercised.
 * Scan shifting is not exercised. ``scan_en`` and the scan inputs are held
   at zero, and ``test_mode`` is high only in the last part of the edges
-  run.
+  run. The scan shift simulation below covers the stitched chains.
 * The sweep of reset points is fixed in core cycles around the last shot
   of a short tile. It covers the commit, the load toggle and the clear
   toggle of that tile, but not every cycle of a long tile.
+
+Scan, reset and schedule checks
+-------------------------------
+
+Three scripts check what neither the bench nor sign-off looks at. Each
+prints one verdict line and returns non-zero when it fails, and each has a
+bad input in ``tests/cases`` that it must reject.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh`` takes a placed or routed database (``PEC_ODB``,
+by default ``build/pec/placed.odb``). OpenROAD first walks every chain back
+from its scan-out port along the ``SCD`` pins, through buffers, delay cells
+and inverters, and counts its registers. It also checks that every scan
+register lies on exactly one chain and that the eight core chains differ by
+at most 1% in length, since the longest chain sets the shift time. It then
+writes the netlist without supply or physical-only cells, and Icarus
+simulates it with the PDK's cell models and port-only SRAMs.
+
+The testbench holds both resets inactive, ``test_mode`` and ``scan_en``
+high, and drives both clock pins with one 40 ns waveform. It shifts an
+independent pseudo-random stream into all nine chains at once for the
+longest chain's length plus 32 cycles, and every scan output must show its
+own input delayed by exactly its chain length, with no unknown bit, from the
+first bit that can arrive. Icarus lets a register behind a clock buffer take
+its neighbour's new value in the same time step, so the script gives the
+register outputs of its copy of the cell models a delay of 0.1 ns.
+
+On the placed database of the current netlist the check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+     - Bits compared
+     - Result
+   * - ``scan_out[0]`` to ``scan_out[6]``
+     - ``core_clk``
+     - 1,396 each
+     - 32 each
+     - pass
+   * - ``scan_out[7]``
+     - ``core_clk``
+     - 1,391
+     - 37
+     - pass
+   * - ``scan_cfg_out``
+     - ``cfg_clk``
+     - 326
+     - 1,102
+     - pass
+
+All 11,489 scan registers are on a chain. The core chains spread by 5
+registers. The configuration chain holds every register of its domain and
+cannot be longer without mixing clocks, so it shifts out long before the
+core chains. The run takes 5 to 7 minutes, most of it in Icarus.
+
+The bad input ``tests/cases/scan_tied_si.tcl`` (``PEC_EDIT``) ties the scan
+input of the 700th register of core chain 3 low in memory. The trace then
+stops at the tie cell after 697 registers, 699 registers are off every
+chain, and the simulation fails ``scan_out[3]`` alone, with 346 of 731 bits
+wrong.
+
+Unknown outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_xcheck.sh`` runs the RTL in Icarus with four-state values.
+Icarus cannot read every construct of the RTL (packed arrays as
+parameters), so Yosys elaborates it first with ``read_slang`` and ``proc``
+and no optimisation, and the PDK's clock gate and SRAM models complete it.
+Every input starts unknown, and so do all registers and memories. After
+four core cycles both resets are asserted for the specification's minimum
+of 16 core cycles with idle inputs and both clocks running, and are then
+released together. For 50 core cycles after the release every control
+output is sampled just before each rising edge and must be 0 or 1.
+
+The control outputs are the handshake and response outputs of the
+interface description: ``shot_in_ready``, ``shot_out_valid``,
+``shot_out_last``, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+``axil_bresp``, ``axil_arready``, ``axil_rvalid`` and ``axil_rresp``.
+``axil_rdata`` is checked too, because its reset value is stated.
+``shot_out_data`` is undefined until its first valid word, and ``scan_out``
+and ``scan_cfg_out`` carry shift data, so they are left out.
+
+Every output is known in all 50 cycles, and the run takes about 30 s. The
+bad input ``tests/cases/xcheck_lost_reset.sh`` removes the reset of
+``axil_bvalid`` from a copy of the RTL, and the check then finds that
+output unknown in all 50 cycles.
+
+Schedule
+~~~~~~~~
+
+``scripts/schedule_check.sh`` builds the top-level testbench in Verilator
+with two monitors bound into the RTL, and runs its workload and build runs.
+The update path monitor follows every shot from its shot buffer read
+request (``upd_sb_en``, cycle 0) through its departure from the head to its
+WD write request or its handover to the streamer, in order, and checks the
+WD address. The word lands in cycle 2, and a shot leaves the head then
+unless its own extra coarse reads, or a held shot ahead of it, keep it
+waiting. Nothing behind the head stops. The check therefore requires, for
+every shot, a departure no earlier than cycle 2, the write or handover
+exactly 12 cycles after the departure, and a path of exactly 14 cycles
+once the wait is taken off. The deposit monitor requires that a shot into
+the fine cell of the shot taken in the previous cycle is taken at once, and
+that each such deposit adds its amount to the forwarded result of the one
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Measured
+   * - path less the wait at the head
+     - 14
+     - 14 for every shot
+   * - departure to write or handover
+     - 12
+     - 12 for every shot
+   * - read request to write or handover, workload
+     - 14 plus the wait
+     - 15 for 11,304 of 12,288 shots, 16 to 19 for the rest
+   * - same-cell shots taken back to back, build run
+     - no stall
+     - 1,533, longest run 512 shots in 512 cycles, no stall
+   * - forwarded same-cell sums
+     - all exact
+     - 1,533 of 1,533
+
+Note that no workload shot sees the bare 14 cycles. The first shot of a
+pass needs a V32 and a V16 word in each coarse bank and waits one cycle for
+its second read, and the shot buffer reads run ahead into the queue, so
+every later shot of the pass carries that cycle as queue time. The path's
+pipeline is 14 cycles, and the wait is counted in the interpolation stalls
+of the cycle budget. The run takes about 2 minutes, most of it in the
+Verilator build. The bad input is the plusarg ``+update_cycles=13``
+(``PEC_SCHEDULE_ARGS``), which must fail.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/pec.toml --only design,coverage`` with the eleven
+runs reaches 99.7% of lines (1,476 of 1,480) and 99.6% of branches (478 of
+480). The two branches not reached are the default arm of the sequencer's
+state case and, in the interpolator's lookup, a shot taken from the queue
+while no shot is looked up, which the runs never reach because every shot
+is looked up as it lands.
+

@@ -135,7 +135,11 @@ module pec_interpolator (
   logic [63:0] arriving_word;
   logic [63:0] queue_word [QueueDepth];
   logic [2:0]  queue_count;
-  logic [2:0]  queue_after_pop;
+  logic [2:0]  write_slot;
+  logic [2:0]  head_slot;
+  logic [2:0]  next_slot;
+  logic [63:0] queued_head;
+  logic [63:0] queued_next;
   logic [2:0]  committed;
 
   // Coarse neighbourhoods
@@ -181,9 +185,6 @@ module pec_interpolator (
   logic [1:0]  next_source;
   logic [63:0] head_word;
   logic        depart_now;
-  logic        bypass;
-  logic        pop;
-  logic        push;
   logic        last_depart;
 
   // Windows: owner bits and tags at the lookup, data as the reads land
@@ -337,12 +338,12 @@ module pec_interpolator (
     if (looked == 2'd0) begin
       lookup = queue_count != 3'd0 || read_landing;
       if (queue_count != 3'd0) begin
-        candidate_word = queue_word[0];
+        candidate_word = queued_head;
       end
     end else if (looked == 2'd1) begin
       lookup = queue_count >= 3'd2 || read_landing;
       if (queue_count >= 3'd2) begin
-        candidate_word = queue_word[1];
+        candidate_word = queued_next;
       end
     end
   end
@@ -351,10 +352,10 @@ module pec_interpolator (
   // kept as six-bit signed values; rows and columns -1 and the level size are outside.
   assign geometry_x[Candidate] = candidate_word[63:58];
   assign geometry_y[Candidate] = candidate_word[51:46];
-  assign geometry_x[Queued0]   = queue_word[0][63:58];
-  assign geometry_y[Queued0]   = queue_word[0][51:46];
-  assign geometry_x[Queued1]   = queue_word[1][63:58];
-  assign geometry_y[Queued1]   = queue_word[1][51:46];
+  assign geometry_x[Queued0]   = queued_head[63:58];
+  assign geometry_y[Queued0]   = queued_head[51:46];
+  assign geometry_x[Queued1]   = queued_next[63:58];
+  assign geometry_y[Queued1]   = queued_next[51:46];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -441,7 +442,7 @@ module pec_interpolator (
   assign next_present = looked == 2'd2 || (looked == 2'd1 && lookup);
   assign head_source  = looked != 2'd0 ? 2'(Queued0) : 2'(Candidate);
   assign next_source  = looked == 2'd2 ? 2'(Queued1) : 2'(Candidate);
-  assign head_word    = looked != 2'd0 ? queue_word[0] : candidate_word;
+  assign head_word    = looked != 2'd0 ? queued_head : candidate_word;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -471,26 +472,36 @@ module pec_interpolator (
   end
 
   assign depart          = depart_now && depart_allowed;
-  assign bypass          = depart && looked == 2'd0 && queue_count == 3'd0;
-  assign pop             = depart && !bypass;
-  assign push            = read_landing && !bypass;
-  assign queue_after_pop = pop ? queue_count - 3'd1 : queue_count;
+  // Queue in a ring. Every landing word is written, and every departure moves the head on,
+  // so a shot that leaves as it lands passes through a slot in the same cycle and the
+  // departure drives only the pointers.
+  function automatic logic [2:0] slot_after(input logic [2:0] slot);
+    return slot == 3'(QueueDepth - 1) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  assign next_slot   = slot_after(head_slot);
+  assign queued_head = queue_word[head_slot];
+  assign queued_next = queue_word[next_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
+      write_slot  <= 3'd0;
+      head_slot   <= 3'd0;
     end else begin
-      queue_count <= queue_after_pop + {2'b00, push};
+      queue_count <= queue_count + {2'b00, read_landing} - {2'b00, depart};
+      if (read_landing) begin
+        write_slot <= slot_after(write_slot);
+      end
+      if (depart) begin
+        head_slot <= next_slot;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < QueueDepth; e++) begin
-      if (push && queue_after_pop == 3'(e)) begin
-        queue_word[e] <= arriving_word;
-      end else if (pop && e < QueueDepth - 1) begin
-        queue_word[e] <= queue_word[e + 1];
-      end
+    if (read_landing) begin
+      queue_word[write_slot] <= arriving_word;
     end
   end
 

@@ -329,8 +329,8 @@ module update_tb;
       if (dut.streamer.ring_count == 4'd15 && dut.streamer.push && !dut.streamer.from_ring) begin
         fail("streamer overflow");
       end
-      if (dut.interpolator.queue_count == 3'(dut.interpolator.QueueDepth) && dut.interpolator.push
-          && !dut.interpolator.pop) begin
+      if (dut.interpolator.queue_count == 3'(dut.interpolator.QueueDepth) && dut.interpolator.read_landing
+          && !dut.interpolator.depart) begin
         fail("shot queue overflow");
       end
     end
