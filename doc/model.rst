@@ -140,6 +140,12 @@ from the first cycle of the phase, because the banks hold the filtered
 levels only from then on, so a first shot that needs two words of one bank
 costs one stall.
 
+The RTL looks only one shot ahead. It holds the words of the shot looked
+up before, and the shot behind the head reads in the cycles that the head
+leaves free, so it sits between this rule and a one-shot window: the
+column tiles take 4,862 cycles against the 4,796 estimated here, and a
+strict one-shot window would give 4,955. The row tiles are not affected.
+
 The model holds the words of the three shots in the window and no others.
 We assume that a store of four words per level and bank is enough for
 them. The workload never needs more than four. Scattered shots need five

@@ -478,6 +478,17 @@ cycles after reset, and the shot buffer's read register may load while
 the macro is idle. No later result depends on any of them, so no test at
 the ports can see them.
 
+After the update path was retimed (commit 2df0b7a) the draw over all
+modules changed in the updater, and the bench catches 27 of 30 and 17 of
+20. The three updater mutants left sit in the low bits of the reciprocal
+arithmetic: a carry-save bit of the dose times ``s0`` at weight 2^14, one
+bit of its final adder's carry tree, and one pair flag of the leading-zero
+count. The first two change the sum only when a carry from bit 14 would
+reach bit 37, which no run's doses produce, and the flag only matters for
+an exposure whose leading one lies below that pair. The reciprocal run now
+starts with a tile of exposures 1 to 512 for the flag. No test reaches the
+two carry bits yet, so they stay listed here.
+
 A second draw (``--seed 2``) catches 25 of 30 and 14 of 20 without the
 reciprocal run. That run adds a carry of the Newton step's adder tree,
 which only mantissas near 0xB9DE show, so the draw reaches 26 of 30. The

@@ -1577,8 +1577,11 @@ module pec_tb;
     settings.target = 16'hffff;
     run_list.delete();
     saturated = 0;
-    value = 16'h8000;
-    for (int t = 0; t < 64; t++) begin
+    // The first tile holds exposures 1 to 512, where the leading one lies in every low
+    // position of the normalisation; the others sweep every mantissa from 0x8000 up.
+    value = 1;
+    for (int t = 0; t < 65; t++) begin
+      if (t == 1) value = 16'h8000;
       tile = new();
       tile.name = $sformatf("mantissas %h to %h", value, value + 511);
       tile.count = 512;
