@@ -22,25 +22,32 @@ STAMPS = $(BUILD)/stamps
 # Each stage is keyed by a hash of its inputs, its section of flow/config.mk
 # and the key of the stage before, so it runs again only when the content of
 # something it reads has changed.
-section = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
+section = sed -nE '/^\# $(1)(:|$$)/,/^\# $(2)(:|$$)/p' flow/config.mk
 key = $(shell { echo $(3); $(call section,$(1),$(2)); cat $(4); } | sha256sum | cut -c1-16)
 
 SYNTH_KEY := $(call key,design,floorplan,,design.json $(PEC_RTL))
 FLOORPLAN_KEY := $(call key,floorplan,placement,$(SYNTH_KEY),flow/pec_func.sdc flow/sdc_check.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl)
-PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl)
-FINAL_KEY := $(call key,clock tree,end,$(PLACE_KEY),flow/clock.tcl flow/pec_shift.sdc)
+PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl flow/place_repair.tcl)
+CTS_KEY := $(call key,clock tree,routing,$(PLACE_KEY),flow/macro_clocks.tcl flow/clock.tcl)
+ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/antenna.tcl flow/fill.tcl)
+FINISH_KEY := $(call key,finishing,end,$(ROUTE_KEY),)
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 PLACE_STAMP = $(STAMPS)/place-$(PLACE_KEY)
-FINAL_STAMP = $(STAMPS)/final-$(FINAL_KEY)
+CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
+ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
+FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 
-.PHONY: synth floorplan place final early check-floorplan images bench tests ci signoff clean
+.PHONY: synth floorplan place cts route finish final early check-floorplan images scan-shift xcheck schedule bench tests ci signoff clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
-final: $(FINAL_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
+final: $(FINISH_STAMP)
 
 $(SYNTH_STAMP):
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -68,10 +75,24 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	touch $@
 
-$(FINAL_STAMP): $(PLACE_STAMP)
-	rm -f $(STAMPS)/final-*
-	$(ORFS) clean_cts clean_route clean_finish
-	$(ORFS) do-cts do-route do-finish > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(STAMPS)/cts-*
+	$(ORFS) clean_cts
+	$(ORFS) do-cts > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(STAMPS)/route-*
+	$(ORFS) clean_route
+	$(ORFS) do-route > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+	touch $@
+
+$(FINISH_STAMP): $(ROUTE_STAMP)
+	rm -f $(STAMPS)/finish-*
+	$(ORFS) clean_finish
+	$(ORFS) do-finish do-gds > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	touch $@
@@ -95,16 +116,48 @@ images: $(PLACE_STAMP)
 	PEC_ODB=$(BUILD)/placed.odb PEC_IMAGES=$(BUILD)/images openroad -no_init -exit -threads 8 flow/images.tcl > $(LOGS)/images.log 2>&1
 	$(PYTHON) flow/images.py $(BUILD)/images runs/pec_placed.png runs/pec_congestion.png
 
+# scan shift through every chain at 40 ns, with its bad-input case
+scan-shift: $(PLACE_STAMP)
+	PEC_ODB=$(BUILD)/placed.odb scripts/scan_shift.sh
+	! PEC_ODB=$(BUILD)/placed.odb PEC_EDIT=tests/cases/scan_tied_si.tcl PEC_SCAN_DIR=build/ver/scan_bad \
+	    scripts/scan_shift.sh > $(LOGS)/scan_shift_bad.log 2>&1
+	grep -q '^ *scan_out\[3\] .*FAIL$$' $(LOGS)/scan_shift_bad.log
+	grep -q '^SCAN FAIL' $(LOGS)/scan_shift_bad.log
+
+# no unknown control output after reset, with its bad-input case
+xcheck:
+	@mkdir -p $(LOGS)
+	scripts/reset_xcheck.sh
+	! PEC_EDIT=tests/cases/xcheck_lost_reset.sh PEC_XCHECK_DIR=build/ver/xcheck_bad \
+	    scripts/reset_xcheck.sh > $(LOGS)/xcheck_bad.log 2>&1
+	grep -q '^axil_bvalid *unknown' $(LOGS)/xcheck_bad.log
+	grep -q '^XCHECK FAIL' $(LOGS)/xcheck_bad.log
+
+# one-cycle deposit loop and 14-cycle update path, with a bad-input case
+schedule:
+	@mkdir -p $(LOGS)
+	scripts/schedule_check.sh
+	! PEC_SCHEDULE_ARGS=+update_cycles=13 PEC_SCHEDULE_DIR=build/ver/schedule_bad scripts/schedule_check.sh \
+	    > $(LOGS)/schedule_bad.log 2>&1
+	grep -q 'expected 13' $(LOGS)/schedule_bad.log
+	grep -q '^SCHEDULE FAIL' $(LOGS)/schedule_bad.log
+
 bench:
 	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/bench
 
 tests:
 	$(PYTHON) -m pytest -q tests
 
-ci: bench tests early check-floorplan
+ci: bench tests early check-floorplan xcheck schedule scan-shift
 
-signoff: $(FINAL_STAMP)
-	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS)
+# full sign-off of the routed block, then the checks that sign-off does not make
+signoff: $(FINISH_STAMP)
+	status=0; \
+	signoff run signoff/pec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
+	PEC_ODB=$(BUILD)/final.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
+	PEC_ODB=$(BUILD)/final.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory xcheck schedule || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/ci

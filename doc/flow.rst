@@ -6,7 +6,7 @@ Physical implementation
 scripts live in ``flow/``: ORFS reads ``flow/config.mk`` and calls the Tcl
 files there at the points where the plan needs more than the stock flow.
 This page explains the floorplan, the power grid, the constraints and the
-flow as far as placement, and how to build and test the block.
+flow from synthesis to GDS, and how to build and test the block.
 
 Floorplan
 ---------
@@ -38,15 +38,15 @@ and macros over the core. The nine macros take 0.948 mm2:
      - 0.088
 
 With the planned 0.70 mm2 of standard cells, the core would need
-(0.948 + 0.70) / 0.46 = 3.58 mm2, a die of about 3330 x 1110 um. The first
-synthesis gave far more logic (see the run record on the first synthesis):
+(0.948 + 0.70) / 0.46 = 3.58 mm2, a die of about 3330 x 1110 um. The RTL
+synthesizes to far more logic (see the run record on the first synthesis):
 about 2.6 mm2 of cells and macros once the scan registers are in, which is
 73% of that core. Until RTL freeze the outline follows the synthesized
 area, so the die is now 4263.84 x 1421.28 um (3:1) and the core 4200.48 x
 1398.60 um (5.875 mm2), centred, with its origin at (31.68, 11.34) on the
-cell grid (0.48 um sites, 3.78 um rows). That puts the floorplan's 2.61 mm2 at
-44% and leaves a few points for placement repair. The floorplan check
-holds the placed design to 46% within 3 points.
+cell grid (0.48 um sites, 3.78 um rows). That puts the floorplan's 2.61 mm2
+at 44% and leaves a few points for placement repair. The floorplan check
+holds the die to 3:1 and the placed design to 46% within 3 points.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -68,7 +68,7 @@ and their supply pins on Metal4, and they block Metal1 to Metal4.
      - R90
      - east, into the loader channel
    * - SB1
-     - 200 um east of SB0
+     - 300 um east of SB0
      - R270
      - west, into the loader channel
    * - WD
@@ -84,7 +84,7 @@ and their supply pins on Metal4, and they block Metal1 to Metal4.
      - MX
      - north, into the band
    * - CB0
-     - 280 um west of CB1, centred in height
+     - 360 um west of CB1, centred in height
      - R90
      - east, into the convolution channel
    * - CB1
@@ -92,8 +92,8 @@ and their supply pins on Metal4, and they block Metal1 to Metal4.
      - R270
      - west, into the convolution channel
 
-This gives the following picture, from west to east (x in um from the core
-origin):
+In the present outline this gives the following picture, from west to east
+(x in um from the core origin):
 
 .. list-table::
    :header-rows: 1
@@ -102,42 +102,45 @@ origin):
      - What is there
    * - 0 to 191
      - SB0, the AXI corner above it and the test corner below it
-   * - 191 to 391
+   * - 191 to 491
      - loader channel, shot link pins on the north and south edges
-   * - 391 to 583
+   * - 491 to 682
      - SB1
-   * - 642 to 862
+   * - 743 to 962
      - WD
-   * - 1031 to 2601
+   * - 1488 to 3077
      - fine strips on both edges, the band between them, and the clock notch
        in the middle
-   * - 2792 to 2911
+   * - 3603 to 3722
      - CB0
-   * - 2911 to 3191
+   * - 3722 to 4081
      - convolution channel
-   * - 3191 to 3310
+   * - 4081 to 4200
      - CB1
 
-The band between the fine strips is 847 um high and holds the accumulator,
-the reducer, the interpolator and the updater. Each of them reads all four
-fine banks, so the 256 read bits enter the band from both sides along
-1.57 mm. The fine strips have a 20 um gap between their columns. The core
-clock enters the block through this gap, at the middle of the north edge,
-and no cell is placed in it.
+The band between the fine strips is 1159 um high and holds the
+accumulator, the reducer, the interpolator and the updater. Each of them
+reads all four fine banks, so the 256 read bits enter the band from both
+sides along 1.57 mm. The fine strips have a 20 um gap between their
+columns. The core clock enters the block through this gap, at the middle of
+the north edge, and no cell is placed in it. The open areas between WD and
+the fine strips and between the fine strips and CB0 take the logic that
+does not fit the band, mostly the interpolator and the updater.
 
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The loader channel is 200 um wide. It holds the loader, the read registers
+The loader channel is 300 um wide. It holds the loader, the read registers
 of both shot buffers and the output streamer, and it carries the two shot
 links (134 pins) from the north and south edges as well as 128 read bits
-out to the band. Its 416 vertical tracks on each of Metal2 and Metal4 leave
-room for that with under half of them used.
+out to the band. Its 625 vertical tracks on each of Metal2 and Metal4 leave
+ample room for that. At 200 um, in the first outline, the global route ran
+short of tracks over SB1 and in the channel (see the run record on the
+outline growth), so the channel was widened with the outline.
 
-The convolution channel is 280 um wide, which is 0.22 mm2. The five lanes,
-with three 16 x 16 multipliers each, are estimated at 0.12 mm2, so the
-channel holds them at about 55% with room for the coarse banks' read
-registers.
+The convolution channel is 360 um wide, which is 0.28 mm2. The five lanes
+are 0.33 mm2 of cells in the present RTL, so the channel holds most of them
+and the rest sits west of CB0, whose back faces the band.
 
 Every macro has a hard placement blockage of 20 um in front of its pin edge
 and of 5 um along its other edges, clipped to the core. The 20 um keep pin
@@ -262,10 +265,11 @@ which sample a reset pin, count as timed endpoints.
 
 The flow reads ``pec_func.sdc`` with ``PEC_FLOW`` set. That leaves
 ``scan_en`` and ``test_mode`` free, so that placement and repair also see
-the shift paths into the scan inputs, and takes the two pins' own paths out
-of the flow's timing. Those are static in the functional mode and have
-40 ns in shift, where sign-off times them, and at the core period the 11,000
-loads of ``scan_en`` would otherwise be the worst paths of the block.
+the shift paths into the scan inputs, and gives the two pins' own paths four
+cycles of their capture clock. Those paths are static in the functional
+mode and have about 30 ns in shift, where sign-off times them, and at the
+core period the 11,000 loads of ``scan_en`` would otherwise be the worst
+paths of the block.
 After the clock tree is built, the flow reads the SDC again with
 ``clock_tree_built`` set and repairs timing against the port budgets that
 then count from the real clock arrival (``flow/clock.tcl``).
@@ -301,14 +305,25 @@ Flow
        the detailed placement optimiser, which scatters cells off the site
        grid on this floorplan
    * - clock tree
-     - leaf clusters of 8 for IHP's fanout limit, timing repaired after the
-       SDC is read again (``flow/clock.tcl``)
+     - SRAM clock pins taken off before the tree is built
+       (``flow/macro_clocks.tcl``); tree with leaf clusters of 8 for IHP's
+       fanout limit; SRAMs hung on the register tree, far clock pins and
+       nets over the fanout limit buffered, the two clocks balanced, the SDC
+       read again and timing repaired (``flow/clock.tcl``)
+   * - routing
+     - layer adjustments for global routing (``flow/route.tcl``); antenna
+       repair with a margin (``flow/antenna.tcl``); filler cells without
+       decap before detailed routing (``flow/fill.tcl``); detailed routing
+       with up to three more antenna rounds
+   * - finishing
+     - final report and GDS, without metal density fill
 
 All OpenROAD steps run with 8 threads (``NUM_CORES``) and see the slow and
 the fast corner (``CORNERS``). Signals route on Metal2 to Metal5, with
 Metal1 for pin access. The routing tracks are on a 0.48 um column pitch and
 a 0.42 um row pitch on every signal layer, so that they line up with the
-sites and rows. Global routing derates every signal layer by 30%.
+sites and rows. Placement sees every signal layer derated by 30%, and
+global routing uses its own adjustments (see Routing below).
 
 Scan
 ~~~~
@@ -322,6 +337,98 @@ is a serpentine over 50 um bands, so the shift wires stay short. Chains
 never mix clocks, and no chain ends on a register that a port drives (the
 first stage of a reset synchroniser), since the scan-out port would load
 the synchroniser. Each scan port gets its own buffer.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters through the clock notch in the middle of the north
+edge, and ``cfg_clk`` on the west edge among the AXI4-Lite pins. Each
+clock gets its own tree from its port. IHP's Liberty sets a fanout limit
+of 8 that sign-off applies to clock nets as well, so the tree builder
+clusters at most 8 sinks under a leaf buffer, puts a buffer every 100 um
+along the trunk and balances the branches behind the 38 clock gates against
+the free ones. ``CTS_ARGS`` repeats every flag, because it replaces the
+flow's own.
+
+The tree builder would give the SRAMs a tree of their own, balanced only
+roughly against the registers that read them. So ``flow/macro_clocks.tcl``
+takes the ten SRAM clock pins off ``core_clk`` before the tree is built,
+and ``flow/clock.tcl`` then gives each SRAM a copy of the leaf buffer of
+its nearest free-running registers, driven from the same net. An SRAM is
+thus clocked at the level of its registers (3.20 to 3.31 ns in the trial,
+against a register mean of 3.16 ns at the slow corner).
+
+``flow/clock.tcl`` also mends two things the tree builder leaves. Register
+pins more than 400 um from their leaf buffer get a buffer halfway along
+the wire, which keeps their slew low without making them later. A clock net
+with more than 8 loads is split into groups of 8, each behind a buffer.
+
+Data moves between ``core_clk`` and ``cfg_clk`` registers on every second
+core edge, so both trees must reach their registers at the same time. The
+script compares the mean arrival of the two clocks' registers at the slow
+corner and adds ``sg13g2_buf_2`` stages at the root of the earlier tree
+until they differ by less than half a stage. In the trial that took 8
+stages (0.75 ns) on ``cfg_clk``. Only then is the SDC read again with
+``clock_tree_built`` set, so that the port budgets count from the arrival
+of the finished trees, and timing is repaired, hold with a margin of
+0.05 ns (``HOLD_SLACK_MARGIN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial figure, slow corner
+     - ``core_clk``
+     - ``cfg_clk``
+   * - registers
+     - 11,173
+     - 326
+   * - clock buffers
+     - 2,593
+     - 159
+   * - insertion delay, min / mean / max
+     - 2.88 / 3.16 / 3.37 ns
+     - 3.05 / 3.21 / 3.50 ns
+   * - hold buffers, hold WNS after repair
+     - 1,237, +0.05 ns
+     -
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to Metal5 and reach the cell pins on Metal1.
+Global routing keeps back part of each layer for the detailed router,
+set in ``flow/route.tcl`` after placement so that the placer does not
+inflate the cells for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kept back
+     - Because
+   * - Metal2
+     - 65%
+     - most pin access under the cells
+   * - Metal3
+     - 40%
+     - pin access, but the horizontal channels beside SB1 need the rest
+   * - Metal4
+     - 15%
+     -
+   * - Metal5
+     - 5%
+     - no pins, and the only layer over the SRAMs, where the macro grids'
+       via stacks already take whole columns
+
+With 50% on Metal3 and 15% on Metal5 the global route kept an overflow of
+15 beside and over SB1 after 30 rounds. Antennas are repaired on the
+global route against a ratio 20% below the limit (``flow/antenna.tcl``),
+since every round after detailed routing costs another routing pass.
+Filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``, no decap) are placed
+before detailed routing (``flow/fill.tcl``), so the router sees their
+rails. Detailed routing then runs with up to three more antenna rounds.
+The finishing stage writes the final database and the GDS, without metal
+density fill.
 
 Checks
 ------
@@ -347,6 +454,42 @@ Its bad-input case, ``tests/cases/floorplan_swapped.tcl``, moves a shot
 link pin to the south edge and turns FB00 to face north, and the check
 must fail on both.
 
+Status
+------
+
+The flow has been run on the RTL through detailed placement with the
+present channels, in a core 0.5% smaller than the present one (run
+``place_2`` in ``runs/``). The figures are at the slow corner
+with placement parasitics and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed
+   * - utilization (cells and macros over the core)
+     - 47.8%
+   * - setup WNS, TNS on ``core_clk``
+     - -2.04 ns, -1093 ns
+   * - setup WNS on ``cfg_clk``
+     - +1.79 ns
+   * - hold WNS, before repair
+     - -0.66 ns
+   * - global-route overflow after 10 rip-up rounds
+     - 145
+   * - ``signoff run --early``
+     - lock, sdc, constrained and exceptions pass
+   * - floorplan check
+     - pass, eight chains of up to 1,396 registers and one of 326
+
+The worst setup paths are inside the updater's reciprocal table and the
+interpolator's shot queue, and need work in the RTL. The clock tree and
+routing have been tried on that placement, before the update-path retiming
+(runs ``clock_tree_trial`` and ``global_route_trial``). The global route
+reached zero overflow only through detours round SB1, and its repair
+crashed, so that trial went on without repair after global routing. The
+``signoff`` target has not been run, and the static IR drop is not known.
+
 Build and test
 --------------
 
@@ -365,6 +508,14 @@ command. Every build goes to ``build/``.
      - floorplan, scan swap and power grid, ``build/pec/floorplan.odb``
    * - ``make place``
      - placement and scan chains, ``build/pec/placed.odb``
+   * - ``make cts``
+     - clock trees and timing repair, ``build/pec/cts.odb``
+   * - ``make route``
+     - global and detailed routing, antennas and fillers,
+       ``build/pec/routed.odb``
+   * - ``make finish``
+     - final database and GDS, ``build/pec/final.odb`` and
+       ``build/pec/final.gds`` (``make final`` is the same)
    * - ``make early``
      - ``signoff run --early`` on the placed database
    * - ``make check-floorplan``

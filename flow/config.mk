@@ -53,6 +53,7 @@ export POST_PDN_TCL = $(FLOW_DIR)pdn_check.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)place_repair.tcl
 # The detailed placement optimiser scatters cells off the site grid on this
 # floorplan and then crashes; the legalizer alone places every cell cleanly.
 export ENABLE_DPO = 0
@@ -61,9 +62,35 @@ export SETUP_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # clock tree
-# IHP's fanout limit of 8 binds the tree as well. Timing repair waits for the
-# SDC to be read again with the tree built.
+# IHP's fanout limit of 8 binds the tree as well, so leaf clusters hold 8
+# sinks at most. CTS_ARGS replaces the flow's own flags, so they are all
+# repeated there, with the gated branches balanced against the free ones.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_BUF_LIST)} -balance_levels -repair_clock_nets
+export PRE_CTS_TCL = $(FLOW_DIR)macro_clocks.tcl
+# Timing repair waits for the SDC to be read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)clock.tcl
+
+# routing
+# Signals stay on Metal2 to Metal5, as set for the floorplan. Layer
+# adjustments for global routing come in after placement.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
+# The repair after global routing buffers the detours round SB1, and the
+# incremental route that follows then stops with GRT-0232 (run route_1), so
+# it is skipped. Timing and slew were last repaired after the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired with a margin after global routing, in place of the
+# flow's own pass.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill.tcl
+
+# finishing
+# No metal density fill, since sign-off leaves the kit's density rules out.
+export USE_FILL = 0

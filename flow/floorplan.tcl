@@ -10,8 +10,8 @@ set core_h [expr {[$core dy] / double($dbu)}]
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
 # channels and keep-outs, derived in the flow document
-set loader_channel 200.0
-set conv_channel 280.0
+set loader_channel 300.0
+set conv_channel 360.0
 set sb_south 100.0
 set wd_gap 60.0
 set fine_gap 20.0

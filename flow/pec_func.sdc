@@ -28,8 +28,8 @@ if {[info exists ::env(PEC_FLOW)]} {
   # functional mode and have 40 ns in shift, where sign-off times them, so the
   # flow gives them four core cycles, about the 30 ns that shift allows.
   set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
-  # hold stays on the launch edge
-  set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
+  # hold stays at the launch edge, counted in capture cycles for both clocks
+  set_multicycle_path -hold -end 3 -from [get_ports {scan_en test_mode}]
 } else {
   # functional mode: no shift, reset synchronisers in use
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -89,3 +89,15 @@ set_input_delay {*}$cfg_outside 0.0 [get_ports cfg_rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # The pins change at any time, so their paths have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# reserve for the late changes
+if {[info exists ::env(PEC_FLOW)]} {
+  # The output stages of the interpolator and the updater must keep 1.0 ns of
+  # setup slack for the rounding and clamp changes, which come as ECOs on the
+  # routed database. The flow alone sees the tighter bound, so repair and
+  # placement keep the room. Sign-off times these paths at the full period.
+  set reserve_pins [get_pins {update_path.interpolator.level_fine*/D update_path.interpolator.level_32*/D
+    update_path.interpolator.level_16*/D update_path.updater.upd_wd_wr_data*/D
+    update_path.updater.handover_word*/D update_path.updater.sat_event*/D}]
+  set_max_delay [expr {$core_period - 1.0}] -to $reserve_pins
+}

@@ -8,18 +8,19 @@ overflow, DRC count and the design area (cells and macros). Each record
 figures before and after.
 
 The pictures come from ``make images`` (``flow/images.tcl`` and
-``flow/images.py``) on the placed database of run ``trial_place_1``, the
-RTL of commit 24be965 in the first 3330 x 1110 um outline at 78%
-utilization, before the outline was grown. ``pec_placed.png`` colours the
-registers by unit (accumulator red, coarse unit green, interpolator purple,
-updater orange, streamer cyan, loader blue, configuration pink) and draws
-the other cells light grey. ``pec_congestion.png`` is the global-route
-congestion map after 10 rip-up rounds, with cells one or two tracks short in
-orange and three or more in red. The hot spots lie over the upright shot
-buffer SB1 and the coarse bank CB0, where the nets between the loader or
-convolution channel and the band have only Metal5 to cross the macros, and
-where, most likely, the via stacks of the upright macros' own grid take
-part of Metal5.
+``flow/images.py``) on the placed database of run ``place_2`` (see below).
+``pec_placed.png`` colours the registers by unit (accumulator red, coarse
+unit green, interpolator purple, updater orange, streamer cyan, loader blue,
+configuration pink) and draws the other cells light grey.
+``pec_congestion.png`` is the global-route congestion map after 10 rip-up
+rounds, with cells one or two tracks short in orange and three or more in
+red.
+
+Run ``trial_place_1`` placed the RTL of commit 24be965 in the first
+3330 x 1110 um outline at 78% utilization. Its congestion sat over the
+upright shot buffer SB1, in the loader channel and over the coarse bank CB0,
+where the nets between the channels and the band have only Metal5 to cross
+the macros:
 
 ::
 
@@ -59,3 +60,16 @@ next step is a register after the shot-buffer select, next to the macros,
 with the queue taking its word one cycle later. The floorplan check failed
 this run on the die's aspect (2.970), and the die was widened to 4263.84 um
 (exactly 3:1) with the core unchanged.
+
+Run ``place_2`` placed the same RTL in a 3:1 die of 4237.92 x 1412.64 um
+(core 4217.76 x 1391.04 um, within 0.5% of the present core) with the
+loader channel widened to 300 um and the convolution channel to 360 um.
+The global route is 145 tracks short, all in one column over SB1::
+
+   Total          3964853       1041157           26.26%             7 /  4 / 145
+   core_clk   setup -2.04 ns, TNS -1093.3 ns, hold -0.66 ns
+   cfg_clk    setup +1.79 ns, hold +0.41 ns
+
+The worst endpoints are the updater's reciprocal table
+(``update_path.updater.table_scale_sum``) and the interpolator's shot
+queue. The record ``outline_growth.rst`` has the details.

@@ -7,3 +7,11 @@ reset_endpoints,first RTL,global placement (failed),not run,not run,not run,not 
 detailed_placement_optimiser,first RTL,detailed placement,-1.651,-2169.4,-0.668,not run,not run,2791000,"optimiser crashed (DPL); legalizer alone clean; scan_en paths worst"
 scan_enable_false_path,24be965+flow,global placement (failed),not run,not run,not run,not run,not run,not run,"FLW-9104, 11527 scan-enable pins unconstrained; multicycle instead"
 ci_place_1,29518c2,detailed placement,-2.168,-944.057,not run,not run,not run,2810830,"die 4220.64 x 1421.28 um, core 4200.48 x 1398.60 um, 48% utilization, slow corner, placement parasitics, ideal clocks; worst path engine_buffer select through the shot-buffer read mux into the interpolator queue"
+place_2,d686915+flow,detailed placement,-2.036,-1093.3,-0.664,145,not run,2806820,"3:1 die 4237.92 x 1412.64 um, 47.8% utilization, loader channel 300 um, convolution channel 360 um; slow corner, placement parasitics, ideal clocks; overflow after 10 global-route rip-up rounds"
+place_3,2df0b7a+flow,detailed placement,-0.116,-0.380,not run,not run,not run,2726446,"RTL retimed (updater stages, interpolator weighting, shot-buffer select, queue ring); setup repair before legalisation; output stages held 1.0 ns short in the flow; ABC delay script, 104,725 cells; functional-mode WNS, reserve 0.79 ns interpolator, 0.32 ns updater"
+place_4,2df0b7a+flow,detailed placement,-1.093,-154.7,not run,not run,not run,2747105,"as place_3 with ABC's area script, 82,680 cells; repair stalled on the interpolator output stage"
+clock_tree_trial,d686915+flow,clock tree,-1.130,-1022.6,0.050,not run,not run,2966763,"trial placement before the update-path retiming, die 4237.92 x 1412.64 um; setup repaired on the worst endpoint only (TNS_END_PERCENT=0); both corners, placement parasitics; insertion delay 3.16 ns core_clk and 3.21 ns cfg_clk at slow, register spread 0.49 ns; 1237 hold buffers; 2 clock nets over fanout 8 and 0.30 ns clock slew at 9 cfg_clk registers, mended in flow/clock.tcl afterwards"
+global_route_1,d686915+flow,global route (failed),not run,not run,not run,15,not run,2966763,"Metal2/3/4/5 kept back 65/50/15/15%; GRT-0116 after 30 rounds, short of horizontal tracks over SB1's macro grid and below SB1"
+global_route_2,d686915+flow,global route,-7.798,-2387.4,-2.105,0,not run,2966763,"Metal3 40% and Metal5 5% kept back; zero overflow after 30 rounds through detours at SB1 (SRAM outputs up to 0.56 pF); repair_timing at global route crashed in pin access (signal 11), rerun with SKIP_INCREMENTAL_REPAIR=1; 801 antenna violations with a 20% margin cleared by 236 jumpers and 658 diodes; hold as the flow's metric gives it, worst removal path -0.69 ns"
+pdn_metal5_restored,d686915+flow,power grid,not run,not run,not run,not run,not run,not run,"scratch floorplan only; Metal5 core stripes centred between rails (offset 20.79 um, pitch 75.6 um) and rows under 25 um removed; all shapes connected; committed grid unchanged"
+detailed_route_trial,d686915+flow,detailed route (running),not run,not run,not run,0,7523 after iteration 1,2966763,"from global_route_2; 769657 filler cells placed before routing; 7 threads; 34140 violations after iteration 0 (21 min), 7523 after iteration 1 (19 min, 8.1 GB); later iterations, antenna check and GDS not finished when recorded"

@@ -3,10 +3,14 @@ include = "signoff/pec.limits.toml"
 design = "design.json"
 patience = 3
 
+# build folder of the run being judged (make's BUILD)
+[vars]
+build = "build/pec"
+
 [files]
-synth = "build/pec/synth.v"
-odb = "build/pec/final.odb"
-gds = "build/pec/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
