@@ -479,15 +479,15 @@ the macro is idle. No later result depends on any of them, so no test at
 the ports can see them.
 
 After the update path was retimed (commit 2df0b7a) the draw over all
-modules changed in the updater, and the bench catches 27 of 30 and 17 of
-20. The three updater mutants left sit in the low bits of the reciprocal
-arithmetic: a carry-save bit of the dose times ``s0`` at weight 2^14, one
-bit of its final adder's carry tree, and one pair flag of the leading-zero
-count. The first two change the sum only when a carry from bit 14 would
-reach bit 37, which no run's doses produce, and the flag only matters for
-an exposure whose leading one lies below that pair. The reciprocal run now
-starts with a tile of exposures 1 to 512 for the flag. No test reaches the
-two carry bits yet, so they stay listed here.
+modules changed in the updater, and the bench caught 27 of 30 and 17 of
+20. One updater mutant left was a pair flag of the leading-zero count,
+which only matters for an exposure whose leading one lies below that pair.
+The reciprocal run now starts with a tile of exposures 1 to 512, and with
+it (commit e042193) the bench catches 28 of 30 and 17 of 20. The two
+updater mutants left sit in the low bits of the dose times ``s0``: a
+carry-save bit at weight 2^14 and one bit of its final adder's carry tree.
+They change the sum only when a carry from bit 14 would reach bit 37, which
+no run's doses produce, and no test reaches them yet.
 
 A second draw (``--seed 2``) catches 25 of 30 and 14 of 20 without the
 reciprocal run. That run adds a carry of the Newton step's adder tree,
@@ -549,7 +549,7 @@ first bit that can arrive. Icarus lets a register behind a clock buffer take
 its neighbour's new value in the same time step, so the script gives the
 register outputs of its copy of the cell models a delay of 0.1 ns.
 
-On the placed database of the current netlist the check passes.
+On the placed database of ``make ci`` at commit 22aac0d the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -561,30 +561,30 @@ On the placed database of the current netlist the check passes.
      - Result
    * - ``scan_out[0]`` to ``scan_out[6]``
      - ``core_clk``
-     - 1,396 each
+     - 1,426 each
      - 32 each
      - pass
    * - ``scan_out[7]``
      - ``core_clk``
-     - 1,391
-     - 37
+     - 1,419
+     - 39
      - pass
    * - ``scan_cfg_out``
      - ``cfg_clk``
      - 326
-     - 1,102
+     - 1,132
      - pass
 
-All 11,489 scan registers are on a chain. The core chains spread by 5
+All 11,727 scan registers are on a chain. The core chains spread by 7
 registers. The configuration chain holds every register of its domain and
 cannot be longer without mixing clocks, so it shifts out long before the
 core chains. The run takes 5 to 7 minutes, most of it in Icarus.
 
 The bad input ``tests/cases/scan_tied_si.tcl`` (``PEC_EDIT``) ties the scan
 input of the 700th register of core chain 3 low in memory. The trace then
-stops at the tie cell after 697 registers, 699 registers are off every
+stops at the tie cell, with 727 registers on chain 3 and 699 off every
 chain, and the simulation fails ``scan_out[3]`` alone, with 346 of 731 bits
-wrong.
+wrong (commit 22aac0d).
 
 Unknown outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

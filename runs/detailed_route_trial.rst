@@ -31,14 +31,14 @@ global route. The first iteration then left:
    * - 1
      - 7,523 (4,270 Metal2 spacing, 2,544 Metal2 shorts)
      - 19 min, peak 8.1 GB
-   * - 2 and later
-     - not finished when this record was written
+   * - 2
+     - stopped in its first minutes
      -
 
 Wire length after the first iteration is 8.16 m (Metal2 1.85 m, Metal3
 3.07 m, Metal4 1.76 m, Metal5 1.48 m), with 936,907 vias. Most violations
 are Metal2 spacing and shorts, where the global route's 65% reserve is
-meant to leave room. The route goes on to the three post-route antenna
-rounds, fill and the GDS. Not run yet: the later iterations, antenna check
-after detailed routing, GDS, and the sign-off groups routing, antenna,
-grid, placement and macros.
+meant to leave room. We stopped the run in its second iteration, because the retimed netlist
+(run ``place_3``) was ready to route and needed the cores. Never run on
+this trial: the later iterations, the antenna check after detailed routing,
+the GDS and any sign-off group.

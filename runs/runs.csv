@@ -15,3 +15,6 @@ global_route_1,d686915+flow,global route (failed),not run,not run,not run,15,not
 global_route_2,d686915+flow,global route,-7.798,-2387.4,-2.105,0,not run,2966763,"Metal3 40% and Metal5 5% kept back; zero overflow after 30 rounds through detours at SB1 (SRAM outputs up to 0.56 pF); repair_timing at global route crashed in pin access (signal 11), rerun with SKIP_INCREMENTAL_REPAIR=1; 801 antenna violations with a 20% margin cleared by 236 jumpers and 658 diodes; hold as the flow's metric gives it, worst removal path -0.69 ns"
 pdn_metal5_restored,d686915+flow,power grid,not run,not run,not run,not run,not run,not run,"scratch floorplan only; Metal5 core stripes centred between rails (offset 20.79 um, pitch 75.6 um) and rows under 25 um removed; all shapes connected; committed grid unchanged"
 detailed_route_trial,d686915+flow,detailed route (running),not run,not run,not run,0,7523 after iteration 1,2966763,"from global_route_2; 769657 filler cells placed before routing; 7 threads; 34140 violations after iteration 0 (21 min), 7523 after iteration 1 (19 min, 8.1 GB); later iterations, antenna check and GDS not finished when recorded"
+cts_1,22aac0d,clock tree,-0.334,not read,0.050,not run,not run,not read,"place_3 database; flow view (output stages held 1.0 ns short); 1,234 hold buffers; core_clk 3.081 ns and cfg_clk 3.113 ns mean arrival"
+route_1,22aac0d,global route (failed),not read,not read,not read,0,not run,not read,"zero overflow, then the repair after global routing (366 buffers) and GRT-0232 in the incremental route"
+route_2,22aac0d,global route,-4.88,-1123.5,not read,0,not run,not read,"repair after global routing skipped; 324 slew and capacitance misses left; 586 antenna faults repaired"

@@ -1,0 +1,54 @@
+Clock tree and global route of the retimed netlist (runs cts_1, route_1, route_2)
+================================================================================
+
+Stage: clock tree and global routing, from the placed database of run
+``place_3`` (RTL of commit 2df0b7a), with the scripts of the clock tree and
+global route trials, on 6 and then 8 threads.
+
+The clock tree took 16 minutes. The root-buffer loop matched the two
+clocks' mean register arrivals, and the repair that follows fixed hold
+completely::
+
+   [INFO FLW-9123] mean clock arrival core_clk 3.081 ns, cfg_clk 3.113 ns
+   [INFO RSZ-0094] Found 1659 endpoints with setup violations.
+   [INFO RSZ-0046] Found 945 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1234 hold buffers.
+   final |  ... |  -0.334 | ... |  63 | sb0.rdata[62]$_DFF_P_/D
+
+Setup after the tree, in the flow's view with the output stages held 1.0 ns
+short, is -0.334 ns on 63 endpoints, the worst at the shot buffers' read
+registers.
+
+The first global route (``route_1``) reached zero overflow, but the repair
+that the flow runs on the global route then buffered 229 nets, and the
+incremental route after it stopped::
+
+   [INFO RSZ-0034] Found 149 slew violations.
+   [INFO RSZ-0036] Found 98 capacitance violations.
+   [INFO RSZ-0038] Inserted 366 buffers in 229 nets.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The nets that gained buffers run round SB1, where the global route trial
+already found the horizontal tracks short. The second run (``route_2``)
+skips that repair (``SKIP_INCREMENTAL_REPAIR = 1``), routes with zero
+overflow and repairs antennas (586 found, 669 diodes and 5 jumpers, then
+none left). It took 24 minutes. The price is timing: with global-route
+parasitics the flow reads
+
+::
+
+   wns max -4.88
+   tns max -1123.51
+   max slew violation count 324
+   max_capacitance_check_slack -0.4957 (limit 0.064 pF)
+
+The worst path runs from a convolution lane's carry register to the CB0
+write data, through a ``nor2_1`` and an ``a221oi_1`` with 2 to 3 ns of
+slew on nets that the global route stretched. The repair that was skipped
+is the one that would size these drivers. Two fixes belong in the next
+floorplan: a wider passage under SB1, so that the repair's incremental
+route has room, and the convolution lanes nearer CB0 and CB1.
+
+The detailed route of ``route_2`` was started from this database. Not run
+on it yet: the timing repair after global routing, and any timing with
+extracted parasitics.

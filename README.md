@@ -7,47 +7,57 @@ exposure back at every shot and rescales its dose, three passes a tile. Correcte
 link. Kernel taps, backscatter ratio, target exposure and pass count sit behind an AXI4-Lite port. The block holds
 nine SRAMs.
 
-![Placed trial layout](runs/pec_placed.png)
+![Placed layout](runs/pec_placed.png)
 
-The picture is the placed trial netlist in the first 3330 x 1110 um outline, coloured by unit (see
-[runs/README.rst](runs/README.rst)).
+The picture is the placed block of run place_3 (RTL of commit 2df0b7a) in the 4263.84 x 1421.28 um die, registers
+coloured by unit (see [runs/README.rst](runs/README.rst)).
 
 The plan is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the test plan in [doc/verification.rst](doc/verification.rst), the flow in
-[doc/flow.rst](doc/flow.rst) and the review table in [doc/design_review.rst](doc/design_review.rst).
+[doc/flow.rst](doc/flow.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the review
+table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
 | Target | Goal | Result | Where |
 |---|---|---|---|
-| Bench, bit-exact against the model | 11 runs pass | 11 of 11 pass | `signoff --only design,bench`, commit 9357add |
-| Longest workload tile (bench_tile_cycles) | at most 5,000 | 4,864 cycles | workload run, commit 9357add |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | `make ci` from a clean clone, commit 29518c2 |
-| Line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage`, RTL of commit 24be965, before the last bench additions |
-| Logic cells (buffers aside) | about 32,000 (limit file: 64,000, size check 96,000) | 80,880 (Yosys, `scripts/synth_count.sh`); about 110,000 in the flow's synthesis after buffer removal | commit 29518c2 |
+| Bench, bit-exact against the model | 11 runs pass | 11 of 11 pass | `signoff --only design,bench`, commit e042193 |
+| Longest workload tile (bench_tile_cycles) | at most 5,000 | 4,864 cycles | workload run, commit e042193 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `make ci` from a clean clone, commit 22aac0d |
+| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | `signoff --only coverage`, commit e042193 |
+| Logic cells (buffers and ties aside) | about 32,000 (limit file 64,000, size check 96,000) | 80,880 (Yosys with ABC's default script); 104,725 in the flow's synthesis with ABC's delay script | `scripts/synth_count.sh`, run place_3 |
 | LANES | 3 to 6, nearest 32,000 cells | 4, the only value the schedule accepts | specification, Lane count |
-| Placed setup WNS, slow corner | no worse than -0.42 ns | -2.168 ns, TNS -944.1 ns (-1.778 ns at 78% in the first outline) | run ci_place_1, commit 29518c2 |
-| Utilization (cells and macros over the core) | 46% | 47.8% placed | floorplan check, run ci_place_1 |
-| Outline | 3:1 | die 4263.84 x 1421.28 um (3:1), core 4200.48 x 1398.60 um | `flow/config.mk`, commit 49b79b4 |
+| Placed setup WNS, slow corner | no worse than -0.42 ns | -0.116 ns, TNS -0.38 ns | run place_3 (RTL 2df0b7a) and the CI placement of commit 22aac0d, same figures, `scripts/placed_timing.tcl` |
+| Output stage reserve, slow corner | 1.0 ns each | interpolator 0.79 ns, updater 0.32 ns after placement | run place_3 |
+| Update path | 14 cycles | 14 cycles less the wait at the head, for every shot | `make schedule` |
+| Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
+| Utilization (cells and macros over the core) | 46% | 46% placed | run place_3 |
+| Outline | 3:1 | die 4263.84 x 1421.28 um (3:1, 6.06 mm2), core 4200.48 x 1398.60 um | `flow/config.mk` |
+| Scan | 8 core chains and 1 cfg chain | 7 x 1,426, 1 x 1,419 and 326 registers (all 11,727 scan registers), shift passes at 40 ns | `make scan-shift` in `make ci` from a clean clone, commit 22aac0d |
+| Global route overflow | 0 | 0 | run route_2, RTL 2df0b7a |
 
 ## Closed and open
 
-Closed: the specification with the tile schedule, stated outcomes and floorplan; the bit-exact reference model
-and its case files; the full RTL at LANES = 4; the testbench from the specification, passing every run bit-exact
-with the workload under the 5,000-cycle limit; mutants; the constraints by mode and the flow through placement.
+Closed: the specification with the tile schedule, the update path stage by stage, stated outcomes and floorplan;
+the bit-exact reference model and its case files; the full RTL at LANES = 4, retimed so that placed setup is
+within the issue's bound; the testbench from the specification, passing every run bit-exact with the workload under
+the 5,000-cycle limit; mutants and coverage; the constraints by mode; the flow through placement in CI, and the
+clock tree, global and detailed routing, fill and GDS as make stages; own checks for the floorplan, scan shift,
+reset state and schedule, each with a bad input.
 
 Open:
 
-- Placed setup timing misses by 2.17 ns. The worst path runs from the shot-buffer select through the interpolator's
-  shot queue, across about a millimetre of the grown outline, and the updater's arithmetic follows, which Yosys
-  maps to ripple-carry chains (see runs/README.rst).
-- The die was made exactly 3:1 after the last verified placement (ci_place_1 had 2.970), with the core unchanged.
-- The cell count is 2.5 times the plan. The interpolator, the accumulator and the six convolution lanes carry most
-  of it. The outline has grown to keep 46% utilization.
-- The reference model's interpolation cycle estimate assumes a two-shot look-ahead, and the RTL has a one-shot one.
-  The RTL's column tiles take 4,862 cycles against the model's 4,796.
-- Scan chains are not stitched, and there is no clock tree, routing, GDS or full sign-off run yet. Nothing is
-  signed off.
+- The design is not signed off. The state of the full sign-off run is in [signoff/pending](signoff/pending).
+- The flow's synthesis has 104,725 cells, above the size check's 96,000. ABC's area script gives 82,680 but misses
+  placed setup by 1.09 ns (run place_4). The interpolator, the accumulator and the six convolution lanes carry most
+  of the logic.
+- The output stages keep 0.79 and 0.32 ns of setup slack after placement, short of the 1.0 ns reserve.
+- The repair after global routing is skipped, since its incremental route stopped with GRT-0232 on the detours
+  round SB1. The floorplan needs a wider passage under SB1.
+- The core Metal5 stripes of the planned grid are not in the floorplan yet (a working set-up is in
+  runs/pdn_metal5_restored.rst).
+- Three mutants in the updater's low arithmetic bits survive (doc/verification.rst, Mutants).
+- RTL freeze is not declared.
 
 ## Tools
 
@@ -60,5 +70,6 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make ci
 
 `.ci/run` installs what is missing and calls it: the bench and mutants through `signoff`, the model tests, the
-flow through placement, `signoff run --early` on the placed database and the floorplan check with its bad-input
-case.
+flow through placement, `signoff run --early` on the placed database, the floorplan check, and the reset-state,
+schedule and scan shift checks, each with its bad-input case. `make signoff` builds the routed block and runs the
+full sign-off and the own checks on it; it runs outside CI.
