@@ -87,7 +87,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # flow's own pass.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)antenna.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The fillers go in before detailed routing, so a diode found after it has
+# no site left (DPL-0036 in run route_2). Antennas left after detailed
+# routing are judged by sign-off instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill.tcl
 

@@ -8,7 +8,7 @@ overflow, DRC count and the design area (cells and macros). Each record
 figures before and after.
 
 The pictures come from ``make images`` (``flow/images.tcl`` and
-``flow/images.py``) on the placed database of run ``place_2`` (see below).
+``flow/images.py``) on the placed database of run ``place_3`` (see below).
 ``pec_placed.png`` colours the registers by unit (accumulator red, coarse
 unit green, interpolator purple, updater orange, streamer cyan, loader blue,
 configuration pink) and draws the other cells light grey.
@@ -73,3 +73,12 @@ The global route is 145 tracks short, all in one column over SB1::
 The worst endpoints are the updater's reciprocal table
 (``update_path.updater.table_scale_sum``) and the interpolator's shot
 queue. The record ``outline_growth.rst`` has the details.
+
+Run ``place_3`` placed the retimed RTL of commit 2df0b7a, with a setup
+repair before legalisation and the two output stages held 1.0 ns short in
+the flow. Functional setup is -0.116 ns (TNS -0.38 ns) at 46% utilization,
+and the CI placement of commit 22aac0d gives the same figures. Run
+``place_4`` is the same with ABC's area script, which passes the size limit
+but misses setup by 1.09 ns. The record ``update_path_retiming.rst`` has
+both. The clock tree, global route and detailed route of ``place_3`` are in
+``route_first_pass.rst``.

@@ -49,6 +49,22 @@ is the one that would size these drivers. Two fixes belong in the next
 floorplan: a wider passage under SB1, so that the repair's incremental
 route has room, and the convolution lanes nearer CB0 and CB1.
 
-The detailed route of ``route_2`` was started from this database. Not run
-on it yet: the timing repair after global routing, and any timing with
-extracted parasitics.
+Detailed routing of ``route_2`` (8 threads) converged in six iterations,
+then stopped in the flow's antenna repair after routing::
+
+   [INFO DRT-0199]   Number of violations = 30690.
+   [INFO DRT-0199]   Number of violations = 6865.
+   [INFO DRT-0199]   Number of violations = 6364.
+   [INFO DRT-0199]   Number of violations = 151.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 9.
+   [ERROR DPL-0036] Detailed placement failed.
+   Elapsed time: 52:36.28[h:]min:sec. ... Peak memory: 8205776KB.
+
+The fillers are placed before detailed routing, so the diodes that the
+repair inserted found no free site, and the stage wrote no database. The
+post-route antenna repair is now skipped (``SKIP_ANTENNA_REPAIR_POST_DRT =
+1``), and sign-off judges the antennas that remain. The next floorplan run
+should take the fillers out around that repair instead. Detailed routing
+was then run again from the same global route (``route_3``), on 14 threads
+to save time, so it does not repeat exactly at the flow's 8.

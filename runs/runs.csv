@@ -18,3 +18,4 @@ detailed_route_trial,d686915+flow,detailed route (running),not run,not run,not r
 cts_1,22aac0d,clock tree,-0.334,not read,0.050,not run,not run,not read,"place_3 database; flow view (output stages held 1.0 ns short); 1,234 hold buffers; core_clk 3.081 ns and cfg_clk 3.113 ns mean arrival"
 route_1,22aac0d,global route (failed),not read,not read,not read,0,not run,not read,"zero overflow, then the repair after global routing (366 buffers) and GRT-0232 in the incremental route"
 route_2,22aac0d,global route,-4.88,-1123.5,not read,0,not run,not read,"repair after global routing skipped; 324 slew and capacitance misses left; 586 antenna faults repaired"
+route_2_drt,22aac0d,detailed route (failed),not read,not read,not read,0,9,not read,"30,690 to 9 violations in six iterations (52 min, 8 threads, 8.2 GB), then DPL-0036 in the post-route antenna repair: fillers leave diodes no site"
