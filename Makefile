@@ -39,7 +39,7 @@ CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 
-.PHONY: synth floorplan place cts route finish final early check-floorplan images scan-shift xcheck schedule bench tests ci signoff clean
+.PHONY: synth floorplan place cts route finish final early check-floorplan images routed-image scan-shift xcheck schedule bench tests ci signoff clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -115,6 +115,10 @@ images: $(PLACE_STAMP)
 	@mkdir -p $(BUILD)/images
 	PEC_ODB=$(BUILD)/placed.odb PEC_IMAGES=$(BUILD)/images openroad -no_init -exit -threads 8 flow/images.tcl > $(LOGS)/images.log 2>&1
 	$(PYTHON) flow/images.py $(BUILD)/images runs/pec_placed.png runs/pec_congestion.png
+
+# routed layout picture for the README, from the flow's own final report
+routed-image: $(FINISH_STAMP)
+	convert $(BUILD)/orfs/reports/ihp-sg13g2/pec/base/final_routing.webp.png -resize 900x -colors 64 runs/pec_routed.png
 
 # scan shift through every chain at 40 ns, with its bad-input case
 scan-shift: $(PLACE_STAMP)

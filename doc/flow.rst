@@ -301,7 +301,9 @@ Flow
    * - placement
      - timing- and routability-driven global placement at a density of
        0.60, both corners loaded; scan chains stitched and unconstrained
-       endpoints refused (``flow/place.tcl``); repair; legalization without
+       endpoints refused (``flow/place.tcl``); electrical repair, then a
+       setup repair against placement parasitics (``flow/place_repair.tcl``);
+       legalization without
        the detailed placement optimiser, which scatters cells off the site
        grid on this floorplan
    * - clock tree
@@ -313,8 +315,9 @@ Flow
    * - routing
      - layer adjustments for global routing (``flow/route.tcl``); antenna
        repair with a margin (``flow/antenna.tcl``); filler cells without
-       decap before detailed routing (``flow/fill.tcl``); detailed routing
-       with up to three more antenna rounds
+       decap before detailed routing (``flow/fill.tcl``); detailed routing,
+       with neither the repair after global routing nor antenna rounds after
+       detailed routing (see Routing)
    * - finishing
      - final report and GDS, without metal density fill
 
@@ -426,8 +429,12 @@ global route against a ratio 20% below the limit (``flow/antenna.tcl``),
 since every round after detailed routing costs another routing pass.
 Filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``, no decap) are placed
 before detailed routing (``flow/fill.tcl``), so the router sees their
-rails. Detailed routing then runs with up to three more antenna rounds.
-The finishing stage writes the final database and the GDS, without metal
+rails. Two steps of the stock flow are skipped. The repair after global
+routing buffers the detours round SB1, and the incremental route after it
+stops with GRT-0232 (run ``route_1``). The antenna rounds after detailed
+routing find no site for their diodes among the fillers (DPL-0036, run
+``route_2``). Both come back once the passage under SB1 is wider and the
+fillers are taken out around the antenna rounds. The finishing stage writes the final database and the GDS, without metal
 density fill.
 
 Checks
@@ -457,10 +464,10 @@ must fail on both.
 Status
 ------
 
-The flow has been run on the RTL through detailed placement with the
-present channels, in a core 0.5% smaller than the present one (run
-``place_2`` in ``runs/``). The figures are at the slow corner
-with placement parasitics and ideal clocks:
+Run ``place_3`` placed the retimed RTL (commit 2df0b7a), and the CI
+placement of commit 22aac0d gives the same figures. They are at the slow
+corner with placement parasitics and ideal clocks, read in the functional
+mode:
 
 .. list-table::
    :header-rows: 1
@@ -468,27 +475,22 @@ with placement parasitics and ideal clocks:
    * - Figure
      - Placed
    * - utilization (cells and macros over the core)
-     - 47.8%
-   * - setup WNS, TNS on ``core_clk``
-     - -2.04 ns, -1093 ns
-   * - setup WNS on ``cfg_clk``
-     - +1.79 ns
-   * - hold WNS, before repair
-     - -0.66 ns
-   * - global-route overflow after 10 rip-up rounds
-     - 145
+     - 46.4%
+   * - setup WNS, TNS
+     - -0.116 ns, -0.38 ns
+   * - output stage slack, interpolator and updater (1.0 ns reserve)
+     - 0.79 ns, 0.32 ns
    * - ``signoff run --early``
      - lock, sdc, constrained and exceptions pass
    * - floorplan check
-     - pass, eight chains of up to 1,396 registers and one of 326
+     - pass, chains of 1,419 to 1,426 registers and one of 326
 
-The worst setup paths are inside the updater's reciprocal table and the
-interpolator's shot queue, and need work in the RTL. The clock tree and
-routing have been tried on that placement, before the update-path retiming
-(runs ``clock_tree_trial`` and ``global_route_trial``). The global route
-reached zero overflow only through detours round SB1, and its repair
-crashed, so that trial went on without repair after global routing. The
-``signoff`` target has not been run, and the static IR drop is not known.
+The clock tree of that placement fixed hold and left -0.33 ns of setup in
+the flow's view, the worst at the shot buffers' read registers. The global
+route has no overflow, but without the repair after it the flow reads -4.88
+ns of setup and 324 slew misses on nets stretched round SB1 (run
+``route_2`` in ``runs/``). The detailed route converged to 9 violations.
+The sign-off results of the routed block are in ``signoff/pending``.
 
 Build and test
 --------------

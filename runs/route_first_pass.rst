@@ -68,3 +68,16 @@ post-route antenna repair is now skipped (``SKIP_ANTENNA_REPAIR_POST_DRT =
 should take the fillers out around that repair instead. Detailed routing
 was then run again from the same global route (``route_3``), on 14 threads
 to save time, so it does not repeat exactly at the flow's 8.
+
+``route_3`` followed the same iterations (30,690, 6,865, 6,364, 151, 13,
+then 9 through the stubborn-tile rounds) in 37 minutes on 14 threads, peak
+9.7 GB, and left::
+
+   Viol/Layer      Metal2
+   Metal Spacing        6
+   Short                3
+   [INFO ANT-0002] Found 48 net violations.
+
+Nine Metal2 faults and 48 nets over the antenna ratio stay in the routed
+database. Without the post-route antenna rounds, these nets are the ones
+whose detailed routes came out longer than the 20% margin allowed for.

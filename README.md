@@ -7,10 +7,12 @@ exposure back at every shot and rescales its dose, three passes a tile. Correcte
 link. Kernel taps, backscatter ratio, target exposure and pass count sit behind an AXI4-Lite port. The block holds
 nine SRAMs.
 
-![Placed layout](runs/pec_placed.png)
+![Routed layout](runs/pec_routed.png)
 
-The picture is the placed block of run place_3 (RTL of commit 2df0b7a) in the 4263.84 x 1421.28 um die, registers
-coloured by unit (see [runs/README.rst](runs/README.rst)).
+The picture is the routed block of run route_3 (RTL of commit 2df0b7a, placement place_3) in the 4263.84 x 1421.28
+um die: the nine SRAMs in light green, Metal2 to Metal5 wiring, shot link pins at the north-west, corrected link at
+the south-west and AXI4-Lite at the west end. It is `make routed-image`, a reduced copy of the flow's final routing
+picture. The placed picture coloured by unit is in [runs/README.rst](runs/README.rst).
 
 The plan is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the test plan in [doc/verification.rst](doc/verification.rst), the flow in
@@ -35,6 +37,8 @@ table in [doc/design_review.rst](doc/design_review.rst).
 | Outline | 3:1 | die 4263.84 x 1421.28 um (3:1, 6.06 mm2), core 4200.48 x 1398.60 um | `flow/config.mk` |
 | Scan | 8 core chains and 1 cfg chain | 7 x 1,426, 1 x 1,419 and 326 registers (all 11,727 scan registers), shift passes at 40 ns | `make scan-shift` in `make ci` from a clean clone, commit 22aac0d |
 | Global route overflow | 0 | 0 | run route_2, RTL 2df0b7a |
+| Detailed route | no violation | 9 on Metal2 (6 spacing, 3 shorts), 48 nets over the antenna ratio | run route_3, commit 7398448 |
+| Setup after global route (flow view) | met | -4.88 ns, 324 slew misses, repair after global routing skipped | run route_2 |
 
 ## Closed and open
 
