@@ -44,3 +44,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out", "scan_cfg_in", "scan_cfg_out"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Every register of the map is 16 bits wide or less, and both responses are
+# OKAY (0) or SLVERR (2), as the interface description states.
+[[allow]]
+what = "constant_output"
+names = ["axil_rdata[16]", "axil_rdata[17]", "axil_rdata[18]", "axil_rdata[19]", "axil_rdata[20]", "axil_rdata[21]",
+  "axil_rdata[22]", "axil_rdata[23]", "axil_rdata[24]", "axil_rdata[25]", "axil_rdata[26]", "axil_rdata[27]",
+  "axil_rdata[28]", "axil_rdata[29]", "axil_rdata[30]", "axil_rdata[31]", "axil_bresp[0]", "axil_rresp[0]"]
+reason = "register bits above 15 read as zero, and the responses are OKAY or SLVERR only"
+
+# Byte addresses of 32-bit words, and registers of 16 bits at most.
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[16]", "axil_wdata[17]",
+  "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+  "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]",
+  "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the two low address bits select a byte of a word, and writes to bits above 15 are ignored"
