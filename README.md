@@ -39,6 +39,8 @@ table in [doc/design_review.rst](doc/design_review.rst).
 | Global route overflow | 0 | 0 | run route_2, RTL 2df0b7a |
 | Detailed route | no violation | 9 on Metal2 (6 spacing, 3 shorts), 48 nets over the antenna ratio | run route_3, commit 7398448 |
 | Setup after global route (flow view) | met | -4.88 ns, 324 slew misses, repair after global routing skipped | run route_2 |
+| Routed setup and hold, func mode (sign-off) | met at slow and fast | setup -7.53 ns (slow), hold -0.44 ns (fast) | run signoff_1, partial |
+| Sign-off | SIGNOFF PASS | not signed off; equiv, rtl, crossings, structure, grid and placement pass; size, antenna and slack fail; drc, lvs, gatesim and the rest unfinished | run signoff_1, runs/signoff_first_pass.rst |
 
 ## Closed and open
 
@@ -51,16 +53,19 @@ reset state and schedule, each with a bad input.
 
 Open:
 
-- The design is not signed off. The state of the full sign-off run is in [signoff/pending](signoff/pending).
-- The flow's synthesis has 104,725 cells, above the size check's 96,000. ABC's area script gives 82,680 but misses
-  placed setup by 1.09 ns (run place_4). The interpolator, the accumulator and the six convolution lanes carry most
-  of the logic.
+- The design is not signed off. A first sign-off of the routed block ran in parts and did not finish; what failed is
+  in [signoff/pending](signoff/pending) and runs/signoff_first_pass.rst.
+- Routed timing misses badly (setup -7.53 ns, hold -0.44 ns), because the repair after global routing is skipped:
+  its incremental route stopped with GRT-0232 on the detours round SB1. The floorplan needs a wider passage under SB1
+  and the convolution lanes nearer the coarse banks.
+- 48 nets break the antenna ratio, since the post-route antenna rounds find no site among the fillers.
+- The flow's synthesis has 104,720 cells, above the size check's 96,000. ABC's area script gives 82,680 but misses
+  placed setup by 1.09 ns (run place_4).
 - The output stages keep 0.79 and 0.32 ns of setup slack after placement, short of the 1.0 ns reserve.
-- The repair after global routing is skipped, since its incremental route stopped with GRT-0232 on the detours
-  round SB1. The floorplan needs a wider passage under SB1.
-- The core Metal5 stripes of the planned grid are not in the floorplan yet (a working set-up is in
-  runs/pdn_metal5_restored.rst).
-- Three mutants in the updater's low arithmetic bits survive (doc/verification.rst, Mutants).
+- The core Metal5 stripes of the planned grid are not in the floorplan yet (runs/pdn_metal5_restored.rst). The
+  static IR drop has not been read.
+- No own check yet for register skew and insertion delay. The update path has no clock gates of its own.
+- Two mutants in the updater's low arithmetic bits survive (doc/verification.rst, Mutants).
 - RTL freeze is not declared.
 
 ## Tools
