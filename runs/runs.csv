@@ -20,4 +20,4 @@ route_1,22aac0d,global route (failed),not read,not read,not read,0,not run,not r
 route_2,22aac0d,global route,-4.88,-1123.5,not read,0,not run,not read,"repair after global routing skipped; 324 slew and capacitance misses left; 586 antenna faults repaired"
 route_2_drt,22aac0d,detailed route (failed),not read,not read,not read,0,9,not read,"30,690 to 9 violations in six iterations (52 min, 8 threads, 8.2 GB), then DPL-0036 in the post-route antenna repair: fillers leave diodes no site"
 route_3,7398448,detailed route,not read,not read,not read,0,9,not read,"from route_2's global route, 14 threads, 37 min, 9.7 GB; 6 Metal2 spacing and 3 shorts left; 48 antenna nets; no post-route antenna rounds"
-signoff_1,b4e4f4a,sign-off (partial),-7.532,not read,-0.438,0,9,not read,"route_3 database; func slow setup 1,116 endpoints listed, fast hold 195; antenna 48 nets; equiv, rtl, crossings, structure (after allows), grid, placement pass; drc, lvs, gatesim not finished"
+signoff_1,b4e4f4a,sign-off (partial),-7.532,not read,-0.438,0,9,not read,"route_3 database; func slow setup 1,116 endpoints listed, fast hold 195; antenna 48 nets; gatesim, equiv, rtl, crossings, structure (after allows), grid, placement, macros, power pass; electrical 470 slew and 166 capacitance pins; drc, lvs, routing, ir not finished"

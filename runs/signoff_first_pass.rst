@@ -47,18 +47,26 @@ What had finished when the session ended:
    * - antenna
      - fail (pending)
      - 48 nets, worst ratio 479.9 on Metal4 (limit 200)
-   * - slack, func, slow
-     - fail (pending)
-     - setup -7.53 ns, 1,116 endpoints listed; worst from a convolution
-       lane's carry register to the CB0 write data
-   * - slack, func, fast
-     - fail (pending)
-     - hold -0.44 ns on 195 endpoints, shot registers of the updater
+   * - slack
+     - fail (pending), 31 of 39
+     - func setup -7.53 ns at the slow corner, 1,116 of 24,129 endpoints,
+       worst from a convolution lane's carry register to the CB0 write
+       data (typical -0.89 ns); hold -0.44 ns at the fast corner on 195
+       endpoints in both modes, shot registers of the updater
+   * - electrical
+     - fail (pending), 7 of 19
+     - at the slow corner 470 pins over the slew limit and 166 over the
+       capacitance limit, worst at SB1 (``A_DOUT[50]`` 670.7 fF against 64)
+   * - gatesim
+     - pass
+     - 22 of 22, synthesised and final netlists
+   * - parasitics, corners, macros, power
+     - pass
+     - 3 of 3, 12 of 12, 15 of 15, 4 of 4
 
-Not finished when the session ended, so not known: gatesim, drc, lvs,
-macros, routing, power, ir, corners, parasitics, clocks,
-electrical, the shift mode's timing, sdc, constrained, exceptions and
-goals. The ``record`` check needs a full run and was not made.
+Not finished when the session ended, so not known: drc, lvs, routing,
+ir, clocks, sdc, constrained, exceptions and goals. The ``record`` check
+needs a full run and was not made.
 
 The setup and slew misses come from the skipped repair after global
 routing (run ``route_1``) and the detours round SB1. The hold misses come

@@ -40,7 +40,7 @@ table in [doc/design_review.rst](doc/design_review.rst).
 | Detailed route | no violation | 9 on Metal2 (6 spacing, 3 shorts), 48 nets over the antenna ratio | run route_3, commit 7398448 |
 | Setup after global route (flow view) | met | -4.88 ns, 324 slew misses, repair after global routing skipped | run route_2 |
 | Routed setup and hold, func mode (sign-off) | met at slow and fast | setup -7.53 ns (slow), hold -0.44 ns (fast) | run signoff_1, partial |
-| Sign-off | SIGNOFF PASS | not signed off; equiv, rtl, crossings, structure, grid and placement pass; size, antenna and slack fail; drc, lvs, gatesim and the rest unfinished | run signoff_1, runs/signoff_first_pass.rst |
+| Sign-off | SIGNOFF PASS | not signed off; gatesim, equiv, rtl, crossings, structure, grid, placement, macros, power, parasitics and corners pass; size, antenna, slack and electrical fail; drc, lvs, routing, ir, clocks and the SDC checks unfinished | run signoff_1, runs/signoff_first_pass.rst |
 
 ## Closed and open
 
