@@ -29,7 +29,7 @@ SYNTH_KEY := $(call key,design,floorplan,,design.json $(PEC_RTL))
 FLOORPLAN_KEY := $(call key,floorplan,placement,$(SYNTH_KEY),flow/pec_func.sdc flow/sdc_check.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl)
 PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl flow/place_repair.tcl)
 CTS_KEY := $(call key,clock tree,routing,$(PLACE_KEY),flow/macro_clocks.tcl flow/clock.tcl)
-ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/antenna.tcl flow/fill.tcl)
+ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/antenna.tcl flow/fill.tcl flow/antenna_route.tcl)
 FINISH_KEY := $(call key,finishing,end,$(ROUTE_KEY),)
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
@@ -39,7 +39,7 @@ CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 
-.PHONY: synth floorplan place cts route finish final early check-floorplan images routed-image scan-shift xcheck schedule bench tests ci signoff clean
+.PHONY: synth floorplan place cts route finish final early check-floorplan clock-check images routed-image scan-shift xcheck schedule bench tests ci signoff clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -108,6 +108,7 @@ check-floorplan: $(PLACE_STAMP)
 	    openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -q 'port shot_in_valid is on the south edge' $(LOGS)/check_floorplan_bad.log
 	grep -q 'is MX, planned R0' $(LOGS)/check_floorplan_bad.log
+	grep -q 'database routes signals up to level' $(LOGS)/check_floorplan_bad.log
 	grep -q 'FLOORPLAN FAIL' $(LOGS)/check_floorplan_bad.log
 
 # placed layout and congestion pictures for the run records
@@ -137,6 +138,14 @@ xcheck:
 	grep -q '^axil_bvalid *unknown' $(LOGS)/xcheck_bad.log
 	grep -q '^XCHECK FAIL' $(LOGS)/xcheck_bad.log
 
+# clock tree targets that sign-off does not judge, with the bad-input case
+clock-check: $(CTS_STAMP)
+	PEC_ODB=$(BUILD)/cts.odb openroad -no_init -exit -threads 2 scripts/clock_check.tcl
+	! PEC_ODB=$(BUILD)/cts.odb PEC_EDIT=tests/cases/clock_late_sram.tcl \
+	    openroad -no_init -exit -threads 2 scripts/clock_check.tcl > $(LOGS)/clock_check_bad.log 2>&1
+	grep -q 'FAIL sb0.macro/A_CLK clocked' $(LOGS)/clock_check_bad.log
+	grep -q '^CLOCK FAIL' $(LOGS)/clock_check_bad.log
+
 # one-cycle deposit loop and 14-cycle update path, with a bad-input case
 schedule:
 	@mkdir -p $(LOGS)
@@ -160,6 +169,9 @@ signoff: $(FINISH_STAMP)
 	signoff run signoff/pec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
 	PEC_ODB=$(BUILD)/final.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
 	PEC_ODB=$(BUILD)/final.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
+	PEC_ODB=$(BUILD)/final.odb PEC_SPEF=build/signoff/pec/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -exit -threads 2 scripts/clock_check.tcl || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory xcheck schedule || status=1; \
 	exit $$status
 

@@ -64,7 +64,7 @@ and their supply pins on Metal4, and they block Metal1 to Metal4.
      - Orientation
      - Pins face
    * - SB0
-     - west edge, 100 um above the south edge
+     - west edge, centred in height
      - R90
      - east, into the loader channel
    * - SB1
@@ -84,13 +84,13 @@ and their supply pins on Metal4, and they block Metal1 to Metal4.
      - MX
      - north, into the band
    * - CB0
-     - 360 um west of CB1, centred in height
-     - R90
-     - east, into the convolution channel
+     - north-east corner
+     - R0
+     - south, into the east end
    * - CB1
-     - east edge, centred in height
-     - R270
-     - west, into the convolution channel
+     - south-east corner, under CB0
+     - MX
+     - north, into the east end
 
 In the present outline this gives the following picture, from west to east
 (x in um from the core origin):
@@ -108,15 +108,11 @@ In the present outline this gives the following picture, from west to east
      - SB1
    * - 743 to 962
      - WD
-   * - 1488 to 3077
+   * - 1394 to 2983
      - fine strips on both edges, the band between them, and the clock notch
        in the middle
-   * - 3603 to 3722
-     - CB0
-   * - 3722 to 4081
-     - convolution channel
-   * - 4081 to 4200
-     - CB1
+   * - 3416 to 4200
+     - coarse strips on both edges, the convolution lanes between them
 
 The band between the fine strips is 1159 um high and holds the
 accumulator, the reducer, the interpolator and the updater. Each of them
@@ -124,8 +120,8 @@ reads all four fine banks, so the 256 read bits enter the band from both
 sides along 1.57 mm. The fine strips have a 20 um gap between their
 columns. The core clock enters the block through this gap, at the middle of
 the north edge, and no cell is placed in it. The open areas between WD and
-the fine strips and between the fine strips and CB0 take the logic that
-does not fit the band, mostly the interpolator and the updater.
+the fine strips and between the fine strips and the coarse strips take the
+logic that does not fit the band, mostly the interpolator and the updater.
 
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -138,9 +134,26 @@ ample room for that. At 200 um, in the first outline, the global route ran
 short of tracks over SB1 and in the channel (see the run record on the
 outline growth), so the channel was widened with the outline.
 
-The convolution channel is 360 um wide, which is 0.28 mm2. The five lanes
-are 0.33 mm2 of cells in the present RTL, so the channel holds most of them
-and the rest sits west of CB0, whose back faces the band.
+The coarse banks lie flat on the north and south edges of the east end, in
+one column, with their pins facing each other across the 1,120 um between
+them. Until run signoff_1 they stood upright, facing each other across a
+360 um convolution channel. The lanes (0.18 mm2 of cells) did not all fit
+there, the placer split them on both sides of CB0, and their nets to the CB0
+write data went round the macro (1,116 setup misses, worst -7.53 ns). Flat,
+both banks are reached by the lanes, the reducer and the interpolator from
+the same open area.
+
+The shot buffers are centred in height, so that the nets between the loader
+channel and the band pass SB1 both above and below it (about 300 um each).
+At 100 um above the south edge, the passage below SB1 ran out of horizontal
+tracks once the repair after global routing buffered those nets (GRT-0232,
+run route_1).
+
+After global placement every register that an SRAM output feeds is moved
+next to its pin, just outside the keep-out. The placer had pulled some of
+them towards their loads on the far side of the macro (SB1's read register
+of bit 50 sat 300 um east of its pin, 670 fF on the macro output in run
+signoff_1).
 
 Every macro has a hard placement blockage of 20 um in front of its pin edge
 and of 5 um along its other edges, clipped to the core. The 20 um keep pin
@@ -201,10 +214,10 @@ supply bands in every orientation.
    * - Macros
      - Stripes
      - Connections
-   * - FB00 to FB11 (R0, MX)
+   * - FB00 to FB11, CB0, CB1 (R0, MX)
      - Metal5, horizontal, 2 um at 20 um
      - Metal4 to Metal5, Metal5 to TopMetal1
-   * - SB0, SB1, WD, CB0, CB1 (upright)
+   * - SB0, SB1, WD (upright)
      - TopMetal1, vertical, 2.2 um at 20 um
      - Metal4 to TopMetal1 through Metal5, TopMetal1 to TopMetal2
 

@@ -774,6 +774,35 @@ between two ``cfg_clk`` edges and be missed, so status and sticky bits
 cross as levels. A configuration signal lasts two core cycles, so a clear
 request crosses as a toggle and the core acts once on each change.
 
+Both clock trees are built from the register level up, with the SRAMs on
+the register tree, and they are held to the following figures at the slow
+corner in the functional mode. Sign-off judges clock slew and the skew
+between port registers. The rest is checked by scripts/clock_check.tcl on
+the database with the tree built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - mean insertion delay of each clock
+     - 4.0 ns
+     - 5% on-chip variation on launch and capture trees of 4 ns costs
+       0.2 ns, less than the setup uncertainty
+   * - spread of register arrivals within each clock
+     - 1.0 ns
+     - placement repairs setup with ideal clocks, so a wider spread comes
+       back as setup and hold repair after the tree
+   * - difference of the mean arrivals of ``core_clk`` and ``cfg_clk``
+     - 0.25 ns
+     - the 2:1 crossing is timed as synchronous and has its hold at the
+       shared edge
+   * - an SRAM's clock pin against its read registers
+     - 0.5 ns
+     - half of the 1.09 ns left for wire and skew on the shot buffer read
+       (table below)
+
 The port budgets below are what is left inside the block after the
 external delay of the requirements and the setup uncertainty of 0.25 ns.
 They count from the mean clock arrival at the registers, so the insertion
@@ -983,25 +1012,50 @@ about 10.5 um2, between a two-input NAND (7.3 um2) and a two-input
 multiplexer (18.1 um2), which makes 0.26 mm2. The cells therefore take
 about 0.70 mm2, and the core needs (0.948 + 0.70) / 0.46 = 3.58 mm2.
 
-The die is 3:1 with a core margin of 10 um on every side, so the die is
-3,318 x 1,106 um and the core 3,298 x 1,086 um (3.58 mm2, 46.0%). The
-margin holds the pin shapes and the ends of the supply straps. No core
-ring is needed, because the TopMetal2 straps are the supply pins. Once
-the macros and their halos are taken out, the cells fill under 30% of the
-rest, so the plan is limited by routing next to the macros and not by
-cell area.
+The first outline followed from that estimate: a 3:1 die of 3,318 x 1,106
+um. The RTL came out far larger (80,880 logic cells, and 11,727 scan
+registers), so the outline grew with the synthesized area until RTL freeze,
+where it was fixed as follows.
+
+Utilization counts the standard cells of the placed netlist (scan registers,
+placement repair buffers and tie cells included, fillers and tap cells
+aside) and the macros, over the core. The frozen netlist places 1.764 mm2 of
+cells, so cells and macros are 2.712 mm2, and 46% asks for a core of 5.896
+mm2. The die keeps a margin of 31.68 um east and west and 11.34 um north and
+south for the pins and the ends of the supply straps, and the core lies on
+the cell grid (0.48 um sites, 3.78 um rows). At 3:1 that core falls between
+370 rows (46.2%) and 371 rows (45.9%). We keep 370 rows, the outline that
+the routed runs already use:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - die
+     - 4,263.84
+     - 1,421.28
+     - 6.060
+   * - core, origin at (31.68, 11.34)
+     - 4,200.48
+     - 1,398.60
+     - 5.875
+
+No core ring is needed, because the TopMetal2 straps are the supply pins.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The nine macros are 6.68 mm wide in all, twice the core width, so they
+The nine macros are 6.68 mm wide in all, more than the core width, so they
 cannot line the north and south edges in two strips. The fine banks line
-the middle of both long edges instead, and the shot buffers and the coarse
-banks stand upright at the two ends. Every macro has its signal pins on
-Metal2 along the south edge of its LEF outline, so R0 puts the pins south,
-MX north, R90 east and R270 west. The table gives the lower left corner of
-each placed outline in core coordinates, which the flow snaps to the
-placement grid.
+the middle of both long edges, the coarse banks the east end of both long
+edges, and the shot buffers and WD stand upright at the west end. Every
+macro has its signal pins on Metal2 along the south edge of its LEF
+outline, so R0 puts the pins south, MX north, R90 east and R270 west. The
+table gives the lower left corner of each placed outline in core
+coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -1014,108 +1068,69 @@ placement grid.
    * - SB0
      - R90
      - east
-     - 20.00, 150.76
-     - west end, upright
+     - 0.00, 306.18
+     - west end, upright, centred in height
    * - SB1
      - R270
      - west
-     - 331.34, 150.76
-     - west end, upright
+     - 491.04, 306.18
+     - west end, upright, across the loader channel from SB0
    * - WD
-     - MX
-     - north
-     - 582.68, 10.00
-     - west end of the south strip
+     - R90
+     - east
+     - 742.56, 495.18
+     - east of SB1, upright, centred in height
    * - FB00
      - R0
      - south
-     - 1,025.29, 957.22
+     - 1,394.40, 1,277.64
      - north strip
    * - FB01
      - R0
      - south
-     - 1,819.77, 957.22
+     - 2,198.88, 1,277.64
      - north strip
    * - FB10
      - MX
      - north
-     - 1,025.29, 10.00
+     - 1,394.40, 0.00
      - south strip, under FB00
    * - FB11
      - MX
      - north
-     - 1,819.77, 10.00
+     - 2,198.88, 0.00
      - south strip, under FB01
    * - CB0
-     - R90
-     - east
-     - 2,800.44, 150.76
-     - east end, upright
+     - R0
+     - south
+     - 3,415.68, 1,277.64
+     - north-east corner
    * - CB1
-     - R270
-     - west
-     - 3,159.22, 150.76
-     - east end, upright
+     - MX
+     - north
+     - 3,415.68, 0.00
+     - south-east corner, under CB0
 
-Across the core from west to east the widths add up as follows:
+From west to east the core holds SB0 (0 to 191 um), the loader channel
+(300 um), SB1, a 60 um gap, WD (743 to 962 um), the open area west of the
+fine strips, the fine strips (1,394 to 2,983 um) with a 20 um gap between
+their columns, the open area between the fine and coarse strips, and the
+coarse strips (3,416 to 4,200 um). The fine and the coarse strips leave a
+band of 1,159 um between them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Span
-     - Width (um)
-   * - margin to the core edge
-     - 20.00
-   * - SB0
-     - 191.34
-   * - loader channel
-     - 120.00
-   * - SB1
-     - 191.34
-   * - gap
-     - 60.00
-   * - WD in the south strip, free in the north
-     - 402.61
-   * - gap
-     - 40.00
-   * - FB00 over FB10
-     - 784.48
-   * - gap
-     - 10.00
-   * - FB01 over FB11
-     - 784.48
-   * - reducer and lane feed
-     - 196.19
-   * - CB0
-     - 118.78
-   * - convolution channel
-     - 240.00
-   * - CB1
-     - 118.78
-   * - margin to the core edge
-     - 20.00
-   * - core width
-     - 3,298.00
-
-From north to south, the fine strips sit 10 um inside the core edge and
-leave a middle band of 1,086 - 2 x (10 + 118.78) = 828.44 um between them,
-or 788 um for cells once the halos are taken out. The upright macros are
-centred in the band, 784.48 um tall with 150.76 um above and below them.
-Every macro has a placement halo of 20 um on its pin side, where the pin
-routes reach the read registers, and of 10 um on its other sides.
-
-The fine banks face each other across the middle band, where the
-accumulator, the reducer, the interpolator and the updater sit, so the 256
-read bits of the four banks enter the band from both sides along 1.58 mm
-rather than through one channel. WD sits next to the shot buffers because
-the build and the update path read shot words and doses together, and the
-corrected shots leave at the south-west. The shot buffers face each other
-across the loader channel. The coarse banks face each other across the
-convolution channel, which holds the lanes. The engine's reads of the shot
-buffers leave their read registers in the loader channel and cross SB1 on
-Metal5, and the requests of the reducer and the interpolator cross CB0 the
-same way. The west corners above and below the shot buffers hold the
-AXI4-Lite slave and the register file, beside their pins.
+The fine banks face each other across the band, where the accumulator,
+the reducer, the interpolator and the updater sit, so the 256 read bits of
+the four banks enter the band from both sides along 1.57 mm rather than
+through one channel. The coarse banks face each other the same way across
+the east end, which holds the convolution lanes, so the lanes, the reducer
+and the interpolator reach both banks from one open area. WD sits next to
+the shot buffers because the build and the update path read shot words and
+doses together. The shot buffers face each other across the loader
+channel, and the nets between the channel and the band pass SB1 above and
+below it, about 300 um each way. Every register that an SRAM output feeds
+is placed beside its pin, outside the macro's keep-out. The west corners
+above and below the shot buffers hold the AXI4-Lite slave and the register
+file, beside their pins.
 
 Pins
 ~~~~
@@ -1134,7 +1149,7 @@ Pins
    * - north
      - ``core_clk``
      - 1
-     - above WD, where no macro lies under the edge
+     - in the 20 um gap between the fine columns
    * - south
      - ``shot_out_*``
      - 67
@@ -1144,7 +1159,7 @@ Pins
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
        ``scan_cfg_in``, ``scan_cfg_out``
      - 129
-     - in the stretches beside the two west corners, about 150 um each
+     - in the stretches beside the two west corners, about 300 um each
    * - east
      - none
      - 0
@@ -1152,9 +1167,9 @@ Pins
 
 A north or south pin needs a vertical route into the core, and no signal
 layer runs north-south over a macro (Metal4 is blocked and Metal5 runs
-east-west), so no pin is placed over a fine strip. That is why ``core_clk``
-enters above WD. The west pins fit the two corner stretches at a pitch of
-about 2.3 um.
+east-west), so no pin is placed over a macro strip. That is why ``core_clk``
+enters through the gap between the fine columns. The west pins fit the two
+corner stretches beside SB0, about 300 um each.
 
 Power grid
 ~~~~~~~~~~
@@ -1182,7 +1197,7 @@ grid, and the TopMetal2 straps are the block's supply pins.
      - 2.0
      - one pair over the periphery band, one for each 75 um of array or
        part of it
-     - over the fine banks and WD only
+     - over the fine and coarse banks only
      - their Metal4 pins, and TopMetal1
    * - TopMetal1
      - north-south
@@ -1192,8 +1207,8 @@ grid, and the TopMetal2 straps are the block's supply pins.
      - Metal1, Metal5, Metal4 pins of the upright macros, TopMetal2
    * - TopMetal2
      - east-west
-     - 10.0
-     - 108, ten pairs
+     - 4.0
+     - 75.6
      - the full die width, out to the east and west edges
      - TopMetal1
 
@@ -1201,8 +1216,8 @@ Each macro's supply pins are Metal4 bars, vertical in its LEF outline.
 ``VDD!`` and ``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS. Most
 ``VDD!`` bars cover only the periphery band next to the pin edge (38.8 um
 deep, 47.0 um for WD) and the ``VDDARRAY!`` bars only the array beyond it,
-so each band needs its own stripes. On the fine banks and WD the Metal5
-stripes cross the bars. On an upright macro the bars run east-west,
+so each band needs its own stripes. On the fine and coarse banks the
+Metal5 stripes cross the bars. On an upright macro the bars run east-west,
 parallel to Metal5, so Metal5 would meet them only by chance. Each upright
 macro therefore gets a grid of its own: TopMetal1 stripes over the macro,
 one pair over the periphery band and pairs over the array no more than

@@ -79,20 +79,17 @@ export POST_CTS_TCL = $(FLOW_DIR)clock.tcl
 # Signals stay on Metal2 to Metal5, as set for the floorplan. Layer
 # adjustments for global routing come in after placement.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
-# The repair after global routing buffers the detours round SB1, and the
-# incremental route that follows then stops with GRT-0232 (run route_1), so
-# it is skipped. Timing and slew were last repaired after the clock tree.
-export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired with a margin after global routing, in place of the
 # flow's own pass.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)antenna.tcl
-# The fillers go in before detailed routing, so a diode found after it has
-# no site left (DPL-0036 in run route_2). Antennas left after detailed
-# routing are judged by sign-off instead.
+# The fillers go in before detailed routing. The flow's own antenna rounds
+# after it would find no site for a diode (DPL-0036 in run route_2), so our
+# own rounds take the fillers out first.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)antenna_route.tcl
 
 # finishing
 # No metal density fill, since sign-off leaves the kit's density rules out.

@@ -11,8 +11,6 @@ set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
 # channels and keep-outs, derived in the flow document
 set loader_channel 300.0
-set conv_channel 360.0
-set sb_south 100.0
 set wd_gap 60.0
 set fine_gap 20.0
 set pin_keepout 20.0
@@ -81,6 +79,9 @@ lassign [master_size $bank_master] bank_long bank_short
 lassign [master_size $wd_master] wd_long wd_short
 
 # west end: shot buffers upright, pins facing across the loader channel
+# They sit halfway up the core, because everything that leaves the loader
+# channel for the band passes above or below SB1.
+set sb_south [expr {($core_h - $sb_long) / 2}]
 place_sram [find_macro $sb_master {sb_?0}] 0 $sb_south R90 $pin_keepout $side_keepout
 place_sram [find_macro $sb_master {sb_?1}] [expr {$sb_short + $loader_channel}] $sb_south R270 $pin_keepout $side_keepout
 
@@ -88,16 +89,18 @@ place_sram [find_macro $sb_master {sb_?1}] [expr {$sb_short + $loader_channel}] 
 set wd_x [expr {2 * $sb_short + $loader_channel + $wd_gap}]
 place_sram [find_macro $wd_master {wd}] $wd_x [expr {($core_h - $wd_long) / 2}] R90 $pin_keepout $side_keepout
 
-# east end: coarse banks upright, pins facing across the convolution channel
-set cb_y [expr {($core_h - $bank_long) / 2}]
-set cb0_x [expr {$core_w - 2 * $bank_short - $conv_channel}]
-place_sram [find_macro $bank_master {cb_?0}] $cb0_x $cb_y R90 $pin_keepout $side_keepout
-place_sram [find_macro $bank_master {cb_?1}] [expr {$core_w - $bank_short}] $cb_y R270 $pin_keepout $side_keepout
+# east end: coarse banks on the north and south edges, pins facing each other
+# The convolution lanes read and write both banks and the interpolator reads
+# them from the west, so every reader reaches the pins without going round a
+# macro (run signoff_1: lanes split on both sides of an upright CB0).
+set cb_x [expr {$core_w - $bank_long}]
+place_sram [find_macro $bank_master {cb_?0}] $cb_x [expr {$core_h - $bank_short}] R0 $pin_keepout $side_keepout
+place_sram [find_macro $bank_master {cb_?1}] $cb_x 0 MX $pin_keepout $side_keepout
 
 # middle: fine strips on the north and south edges, pins facing each other
 # across the band, centred between the working doses and the coarse banks
 set band_west [expr {$wd_x + $wd_short}]
-set fine_x [expr {($band_west + $cb0_x - 2 * $bank_long - $fine_gap) / 2}]
+set fine_x [expr {($band_west + $cb_x - 2 * $bank_long - $fine_gap) / 2}]
 set fine_x1 [expr {$fine_x + $bank_long + $fine_gap}]
 set north_y [expr {$core_h - $bank_short}]
 set fb00 [find_macro $bank_master {fb_?00}]

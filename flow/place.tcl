@@ -115,6 +115,41 @@ proc stitch {flops scan_in scan_out enable} {
   [$block findBTerm $scan_out] connect [[$buffer findITerm X] getNet]
 }
 
+# SRAM read registers at the pins
+# The placer pulls each read register towards its loads, which can put it on
+# the far side of the macro, and the 6.4 ns access then has to cross a detour
+# (run signoff_1: SB1 A_DOUT[50] at 670 fF). Every register that an SRAM
+# output feeds is moved just past the pin keep-out, beside its pin.
+set dbu [$block getDbUnitsPerMicron]
+set pin_reach [expr {round(22.0 * $dbu)}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach term [$macro getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    lassign [$term getAvgXY] found x y
+    if {!$found} continue
+    set side [lindex [lsort -integer -index 1 [list \
+      [list west [expr {abs($x - [$box xMin])}]] [list east [expr {abs([$box xMax] - $x)}]] \
+      [list south [expr {abs($y - [$box yMin])}]] [list north [expr {abs([$box yMax] - $y)}]]]] 0 0]
+    foreach load [[$term getNet] getITerms] {
+      set flop [$load getInst]
+      if {![string match sg13g2_*df* [[$flop getMaster] getName]] || [[$load getMTerm] getName] ne "D"} continue
+      set width [[$flop getMaster] getWidth]
+      set height [[$flop getMaster] getHeight]
+      switch $side {
+        west  { $flop setLocation [expr {[$box xMin] - $pin_reach - $width}] [expr {$y - $height / 2}] }
+        east  { $flop setLocation [expr {[$box xMax] + $pin_reach}] [expr {$y - $height / 2}] }
+        south { $flop setLocation [expr {$x - $width / 2}] [expr {[$box yMin] - $pin_reach - $height}] }
+        north { $flop setLocation [expr {$x - $width / 2}] [expr {[$box yMax] + $pin_reach}] }
+      }
+      incr moved
+    }
+  }
+}
+utl::info FLW 9112 "$moved SRAM read registers moved beside their pins"
+
 # scan chains
 # Every register joins one of eight chains on core_clk or the single chain on
 # cfg_clk, so no chain crosses between clocks. A chain never ends on a

@@ -69,8 +69,8 @@ set plan {
   RM_IHPSG13_1P_256x64_c2_bm_bist {fb_?01} R0   {}    north
   RM_IHPSG13_1P_256x64_c2_bm_bist {fb_?10} MX   {}    south
   RM_IHPSG13_1P_256x64_c2_bm_bist {fb_?11} MX   {}    south
-  RM_IHPSG13_1P_256x64_c2_bm_bist {cb_?0}  R90  east  {}
-  RM_IHPSG13_1P_256x64_c2_bm_bist {cb_?1}  R270 east  {}
+  RM_IHPSG13_1P_256x64_c2_bm_bist {cb_?0}  R0   east  north
+  RM_IHPSG13_1P_256x64_c2_bm_bist {cb_?1}  MX   east  south
 }
 set pin_keepout 20.0
 set grid [$tech getManufacturingGrid]
@@ -122,14 +122,14 @@ proc named {pattern} {
   }
   return ""
 }
-foreach {west east} {{sb_?0} {sb_?1} {cb_?0} {cb_?1}} {
+foreach {west east} {{sb_?0} {sb_?1}} {
   set a [named $west]
   set b [named $east]
   if {$a ne "" && $b ne "" && [[$a getBBox] xMax] >= [[$b getBBox] xMin]} {
     fail "[$a getName] must lie west of [$b getName], so that their pins face each other"
   }
 }
-foreach {north south} {{fb_?00} {fb_?10} {fb_?01} {fb_?11}} {
+foreach {north south} {{fb_?00} {fb_?10} {fb_?01} {fb_?11} {cb_?0} {cb_?1}} {
   set a [named $north]
   set b [named $south]
   if {$a ne "" && $b ne "" && [[$a getBBox] xMin] != [[$b getBBox] xMin]} {

@@ -1,6 +1,6 @@
 # Bad input for scripts/check_floorplan.tcl: a shot-link pin moved to the south
-# edge and the north-west fine bank turned to face north. The check must fail
-# on both.
+# edge, the north-west fine bank turned to face north and signal routing
+# allowed up to TopMetal1. The check must fail on all three.
 
 set block [ord::get_db_block]
 set pin [lindex [[$block findBTerm shot_in_valid] getBPins] 0]
@@ -17,3 +17,5 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+[ord::get_db_block] setMaxRoutingLayer [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
