@@ -230,13 +230,18 @@ cycle count and prints a summary of what it saw.
        one runs with the defaults.
      - S2, stated outcomes
    * - ``test=reciprocal``
-     - 64 tiles of 512 shots with one pass, ``ETA`` 0 and ``TARGET``
+     - 65 tiles of 512 shots with one pass, ``ETA`` 0 and ``TARGET``
        0xFFFF. Each shot sits alone at the centre of its own cell with
        the area of one cell (``w`` and ``h`` 128), so its exposure equals
-       its dose, and the doses run from 0x8000 to 0xFFFF.
+       its dose. The doses run from 1 to 512 in the first tile and from
+       0x8000 to 0xFFFF in the others. A last tile holds the 215 pairs of
+       exposure and dose whose new dose is whole (see Mutants), each pair
+       as two full-cell shots in one cell, the dose and a filler that
+       brings the cell up to the exposure.
      - Every word. Every 16-bit mantissa of the exposure goes through the
        seed table and the Newton step once, and at this target one LSB of
-       the reciprocal changes the new dose.
+       the reciprocal changes the new dose. In the last tile an error of
+       one at bit 14 of the dose times ``s0`` changes the new dose.
      - exposure and new dose
 
 The register cases of the edges run are these.
@@ -332,8 +337,10 @@ Results
 -------
 
 All eleven runs pass on the RTL as it stands, bit-exact on every tile,
-and together they take about 10 s of simulation. The times are Verilator's CPU
-seconds with the build that sign-off uses.
+and together they take 5.6 s of simulation against the limit of 40 s. The
+times are Verilator's CPU seconds with the build that sign-off uses, from
+the sign-off run of the mutants below (commit ee5ec18 with the last tile of
+the reciprocal run on top), on a machine shared with layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -344,47 +351,47 @@ seconds with the build that sign-off uses.
      - Figures
    * - workload
      - pass
-     - 0.8
+     - 0.3
      - ``tile_cycles`` 4,864
    * - build
      - pass
-     - 0.8
+     - 0.4
      - ``build_cycles`` 1,025
    * - paced
      - pass
-     - 1.8
+     - 0.7
      - ``TILE_CYCLES`` 0xFFFF after the hold
    * - stall
      - pass
-     - 0.3
+     - 0.1
      -
    * - config
      - pass
-     - 0.2
+     - 0.1
      -
    * - sticky
      - pass
-     - 0.8
+     - 0.4
      -
    * - edges
      - pass
-     - 0.6
+     - 0.3
      -
    * - reset_core
      - pass
-     - 1.0
+     - 0.6
      -
    * - reset_cfg
      - pass
-     - 1.6
+     - 1.0
      -
    * - reset_both
      - pass
-     - 1.1
+     - 0.6
      -
    * - reciprocal
      - pass
-     - 1.3
+     - 0.9
      -
 
 The cycle counters read as follows against the figures they are held to.
@@ -447,10 +454,11 @@ handshake is cleared, and one taken on that edge or later is kept.
 Mutants
 ~~~~~~~
 
-With the first ten runs, ``signoff run signoff/pec.toml --only mutants``
-catches 30 of the 30 mutants drawn over all modules (26 needed) and 17 of
-the 20 in control logic (14 needed). The mutants that the earlier bench
-missed are caught as follows.
+At commit ee5ec18, with the last tile of the reciprocal run added on top
+and not yet committed, ``signoff run signoff/pec.toml --only
+design,bench,coverage,mutants`` catches 30 of the 30 mutants drawn over all
+modules (26 needed) and 17 of the 20 in control logic (14 needed). The
+mutants that earlier benches missed are caught as follows.
 
 .. list-table::
    :header-rows: 1
@@ -470,26 +478,23 @@ missed are caught as follows.
    * - an interpolator window entry for the right-hand word not kept
      - workload, the column tiles take 4,883 and 4,994 cycles against
        4,796
+   * - a pair flag of the updater's leading-zero count
+     - reciprocal, the tile of exposures 1 to 512
+   * - bit 14 of the carry row of the dose times ``s0``, inverted
+       (``newton_scale_carry[14]``)
+     - reciprocal, the last tile (shot 10 reads 0xFE3E instead of
+       0xFE3F)
+   * - bit 14 of the generate term in the first level of the carry tree
+       that resolves the dose times ``s0``, stuck at 0
+     - reciprocal, the last tile (shot 26 reads 0xFECE instead of
+       0xFECF)
 
-The three control mutants left change only memory pins while the memory
-is idle. The WD read enable of the interpolator and the CB0 enable of the
-convolution array are never reset, so they can start a read in the first
-cycles after reset, and the shot buffer's read register may load while
-the macro is idle. No later result depends on any of them, so no test at
-the ports can see them.
+The last three rows belong to the draw as it stands since the update path
+was retimed (commit 2df0b7a), which changed the mutants drawn in the
+updater.
 
-After the update path was retimed (commit 2df0b7a) the draw over all
-modules changed in the updater, and the bench caught 27 of 30 and 17 of
-20. One updater mutant left was a pair flag of the leading-zero count,
-which only matters for an exposure whose leading one lies below that pair.
-The reciprocal run now starts with a tile of exposures 1 to 512, and with
-it (commit e042193) the bench catches 28 of 30 and 17 of 20. The two
-updater mutants left sit in the low bits of the dose times ``s0``: a
-carry-save bit at weight 2^14 and one bit of its final adder's carry tree.
-They change the sum only when a carry from bit 14 would reach bit 37, which
-no run's doses produce, and no test reaches them yet.
-
-A second draw (``--seed 2``) catches 25 of 30 and 14 of 20 without the
+A second draw (``--seed 2``), run before the last tile of the reciprocal
+run was added, catches 25 of 30 and 14 of 20 without the
 reciprocal run. That run adds a carry of the Newton step's adder tree,
 which only mantissas near 0xB9DE show, so the draw reaches 26 of 30. The
 others it leaves only delay the first tile after a reset by one cycle
@@ -497,6 +502,111 @@ others it leaves only delay the first tile after a reset by one cycle
 shot count in its start cycle), change the read registers of idle
 memories, or leave registers without a reset that are loaded before
 their first use.
+
+Long carries in the updater
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The Newton stage of the updater forms the shifted dose times ``s0`` as a
+carry-save pair, the product stage resolves it, and the output stage adds
+the dose times ``q`` and takes the slice at 2^37. The two updater mutants
+disturb that sum from bit 14 up. Inverting bit 14 of the carry row moves
+the sum by 2^14, down wherever that bit is set, and the stuck generate term
+loses the carry out of bit 14 in part of the carry tree wherever both rows
+have bit 14 set. Such an error reaches the new dose only when bits 36:14 of
+the exact sum are all zero, so that a borrow runs through 23 bits into bit
+37, or all ones for a carry. In the other tiles of the run the exposure
+equals the dose, so the new dose lies just below the target and its low
+bits are never that close to zero, and no run reached either mutant.
+
+The last tile of the reciprocal run is made of exposures and doses that
+give such a sum. With ``n`` the position of the leading one of the
+exposure, bits 36:14 are zero when ``dose * target * s1`` modulo
+2^(16 + n) is below 2^(n - 7). For each exposure from 2 to 0xFFFF the
+bench solves this for every such remainder with the inverse of the odd part
+of ``target * s1``, and keeps the doses that are not above the exposure and
+do not saturate. At the target 0xFFFF there are 215 pairs, for example an
+exposure of 13,657 with a dose of 13,564, whose new dose is exactly 0xFE3F.
+We checked the list against a search over every dose of every exposure,
+which found the same pairs and one more whose dose lies above its exposure.
+Each pair gets a cell of its own with two full-cell shots, the dose and a
+filler of the exposure less the dose, so both shots see the pair's
+exposure (``ETA`` is 0). Every word of the tile is compared with the
+bench's reference as usual. The bench also fails if a pair it builds does
+not meet the condition, which we saw once with one dose lowered by one in
+a copy of the bench. The tile adds less than 0.1 s to the run (0.89 to
+0.99 s before and 0.94 to 1.01 s after, three runs each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Before
+     - After
+   * - 26
+     - ``pec_updater.sv:454``, ``newton_scale_carry[14]`` inverted
+     - survived
+     - caught, reciprocal
+   * - 30
+     - ``pec_updater.sv:126``, bit 14 of ``a & b`` stuck at 0 in the carry
+       tree of ``scale_full``
+     - survived
+     - caught, reciprocal
+   * - 94
+     - ``pec_interpolator.sv:314``, ``upd_wd_rd_en`` never reset
+     - survived
+     - survived
+   * - 102
+     - ``pec_sram_sp512x64.sv:39``, ``sb1.en`` stuck at 1 in
+       ``read_issued``
+     - survived
+     - survived
+   * - 103
+     - ``pec_conv_array.sv:610``, ``cb0_en`` never reset
+     - survived
+     - survived
+   * - all modules
+     -
+     - 28 of 30
+     - 30 of 30
+   * - control logic
+     -
+     - 17 of 20
+     - 17 of 20
+
+Both columns come from sign-off runs at commit ee5ec18, before and after
+the last tile was added. The mutants check took 393 s and 374 s with four
+jobs.
+
+Control mutants left
+^^^^^^^^^^^^^^^^^^^^
+
+No test at the ports can see the three control mutants left. Sign-off's
+check for mutants that change only a RAM's idle pins reached no verdict on
+them, so they count as survivors.
+
+Mutants 94 and 103 take the reset off the interpolator's WD read enable
+(``upd_wd_rd_en``) and off the CB0 enable of the convolution array
+(``cb0_en``). Such a register keeps loading its next value while ``rst_n``
+is low. Both next values are 0 throughout a reset, because they are formed
+only from registers that the reset clears (``running`` and
+``interp_start`` for the first, the ``stage2`` registers, ``v16_last_2``
+and the column registers for the second). Both registers therefore hold 0 from the first
+core edge of the reset on, long before a reset of at least 16 core cycles
+ends. Only on that first edge can a value from before the reset still reach
+the memory, and then it makes at most one read, since ``cb0_we`` and the WD
+write port keep their resets. The read leaves the memory as it was, and
+its word lands in the read register. The accumulator and the interpolator
+take WD and coarse words only in the cycle that their own request pipeline
+marks (``read_pipe2``, ``read_landing``, ``coarse_dest_land``), and the
+convolution array uses only words that its column pass has read. The reset
+clears all of these, so the word is never used.
+
+Mutant 102 lets the read register of SB1 load in every cycle without a
+write instead of only after a read. The accumulator and the interpolator
+take a shot word only in the cycle right after the edge that loads their
+own read, and the original register loads on that edge as well, so both
+see the same word.
 
 Limits of the bench
 -------------------
@@ -665,8 +775,9 @@ Coverage
 ~~~~~~~~
 
 ``signoff run signoff/pec.toml --only design,coverage`` with the eleven
-runs reaches 99.7% of lines (1,476 of 1,480) and 99.6% of branches (478 of
-480). The two branches not reached are the default arm of the sequencer's
+runs reaches 99.7% of lines (1,480 of 1,484) and 99.6% of branches (481 of
+483), at commit ee5ec18 with the last tile of the reciprocal run on top.
+The two branches not reached are the default arm of the sequencer's
 state case and, in the interpolator's lookup, a shot taken from the queue
 while no shot is looked up, which the runs never reach because every shot
 is looked up as it lands.

@@ -1561,6 +1561,58 @@ module pec_tb;
     report_rates();
   endtask
 
+  // Pairs of exposure and dose whose new dose comes out whole, with the 23 bits under its LSB
+  // (bits 36:14 below the slice at 2^37) all zero. An error of one at bit 14 of the scaled product
+  // then borrows all the way up and moves the new dose by one LSB, which no other tile shows. We
+  // find the doses for each exposure from the inverse of the odd part of target * s1, and keep those
+  // at or below the exposure, since a second shot fills the cell up to it.
+  function automatic pec_tile make_whole_quotient_tile(pec_config_t settings);
+    pec_tile         tile;
+    longint unsigned reciprocal;
+    longint unsigned scale;
+    longint unsigned odd;
+    longint unsigned inverse;
+    longint unsigned dose;
+    longint unsigned low_bits;
+    int              leading;
+    int              zeros;
+    int              width;
+    int              pair;
+    tile = new();
+    tile.name = "whole quotients";
+    tile.settings = settings;
+    tile.estimate = 0;
+    pair = 0;
+    for (int exposure = 2; exposure < 65536; exposure++) begin
+      reciprocal = seeded_reciprocal(64'(exposure), leading);
+      scale = 64'(settings.target) * reciprocal;
+      zeros = 0;
+      while (!scale[zeros]) zeros++;
+      if (leading - 7 - zeros < 1) continue;
+      odd = scale >> zeros;
+      inverse = odd;
+      repeat (5) inverse = inverse * (64'd2 - odd * inverse);
+      width = 16 + leading - zeros;
+      for (longint unsigned remainder = 1; remainder < (64'd1 << (leading - 7 - zeros)); remainder++) begin
+        dose = (remainder * inverse) & ((64'd1 << width) - 1);
+        if (dose > 64'(exposure)) continue;
+        if ((dose * scale) >> (16 + leading) > 64'hffff) continue;
+        low_bits = ((dose * scale) << (21 - leading)) & ((64'd1 << 37) - 1);
+        if (low_bits >= (64'd1 << 14)) fail($sformatf("exposure %0d dose %0d: quotient not whole", exposure, dose));
+        if (pair == 256) fail("more than 256 whole quotients");
+
+        // the dose, then a second shot that fills the cell up to the exposure
+        for (int k = 0; k < 2; k++) begin
+          tile.shot.push_back({6'(pair), 6'd32, 6'(pair >> 6), 6'd32, 10'd128, 10'd128,
+                               k == 0 ? 16'(dose) : 16'(64'(exposure) - dose), 4'(k)});
+        end
+        pair++;
+      end
+    end
+    tile.count = tile.shot.size();
+    return tile;
+  endfunction
+
   // Reciprocal: every 16-bit mantissa of the exposure once. Each shot sits alone at the centre of its
   // cell with an area of one cell and ETA at 0, so its exposure equals its dose. A target of 0xFFFF
   // makes one LSB of the reciprocal show in the new dose.
@@ -1597,13 +1649,24 @@ module pec_tb;
       saturated = saturated | outcome.saturates;
       run_list.push_back(tile);
     end
+
+    // long carries in the product with s0
+    tile = make_whole_quotient_tile(settings);
+    if (tile.count == 0) fail("no whole quotients found");
+    outcome = reference(tile.shot, settings);
+    tile.result = outcome.word;
+    tile.saturates = outcome.saturates;
+    saturated = saturated | outcome.saturates;
+    run_list.push_back(tile);
+    note($sformatf("%0d exposure and dose pairs with whole quotients", tile.count / 2));
+
     ready_mode = 0;
     quiet_tiles = 1;
     feed_tiles(0, 0);
     wait_board_empty(60000, "reciprocal");
     quiet_tiles = 0;
     check_sticky(0, saturated, "after the reciprocal tiles");
-    note($sformatf("%0d tiles of 512 mantissas, bit-exact", tiles_finished));
+    note($sformatf("%0d tiles finished", tiles_finished));
   endtask
 
   // Sticky bits: events on both cfg_clk phases, and a clear on every core edge around an event

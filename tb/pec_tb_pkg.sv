@@ -104,6 +104,23 @@ package pec_tb_pkg;
     longint      accept_cycle;
   endclass
 
+  // Reciprocal s1 of max(E, 1) from the seed table and one Newton step, and the position of the
+  // leading one
+  function automatic longint unsigned seeded_reciprocal(longint unsigned exposure, output int leading);
+    longint unsigned mantissa;
+    longint unsigned seed;
+    longint unsigned product;
+    longint unsigned error_term;
+    if (exposure == 0) exposure = 1;
+    leading = 0;
+    for (int b = 0; b < 22; b++) if (exposure[b]) leading = b;
+    mantissa = exposure << (21 - leading);
+    seed = (64'd1 << 23) / (129 + 2 * ((mantissa >> 15) & 63));
+    product = (mantissa >> 6) * seed;
+    error_term = ((64'd1 << 32) - product) >> 15;
+    return (seed * error_term) >> 16;
+  endfunction
+
   // Bit-exact model of a tile. A class, so Verilator keeps one copy instead of inlining it at every call.
   class pec_reference;
     int unsigned fine_grid[64][64];
@@ -207,10 +224,6 @@ package pec_tb_pkg;
       longint unsigned exposure_16;
       longint unsigned backscatter;
       longint unsigned exposure;
-      longint unsigned mantissa;
-      longint unsigned seed;
-      longint unsigned product;
-      longint unsigned error_term;
       longint unsigned reciprocal;
       longint unsigned new_dose;
       int row;
@@ -247,14 +260,7 @@ package pec_tb_pkg;
           exposure_16 = interpolate(2, int'(shot[i][63:52]), int'(shot[i][51:40]));
           backscatter = exposure_32 + ((64'(settings.k16) * exposure_16) >> 14);
           exposure = exposure_fine + ((64'(settings.eta) * backscatter) >> 14);
-          if (exposure == 0) exposure = 1;
-          leading = 0;
-          for (int b = 0; b < 22; b++) if (exposure[b]) leading = b;
-          mantissa = exposure << (21 - leading);
-          seed = (64'd1 << 23) / (129 + 2 * ((mantissa >> 15) & 63));
-          product = (mantissa >> 6) * seed;
-          error_term = ((64'd1 << 32) - product) >> 15;
-          reciprocal = (seed * error_term) >> 16;
+          reciprocal = seeded_reciprocal(exposure, leading);
           new_dose = ((dose[i] * 64'(settings.target)) * reciprocal) >> (16 + leading);
           if (new_dose > 64'hffff) begin
             outcome.saturates = 1;
