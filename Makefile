@@ -25,7 +25,9 @@ STAMPS = $(BUILD)/stamps
 section = sed -nE '/^\# $(1)(:|$$)/,/^\# $(2)(:|$$)/p' flow/config.mk
 key = $(shell { echo $(3); $(call section,$(1),$(2)); cat $(4); } | sha256sum | cut -c1-16)
 
-SYNTH_KEY := $(call key,design,floorplan,,design.json $(PEC_RTL))
+# only the top and the source list of design.json key synthesis, not the bench
+DESIGN_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(d["top"], *d["files"])')
+SYNTH_KEY := $(call key,design,floorplan,$(DESIGN_SOURCES),$(PEC_RTL))
 FLOORPLAN_KEY := $(call key,floorplan,placement,$(SYNTH_KEY),flow/pec_func.sdc flow/sdc_check.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl)
 PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl flow/place_repair.tcl)
 CTS_KEY := $(call key,clock tree,routing,$(PLACE_KEY),flow/macro_clocks.tcl flow/clock.tcl)
@@ -156,7 +158,7 @@ schedule:
 	grep -q '^SCHEDULE FAIL' $(LOGS)/schedule_bad.log
 
 bench:
-	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/bench
+	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 tests:
 	$(PYTHON) -m pytest -q tests
