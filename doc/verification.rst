@@ -631,10 +631,10 @@ Limits of the bench
   of a short tile. It covers the commit, the load toggle and the clear
   toggle of that tile, but not every cycle of a long tile.
 
-Scan, reset and schedule checks
--------------------------------
+Scan, reset, schedule and clock checks
+--------------------------------------
 
-Three scripts check what neither the bench nor sign-off looks at. Each
+Four scripts check what neither the bench nor sign-off looks at. Each
 prints one verdict line and returns non-zero when it fails, and each has a
 bad input in ``tests/cases`` that it must reject.
 
@@ -770,6 +770,53 @@ pipeline is 14 cycles, and the wait is counted in the interpolation stalls
 of the cycle budget. The run takes about 2 minutes, most of it in the
 Verilator build. The bad input is the plusarg ``+update_cycles=13``
 (``PEC_SCHEDULE_ARGS``), which must fail.
+
+Clock trees
+~~~~~~~~~~~
+
+``scripts/clock_check.tcl`` holds both trees to the clock figures of the
+specification (Clocking). It reads the database with the tree built
+(``PEC_ODB``) at the slow corner with the functional constraints and
+propagated clocks, and takes wire parasitics from a SPEF file
+(``PEC_SPEF``) or, without one, estimates them from placement. For each
+clock it collects the clock pin arrival of every register, and gives the
+mean insertion delay, the spread from the earliest to the latest register
+and the offset between the two means. For each SRAM it follows every output
+through repair buffers to the registers that capture it, and compares the
+macro's clock pin with the mean arrival of those read registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Tree of run cts_2 (placement estimate)
+   * - ``core_clk`` insertion, min / mean / max
+     - mean 4.0 ns
+     - 3.103 / 3.316 / 3.636 ns (11,401 registers)
+   * - ``core_clk`` spread
+     - 1.0 ns
+     - 0.533 ns
+   * - ``cfg_clk`` insertion, min / mean / max
+     - mean 4.0 ns
+     - 3.247 / 3.378 / 3.718 ns (326 registers)
+   * - ``cfg_clk`` spread
+     - 1.0 ns
+     - 0.471 ns
+   * - ``cfg_clk`` mean against ``core_clk`` mean
+     - 0.25 ns
+     - +0.062 ns
+   * - SRAM clock pin against its read registers
+     - 0.5 ns
+     - 0.296 ns at most (CB1), 64 or 16 registers each
+
+The figures are from ``build/p8/cts.odb`` at commit ee5ec18 (the same
+tree as run cts_2 at commit 1abf457, which the rebuild repeated exactly).
+The bad input ``tests/cases/clock_late_sram.tcl`` (``PEC_EDIT``) puts three
+delay cells in front of SB0's clock pin, and the check then fails with SB0
+clocked 2.757 ns after its read registers. ``make clock-check`` runs both on
+the tree stage, and ``make signoff`` runs the check again on the final
+database with the slow corner's extracted parasitics.
 
 Coverage
 ~~~~~~~~

@@ -12,6 +12,17 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# Outline fixed at RTL freeze: 46% utilization and 3:1 (specification, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 6060111
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.99
+max = 3.01
+
 [[mode]]
 name = "func"
 sdc = ["flow/pec_func.sdc"]
