@@ -111,6 +111,7 @@ check-floorplan: $(PLACE_STAMP)
 	grep -q 'port shot_in_valid is on the south edge' $(LOGS)/check_floorplan_bad.log
 	grep -q 'is MX, planned R0' $(LOGS)/check_floorplan_bad.log
 	grep -q 'database routes signals up to level' $(LOGS)/check_floorplan_bad.log
+	grep -q 'net shot_in_valid is routed on TopMetal1' $(LOGS)/check_floorplan_bad.log
 	grep -q 'FLOORPLAN FAIL' $(LOGS)/check_floorplan_bad.log
 
 # placed layout and congestion pictures for the run records

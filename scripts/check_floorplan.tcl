@@ -235,14 +235,24 @@ set top_layer [$block getMaxRoutingLayer]
 if {$top_layer > [[$tech findLayer Metal5] getRoutingLevel]} {
   fail "database routes signals up to level $top_layer, above Metal5"
 }
+set metal5 [[$tech findLayer Metal5] getRoutingLevel]
+set high_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer Metal5] getRoutingLevel]} {
-      fail "net [$net getName] is routed above Metal5"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+        && [[$decoder getLayer] getRoutingLevel] > $metal5} {
+      if {[incr high_nets] <= 10} {
+        fail "net [$net getName] is routed on [[$decoder getLayer] getName], above Metal5"
+      }
       break
     }
   }
+}
+if {$high_nets > 10} {
+  fail "$high_nets nets routed above Metal5 in all"
 }
 
 # scan chains
