@@ -374,17 +374,10 @@ its nearest free-running registers, driven from the same net. An SRAM is
 thus clocked at the level of its registers (3.20 to 3.31 ns in the trial,
 against a register mean of 3.16 ns at the slow corner).
 
-``flow/clock.tcl`` also mends what the tree builder leaves. Register pins
-more than 400 um from their leaf buffer get a buffer halfway along the
-wire, which keeps their slew low without making them later. The builder
-takes each clock gate as a single sink and left some of them at the end of
-leaf wires of 0.6 to 1.1 mm (up to 534 ps of slew at the typical corner
-against sign-off's 150 ps, run cts_2). A gate more than 400 um from its
-driver therefore gets a chain of buffers on the straight line to it, one
-every 400 um at most (14 gates in run cts_3). The tie cells of the SRAMs'
-BIST clock pins are moved beside their pins, since a 300 um tie wire
-already gave those pins 153 ps. A clock net with more than 8 loads is split
-into groups of 8, each behind a buffer.
+``flow/clock.tcl`` also mends two things the tree builder leaves. Register
+pins more than 400 um from their leaf buffer get a buffer halfway along
+the wire, which keeps their slew low without making them later. A clock net
+with more than 8 loads is split into groups of 8, each behind a buffer.
 
 Data moves between ``core_clk`` and ``cfg_clk`` registers on every second
 core edge, so both trees must reach their registers at the same time. The

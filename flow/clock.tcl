@@ -121,67 +121,6 @@ foreach net [$block getNets] {
   utl::info FLW 9125 "[llength $far] far clock pins of [$net getName] buffered"
 }
 
-# far clock gates
-# The tree builder takes each clock gate as one sink and can leave it at the
-# end of a leaf wire of 1 to 2 mm (SB1's read gate 1.1 mm from its leaf
-# buffer in run cts_2, 534 ps of slew at the typical corner against 150).
-# Each gate more than 400 um from its driver gets a chain of buffers of the
-# driver's kind, evenly spaced on the straight line to it, so no wire of the
-# chain is longer than 400 um.
-set far_gates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] driver_x driver_y
-  foreach term [$net getITerms] {
-    if {[[$term getMTerm] getName] ne "CLK" || ![string match sg13g2_*lgcp* [[[$term getInst] getMaster] getName]]} continue
-    lassign [[$term getInst] getLocation] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $reach} {
-      lappend far_gates [list $term $driver $distance]
-    }
-  }
-}
-foreach item $far_gates {
-  lassign $item term driver distance
-  set gate [$term getInst]
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$gate getLocation] x y
-  set segments [expr {int(ceil(double($distance) / $reach))}]
-  set net [$term getNet]
-  set label [regsub -all {\W} [$gate getName] _]_clock
-  $term disconnect
-  for {set stage 1} {$stage < $segments} {incr stage} {
-    set buffer [odb::dbInst_create $block [$driver getMaster] ${label}_$stage]
-    set output [odb::dbNet_create $block ${label}_${stage}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {$driver_x + ($x - $driver_x) * $stage / $segments}] \
-      [expr {$driver_y + ($y - $driver_y) * $stage / $segments}]
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  $term connect $net
-  utl::info FLW 9126 "[$gate getName] [expr {$distance / 1000}] um from its driver, [expr {$segments - 1}] buffers"
-}
-
-# tied clock pins
-# The BIST clock pins of the SRAMs are tied low, and the placer left some of
-# their tie cells 300 um away, which gives those clock pins 150 ps of slew at
-# the typical corner. Each such tie cell is moved beside its pin, and the
-# detailed placement below legalizes it.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach term [$inst getITerms] {
-    if {![string match *_CLK [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
-    set tie [[$term getNet] getFirstOutput]
-    if {$tie eq "NULL" || ![string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} continue
-    set box [$term getBBox]
-    [$tie getInst] setLocation [$box xMin] [$box yMin]
-  }
-}
-
 # clock nets over the fanout limit
 # On small gated nets the tree builder can drive all 16 buffers of its second
 # level from the root. Each run of 8 loads along x then gets a buffer of the
