@@ -33,6 +33,7 @@ PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl flo
 CTS_KEY := $(call key,clock tree,routing,$(PLACE_KEY),flow/macro_clocks.tcl flow/clock.tcl)
 ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/antenna.tcl flow/fill.tcl flow/antenna_route.tcl)
 FINISH_KEY := $(call key,finishing,end,$(ROUTE_KEY),)
+ECO_KEY := $(shell { echo $(FINISH_KEY); cat flow/eco.tcl; } | sha256sum | cut -c1-16)
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -40,8 +41,10 @@ PLACE_STAMP = $(STAMPS)/place-$(PLACE_KEY)
 CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
+ECO_STAMP = $(STAMPS)/eco-$(ECO_KEY)
+ECO_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/eco
 
-.PHONY: synth floorplan place cts route finish final early check-floorplan clock-check images routed-image scan-shift xcheck schedule bench tests ci signoff clean
+.PHONY: synth floorplan place cts route finish final eco early check-floorplan clock-check images routed-image scan-shift xcheck schedule bench tests ci signoff clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -50,6 +53,7 @@ cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)
 final: $(FINISH_STAMP)
+eco: $(ECO_STAMP)
 
 $(SYNTH_STAMP):
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -97,6 +101,20 @@ $(FINISH_STAMP): $(ROUTE_STAMP)
 	$(ORFS) do-finish do-gds > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	touch $@
+
+# ECO on the routed database, as the flow variant eco
+$(ECO_STAMP): $(FINISH_STAMP)
+	rm -f $(STAMPS)/eco-*
+	rm -rf $(ECO_RESULTS) $(BUILD)/orfs/logs/ihp-sg13g2/pec/eco $(BUILD)/orfs/reports/ihp-sg13g2/pec/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_in.sdc
+	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=final -j 2 --only parasitics --out $(BUILD)/eco_parasitics > $(LOGS)/eco_parasitics.log
+	{ PEC_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco run && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; } > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/eco.odb
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/eco.gds
 	touch $@
 
 # constraints and taps on the placed database
@@ -167,12 +185,12 @@ tests:
 ci: bench tests early check-floorplan xcheck schedule scan-shift
 
 # full sign-off of the routed block, then the checks that sign-off does not make
-signoff: $(FINISH_STAMP)
+signoff: $(ECO_STAMP)
 	status=0; \
 	signoff run signoff/pec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
-	PEC_ODB=$(BUILD)/final.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
-	PEC_ODB=$(BUILD)/final.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
-	PEC_ODB=$(BUILD)/final.odb PEC_SPEF=build/signoff/pec/parasitics/slow_1p08V_125C.spef \
+	PEC_ODB=$(BUILD)/eco.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
+	PEC_ODB=$(BUILD)/eco.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
+	PEC_ODB=$(BUILD)/eco.odb PEC_SPEF=build/signoff/pec/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit -threads 2 scripts/clock_check.tcl || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory xcheck schedule || status=1; \

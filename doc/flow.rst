@@ -328,11 +328,15 @@ Flow
    * - routing
      - layer adjustments for global routing (``flow/route.tcl``); antenna
        repair with a margin (``flow/antenna.tcl``); filler cells without
-       decap before detailed routing (``flow/fill.tcl``); detailed routing,
-       with neither the repair after global routing nor antenna rounds after
-       detailed routing (see Routing)
+       decap before detailed routing (``flow/fill.tcl``); the repair after
+       global routing; detailed routing and up to two antenna rounds with
+       the fillers out (``flow/antenna_route.tcl``)
    * - finishing
      - final report and GDS, without metal density fill
+   * - ECO
+     - slew, capacitance, setup and hold repaired on the routed database
+       against sign-off's own parasitics, then the changed nets routed again
+       (``flow/eco.tcl``, see ECO on the routed database)
 
 All OpenROAD steps run with 8 threads (``NUM_CORES``) and see the slow and
 the fast corner (``CORNERS``). Signals route on Metal2 to Metal5, with
@@ -442,13 +446,33 @@ global route against a ratio 20% below the limit (``flow/antenna.tcl``),
 since every round after detailed routing costs another routing pass.
 Filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``, no decap) are placed
 before detailed routing (``flow/fill.tcl``), so the router sees their
-rails. Two steps of the stock flow are skipped. The repair after global
-routing buffers the detours round SB1, and the incremental route after it
-stops with GRT-0232 (run ``route_1``). The antenna rounds after detailed
-routing find no site for their diodes among the fillers (DPL-0036, run
-``route_2``). Both come back once the passage under SB1 is wider and the
-fillers are taken out around the antenna rounds. The finishing stage writes the final database and the GDS, without metal
-density fill.
+rails. The repair after global routing runs as in the stock flow. Until run
+route_3 it was skipped, because it buffered the detours round SB1 and the
+incremental route after it stopped with GRT-0232 (run ``route_1``); with
+the shot buffers centred it adds about 200 buffers. The antenna rounds
+after detailed routing take the fillers out first, since the diodes found
+no site among them (DPL-0036, run ``route_2``), and put them back before
+the router mends the changed nets. The finishing stage writes the final
+database and the GDS, without metal density fill.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow times the block with its own wire estimates, which leave out the
+via resistance that sign-off counts. On the routed block of run route_4
+the flow read -0.03 ns and sign-off -0.68 ns of setup, with 60 slew and 16
+capacitance misses, all on long nets with many vias. So ``make eco`` runs a
+sign-off extraction of the final database (``signoff run --only
+parasitics`` with ``stage=final``) and repairs the block against those SPEF
+files in a session of its own (``flow/eco.tcl``, the flow variant
+``eco``). It reads the functional constraints as sign-off does, without the
+flow's 1.0 ns reserve, takes the fillers out, repairs slew and capacitance
+with a 20% margin, setup with 0.1 ns and hold with 0.05 ns, and legalizes
+only the new and changed cells, with every other cell locked. The wires of
+every net on a changed cell are removed, and the incremental global and
+detailed routes rebuild them. Antenna rounds, fillers, the final report and
+the GDS follow as in the flow. The result is ``eco.odb`` and ``eco.gds``,
+which sign-off judges (``stage = "eco"`` in ``signoff/pec.toml``).
 
 Checks
 ------
@@ -471,8 +495,11 @@ settings to this plan:
   chains, on that chain's clock.
 
 Its bad-input case, ``tests/cases/floorplan_swapped.tcl``, moves a shot
-link pin to the south edge and turns FB00 to face north, and the check
-must fail on both.
+link pin to the south edge, turns FB00 to face north, lets the database
+route up to TopMetal1 and draws one signal wire there, and the check must
+fail on each. The utilization target counts the placed netlist. On a
+routed database the check reads the clock trees, hold buffers and diodes
+as well, so it reports more (49.0% on route_4) and fails there.
 
 Status
 ------
@@ -531,13 +558,20 @@ command. Every build goes to ``build/``.
    * - ``make finish``
      - final database and GDS, ``build/pec/final.odb`` and
        ``build/pec/final.gds`` (``make final`` is the same)
+   * - ``make eco``
+     - the ECO on the routed database, ``build/pec/eco.odb`` and
+       ``build/pec/eco.gds``
+   * - ``make signoff``
+     - all of the above, the full sign-off and the own checks on the ECO's
+       database
    * - ``make early``
      - ``signoff run --early`` on the placed database
    * - ``make check-floorplan``
      - the floorplan check, and its bad-input case, which must fail
    * - ``make ci``
-     - the bench through ``signoff`` (lock, design, bench), the Python
-       tests, then ``place``, ``early`` and ``check-floorplan``
+     - the bench through ``signoff`` (lock, design, bench, coverage and
+       mutants), the Python tests, then ``place``, ``early``,
+       ``check-floorplan``, ``xcheck``, ``schedule`` and ``scan-shift``
    * - ``make signoff``
      - the whole flow to GDS, then ``signoff run signoff/pec.toml``
 

@@ -3,14 +3,16 @@ include = "signoff/pec.limits.toml"
 design = "design.json"
 patience = 3
 
-# build folder of the run being judged (make's BUILD)
+# build folder of the run being judged (make's BUILD), and its last stage
+# (eco after the ECO on the routed database, final before it)
 [vars]
 build = "build/pec"
+stage = "eco"
 
 [files]
 synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 # Outline fixed at RTL freeze: 46% utilization and 3:1 (specification, Floorplan)
 [[goal]]
