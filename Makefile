@@ -185,12 +185,12 @@ tests:
 ci: bench tests early check-floorplan xcheck schedule scan-shift
 
 # full sign-off of the routed block, then the checks that sign-off does not make
-signoff: $(ECO_STAMP)
+signoff: $(FINISH_STAMP)
 	status=0; \
 	signoff run signoff/pec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
-	PEC_ODB=$(BUILD)/eco.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
-	PEC_ODB=$(BUILD)/eco.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
-	PEC_ODB=$(BUILD)/eco.odb PEC_SPEF=build/signoff/pec/parasitics/slow_1p08V_125C.spef \
+	PEC_ODB=$(BUILD)/final.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
+	PEC_ODB=$(BUILD)/final.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
+	PEC_ODB=$(BUILD)/final.odb PEC_SPEF=build/signoff/pec/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit -threads 2 scripts/clock_check.tcl || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory xcheck schedule || status=1; \

@@ -472,7 +472,18 @@ only the new and changed cells, with every other cell locked. The wires of
 every net on a changed cell are removed, and the incremental global and
 detailed routes rebuild them. Antenna rounds, fillers, the final report and
 the GDS follow as in the flow. The result is ``eco.odb`` and ``eco.gds``,
-which sign-off judges (``stage = "eco"`` in ``signoff/pec.toml``).
+which sign-off judges with ``-D stage=eco``.
+
+The first trial (run eco_1) mended hold (from -0.055 ns on 42 endpoints to
+none) and most capacitance misses (16 to 5), but setup came out at -1.245
+ns on 1,009 endpoints against -0.676 ns on 158 before. Its repair had read
++0.10 ns. The new fanout buffers of the electrical repair were
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells driving 176 and 202 fF over
+long routed nets, which the estimate without via resistance had taken for
+short. The script now keeps those two sizes out of the repair and asks for
+0.3 ns of setup margin. Until an ECO improves on the routed block,
+``make signoff`` judges the final database of the flow (``stage =
+"final"``), and ``make eco`` stays a separate target.
 
 Checks
 ------
@@ -504,33 +515,38 @@ as well, so it reports more (49.0% on route_4) and fails there.
 Status
 ------
 
-Run ``place_3`` placed the retimed RTL (commit 2df0b7a), and the CI
-placement of commit 22aac0d gives the same figures. They are at the slow
-corner with placement parasitics and ideal clocks, read in the functional
-mode:
+Run route_4 rebuilt the block from an empty build folder at commit ee5ec18
+(RTL of commit 2df0b7a) and took it to GDS in about 85 minutes on 8
+threads. Placement and clock figures are at the slow corner. The routed
+figures are those of sign-off (run signoff_2).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Placed
-   * - utilization (cells and macros over the core)
-     - 46.4%
-   * - setup WNS, TNS
-     - -0.116 ns, -0.38 ns
-   * - output stage slack, interpolator and updater (1.0 ns reserve)
-     - 0.79 ns, 0.32 ns
-   * - ``signoff run --early``
-     - lock, sdc, constrained and exceptions pass
-   * - floorplan check
-     - pass, chains of 1,419 to 1,426 registers and one of 326
+     - Result
+   * - utilization, placed (cells and macros over the core)
+     - 46.2%
+   * - setup WNS and TNS after placement, placement parasitics
+     - -0.181 ns, -3.855 ns
+   * - output stage slack after placement, interpolator and updater (1.0 ns
+       reserve)
+     - 0.495 ns, 0.198 ns
+   * - clock insertion, core_clk and cfg_clk mean, after the tree
+     - 3.316 ns and 3.378 ns, spread 0.533 and 0.471 ns
+   * - global-route overflow
+     - 0
+   * - detailed-route violations, antenna nets
+     - 0, 0
+   * - routed setup, slow corner (sign-off)
+     - -0.676 ns, 158 of 24,129 endpoints
+   * - routed hold, fast corner (sign-off)
+     - -0.055 ns, 42 endpoints
+   * - slew and capacitance misses, slow corner (sign-off)
+     - 60 and 16 pins
 
-The clock tree of that placement fixed hold and left -0.33 ns of setup in
-the flow's view, the worst at the shot buffers' read registers. The global
-route has no overflow, but without the repair after it the flow reads -4.88
-ns of setup and 324 slew misses on nets stretched round SB1 (run
-``route_2`` in ``runs/``). The detailed route converged to 9 violations.
-The sign-off results of the routed block are in ``signoff/pending``.
+What is still open is listed in ``signoff/pending`` and in the run record
+``runs/routed_signoff.rst``.
 
 Build and test
 --------------
@@ -562,7 +578,7 @@ command. Every build goes to ``build/``.
      - the ECO on the routed database, ``build/pec/eco.odb`` and
        ``build/pec/eco.gds``
    * - ``make signoff``
-     - all of the above, the full sign-off and the own checks on the ECO's
+     - the flow to GDS, the full sign-off and the own checks on the final
        database
    * - ``make early``
      - ``signoff run --early`` on the placed database

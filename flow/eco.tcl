@@ -42,8 +42,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # electrical and timing repair
+# The nets that the repair changes are timed with estimates that leave out
+# the via resistance, so its new buffers are kept strong and setup gets a
+# wide margin. In run eco_1 two sg13g2_buf_1 and sg13g2_buf_2 fanout
+# buffers drove 176 and 202 fF and took setup from -0.68 to -1.24 ns.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # legalise only what changed

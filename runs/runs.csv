@@ -21,3 +21,9 @@ route_2,22aac0d,global route,-4.88,-1123.5,not read,0,not run,not read,"repair a
 route_2_drt,22aac0d,detailed route (failed),not read,not read,not read,0,9,not read,"30,690 to 9 violations in six iterations (52 min, 8 threads, 8.2 GB), then DPL-0036 in the post-route antenna repair: fillers leave diodes no site"
 route_3,7398448,detailed route,not read,not read,not read,0,9,not read,"from route_2's global route, 14 threads, 37 min, 9.7 GB; 6 Metal2 spacing and 3 shorts left; 48 antenna nets; no post-route antenna rounds"
 signoff_1,b4e4f4a,sign-off (partial),-7.532,not read,-0.438,0,9,not read,"route_3 database; func slow setup 1,116 endpoints listed, fast hold 195; antenna 48 nets; gatesim, equiv, rtl, crossings, structure (after allows), grid, placement, macros, power pass; electrical 470 slew and 166 capacitance pins; drc, lvs, routing, ir not finished"
+place_5,1abf457,detailed placement,-0.181,-3.855,not read,not run,not run,2712000,"coarse banks flat at the east end, shot buffers centred in height, 528 SRAM read registers moved beside their pins; slow corner, placement parasitics, functional view; output stages 0.495 ns (interpolator) and 0.198 ns (updater); 46.2% utilization; rebuilt from a clean build at ee5ec18 (build p8) with the same figures"
+cts_2,1abf457,clock tree,not read,not read,not read,not run,not run,2849000,"place_5 database; 1,237 hold buffers; own clock check passes (core_clk 3.103/3.316/3.636 ns, cfg_clk +0.062 ns, every SRAM within 0.3 ns of its read registers); the p8 rebuild repeated it exactly"
+route_4,ee5ec18,GDS,-0.03,-0.03,not read,0,0,2882000,"clean rebuild (build p8, 8 threads): global route 14 min, zero overflow, repair after global routing 27 + 181 buffers and 7 hold buffers (flow view -0.083 ns); detailed route 39 min with one antenna round, 0 violations, 0 antenna nets; flow view after finish -0.03 ns"
+route_5,a9d794f,global route (failed),-0.320,not read,not read,0,not run,not read,"cts_2 plus buffer chains to 10 far clock gates; repair after global routing ended at -0.320 ns (flow view) and its incremental route stopped with GRT-0116; change withdrawn"
+signoff_2,a9d794f,sign-off,-0.676,-11.05,-0.055,0,see record,2882000,"full run on route_4, both modes, slow/typ/fast; 158 setup and 42 hold endpoints; 60 slew and 16 capacitance pins; cfg_clk port skew 0.502 ns; antenna, routing, lvs, ir and the SDC checks pass"
+eco_1,02e7659,ECO and GDS,-1.245,-364.6,pass,0,0,not read,"repair against sign-off's SPEF of route_4: 42 + 254 hold buffers, 45 resized, 2,995 nets routed again, no antenna net; sign-off (signoff_3, partial, stopped in the DRC): hold clean, 5 capacitance and 43 slew pins, setup worse through new sg13g2_buf_1/buf_2 fanout buffers; not used"

@@ -3,11 +3,11 @@ include = "signoff/pec.limits.toml"
 design = "design.json"
 patience = 3
 
-# build folder of the run being judged (make's BUILD), and its last stage
-# (eco after the ECO on the routed database, final before it)
+# build folder of the run being judged (make's BUILD), and its stage
+# (final, or eco for the database after the ECO on the routed block)
 [vars]
 build = "build/pec"
-stage = "eco"
+stage = "final"
 
 [files]
 synth = "$build/synth.v"

@@ -1,0 +1,192 @@
+Routed block after the first sign-off (runs place_5 to signoff_2)
+=================================================================
+
+Run signoff_1 on the routed block of route_3 found setup 7.53 ns short on
+1,116 endpoints, 470 slew and 166 capacitance misses and 48 antenna nets.
+Three causes stood behind most of it.
+
+* The convolution lanes did not fit in the 360 um channel between the
+  upright coarse banks. The placer split them on both sides of CB0, and
+  their nets to the CB0 write data went round the macro (worst path from a
+  lane's carry register to ``cb0_wdata``).
+* The passage under SB1 was 100 um high, and its horizontal tracks ran out
+  once the repair after global routing buffered the nets between the loader
+  channel and the band (GRT-0232 in run route_1). So that repair was
+  skipped, and the slew and capacitance misses stayed.
+* The placer pulled some SRAM read registers towards their loads on the far
+  side of the macro (SB1's read register of bit 50 sat 300 um east of its
+  pin, 670.7 fF on ``A_DOUT[50]``).
+
+The post-route antenna repair had also been skipped, since the fillers left
+its diodes no site (DPL-0036 in run route_2).
+
+Fixes
+-----
+
+The coarse banks now lie flat at the east end, CB0 on the north edge and
+CB1 mirrored on the south edge, with their pins facing each other across
+1,120 um of open core, so that the lanes, the reducer and the interpolator
+reach both from one area. The shot buffers are centred in height, which
+leaves about 300 um above and below SB1. After global placement
+``flow/place.tcl`` moves each of the 528 registers that an SRAM output
+feeds to 22 um outside its pin edge (FLW-9112). The repair after global
+routing is on again, and ``flow/antenna_route.tcl`` runs up to two antenna
+rounds after detailed routing with the fillers taken out and put back.
+
+Placement (place_5, slow corner, placement parasitics, functional view)::
+
+   worst slack max -0.181
+   tns max -3.855
+   utilization 46.2% (cells 1.764 mm2, macros 0.948 mm2, core 5.875 mm2)
+
+Route_4 is the rebuild of the same flow from an empty build folder at
+commit ee5ec18 (8 threads). Placement and the clock tree came out exactly
+as in place_5 and cts_2. The global route has no overflow, and the repair
+after it now runs:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          453678        226273           49.88%             0 /  0 /  0
+   Metal3          965781        415525           43.02%             0 /  0 /  0
+   Metal4         1120528        192688           17.20%             0 /  0 /  0
+   Metal5         1558513        165398           10.61%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 27 buffers in 29 nets.
+   [INFO RSZ-0040] Inserted 181 buffers.
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+
+The detailed router went from 28,532 violations to none in 39 minutes
+(9.4 GB), including one antenna round that repaired the last antenna net.
+The flow's own view after the final report is -0.03 ns, with the output
+stages held 1.0 ns short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - synthesis and floorplan
+     - 3
+   * - placement
+     - 13
+   * - clock tree
+     - 7
+   * - global route and repair
+     - 14
+   * - detailed route and antenna round
+     - 39
+   * - final report and GDS
+     - 8
+
+Sign-off (run signoff_2)
+------------------------
+
+``signoff run signoff/pec.toml -D build=build/p8 -j 6 --record`` judged the
+final database of route_4 in full, in both modes at the slow, typical and
+fast corners, at commit a9d794f. Against signoff_1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff_1 (route_3, partial)
+     - signoff_2 (route_4, full)
+   * - slack, func setup, slow
+     - -7.53 ns, 1,116 endpoints
+     - -0.676 ns, 158 endpoints, TNS -11.05 ns
+   * - slack, hold, fast
+     - -0.44 ns, 195 endpoints
+     - -0.055 ns, 42 endpoints
+   * - electrical, slow
+     - 470 slew, 166 capacitance pins
+     - 60 slew, 16 capacitance pins
+   * - antenna
+     - 48 nets, ratio up to 479.9
+     - pass
+   * - routing
+     - not finished
+     - pass, 6 of 6
+   * - clocks
+     - not finished
+     - 15 of 16, cfg_clk port skew 0.502 ns against 0.5
+   * - lvs, ir, sdc, constrained, exceptions
+     - not finished
+     - pass
+   * - bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+       structure, placement, macros, grid, power, parasitics, corners
+     - pass (bench, coverage and mutants in CI)
+     - pass
+   * - size
+     - 104,720 cells
+     - 104,720 cells
+
+The worst setup path is now one of many small ones. It runs from
+``sb_select`` through a ``sg13g2_buf_1`` repair buffer on 240 fF (1.51 ns
+slew) and a ``nand2b_2`` on 319 fF to ``accumulator.head_dose[2]``::
+
+   8  240.1581    1.5094    1.1495    4.9893 ^ place43651/X (sg13g2_buf_1)
+   2  319.1839    1.5632    1.3401    7.4180 v _240206_/Y (sg13g2_nand2b_2)
+   2  144.4572    2.1714    1.8372    9.2553 ^ _240208_/Y (sg13g2_o21ai_1)
+                                     -0.6759   slack (VIOLATED)
+
+The flow read -0.03 ns on the same block. Sign-off extracts with 20 ohm
+per via and the kit's own rules, and the flow's wire estimates leave the
+via resistance out, so long nets with many vias come out slower at
+sign-off. The worst slew pins are SB1's address and mask inputs (A_ADDR[8]
+1.442 ns against 0.595) and its read registers' outputs (sb1.rdata[31]
+473.6 fF against 300).
+
+The own checks on the same database: the scan shift passes on all nine
+chains. The floorplan check fails on utilization alone (49.0%, with the
+clock trees, hold buffers and diodes counted), since it holds the routed
+database to the placed target. The clock check with sign-off's slow-corner
+parasitics fails on CB1 and FB10, clocked 0.572 and 0.571 ns after their
+read registers. Those registers sit behind the read clock gates on the
+2 mm leaf net ``clknet_leaf_3_core_clk`` and arrive at 2.52 ns, against a
+core_clk mean of 3.00 ns.
+
+Clock-gate chains in the tree (run route_5, withdrawn)
+------------------------------------------------------
+
+An estimate on the tree of cts_2 gave the clock pins of the SRAM read gates
+up to 534 ps of slew at the typical corner (sign-off's limit is 150 ps),
+because the tree builder takes a clock gate as one sink and left some at
+the end of 0.6 to 1.1 mm of leaf wire. A chain of buffers to every gate
+more than 400 um from its driver brought all of them under 120 ps in the
+estimate. With that tree (commit a9d794f) the repair after global routing
+ended at -0.320 ns instead of -0.083 ns, and its incremental route
+stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Sign-off of route_4 then passed clock slew on the routed block anyway, so
+the change was withdrawn (commit d8dbc95).
+
+ECO against sign-off's parasitics (run eco_1)
+---------------------------------------------
+
+``make eco`` (``flow/eco.tcl``) read the SPEF files of a sign-off
+extraction of route_4 and repaired the block in the functional view::
+
+   worst slack max -0.68
+   worst slack min -0.06
+   [INFO RSZ-0038] Inserted 42 buffers in 104 nets.
+   [INFO RSZ-0051] Resized 45 instances: 45 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 254 hold buffers.
+   [INFO FLW-9130] 2995 nets to route again
+
+The detailed router cleared the changed nets in five iterations, and two
+antenna rounds left no antenna net. Sign-off of that database (run
+signoff_3, stopped during the DRC, so partial) found hold clean, 5
+capacitance and 43 slew pins, and a new recovery miss of -0.054 ns on 8
+endpoints in the shift mode, but setup at -1.245 ns on 1,009 endpoints
+(TNS -364.6 ns). The repair had read +0.10 ns. Its new fanout buffers,
+timed with estimates without via resistance, were small cells on long
+routed nets::
+
+   8  175.9477    1.1090    0.9233    5.5383 ^ fanout50194/X (sg13g2_buf_1)
+   8  201.8634    0.6411    0.5927   11.2542 ^ fanout50191/X (sg13g2_buf_2)
+
+The ECO is not used, and ``make signoff`` judges the flow's final
+database. The script now keeps ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out
+of the repair and asks for 0.3 ns of setup margin (run eco_2 below).

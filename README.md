@@ -9,64 +9,78 @@ nine SRAMs.
 
 ![Routed layout](runs/pec_routed.png)
 
-The picture is the routed block of run route_3 (RTL of commit 2df0b7a, placement place_3) in the 4263.84 x 1421.28
-um die: the nine SRAMs in light green, Metal2 to Metal5 wiring, shot link pins at the north-west, corrected link at
-the south-west and AXI4-Lite at the west end. It is `make routed-image`, a reduced copy of the flow's final routing
-picture. The placed picture coloured by unit is in [runs/README.rst](runs/README.rst).
+The picture is the routed block of run route_4 (RTL of commit 2df0b7a, flow of commit ee5ec18) in the 4263.84 x
+1421.28 um die: the nine SRAMs in light green, with the fine banks along the middle of both long edges, the coarse
+banks flat at the east end, and the shot buffers and WD upright at the west end. Shot link pins are at the north-west,
+the corrected link at the south-west and AXI4-Lite at the west end. It is `make routed-image`, a reduced copy of the
+flow's final routing picture. The placed picture coloured by unit is in [runs/README.rst](runs/README.rst).
 
 The plan is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the test plan in [doc/verification.rst](doc/verification.rst), the flow in
 [doc/flow.rst](doc/flow.rst), the integration notes in [doc/integration.rst](doc/integration.rst) and the review
 table in [doc/design_review.rst](doc/design_review.rst).
 
+## RTL freeze
+
+The RTL is frozen at commit 2df0b7a. No RTL file has changed since, and the full sign-off of the routed block (run
+signoff_2) called for no RTL change. Utilization counts the placed standard cells (scan registers, placement repair
+buffers and ties included, fillers and taps aside) and the macros over the core. The frozen netlist places 1.764 mm2
+of cells and 0.948 mm2 of macros, and 46% at 3:1 gives the outline below (specification, Floorplan). It is fixed in
+`flow/config.mk` and held by goals on the die area and aspect in `signoff/pec.toml`.
+
+| | Width (um) | Height (um) | Area (mm2) |
+|---|---|---|---|
+| die | 4,263.84 | 1,421.28 | 6.060 |
+| core, origin (31.68, 11.34) | 4,200.48 | 1,398.60 | 5.875 |
+
 ## Targets and results
 
 | Target | Goal | Result | Where |
 |---|---|---|---|
-| Bench, bit-exact against the model | 11 runs pass | 11 of 11 pass | `signoff --only design,bench`, commit e042193 |
+| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items) | run signoff_2 at commit a9d794f |
 | Longest workload tile (bench_tile_cycles) | at most 5,000 | 4,864 cycles | workload run, commit e042193 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `make ci` from a clean clone, commit 22aac0d |
-| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | `signoff --only coverage`, commit e042193 |
-| Logic cells (buffers and ties aside) | about 32,000 (limit file 64,000, size check 96,000) | 80,880 (Yosys with ABC's default script); 104,725 in the flow's synthesis with ABC's delay script | `scripts/synth_count.sh`, run place_3 |
-| LANES | 3 to 6, nearest 32,000 cells | 4, the only value the schedule accepts | specification, Lane count |
-| Placed setup WNS, slow corner | no worse than -0.42 ns | -0.116 ns, TNS -0.38 ns | run place_3 (RTL 2df0b7a) and the CI placement of commit 22aac0d, same figures, `scripts/placed_timing.tcl` |
-| Output stage reserve, slow corner | 1.0 ns each | interpolator 0.79 ns, updater 0.32 ns after placement | run place_3 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | run signoff_2; survivors in doc/verification.rst, Mutants |
+| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | run signoff_2 |
+| Logic cells (buffers and ties aside) | about 32,000 (limit file 64,000, size check 96,000) | 104,720 in the flow's synthesis | run signoff_2, pending |
+| Placed setup WNS, slow corner | no worse than -0.42 ns | -0.181 ns, TNS -3.855 ns | run place_5 and its rebuild route_4, `scripts/placed_timing.tcl` |
+| Output stage reserve, slow corner | 1.0 ns each | interpolator 0.495 ns, updater 0.198 ns after placement | run place_5 |
 | Update path | 14 cycles | 14 cycles less the wait at the head, for every shot | `make schedule` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
-| Utilization (cells and macros over the core) | 46% | 46% placed | run place_3 |
-| Outline | 3:1 | die 4263.84 x 1421.28 um (3:1, 6.06 mm2), core 4200.48 x 1398.60 um | `flow/config.mk` |
-| Scan | 8 core chains and 1 cfg chain | 7 x 1,426, 1 x 1,419 and 326 registers (all 11,727 scan registers), shift passes at 40 ns | `make scan-shift` in `make ci` from a clean clone, commit 22aac0d |
-| Global route overflow | 0 | 0 | run route_2, RTL 2df0b7a |
-| Detailed route | no violation | 9 on Metal2 (6 spacing, 3 shorts), 48 nets over the antenna ratio | run route_3, commit 7398448 |
-| Setup after global route (flow view) | met | -4.88 ns, 324 slew misses, repair after global routing skipped | run route_2 |
-| Routed setup and hold, func mode (sign-off) | met at slow and fast | setup -7.53 ns (slow), hold -0.44 ns (fast) | run signoff_1, partial |
-| Sign-off | SIGNOFF PASS | not signed off; gatesim, equiv, rtl, crossings, structure, grid, placement, macros, power, parasitics and corners pass; size, antenna, slack and electrical fail; drc, lvs, routing, ir, clocks and the SDC checks unfinished | run signoff_1, runs/signoff_first_pass.rst |
+| Utilization (placed cells and macros over the core) | 46% | 46.2% placed; 49.0% routed with clock trees, hold buffers and diodes | run route_4, `scripts/check_floorplan.tcl` |
+| Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, goals pass in run signoff_2 |
+| Scan | 8 core chains and 1 cfg chain | 7 x 1,426, 1 x 1,419 and 326 registers, shift passes at 40 ns on the final database | run route_4, `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | after the tree: 3.316 / 3.378 ns, 0.533 / 0.471 ns, 0.062 ns, 0.296 ns (pass); routed: CB1 and FB10 0.57 ns (fail) | run route_4, `scripts/clock_check.tcl`, pending |
+| Global route overflow | 0 | 0 | run route_4 |
+| Detailed route | no violation | 0 violations, 0 antenna nets | run route_4 |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | setup -0.676 ns on 158 endpoints (slow), hold -0.055 ns on 42 (fast) | run signoff_2, pending |
+| Sign-off | SIGNOFF PASS | not signed off; see below | run signoff_2, runs/routed_signoff.rst |
 
 ## Closed and open
 
-Closed: the specification with the tile schedule, the update path stage by stage, stated outcomes and floorplan;
-the bit-exact reference model and its case files; the full RTL at LANES = 4, retimed so that placed setup is
-within the issue's bound; the testbench from the specification, passing every run bit-exact with the workload under
-the 5,000-cycle limit; mutants and coverage; the constraints by mode; the flow through placement in CI, and the
-clock tree, global and detailed routing, fill and GDS as make stages; own checks for the floorplan, scan shift,
-reset state and schedule, each with a bad input.
+Closed: the specification with the tile schedule, the update path stage by stage, stated outcomes and floorplan; the
+bit-exact reference model and its case files; the full RTL at LANES = 4, frozen; the testbench from the specification,
+passing every run bit-exact with the workload under the 5,000-cycle limit, with every mutant over all modules caught;
+the constraints by mode; the flow from RTL to GDS as hash-keyed make stages, rebuilt from an empty build folder with
+zero overflow, no router violation and no antenna net; the full sign-off of that block in both modes at every corner
+(run signoff_2), where lock, design, structure, bench, coverage, mutants, crossings, equiv, rtl, gatesim, placement,
+macros, grid, routing, antenna, lvs, ir, power, parasitics, corners, sdc, constrained and exceptions pass; own checks
+for the floorplan, scan shift, reset state, schedule and clock trees, each with a bad input.
 
-Open:
+Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- The design is not signed off. A first sign-off of the routed block ran in parts and did not finish; what failed is
-  in [signoff/pending](signoff/pending) and runs/signoff_first_pass.rst.
-- Routed timing misses badly (setup -7.53 ns, hold -0.44 ns), because the repair after global routing is skipped:
-  its incremental route stopped with GRT-0232 on the detours round SB1. The floorplan needs a wider passage under SB1
-  and the convolution lanes nearer the coarse banks.
-- 48 nets break the antenna ratio, since the post-route antenna rounds find no site among the fillers.
-- The flow's synthesis has 104,720 cells, above the size check's 96,000. ABC's area script gives 82,680 but misses
-  placed setup by 1.09 ns (run place_4).
-- The output stages keep 0.79 and 0.32 ns of setup slack after placement, short of the 1.0 ns reserve.
-- The core Metal5 stripes of the planned grid are not in the floorplan yet (runs/pdn_metal5_restored.rst). The
-  static IR drop has not been read.
-- No own check yet for register skew and insertion delay. The update path has no clock gates of its own.
-- Two mutants in the updater's low arithmetic bits survive (doc/verification.rst, Mutants).
-- RTL freeze is not declared.
+- The design is not signed off.
+- Routed timing: setup -0.676 ns on 158 endpoints at the slow corner and hold -0.055 ns on 42 at the fast corner, with
+  60 slew and 16 capacitance misses. The flow repairs against wire estimates without via resistance and reads -0.03
+  ns. The first ECO against sign-off's parasitics (run eco_1) mended hold but lost setup, and is not used.
+- Port skew of cfg_clk 0.502 ns against 0.5 at the AXI4-Lite write response register.
+- The clock check on the routed block: CB1 and FB10 are clocked 0.57 ns after their read registers, against 0.5.
+- The flow's synthesis has 104,720 cells, above the size check's 96,000.
+- The output stages keep 0.495 and 0.198 ns of setup slack after placement, short of the 1.0 ns reserve.
+- The routed database counts 49.0% utilization in the floorplan check, which holds it to the placed target.
+- Three control mutants (never-reset read enables, an idle SRAM read register) survive without a test, since no port
+  can see them (doc/verification.rst, Mutants).
+- The core Metal5 stripes of the planned grid are not in the floorplan (runs/pdn_metal5_restored.rst); the static IR
+  drop passes without them.
 
 ## Tools
 
@@ -78,7 +92,7 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
     make ci
 
-`.ci/run` installs what is missing and calls it: the bench and mutants through `signoff`, the model tests, the
-flow through placement, `signoff run --early` on the placed database, the floorplan check, and the reset-state,
+`.ci/run` installs what is missing and calls it: the bench, coverage and mutants through `signoff`, the model tests,
+the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the reset-state,
 schedule and scan shift checks, each with its bad-input case. `make signoff` builds the routed block and runs the
-full sign-off and the own checks on it; it runs outside CI.
+full sign-off and the own checks on it; it runs outside CI and takes about four hours, most of it in the DRC.
