@@ -480,8 +480,10 @@ ns on 1,009 endpoints against -0.676 ns on 158 before. Its repair had read
 +0.10 ns. The new fanout buffers of the electrical repair were
 ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells driving 176 and 202 fF over
 long routed nets, which the estimate without via resistance had taken for
-short. The script now keeps those two sizes out of the repair and asks for
-0.3 ns of setup margin. Until an ECO improves on the routed block,
+short. With those two sizes kept out and 0.3 ns of setup margin (run
+eco_2) setup came to -0.416 ns on 196 endpoints, but 169 recovery paths of
+the reset in the shift mode, which the ECO does not time, now miss by up to
+0.648 ns. Until an ECO improves on the routed block,
 ``make signoff`` judges the final database of the flow (``stage =
 "final"``), and ``make eco`` stays a separate target.
 

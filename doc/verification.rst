@@ -818,6 +818,14 @@ clocked 2.757 ns after its read registers. ``make clock-check`` runs both on
 the tree stage, and ``make signoff`` runs the check again on the final
 database with the slow corner's extracted parasitics.
 
+On the routed block of run route_4, with sign-off's slow-corner parasitics,
+the insertion delays are 2.997 ns (core_clk, spread 0.690 ns) and 2.774 ns
+(cfg_clk, spread 0.592 ns), 0.224 ns apart, which passes. CB1 and FB10 fail,
+clocked 0.572 and 0.571 ns after their read registers. Those registers hang
+behind the read clock gates on a 2 mm leaf net. After the tree, with the
+placement estimate, the same pairs were 0.296 and 0.103 ns apart. The miss
+is listed in ``signoff/pending``.
+
 Coverage
 ~~~~~~~~
 

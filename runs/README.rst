@@ -8,7 +8,8 @@ overflow, DRC count and the design area (cells and macros). Each record
 figures before and after.
 
 The pictures come from ``make images`` (``flow/images.tcl`` and
-``flow/images.py``) on the placed database of run ``place_3`` (see below).
+``flow/images.py``) on the placed database of run ``place_5``
+(``routed_signoff.rst``).
 ``pec_placed.png`` colours the registers by unit (accumulator red, coarse
 unit green, interpolator purple, updater orange, streamer cyan, loader blue,
 configuration pink) and draws the other cells light grey.

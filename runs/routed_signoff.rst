@@ -190,3 +190,50 @@ routed nets::
 The ECO is not used, and ``make signoff`` judges the flow's final
 database. The script now keeps ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out
 of the repair and asks for 0.3 ns of setup margin (run eco_2 below).
+
+Second ECO trial (run eco_2)
+----------------------------
+
+With those two buffer sizes kept out and a setup margin of 0.3 ns, the
+repair resized 87 cells, added the same 42 buffers and 254 hold buffers,
+and 3,095 nets were routed again without a router violation or antenna net.
+Sign-off of that database, run with ``--only slack,electrical,clocks,
+antenna,routing -D stage=eco`` and so partial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_4 (signoff_2)
+     - eco_1
+     - eco_2
+   * - func setup, slow
+     - -0.676 ns, 158 endpoints, TNS -11.05
+     - -1.245 ns, 1,009 endpoints, TNS -364.6
+     - -0.416 ns, 196 endpoints, TNS -17.5
+   * - hold, fast
+     - -0.055 ns, 42 endpoints
+     - pass
+     - pass
+   * - recovery, shift, slow
+     - pass
+     - -0.054 ns, 8 endpoints
+     - -0.648 ns, 169 endpoints
+   * - slew and capacitance pins, slow
+     - 60 and 16
+     - 43 and 5
+     - 38 and 4
+   * - cfg_clk port skew
+     - 0.502 ns
+     - 0.505 ns
+     - 0.504 ns
+
+The worst setup endpoint is again ``accumulator.entry_data[979]``, where
+the repair had ended, and the reset pin's recovery paths in the shift mode
+now miss. The ECO repairs in the functional view only, with the scan
+enable held at 0, so nothing it changed was timed in the shift mode. That
+is the likely cause of the recovery misses, but the changed cells on those
+paths have not been read yet. Neither trial is used. The next one
+should time both modes and end with a second round on its own sign-off
+parasitics, since each round's changed nets are estimated without via
+resistance.

@@ -47,7 +47,7 @@ of cells and 0.948 mm2 of macros, and 46% at 3:1 gives the outline below (specif
 | Update path | 14 cycles | 14 cycles less the wait at the head, for every shot | `make schedule` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% | 46.2% placed; 49.0% routed with clock trees, hold buffers and diodes | run route_4, `scripts/check_floorplan.tcl` |
-| Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, goals pass in run signoff_2 |
+| Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, goals in `signoff/pec.toml` |
 | Scan | 8 core chains and 1 cfg chain | 7 x 1,426, 1 x 1,419 and 326 registers, shift passes at 40 ns on the final database | run route_4, `scripts/scan_shift.sh` |
 | Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | after the tree: 3.316 / 3.378 ns, 0.533 / 0.471 ns, 0.062 ns, 0.296 ns (pass); routed: CB1 and FB10 0.57 ns (fail) | run route_4, `scripts/clock_check.tcl`, pending |
 | Global route overflow | 0 | 0 | run route_4 |
@@ -71,7 +71,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 - The design is not signed off.
 - Routed timing: setup -0.676 ns on 158 endpoints at the slow corner and hold -0.055 ns on 42 at the fast corner, with
   60 slew and 16 capacitance misses. The flow repairs against wire estimates without via resistance and reads -0.03
-  ns. The first ECO against sign-off's parasitics (run eco_1) mended hold but lost setup, and is not used.
+  ns. Two ECO trials against sign-off's parasitics (runs eco_1 and eco_2) mended hold but lost setup or the reset
+  recovery in the shift mode, and are not used.
 - Port skew of cfg_clk 0.502 ns against 0.5 at the AXI4-Lite write response register.
 - The clock check on the routed block: CB1 and FB10 are clocked 0.57 ns after their read registers, against 0.5.
 - The flow's synthesis has 104,720 cells, above the size check's 96,000.
