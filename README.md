@@ -96,4 +96,4 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 `.ci/run` installs what is missing and calls it: the bench, coverage and mutants through `signoff`, the model tests,
 the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the reset-state,
 schedule and scan shift checks, each with its bad-input case. `make signoff` builds the routed block and runs the
-full sign-off and the own checks on it; it runs outside CI and takes about four hours, most of it in the DRC.
+full sign-off and the own checks on it; it runs outside CI and takes more than four hours, most of it in the DRC (over three hours in run signoff_2).
