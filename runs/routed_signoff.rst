@@ -82,8 +82,8 @@ Sign-off (run signoff_2)
 ------------------------
 
 ``signoff run signoff/pec.toml -D build=build/p8 -j 6 --record`` judged the
-final database of route_4 in full, in both modes at the slow, typical and
-fast corners, at commit a9d794f. Against signoff_1:
+final database of route_4 in both modes at the slow, typical and fast
+corners, at commit a9d794f. Every check but the DRC finished. Against signoff_1:
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +119,12 @@ fast corners, at commit a9d794f. Against signoff_1:
    * - size
      - 104,720 cells
      - 104,720 cells
+
+The DRC had not finished when the session ended. The kit's front, back,
+wells and four of its extra rule decks had finished with no violation, and
+two extra decks (extra0 and extra4, one core each) were still running after
+four hours. The goals and record checks had not reported either, and
+``runs/signoff.csv`` was not written.
 
 The worst setup path is now one of many small ones. It runs from
 ``sb_select`` through a ``sg13g2_buf_1`` repair buffer on 240 fF (1.51 ns

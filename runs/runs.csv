@@ -25,6 +25,6 @@ place_5,1abf457,detailed placement,-0.181,-3.855,not read,not run,not run,271200
 cts_2,1abf457,clock tree,not read,not read,not read,not run,not run,2849000,"place_5 database; 1,237 hold buffers; own clock check passes (core_clk 3.103/3.316/3.636 ns, cfg_clk +0.062 ns, every SRAM within 0.3 ns of its read registers); the p8 rebuild repeated it exactly"
 route_4,ee5ec18,GDS,-0.03,-0.03,not read,0,0,2882000,"clean rebuild (build p8, 8 threads): global route 14 min, zero overflow, repair after global routing 27 + 181 buffers and 7 hold buffers (flow view -0.083 ns); detailed route 39 min with one antenna round, 0 violations, 0 antenna nets; flow view after finish -0.03 ns"
 route_5,a9d794f,global route (failed),-0.320,not read,not read,0,not run,not read,"cts_2 plus buffer chains to 10 far clock gates; repair after global routing ended at -0.320 ns (flow view) and its incremental route stopped with GRT-0116; change withdrawn"
-signoff_2,a9d794f,sign-off,-0.676,-11.05,-0.055,0,see record,2882000,"full run on route_4, both modes, slow/typ/fast; 158 setup and 42 hold endpoints; 60 slew and 16 capacitance pins; cfg_clk port skew 0.502 ns; antenna, routing, lvs, ir and the SDC checks pass"
+signoff_2,a9d794f,sign-off (DRC unfinished),-0.676,-11.05,-0.055,0,not finished,2882000,"full run on route_4, both modes, slow/typ/fast; 158 setup and 42 hold endpoints; 60 slew and 16 capacitance pins; cfg_clk port skew 0.502 ns; antenna, routing, lvs, ir and the SDC checks pass"
 eco_1,02e7659,ECO and GDS,-1.245,-364.6,pass,0,0,not read,"repair against sign-off's SPEF of route_4: 42 + 254 hold buffers, 45 resized, 2,995 nets routed again, no antenna net; sign-off (signoff_3, partial, stopped in the DRC): hold clean, 5 capacitance and 43 slew pins, setup worse through new sg13g2_buf_1/buf_2 fanout buffers; not used"
 eco_2,147cf8e,ECO and GDS,-0.416,-17.5,pass,0,0,not read,"eco_1 with sg13g2_buf_1/buf_2 kept out and 0.3 ns setup margin: 42 + 254 hold buffers, 87 resized, 3,095 nets routed again, no antenna net; sign-off --only slack, electrical, clocks, antenna, routing: setup 196 endpoints, hold clean, 4 capacitance and 38 slew pins, recovery in shift -0.648 ns on 169 endpoints (new); not used"

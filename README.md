@@ -69,6 +69,9 @@ for the floorplan, scan shift, reset state, schedule and clock trees, each with 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
 - The design is not signed off.
+- The DRC of run signoff_2 had not finished when the session ended: after four hours two of the kit's extra rule
+  decks (extra0 and extra4, one core each) were still running. The front, back, wells and the other extra decks had
+  finished with no violation. The goals and record checks had not reported, and runs/signoff.csv is not written.
 - Routed timing: setup -0.676 ns on 158 endpoints at the slow corner and hold -0.055 ns on 42 at the fast corner, with
   60 slew and 16 capacitance misses. The flow repairs against wire estimates without via resistance and reads -0.03
   ns. Two ECO trials against sign-off's parasitics (runs eco_1 and eco_2) mended hold but lost setup or the reset
