@@ -1,5 +1,5 @@
 # Reutlingen-PEC, level pec: how the implementation is judged
-include = "signoff/pec.limits.toml"
+include = ["signoff/pec.limits.toml", "signoff/decks/$decks.toml"]
 design = "design.json"
 patience = 3
 
@@ -8,6 +8,8 @@ patience = 3
 [vars]
 build = "build/pec"
 stage = "final"
+# DRC rule set: release (the kit's main rules) or extra (its extra rules too)
+decks = "release"
 
 [files]
 synth = "$build/synth.v"
