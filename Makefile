@@ -44,7 +44,7 @@ FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 ECO_STAMP = $(STAMPS)/eco-$(ECO_KEY)
 ECO_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/eco
 
-.PHONY: synth floorplan place cts route finish final eco early check-floorplan clock-check images routed-image scan-shift xcheck schedule bench tests ci signoff clean
+.PHONY: synth floorplan place cts route finish final eco early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift xcheck schedule bench tests ci signoff clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -185,6 +185,11 @@ tests:
 ci: bench tests early check-floorplan xcheck schedule scan-shift
 
 # full sign-off of the routed block, then the checks that sign-off does not make
+# the kit's extra DRC rules, which the full run leaves out as at a release
+# (over 10,000 cells); more than four hours on this block
+signoff-extra-drc: $(FINISH_STAMP)
+	signoff run signoff/pec.toml -D build=$(BUILD) -D decks=extra -j $(SIGNOFF_JOBS) --only drc --out build/signoff/pec_extra_drc
+
 signoff: $(FINISH_STAMP)
 	status=0; \
 	signoff run signoff/pec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \

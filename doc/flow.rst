@@ -519,8 +519,12 @@ Status
 
 Run route_4 rebuilt the block from an empty build folder at commit ee5ec18
 (RTL of commit 2df0b7a) and took it to GDS in about 85 minutes on 8
-threads. Placement and clock figures are at the slow corner. The routed
-figures are those of sign-off (run signoff_2).
+threads. Run route_6 rebuilt it again from the same commit on another
+machine, with the same global route and sign-off figures. Placement and
+clock figures are at the slow corner. The routed figures are those of
+sign-off (runs signoff_2 and signoff_4). Run signoff_4 is the first full
+sign-off to finish: SIGNOFF OPEN, with the DRC of the kit's main rules
+clean and size, slack, electrical and clocks open.
 
 .. list-table::
    :header-rows: 1

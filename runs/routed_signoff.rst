@@ -243,3 +243,77 @@ paths have not been read yet. Neither trial is used. The next one
 should time both modes and end with a second round on its own sign-off
 parasitics, since each round's changed nets are estimated without via
 resistance.
+
+Rebuild and full sign-off (runs route_6 and signoff_4)
+------------------------------------------------------
+
+The build folder was empty at the start of this session, so ``make finish
+BUILD=build/p8`` rebuilt the block from the committed files at flow commit
+ee5ec18 (8 threads, run route_6) in 3 h 29 min: synthesis to the clock
+tree 54 minutes, global route and its repair 29 minutes. The global route
+gave the same demand on every layer as route_4, with zero overflow and the same 27 + 181 repair buffers and 7
+hold buffers. The detailed router took 1 h 45 min here (39 min in route_4,
+on another machine), with two antenna rounds and no violation or antenna
+net at the end. The flow's view after finish is again -0.03 ns.
+
+The kit's extra DRC rules had kept run signoff_2 from finishing: after four
+hours two of the decks that split them were still running, on one core
+each. Sign-off leaves those rules out of a release for a design of over
+10,000 cells, and a design may do the same with ``decks.extra_rules =
+false``. Commit e52eb4b does that for the full run, and keeps the extra
+rules for a run of their own (``-D decks=extra``, ``make
+signoff-extra-drc``). That run was not started in this session, since it
+could not have finished before the session's end; the extra rules have no
+result on route_6. In signoff_2 the extra decks extra1, extra2, extra3 and
+extra5 had finished clean on route_4.
+
+``signoff run signoff/pec.toml -D build=build/p8 -j 10 --record`` at commit
+e52eb4b (run signoff_4) finished in 60 minutes::
+
+   PASS  drc          3 of 3 items passed, 3239 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pec (not signed off): 25 passed; open: size, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every class of violation is now known. Each open check has its row in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff_4 (route_6), both modes where the mode is named
+   * - size
+     - 104,720 cells against 96,000
+   * - slack, setup, func, slow
+     - -0.676 ns on 158 of 24,129 endpoints, TNS -11.05 ns; shift meets
+       setup
+   * - slack, hold, func and shift
+     - fast -0.055 ns on 42 endpoints, slow -0.044 ns on 3, typical
+       -0.024 ns on 5, all on scan data (SCD) pins, for example
+       ``core_config.tap32_2[9]`` to ``update_path.interpolator.row_down[0][25]``
+       at the fast corner and ``regfile.committed_values[8]`` to
+       ``regfile.reset_sync.stage[0]`` at the slow corner
+   * - electrical, func and shift
+     - slow 60 slew and 16 capacitance pins, typical 39 and 9, fast 41 and
+       7; worst SB1 ``A_ADDR[8]`` 1.442 ns and ``sb1.rdata[31]`` 473.6 fF
+   * - clocks
+     - cfg_clk port skew 0.502 ns against 0.5 (``axil_bvalid``, 4 of 172
+       port registers over); 15 of 16 items pass
+
+Passed: lock, design, structure, bench (15 of 15), coverage, crossings,
+equiv, antenna, placement, grid, gatesim (22 of 22), mutants, power,
+macros, parasitics, corners (12 of 12), rtl, exceptions, constrained, sdc,
+ir, routing, lvs, drc (main rules) and goals (die area and aspect). The
+size, setup, fast-corner hold, slow-corner electrical and port-skew figures
+are those that signoff_2 reported on route_4, and ``runs/signoff.csv`` holds the 16 recorded figures of
+signoff_4 (written by ``--record``).
+
+The own checks on the final database of route_6: the scan shift passes on
+all nine chains at 40 ns; the floorplan check fails on utilization alone
+(49.0%); the clock check with signoff_4's slow-corner SPEF fails on CB1 and
+FB10 (0.572 and 0.571 ns from their read registers), as on route_4.
+
+No ECO ran in this session; the notes on the next one above stand.

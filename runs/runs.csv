@@ -28,3 +28,5 @@ route_5,a9d794f,global route (failed),-0.320,not read,not read,0,not run,not rea
 signoff_2,a9d794f,sign-off (DRC unfinished),-0.676,-11.05,-0.055,0,not finished,2882000,"full run on route_4, both modes, slow/typ/fast; 158 setup and 42 hold endpoints; 60 slew and 16 capacitance pins; cfg_clk port skew 0.502 ns; antenna, routing, lvs, ir and the SDC checks pass"
 eco_1,02e7659,ECO and GDS,-1.245,-364.6,pass,0,0,not read,"repair against sign-off's SPEF of route_4: 42 + 254 hold buffers, 45 resized, 2,995 nets routed again, no antenna net; sign-off (signoff_3, partial, stopped in the DRC): hold clean, 5 capacitance and 43 slew pins, setup worse through new sg13g2_buf_1/buf_2 fanout buffers; not used"
 eco_2,147cf8e,ECO and GDS,-0.416,-17.5,pass,0,0,not read,"eco_1 with sg13g2_buf_1/buf_2 kept out and 0.3 ns setup margin: 42 + 254 hold buffers, 87 resized, 3,095 nets routed again, no antenna net; sign-off --only slack, electrical, clocks, antenna, routing: setup 196 endpoints, hold clean, 4 capacitance and 38 slew pins, recovery in shift -0.648 ns on 169 endpoints (new); not used"
+route_6,ee5ec18,GDS,-0.03,-0.03,not read,0,0,2882000,"rebuild of route_4 from an empty build folder on a new machine (build p8, 8 threads): global route 29 min with the same demand per layer and zero overflow, 27 + 181 repair buffers and 7 hold buffers; detailed route 1 h 45 min with two antenna rounds, 0 violations, 0 antenna nets; flow view after finish -0.03 ns; about 3 h 30 min to GDS"
+signoff_4,e52eb4b,sign-off (full),-0.676,-11.05,-0.055,0,0,2882000,"full run on route_6 with --record, both modes, slow/typ/fast, -j 10, 60 min: SIGNOFF OPEN, 25 checks pass including drc (the kit's main rules, 54 min; extra rules left out over 10,000 cells), goals and lvs; open size, slack (158 setup endpoints; hold 42 fast, 3 slow, 5 typical), electrical (60 slew, 16 capacitance pins at slow), clocks (cfg_clk port skew 0.502 ns)"
