@@ -316,4 +316,11 @@ all nine chains at 40 ns; the floorplan check fails on utilization alone
 (49.0%); the clock check with signoff_4's slow-corner SPEF fails on CB1 and
 FB10 (0.572 and 0.571 ns from their read registers), as on route_4.
 
-No ECO ran in this session; the notes on the next one above stand.
+No ECO ran in this session. One reading bears on the shift-mode misses
+of eco_2: OpenROAD timed route_6's final database with the shift
+constraints and signoff_4's slow-corner SPEF, and every path from the reset
+pins meets its 8.0 ns bound by 3.606 ns or more (worst ``core_rst_n``
+through the AXI4-Lite read multiplexer to ``regfile.axil.axil_rdata[11]``).
+The -0.648 ns of eco_2 can therefore not come from a little delay added to
+those paths, and its cause is still not found; the eco_2 database no longer
+exists, so it was not read. The notes on the next ECO above stand.
