@@ -250,7 +250,10 @@ Rebuild and full sign-off (runs route_6 and signoff_4)
 The build folder was empty at the start of this session, so ``make finish
 BUILD=build/p8`` rebuilt the block from the committed files at flow commit
 ee5ec18 (8 threads, run route_6) in 3 h 29 min: synthesis to the clock
-tree 54 minutes, global route and its repair 29 minutes. The global route
+tree 54 minutes, global route and its repair 29 minutes.
+``scripts/placed_timing.tcl`` on its placed database gives place_5's
+figures exactly (-0.181 ns, TNS -3.855 ns, output stages 0.495 and 0.198
+ns, 46% utilization). The global route
 gave the same demand on every layer as route_4, with zero overflow and the same 27 + 181 repair buffers and 7
 hold buffers. The detailed router took 1 h 45 min here (39 min in route_4,
 on another machine), with two antenna rounds and no violation or antenna
