@@ -31,7 +31,7 @@ SYNTH_KEY := $(call key,design,floorplan,$(DESIGN_SOURCES),$(PEC_RTL))
 FLOORPLAN_KEY := $(call key,floorplan,placement,$(SYNTH_KEY),flow/pec_func.sdc flow/sdc_check.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl flow/rc.tcl)
 PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl flow/place_repair.tcl)
 CTS_KEY := $(call key,clock tree,routing,$(PLACE_KEY),flow/macro_clocks.tcl flow/clock.tcl)
-ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/antenna.tcl flow/fill.tcl flow/antenna_route.tcl)
+ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/grt_repair.tcl flow/antenna.tcl flow/fill.tcl flow/antenna_route.tcl)
 FINISH_KEY := $(call key,finishing,end,$(ROUTE_KEY),)
 POSTROUTE_KEY := $(shell { echo $(FINISH_KEY); cat flow/postroute_repair.tcl flow/postroute_route.tcl flow/pec_shift.sdc; } | sha256sum | cut -c1-16)
 

@@ -477,10 +477,21 @@ global route against a ratio 20% below the limit (``flow/antenna.tcl``),
 since every round after detailed routing costs another routing pass.
 Filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``, no decap) are placed
 before detailed routing (``flow/fill.tcl``), so the router sees their
-rails. The repair after global routing runs as in the stock flow. Until run
-route_3 it was skipped, because it buffered the detours round SB1 and the
-incremental route after it stopped with GRT-0232 (run ``route_1``); with
-the shot buffers centred it adds about 200 buffers. The antenna rounds
+rails.
+
+The repair after global routing is our own (``flow/grt_repair.tcl``, with
+``SKIP_INCREMENTAL_REPAIR`` set). It repairs slew and capacitance, then
+setup and hold, as the stock flow does, but an incremental route that ends
+congested no longer stops the run. Over the upright SB1 most gcells have
+no horizontal capacity at all, so the new buffer nets of a repair can find
+no way across, although the full route has found one around the macro's
+ends (GRT-0116 in run route_7). A congested incremental route is therefore
+followed by a full route with all its rounds, and only an overflow left
+after that stops the stage. The repair here also leaves out the output
+stages' 1.0 ns reserve. In run route_7 the estimate at this point read those
+paths about 1 ns worse than the estimate after the tree, and the repair
+spent half an hour on them without passing -0.742 ns. The reserve is held
+after routing instead, against sign-off's extraction. The antenna rounds
 after detailed routing take the fillers out first, since the diodes found
 no site among them (DPL-0036, run ``route_2``), and put them back before
 the router mends the changed nets. The finishing stage writes the final
@@ -506,11 +517,15 @@ session can hold the constraints of one mode only, so three sessions of
 ``flow/postroute_repair.tcl`` follow, in the functional mode, the shift
 mode and the functional mode again. Each reads the slow and fast SPEF
 files, estimates from placement every net that an earlier session of the
-round has changed, and reads the mode's SDC as sign-off does, without the
-flow's 1.0 ns reserve. It then repairs whatever is open in that mode,
+round has changed, and reads the mode's SDC as sign-off does. The
+functional sessions add the 1.0 ns reserve on the output stages again,
+since sign-off's parasitics are the only ones that show what the late
+changes will meet there. A session then repairs whatever is open in that mode,
 legalizes the cells that it changed with every other cell locked, and adds
 them and their nets to two lists. The incremental global route runs around
-the session's edits, so that every new net has its guides. The route
+the session's edits, so that every new net has its guides. An overflow
+it leaves is reported (FLW-9144) and left to the detailed router, whose
+result sign-off's routing check judges. The route
 session (``flow/postroute_route.tcl``) removes the wires of every changed
 net and routes them again with the detailed router. Up to three antenna
 rounds, the fillers, the final report and the GDS follow. A second

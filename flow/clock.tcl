@@ -234,11 +234,16 @@ foreach path [find_timing_paths -to $functional_ports -group_path_count 5000 -en
   }
 }
 
-proc group_arrival {pins} {
+# Arrivals exist only after a timing update, and at_vertex makes none.
+proc group_arrival {pins clock} {
+  sta::worst_slack_cmd max
   set sum 0.0
   foreach pin $pins {
-    set corners [dict values [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]]
-    set sum [expr {$sum + [dict get [lindex $corners 0] slow]}]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock slow]} {
+      utl::error FLW 9128 "no $clock arrival at the slow corner on [get_full_name $pin]"
+    }
+    set sum [expr {$sum + [dict get $arrivals $clock slow]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -288,7 +293,7 @@ dict for {clock registers} $latencies {
       $buffer setLocation [expr {($source_x + $group_x) / 2}] [expr {($source_y + $group_y) / 2}]
       [$buffer findITerm A] connect $candidate
       estimate_parasitics -placement
-      set error [expr {abs([group_arrival $pins] - $mean)}]
+      set error [expr {abs([group_arrival $pins $clock] - $mean)}]
       if {![llength $best] || $error < [lindex $best 0]} {
         set best [list $error $candidate [$buffer getLocation]]
       }

@@ -88,10 +88,13 @@ export POST_CTS_TCL = $(FLOW_DIR)clock.tcl
 # Signals stay on Metal2 to Metal5, as set for the floorplan. Layer
 # adjustments for global routing come in after placement.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
-# Antennas are repaired with a margin after global routing, in place of the
-# flow's own pass.
+# The repair after global routing is our own (flow/grt_repair.tcl), so that
+# an incremental route that ends congested is followed by a full route
+# instead of stopping the run. Antennas are repaired with a margin after it,
+# in place of the flow's own pass.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_repair.tcl
 # The fillers go in before detailed routing. The flow's own antenna rounds
 # after it would find no site for a diode (DPL-0036 in run route_2), so our
 # own rounds take the fillers out first.

@@ -45,6 +45,18 @@ set ::clock_tree_built 1
 read_sdc $::env(PEC_MODE_SDC)
 set_propagated_clock [all_clocks]
 
+# reserve for the late changes
+# Sign-off times the output stages at the full period, so the flow SDC's
+# reserve is put back here on the same pins. Only these parasitics show what
+# the late changes will find, and the estimate at global route read these
+# paths about 1 ns worse than the estimate after the tree (run route_7).
+if {$mode eq "func"} {
+  set reserve_pins [get_pins {update_path.interpolator.level_fine*/D update_path.interpolator.level_32*/D
+    update_path.interpolator.level_16*/D update_path.updater.upd_wd_wr_data*/D
+    update_path.updater.handover_word*/D update_path.updater.sat_event*/D}]
+  set_max_delay [expr {[get_property [get_clocks core_clk] period] - 1.0}] -to $reserve_pins
+}
+
 proc report_state {label} {
   foreach corner {slow fast} {
     utl::info FLW 9141 [format "%s %s %s: setup %.3f ns, hold %.3f ns" $::mode $label $corner \
@@ -156,7 +168,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental
+
+# An overflow over SB1 is left to the detailed router, which sign-off's
+# routing check then judges.
+set congestion $::env(REPORTS_DIR)/[file rootname [file tail $::env(PEC_POSTROUTE_OUT)]]_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+if {[file exists $congestion]} {
+  set channel [open $congestion]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+  if {$overflow} {
+    utl::warn FLW 9144 "$mode: incremental route left $overflow congested gcells"
+  }
+}
 
 utl::info FLW 9143 "$mode: [llength $instances] instances added or changed"
 set channel [open $work/instances a]
