@@ -140,18 +140,30 @@ looked up three cycles before it lands, from the first cycle of the phase.
 From the cycle in which the shot before it heads the path until its own
 lookup, the words at its predicted cell (the cell of the shot before it
 plus the step from the shot two places before) take free slots of their
-bank, and those that it needs cost it no read. Its other reads take slots
-from its lookup on. A shot is used in the cycle
+bank, and those that it needs cost it no read. Each level and bank holds
+four words, and a prefetch keeps the words of the head and of the shot
+before it and leaves one entry free, so a shot whose predecessor holds two
+words of a level and bank gets at most one prefetched word there. Its other
+reads take slots from its lookup on. A shot is used in the cycle
 after the shot before it, in its landing cycle at the earliest, or later
 while one of its reads is still missing. A read in the use cycle is in
 time. The stalls of a phase are the cycles by which the last shot is used
 after cycle N - 1.
 
-The RTL predicts from registers, two steps ahead when a lookup is made in
-the same cycle, and holds at most four words a level and bank. The model
-keeps neither detail, and the RTL's tiles take up to 9 cycles more than
-estimated here (4,868 against 4,859 for the column tiles of the
-workload).
+The specification does not say what the prefetch predicts in the cycle
+in which the shot before is looked up, or whether a word prefetched for one
+shot still serves the next. The model predicts from the two shots before,
+and credits a prefetched word only to the shot that it was read for. On
+the 30 tiles that the bench holds to the model, the RTL's shots leave the
+head in the model's cycles in 27 tiles. Workload tiles 2 and 4 leave one
+cycle a pass earlier, at the first shot of a row, and tile 6 one cycle a
+pass later.
+
+The estimate does not count the cycle that the sequencer takes between a
+phase's done pulse and the next start, and its flush is the number of
+entries left, which the RTL exceeds by up to two cycles. For these reasons
+the RTL's tiles take 0 to 9 cycles more than estimated here (4,868
+against 4,862 for the column tiles of the workload).
 
 The column tiles of the workload show how the slots fill. Going down a
 column at a 2-cell pitch, each shot needs a new 32x32 row and every second
@@ -160,9 +172,10 @@ next row in the bank that the shot before it leaves free. A new row costs
 two words where the neighbourhood straddles a word boundary. Columns 8 and
 24 straddle at the 32x32 level and need 40 reads a bank, column 16
 straddles at both levels and needs 48, and columns 14 and 30 straddle at
-the 16x16 level and need 32. With only one shot of warning these stall 8,
-16 and 8 cycles, and a column tile stalls 51 cycles a pass with the
-second shot and two column starts. The row tiles stall once a row, at the
+the 16x16 level and need 32. With only one shot of warning, column 16
+stalls 16 cycles and the other four 8 each, and a column tile stalls 52
+cycles a pass with the second shot and the starts of columns 10, 18 and
+26. The row tiles stall once a row, at the
 first shot, whose words of both levels the prediction does not see.
 
 The header word ``h4`` of each tile in a case file carries the build
@@ -185,8 +198,8 @@ Estimates of the cases
      - 9 to 15
    * - workload, column tiles
      - 2
-     - 4,859
-     - 51
+     - 4,862
+     - 52
    * - build_same_cell
      - 1
      - 4,703
@@ -197,8 +210,8 @@ Estimates of the cases
      - 4
    * - build_contact (rows, columns)
      - 2
-     - 4,751 and 4,859
-     - 15 and 51
+     - 4,751 and 4,862
+     - 15 and 52
    * - build_random
      - 1
      - 6,737
@@ -217,7 +230,7 @@ Estimates of the cases
      - 687
 
 Every workload tile stays under the 5,000-cycle limit, the column tiles
-by 141 cycles. The scattered tiles are bound by the coarse reads, as the
+by 138 cycles. The scattered tiles are bound by the coarse reads, as the
 specification's worst cases expect, and ``build_one_bank`` by its build
 of 1,024 cycles a pass.
 

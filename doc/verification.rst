@@ -444,7 +444,7 @@ The cycle counters read as follows against the figures they are held to.
      - 521
      - 520
      - 4,868
-     - 4,859
+     - 4,862
    * - one cell, row scan, contact rows
      - 521
      - 519 to 520
@@ -454,7 +454,7 @@ The cycle counters read as follows against the figures they are held to.
      - 521
      - 520
      - 4,868
-     - 4,859
+     - 4,862
    * - first 300 shots of the row scan
      - 309
      - 306 to 310
@@ -524,7 +524,7 @@ follows.
    * - 99, ``pec_interpolator.sv:710``, a window entry for the right-hand
        word not marked as held by its shot
      - workload and build, the band: the column tiles take 4,886 cycles
-       against an estimate of 4,859, 27 over where 9 are allowed
+       against an estimate of 4,862, 24 over where 9 are allowed
    * - 27, ``pec_interpolator.sv:572``, the prefetch's tag compare for the
        right-hand word stuck at 1, so a right-hand word is never prefetched
      - workload and build, the band: workload tiles 0, 2 and 4 and the

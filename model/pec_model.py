@@ -15,6 +15,7 @@ REDUCE_CYCLES = 256 + 8
 INTERP_LATENCY = 4
 AHEAD = 2
 READ_LATENCY = 3  # cycles from the decision to read a shot to its landing
+WINDOW_WORDS = 4
 PATH_DRAIN = 14
 SMALL_TILE = 16
 
@@ -354,12 +355,23 @@ def interpolation_stalls(shots):
         if index > 0:
             opens = max(lookup[index - 1], use[index - 2] if index >= 2 else start)
             guess = coarse_words_needed(predicted_shot(shots, index))
-            for (level_size, bank), addresses in guess.items():
-                for address in sorted(addresses - held.get((level_size, bank), set())):
+            for key, addresses in guess.items():
+                level_size, bank = key
+                for address in sorted(addresses - held.get(key, set())):
                     slot = max(next_slot[bank], opens)
-                    if slot < lookup[index]:
-                        next_slot[bank] = slot + 1
-                        fetched.setdefault((level_size, bank), set()).add(address)
+                    if slot >= lookup[index]:
+                        break
+
+                    # The entries of the head and of the last shot looked up stay, and one is
+                    # kept free for the next lookup.
+                    kept = set(held.get(key, set()))
+                    if index >= 2 and slot == use[index - 2]:
+                        kept |= needed[index - 2].get(key, set())
+                    if len(kept) + len(fetched.get(key, ())) + 1 >= WINDOW_WORDS:
+                        break
+
+                    next_slot[bank] = slot + 1
+                    fetched.setdefault(key, set()).add(address)
 
         # Reads still missing, from the lookup on. A read in the use cycle is in time.
         ready = admit[index] + READ_LATENCY

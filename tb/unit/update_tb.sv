@@ -6,6 +6,7 @@ module update_tb;
 
   localparam int StimWords = 1 << 17;
   localparam int Latency = 14;
+  localparam int BuildToInterp = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -13,6 +14,7 @@ module update_tb;
   always #4.1665 clk = ~clk;
 
   // Device under test
+  logic         build_start = 1'b0;
   logic         interp_start = 1'b0;
   logic         interp_done;
   logic         path_empty;
@@ -47,6 +49,7 @@ module update_tb;
   pec_update_path dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .build_start    (build_start),
     .interp_start   (interp_start),
     .interp_done    (interp_done),
     .path_empty     (path_empty),
@@ -101,6 +104,8 @@ module update_tb;
   logic [63:0] fb_mem [4][256];
   logic [63:0] cb_mem [2][256];
   logic [63:0] sb_stage;
+  logic        build_sb_en = 1'b0;
+  logic [8:0]  build_sb_addr = 9'd0;
   logic        sb_stage_valid = 1'b0;
   logic [15:0] wd_stage;
   logic        wd_stage_valid = 1'b0;
@@ -122,9 +127,11 @@ module update_tb;
   end
 
   always @(posedge clk) begin
-    sb_stage_valid <= sb_en;
+    sb_stage_valid <= sb_en || build_sb_en;
     if (sb_en) begin
       sb_stage <= sb_mem[sb_addr];
+    end else if (build_sb_en) begin
+      sb_stage <= sb_mem[build_sb_addr];
     end
     if (sb_stage_valid) begin
       sb_rdata <= sb_stage;
@@ -225,6 +232,7 @@ module update_tb;
         if (!cb_en[b] && cb_addr[b] != 8'd0) fail($sformatf("CB%0d address without enable", b));
       end
       if (wd_wr_en && wd_rd_en && wd_wr_addr == wd_rd_addr) fail("WD read and write of one address");
+      if (sb_en && build_sb_en) fail("SB read during the build");
     end
   end
 
@@ -394,10 +402,29 @@ module update_tb;
     for (int b = 0; b < 4; b++) fine_reads[b] = 0;
     for (int b = 0; b < 2; b++) coarse_reads[b] = 0;
 
-    // Inputs change just after the clock edge, away from the sampling edge
+    // Inputs change just after the clock edge, away from the sampling edge. As in the
+    // sequencer, shot_count is set at the tile start and held, and build_start comes first.
     @(posedge clk);
     #1;
-    shot_count   = 10'(run_shots);
+    shot_count  = 10'(run_shots);
+    @(posedge clk);
+    #1;
+    build_start = 1'b1;
+    @(posedge clk);
+    #1;
+    build_start = 1'b0;
+
+    // The build's shot buffer reads, shot 0 first, one a cycle
+    for (int i = 0; i < run_shots; i++) begin
+      build_sb_en   = 1'b1;
+      build_sb_addr = 9'(i);
+      @(posedge clk);
+      #1;
+    end
+    build_sb_en   = 1'b0;
+    build_sb_addr = 9'd0;
+    repeat (BuildToInterp) @(posedge clk);
+    #1;
     first_pass   = run_first;
     last_pass    = run_last;
     eta          = h1[63:48];
@@ -408,7 +435,6 @@ module update_tb;
     @(posedge clk);
     #1;
     interp_start = 1'b0;
-    shot_count   = 10'd0;
     first_pass   = 1'b0;
     last_pass    = 1'b0;
 
