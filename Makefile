@@ -273,7 +273,7 @@ define eco_revision
 ECO_SYNTH_KEY_$(1) := $$(shell { echo $$(ECO_RTL_KEY) $(1); $$(call section,design,floorplan); cat scripts/eco_design.py; } | sha256sum | cut -c1-16)
 ECO_SYNTH_STAMP_$(1) = $$(STAMPS)/eco_$(1)_synth-$$(ECO_SYNTH_KEY_$(1))
 ECO_KEY_$(1) = $$(shell { echo $$(ECO_SYNTH_KEY_$(1)) $$(notdir $$(ECO_BASE_STAMP)) $$(BASE_STAGE); \
-  cat flow/eco_patch.tcl flow/eco_route.tcl flow/antenna_route.tcl scripts/eco_cones.py; } | sha256sum | cut -c1-16)
+  cat flow/eco_patch.tcl flow/pec_func.sdc flow/eco_route.tcl flow/antenna_route.tcl scripts/eco_cones.py; } | sha256sum | cut -c1-16)
 ECO_STAMP_$(1) = $$(STAMPS)/eco_$(1)-$$(ECO_KEY_$(1))
 ECO_RESULTS_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/eco_$(1)
 

@@ -616,16 +616,23 @@ proves the result.
    ahead of that flop, so the clock tree gets no new cell and every
    register stays on a chain.
 #. Every base cell is locked, and ``detailed_placement`` legalizes the new
-   cells alone. The nets of new cells and the nets that lost a pin lose
-   their wires, the incremental global route ends, and the fillers go back
-   in.
+   cells alone.
+#. The new cells are repaired in the functional mode, timed as sign-off
+   reads it, on placement parasitics. Every base cell is dont_touch, and so
+   is every net that has a base cell among its loads, since the resizer
+   stops (RSZ-3006) when a buffer would take a dont_touch load. So only new
+   cells are sized and only their own nets buffered, and the new cells are
+   legalized again. The step stops when more than 300 instances are added
+   or moved.
+#. The nets of new cells and the nets that lost a pin lose their wires,
+   the incremental global route ends, and the fillers go back in.
 
 ``flow/eco_route.tcl`` then runs the detailed router, the flow's own
 antenna rounds (``flow/antenna_route.tcl``) and writes the final database.
-The GDS comes from the flow's own ``do-gds``. The new cells keep the
-sizes that synthesis gave them and are not buffered, which the first trial
-showed to be too weak for the updater's output stage (run record on the
-late-change ECOs).
+The GDS comes from the flow's own ``do-gds``. The shift mode is not yet
+timed in the patch session, because its SDC cannot be read after the
+functional one in one OpenROAD session (the port-budget script refuses to
+replace an input delay with a reference pin).
 
 Each revision has its own sign-off configuration,
 ``signoff/pec_rounding.toml`` and ``signoff/pec_clamp.toml``, with the same

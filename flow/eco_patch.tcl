@@ -1,14 +1,22 @@
 # Functional ECO: the changed cones into the routed base, placed and globally routed
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_in.odb eco_in.sdc
+# The flow's constraints are not read here, since the repair of the new cells
+# times each mode as sign-off reads it.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/eco_in.odb
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix eco_$::env(PEC_ECO_NAME)_
 
 set base_status [dict create]
+set base_place [dict create]
 foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set base_place [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 
 remove_fillers
@@ -172,14 +180,6 @@ while {[llength $released]} {
   }
 }
 utl::info FLW 9143 "[llength $added] instances added, [llength $removed] removed"
-set report [open $::env(RESULTS_DIR)/eco_instances.txt w]
-foreach inst $added {
-  puts $report "added [$inst getName] [[$inst getMaster] getName]"
-}
-foreach name $removed {
-  puts $report "removed $name"
-}
-close $report
 
 # placement
 # Each new cell starts at the mean of the cells it connects to, in a few
@@ -272,19 +272,165 @@ foreach flop $registers {
 }
 
 # legalise the new cells only
-foreach inst [$block getInsts] {
-  if {[dict exists $base_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc legalise_new_cells {} {
+  global base_status
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_status $name]} {
+      $inst setPlacementStatus [dict get $base_status $name]
+    }
+  }
+  check_placement -verbose
+}
+legalise_new_cells
+
+# repair of the new cells
+# Every base cell is dont_touch, and so is every net that reaches no new cell
+# other than by its clock, reset or scan enable, so the resizer can size only
+# new cells and buffer only their nets. The clock, reset and scan-enable trees
+# stay as built. A net that also has a base cell among its loads is held too,
+# because the resizer stops with RSZ-3006 when a buffer it inserts would take
+# a dont_touch load.
+set free_nets [dict create]
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$term getMTerm] getName] in {CLK RESET_B SCE}} continue
+    dict set free_nets $net 1
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_status $name]} {
-    $inst setPlacementStatus [dict get $base_status $name]
+foreach net [dict keys $free_nets] {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![dict exists $fresh [$term getInst]]} {
+      dict unset free_nets $net
+      break
+    }
   }
 }
-check_placement -verbose
+utl::info FLW 9148 "[dict size $free_nets] nets open to the repair"
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $fresh $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
+# base pins on the free nets, to count those the repair moves to a new net
+set base_pins {}
+dict for {net unused} $free_nets {
+  foreach term [$net getITerms] {
+    if {![dict exists $fresh [$term getInst]]} {
+      lappend base_pins [list [[$term getInst] getName] [[$term getMTerm] getName] [$net getName]]
+    }
+  }
+}
+
+# functional constraints as sign-off reads them
+unset -nocomplain ::env(PEC_FLOW)
+set ::clock_tree_built 1
+read_sdc [file dirname [info script]]/pec_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set through [get_pins -quiet -of_objects [get_cells ${prefix}*] -filter "direction == output"]
+proc report_mode {label} {
+  set slack {}
+  foreach {delay corner} {max slow min fast} {
+    set paths [find_timing_paths -through $::through -path_delay $delay -corner $corner -sort_by_slack]
+    lappend slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "Inf"}]
+  }
+  # sta::max_fanout_violation_count crashes on this database, so the report is counted
+  set file $::env(REPORTS_DIR)/eco_[string map {" " _} $label].rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set count [dict create slew 0 capacitance 0 fanout 0]
+  set section ""
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    regexp {^max (slew|capacitance|fanout)} $line -> section
+    if {$section ne "" && [string match *VIOLATED* $line]} {
+      dict incr count $section
+    }
+  }
+  close $channel
+  utl::info FLW 9147 [format "%s: setup %.3f ns (slow), hold %.3f ns (fast), through new cells %.3f and %.3f ns,\
+ slew %d, capacitance %d, fanout %d" $label [worst_slack -max -corner slow] [worst_slack -min -corner fast] \
+    {*}$slack {*}[dict values $count]]
+  return $slack
+}
+report_mode "func before repair"
+
+# The two smallest buffers stay out, as in the post-route repair, since the
+# estimate counts no vias. The delay cells are kept for hold repair alone.
+set_dont_use $::env(DONT_USE_CELLS)
+set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd*}]
+set_dont_use [concat [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}] $delay_cells]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Pin swaps and clones reconnect inputs, which odb refuses on a dont_touch net
+# (ODB-0372), so both are left out.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+legalise_new_cells
+report_mode "func after repair"
+
+# The shift mode is timed in a session of its own, since the port budgets of
+# sign-off's sdc.tcl cannot be read a second time in one session.
+
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# added, moved and reconnected instances
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_status [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set moved 0
+dict for {name place} $base_place {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation]] ne $place} {
+    incr moved
+  }
+}
+set reconnected 0
+foreach pin $base_pins {
+  lassign $pin name terminal net
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set now [[$inst findITerm $terminal] getNet]
+  if {$now eq "NULL" || [$now getName] ne $net} {
+    incr reconnected
+  }
+}
+utl::info FLW 9148 "[llength $added] instances added, $moved base instances moved or resized,\
+ $reconnected base pins moved to new nets"
+set report [open $::env(RESULTS_DIR)/eco_instances.txt w]
+foreach inst $added {
+  puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name $removed {
+  puts $report "removed $name"
+}
+close $report
+if {[llength $added] + $moved > 300} {
+  utl::error FLW 9149 "[expr {[llength $added] + $moved}] instances added or moved, more than 300"
+}
 
 # new wires for every net of a new cell, and every net that lost a pin
 set touched [dict create]

@@ -269,3 +269,169 @@ of this session. The ``rtl`` check against the patched RTL itself, DRC and
 LVS were not run on either revision, nor any check of the rounding
 revision's routed layout, which does not exist. Nothing here is signed
 off.
+
+Repair of the new cells
+-----------------------
+
+``flow/eco_patch.tcl`` now repairs the new cells after their first
+legalization and before the nets are routed again. Every base cell is set
+``dont_touch``, and so is every net that reaches no new cell, together
+with the clock, reset and scan-enable nets of the new flops. The session
+then reads ``flow/pec_func.sdc`` as sign-off does (no ``PEC_FLOW``,
+``::clock_tree_built`` set, clocks propagated), estimates placement
+parasitics with the flow's layer RC of ``flow/rc.tcl``, and runs
+``repair_design``, setup repair and hold repair. A second legalization
+follows with the base cells locked. The session reports worst setup (slow)
+and hold (fast), overall and through the patch's gates, before and after
+repair, and counts the added and the moved instances. It stops if these
+exceed 300 together. Repair buffers are listed in ``eco_instances.txt`` with
+the patch cells. Because the flow's own constraints (``eco_in.sdc``) keep
+the late-change paths 1 ns inside the period, the session no longer reads
+them, and the ECO stage's key in the ``Makefile`` now includes
+``flow/pec_func.sdc``.
+
+Three limits of the resizer shaped the script. A net that has a base cell
+among its loads must be held as well, because ``repair_design`` stops when
+a buffer would take a ``dont_touch`` load::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'place35298/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _158684_
+
+Pin swaps and gate clones reconnect inputs on held nets, which odb refuses
+(``ODB-0372``), so setup repair runs with ``-skip_pin_swap`` and
+``-skip_gate_cloning``. ``sta::max_fanout_violation_count`` crashes on this
+database (signal 11 in ``CheckFanouts::check``), so slew, capacitance and
+fanout are counted from ``report_check_types``.
+
+The shift mode cannot be timed in the same session. After ``sta::clear_sta``
+(OpenSTA has no command that drops constraints), reading
+``flow/pec_shift.sdc`` stops in sign-off's port-budget script, which keeps
+its own record of the functional mode's input delays::
+
+   Error: pec_shift.sdc, 36 shot_in_valid already has an input delay with a reference pin, which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
+
+The shift check (and any hold repair it needs) therefore has to go into a
+session of its own on ``eco_placed.odb``. That session has not been written.
+
+Trial on route_6
+~~~~~~~~~~~~~~~~
+
+The build folder of the first trial was copied (``cp -a build/h6
+build/h12``). The patch stage alone was run from the present checkout, on
+the stage's own inputs as ``make`` prepares them (``final.odb`` as
+``eco_in.odb``, the cones from ``scripts/eco_cones.py``), with four threads::
+
+   PEC_ECO_NAME=clamp make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/h12/orfs \
+     FLOW_VARIANT=eco_clamp RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_patch NUM_CORES=4 run
+
+The clamp's cones are the same as in the first trial (133 gates, 4
+registers). Its timing before and after repair, on placement parasitics:
+
+::
+
+   [INFO FLW-9147] func before repair: setup -2.297 ns (slow), hold 0.006 ns (fast), through new cells -2.297 and 0.258 ns, slew 14, capacitance 1, fanout 17
+   [INFO RSZ-0059] Removed 6 buffers.
+   [INFO RSZ-0040] Inserted 24 buffers.
+   [INFO RSZ-0051] Resized 58 instances: 58 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO FLW-9147] func after repair: setup -1.840 ns (slow), hold 0.006 ns (fast), through new cells -0.729 and 0.258 ns, slew 14, capacitance 1, fanout 16
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clamp revision (placement parasitics)
+     - before repair
+     - after repair
+   * - instances added, base cells removed
+     - 140, 81
+     - 160, 81
+   * - base instances moved or resized
+     - 0
+     - 0
+   * - worst setup, slow, overall
+     - -2.297 ns
+     - -1.840 ns
+   * - worst setup, slow, through the patch's gates
+     - -2.297 ns
+     - -0.729 ns
+   * - worst hold, fast, overall and through the patch's gates
+     - 0.006 and 0.258 ns
+     - 0.006 and 0.258 ns
+   * - slew, capacitance and fanout pins over the limit
+     - 14, 1 and 17
+     - 14, 1 and 16
+
+The session ended cleanly in about 9 minutes and wrote ``eco_placed.odb``::
+
+   [INFO FLW-9148] 160 instances added, 0 base instances moved or resized, 0 base pins moved to new nets
+   [INFO FLW-9146] 250 nets to route again
+
+The 160 added instances are the 140 of the patch, 2 fanout buffers and 24
+setup buffers, less 6 buffers that setup repair removed again, and the
+``sg13g2_buf_8`` repair buffers stand in ``eco_instances.txt``. Of the 123
+nets open to the repair, only nets without a base load were buffered, so no
+base pin changed its net. Setup repair found 86 endpoints and left 76, after
+450 iterations. Hold repair found 78 endpoints inside its 0.05 ns margin
+and changed nothing. Its worst endpoint after the first moves was
+``regfile.gen_value[5].gen_byte[1].byte_gate.gate/GATE``, a clock-gate
+enable, at -1.840 ns. That path was not read further. It does not pass
+through the patch's gates, so it may run through a new flop or through a
+held net that gained new loads. The base alone reads -0.067 ns on the same
+estimate. Sign-off read -2.441 ns for the unrepaired clamp revision after
+routing, against -2.297 ns here. Hold needed no repair in the functional
+mode.
+
+Rounding revision
+~~~~~~~~~~~~~~~~~
+
+The present ``eco/rounding.patch`` applies to the copy of the older RTL
+without fuzz (its interpolator hunk is 203 lines earlier), and its RTL
+differs from the kept-adder form of the first trial in comments only. The
+copy was synthesized as the stage does it (3 min), and
+``scripts/eco_cones.py`` found the same 48 changed register inputs and a
+patch of 191 gates, with no base cell left dead. The patch stage then ran
+as for the clamp (``PEC_ECO_NAME=rounding``, ``FLOW_VARIANT=eco_rounding``)
+and ended cleanly in about 3 minutes::
+
+   [INFO FLW-9147] func before repair: setup -0.637 ns (slow), hold 0.006 ns (fast), through new cells -0.637 and 0.409 ns, slew 11, capacitance 1, fanout 11
+   [INFO RSZ-0040] Inserted 5 buffers.
+   [INFO RSZ-0051] Resized 9 instances: 9 up, 0 up match, 0 down, 0 VT
+   [INFO FLW-9147] func after repair: setup -0.067 ns (slow), hold 0.006 ns (fast), through new cells 0.054 and 0.409 ns, slew 11, capacitance 1, fanout 11
+   [INFO FLW-9148] 196 instances added, 0 base instances moved or resized, 0 base pins moved to new nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounding revision (placement parasitics)
+     - before repair
+     - after repair
+   * - instances added, base cells removed
+     - 191, 0
+     - 196, 0
+   * - base instances moved or resized
+     - 0
+     - 0
+   * - worst setup, slow, overall
+     - -0.637 ns
+     - -0.067 ns
+   * - worst setup, slow, through the patch's gates
+     - -0.637 ns
+     - 0.054 ns
+   * - worst hold, fast, overall and through the patch's gates
+     - 0.006 and 0.409 ns
+     - 0.006 and 0.409 ns
+   * - slew, capacitance and fanout pins over the limit
+     - 11, 1 and 11
+     - 11, 1 and 11
+
+``repair_design`` found nothing to repair on the open nets. The remaining
+-0.067 ns is the base's own worst path on this estimate. At 196 instances
+the rounding revision is now within the limit of 300.
+
+Not run
+~~~~~~~
+
+The shift-mode timing of either revision, the detailed route
+(``flow/eco_route.tcl``) and every sign-off check on the repaired databases
+were not run. The figures above rest on placement parasitics, not on
+sign-off's extraction.
