@@ -318,6 +318,62 @@ $(foreach name,$(ECO_NAMES),$(eval $(call eco_revision,$(name))))
 .PHONY: $(addprefix eco-,$(ECO_NAMES)) $(addprefix signoff-eco-,$(ECO_NAMES)) signoff-eco
 signoff-eco: $(addprefix signoff-eco-,$(ECO_NAMES))
 
+# Hand-off views of the base (the post-route database that sign-off judges)
+# and of each revision, in $(BUILD)/views/NAME. Sign-off extracts each
+# database at every corner, and its SPEF files serve as views and for the
+# timing models. Each Liberty view is written in an OpenROAD session with
+# that corner alone loaded, from the functional constraints without
+# set_driving_cell, because write_timing_model adds an input's driving cell
+# to every arc from it. The mode SDC views are written as read, at the slow
+# corner.
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+view_session = PEC_VIEW_ODB=$(2) PEC_VIEW_CORNER=$(3) PEC_VIEW_MODE=$(4) PEC_VIEW_SDC=$(5) PEC_VIEWS="$(6)" \
+  PEC_VIEW_SPEF=$(BUILD)/views/$(1)/pec_$(3).spef PEC_VIEW_DIR=$(BUILD)/views/$(1) \
+  $(ORFS) FLOW_VARIANT=views_$(1) NUM_CORES=2 RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=$(7) run
+
+# name, database and GDS, stamp of the database, sign-off configuration and its defines
+define views_of
+VIEWS_PARASITICS_KEY_$(1) = $$(shell echo $$(notdir $(4)) | sha256sum | cut -c1-16)
+VIEWS_PARASITICS_STAMP_$(1) = $$(STAMPS)/views_$(1)_parasitics-$$(VIEWS_PARASITICS_KEY_$(1))
+VIEWS_KEY_$(1) = $$(call key,corners and macro views,synthesis,$$(VIEWS_PARASITICS_KEY_$(1)),flow/views.tcl flow/pec_func.sdc flow/pec_shift.sdc)
+VIEWS_STAMP_$(1) = $$(STAMPS)/views_$(1)-$$(VIEWS_KEY_$(1))
+VIEWS_WORK_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/views_$(1)
+
+$$(VIEWS_PARASITICS_STAMP_$(1)): $(4)
+	rm -f $$(STAMPS)/views_$(1)_parasitics-*
+	signoff run $(5) -D build=$$(BUILD) $(6) -j $$(SIGNOFF_JOBS) --only parasitics \
+	  --out $$(BUILD)/views_parasitics_$(1) > $$(LOGS)/views_$(1)_parasitics.log
+	touch $$@
+
+$$(VIEWS_STAMP_$(1)): $$(VIEWS_PARASITICS_STAMP_$(1))
+	rm -f $$(STAMPS)/views_$(1)-*
+	rm -rf $$(BUILD)/views/$(1) $$(VIEWS_WORK_$(1))
+	mkdir -p $$(BUILD)/views/$(1) $$(VIEWS_WORK_$(1))
+	cp $(3) $$(BUILD)/views/$(1)/pec.gds
+	for corner in $$(VIEW_CORNERS); do \
+	  cp $$(BUILD)/views_parasitics_$(1)/parasitics/$$$$corner.spef $$(BUILD)/views/$(1)/pec_$$$$corner.spef; \
+	done
+	sed '/^set_driving_cell /d' flow/pec_func.sdc > $$(VIEWS_WORK_$(1))/pec_model.sdc
+	! grep -q set_driving_cell $$(VIEWS_WORK_$(1))/pec_model.sdc
+	for corner in $$(VIEW_CORNERS); do \
+	  $$(call view_session,$(1),$(2),$$$$corner,func,$$(VIEWS_WORK_$(1))/pec_model.sdc,liberty,liberty_$$$$corner) \
+	    > $$(LOGS)/views_$(1)_$$$$corner.log 2>&1 || { tail -20 $$(LOGS)/views_$(1)_$$$$corner.log; exit 1; }; \
+	done
+	$$(call view_session,$(1),$(2),slow_1p08V_125C,func,flow/pec_func.sdc,sdc lef verilog,func) \
+	  > $$(LOGS)/views_$(1)_func.log 2>&1 || { tail -20 $$(LOGS)/views_$(1)_func.log; exit 1; }
+	$$(call view_session,$(1),$(2),slow_1p08V_125C,shift,flow/pec_shift.sdc,sdc,shift) \
+	  > $$(LOGS)/views_$(1)_shift.log 2>&1 || { tail -20 $$(LOGS)/views_$(1)_shift.log; exit 1; }
+	ls -l $$(BUILD)/views/$(1)
+	touch $$@
+endef
+$(eval $(call views_of,base,$(BUILD)/postroute.odb,$(BUILD)/postroute.gds,$(POSTROUTE_STAMP),signoff/pec.toml,-D stage=postroute))
+$(foreach name,$(ECO_NAMES),$(eval $(call views_of,$(name),$(BUILD)/pec_$(name).odb,$(BUILD)/pec_$(name).gds,$(ECO_STAMP_$(name)),signoff/pec_$(name).toml,-D base=$(BASE_STAGE))))
+
+.PHONY: views $(addprefix views-,$(ECO_NAMES))
+views: $(VIEWS_STAMP_base)
+$(foreach name,$(ECO_NAMES),$(eval views-$(name): $(VIEWS_STAMP_$(name))))
+
 # The update path still misses its bound on some shots, so make schedule
 # fails (README, Closed and open). CI holds that miss to its listed figures
 # and fails as soon as it grows, with the same bad-input case.

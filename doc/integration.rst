@@ -170,3 +170,75 @@ corrected dose to a fixed minimum and maximum and raises a sticky clamp
 flag. Register address 0x030 and ``STATUS`` bit 10 are reserved for the
 clamp. In the base block they read zero and ignore writes, with an OKAY
 response, so software must not rely on their value.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base block to
+``build/pec/views/base/``, from the post-route database that sign-off
+judges. ``make views-rounding`` and ``make views-clamp`` write those of the
+two revisions to ``views/rounding/`` and ``views/clamp/`` in the same build
+folder. The views are built and never committed. Each target first has
+sign-off extract its database at every corner, which takes about a quarter
+of an hour, and the views then take about ten minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - ``pec.gds``
+     - layout, a copy of the routed GDS
+     - all
+   * - ``pec.lef``
+     - abstract with every pin, Metal1 to TopMetal2 obstructed over the
+       block
+     - all
+   * - ``pec.v``
+     - netlist, with antenna diodes but without fillers
+     - all
+   * - ``pec_slow_1p08V_125C.lib``
+     - timing model
+     - slow, 1.08 V, 125 C
+   * - ``pec_typ_1p20V_25C.lib``
+     - timing model
+     - typical, 1.20 V, 25 C
+   * - ``pec_fast_1p32V_m40C.lib``
+     - timing model
+     - fast, 1.32 V, -40 C (SRAM models at -55 C, as the kit ships them)
+   * - ``pec_slow_1p08V_125C.spef``
+     - sign-off's extraction
+     - slow, maximum RC
+   * - ``pec_typ_1p20V_25C.spef``
+     - sign-off's extraction
+     - typical RC
+   * - ``pec_fast_1p32V_m40C.spef``
+     - sign-off's extraction
+     - fast, minimum RC
+   * - ``pec_func.sdc``
+     - constraints
+     - ``func``
+   * - ``pec_shift.sdc``
+     - constraints
+     - ``shift``
+
+Each timing model is written in a tool session of its own, with only its
+corner's libraries and SPEF loaded, because with several corners in one
+session the fast model takes the slow corner's clock-to-output delays. The
+models describe the functional mode. The model writer sets port delays,
+loads and derates aside, so every arc holds only the block's own delay from
+pin to register or from register to pin, including the clock tree inside
+the block. It would also add the driving cell of the block's constraints
+to every arc, so the models are written without it and the chip counts its
+own driver once.
+
+The SDC files are the block's constraints of each mode as sign-off reads
+them, written back by the timing tool with every value resolved. Their port
+delays count from the register nearest the mean clock arrival
+(``-reference_pin``), so they serve to time the block from its netlist and
+SPEF. At the chip level the timing models take their place.
+
+The obstructions of the abstract end at the core's east edge, since no pin
+or shape lies beyond it, so the 31.68 um margin between the core and the
+block's east edge is open in the LEF.
