@@ -545,6 +545,10 @@ that changes nothing leaves the database as it is.
    * - setup margin
      - 0.1 ns
      - new nets are estimated without via resistance
+   * - buffer removal
+     - off
+     - on route_8 the setup repair stopped with GRT-0703, which the
+       global router raises when it merges two nets' routes
    * - hold margin
      - 0.05 ns
      - the flow's own; sign-off's hold misses are on scan data pins

@@ -113,7 +113,7 @@ if {$electrical > 0} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 }
 unset_dont_use $delay_cells
 if {[worst_slack -min] < 0} {

@@ -9,13 +9,12 @@ nine SRAMs.
 
 ![Routed layout](runs/pec_routed.png)
 
-The picture is the routed block of run route_6 (RTL of commit 2df0b7a, flow of commit ee5ec18), the last block routed
-to GDS, in the 4263.84 x 1421.28 um die: the nine SRAMs in light green, with the fine banks along the middle of both
-long edges, the coarse banks flat at the east end, and the shot buffers and WD upright at the west end. Shot link pins
-are at the north-west, the corrected link at the south-west and AXI4-Lite at the west end. It is `make routed-image`,
-a reduced copy of the flow's final routing picture. The placed picture coloured by unit is in
-[runs/README.rst](runs/README.rst). The RTL and the flow have changed since (below), and the block has not yet been
-routed again with both.
+The picture is the routed block of run route_8 (build p11: the frozen RTL of commit 0ac3bcd, flow of commit
+9fe750c), the first block of the frozen RTL routed to GDS, in the 4263.84 x 1421.28 um die: the nine SRAMs in light
+green, with the fine banks along the middle of both long edges, the coarse banks flat at the east end, and the shot
+buffers and WD upright at the west end. Shot link pins are at the north-west, the corrected link at the south-west
+and AXI4-Lite at the west end. It is `make routed-image`, a reduced copy of the flow's final routing picture. The
+placed picture coloured by unit is in [runs/README.rst](runs/README.rst).
 
 The plan is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the test plan in [doc/verification.rst](doc/verification.rst), the flow in
@@ -31,7 +30,7 @@ shots took 15. Commit f55524e changes the interpolator's schedule (specification
 tree of run route_7. The outline is unchanged. Utilization counts the placed standard cells (scan registers, placement
 repair buffers and ties included, fillers and taps aside) and the macros over the core. The netlist of 2df0b7a placed
 1.764 mm2 of cells and 0.948 mm2 of macros, and 46% at 3:1 gives the outline below (specification, Floorplan). The
-netlist of f55524e places at 46.4% (run route_7). The outline is fixed in `flow/config.mk` and held by the
+netlists of f55524e and 0ac3bcd place at 46.4% (runs route_7 and route_8). The outline is fixed in `flow/config.mk` and held by the
 specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 | | Width (um) | Height (um) | Area (mm2) |
@@ -43,23 +42,23 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 | Target | Goal | Result | Where |
 |---|---|---|---|
-| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items), every tile with a model estimate within 0 to 3 cycles a pass over it | RTL 0ac3bcd, `signoff run --only bench` (helper run h10_full) |
+| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items), every tile with a model estimate within 0 to 3 cycles a pass over it; the model's estimate now holds four words a level and bank (column tiles 4,862) | RTL 0ac3bcd, `signoff run --only bench` (helper runs h10_full and model_cycles) |
 | Longest workload tile (bench_tile_cycles) | at most 5,000 | 4,870 cycles (4,864 before the schedule change) | RTL 0ac3bcd |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd; survivors in doc/verification.rst, Mutants |
 | Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd |
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
 | Update path | at most 14 cycles from the shot buffer read | workload 10,857 of 12,288 shots in 14, 1,431 in 15 or 16 (all 12,288 took 15 to 19 before); build run longest 22 | `make schedule` fails, a listed miss; CI holds it with `make schedule-listed` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
-| Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_7); routed fill reported apart, 49.0% in route_6 | `scripts/check_floorplan.tcl` |
+| Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | routed, sign-off's SPEF: 1.118 and 1.354 ns on route_6; not yet on the new RTL | `scripts/reserve_check.tcl`, `make eco-delay` |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | route_8 final, sign-off's SPEF: 0.633 ns interpolator (fail), 1.053 ns updater; the post-route stage now holds it | `scripts/reserve_check.tcl`, `make eco-delay`, pending |
 | Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on route_6's final database | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | route_6 routed: CB1 and FB10 0.57 ns (fail); route_7 splits the shared leaf of their read clock gates, not yet routed | `scripts/clock_check.tcl`, pending |
-| Global route overflow | 0 | route_7: 0 in the first route, GRT-0116 after the repair (over SB1) | runs/closure_rebuild.rst |
-| Detailed route | no violation | route_6: 0 violations, 0 antenna nets | runs route_4 and route_6 |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | route_6: setup -0.676 ns on 158 endpoints (slow), hold -0.055 ns on 42 (fast), all on scan data pins | run signoff_4, pending |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | route_8 routed: insertion 3.517 ns, spread 0.879 ns, offset -0.242 ns pass; CB1, FB10 and FB11 0.621, 0.552 and 0.634 ns after their read registers (fail) | `scripts/clock_check.tcl`, pending |
+| Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
+| Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | route_8 final, before the post-route stage: setup -0.458 ns on 420 endpoints (slow, TNS -73.83 ns), hold -0.032 ns on 4 (fast, scan data pins); slew 3 and capacitance 2 pins (60 and 16 on route_6); core_clk port skew 0.588 ns | run p11_final (partial), pending |
 | DRC (sign-off) | no marker | route_6, the kit's main rules: none; extra rules not run on route_6 | run signoff_4 |
-| Sign-off | SIGNOFF PASS | route_6: SIGNOFF OPEN (slack, electrical, clocks); size now passes against the new limits | runs signoff_4 and size_p8 |
+| Sign-off | SIGNOFF PASS | route_6: SIGNOFF OPEN (signoff_4); route_8 judged in part (parasitics pass; slack, electrical, clocks open) | runs signoff_4 and p11_final |
 
 ## Closed and open
 
@@ -76,32 +75,33 @@ late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- The design is not signed off, and no block with the frozen RTL has been routed yet. Run route_7 (the RTL of
-  f55524e with the new flow) placed at 46.4% and routed globally with zero overflow, but the repair after global
-  routing added 305 buffers and 370 hold buffers and the incremental route overflowed over SB1 (GRT-0116,
-  runs/closure_rebuild.rst). That is the next step. Build p11 (RTL 0ac3bcd, flow a690d05) is placed (46.4%, floorplan check and `signoff --early` pass) and waits for the clock tree.
+- The design is not signed off. Run route_8 routed the frozen RTL (build p11) to GDS with zero overflow and no
+  router violation (runs/route_frozen.rst). Sign-off judged its final database in part (run p11_final): setup -0.458 ns
+  on 420 endpoints, hold -0.032 ns on 4, 3 slew and 2 capacitance pins, core_clk port skew 0.588 ns; the routing class
+  and the rest of sign-off were not run to the end. The post-route stage's first attempt on it stopped in the setup
+  repair with GRT-0703 (the global router found no route segment at a pin). We suspect the resizer's buffer removal,
+  which merges two nets' routes; the setup repair now skips it, and that change has not yet completed a round.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on some shots of
   the build and edges runs (up to 22 and 23), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- Routed timing of route_6: setup -0.676 ns on 158 endpoints at the slow corner, hold on scan data pins, 60 slew and
-  16 capacitance misses, cfg_clk port skew 0.502 ns. The flow's view missed them because it read nominal capacitance
-  at the slow corner and 2 ohm vias; `flow/rc.tcl` now gives it sign-off's values. The post-route stage (`make postroute`) repairs
-  against sign-off's own extraction in both modes. One round of it on route_6, judged by sign-off (run h5r_round1,
-  partial), left setup -0.084 ns on 28 endpoints, hold -0.015 ns on one, 39 slew and 5 capacitance pins, with no
-  new miss in the shift mode (runs/post_route_repair.rst). Its second round has not run.
-- The clock check on route_6: CB1 and FB10 clocked 0.57 ns after their read registers. The new flow gives each read
-  clock gate its own buffer; not yet judged on a routed block.
+- The south SRAMs' read registers (CB1, FB10, FB11) are clocked about 0.6 ns before their macros and before the
+  core_clk mean, which fails the own clock check and sign-off's core_clk port skew. The tree report has not been read
+  for the cause yet.
+- The interpolator's output stage keeps 0.633 ns of the 1.0 ns reserve on route_8 (sign-off's SPEF); the post-route
+  stage now holds the reserve in its functional sessions.
 - The kit's extra DRC rules (`make signoff-extra-drc`, more than four hours) have not run on any block since route_4.
-- The late-change ECO stage (`make eco-rounding`, `make eco-clamp`, runs/late_change_eco.rst) was tried on route_6
-  only. Clamp: 140 instances, equivalence, frozen and scan shift pass, routes clean, but setup falls to -2.441 ns
-  since the stage has no repair of its new cells yet. Rounding: the patch now adds the half LSB behind the kept
-  column adders (191 gates in the trial's form); the stage has not run with it. Neither revision is signed off.
+- The late-change ECO stage (`make eco-rounding`, `make eco-clamp`, runs/late_change_eco.rst) has been tried on
+  route_6 only, through placement and global route. It now repairs the new cells with every base cell held. Rounding
+  (the kept-adder patch) adds 196 instances and its new gates meet timing; clamp adds 160 and still misses by
+  1.840 ns at a cfg_clk clock-gate enable, not yet diagnosed. The shift mode is not timed in the patch session.
+  Neither revision is routed on the frozen base or signed off.
+- `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
 - Mutants 23 (a prefetch bookkeeping bit, no port can see it) and the three control mutants 94, 102 and 103 survive
   (doc/verification.rst, Mutants).
-- `tb/unit/update_tb.sv`, the update path's unit bench, fails since the schedule change (it never drives
-  `build_start`, and drives `shot_count` only at `interp_start`). It is not part of CI or sign-off and has not been
-  brought up to date.
+- `tb/unit/update_tb.sv`, the update path's unit bench, fails: it now drives `build_start` and holds `shot_count`,
+  and every functional check passes, but its reference script `tb/unit/update_ref.py` still expects the cycle counts
+  and coarse reads of the schedule before the prefetch (30 errors a seed). It is not part of CI or sign-off.
 
 ## Tools
 
