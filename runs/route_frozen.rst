@@ -104,6 +104,7 @@ Sign-off judged the final database before the post-route stage, with
      update_path.interpolator.issue_index[4]$_DFF_PN0_/D; 420 of 24033 endpoints miss, by 73.83 ns in all
    OPEN  clocks       15 of 16 items passed, 1592 s
    fail port_skew/func/slow_1p08V_125C/core_clk: 0.58758 ns (at most 0.5), fb11.rdata[63]$_DFF_P_/CLK at 2.516, mean 3.104
+   PASS  routing      6 of 6 items passed, 2273 s
 
 The SRAM drivers and ties beside their pins took the slew and capacitance
 misses from 60 and 16 pins to 3 and 2. Setup is still 0.28 ns worse than
@@ -144,6 +145,9 @@ updater's.
    * - own clock check
      - CB1 0.572, FB10 0.571 ns
      - CB1 0.621, FB10 0.552, FB11 0.634 ns
+   * - routing
+     - pass
+     - pass (6 of 6)
    * - reserve (interpolator, updater)
      - 1.118 and 1.354 ns
      - 0.633 and 1.053 ns
@@ -163,9 +167,30 @@ finds no segment at a pin, which is what a buffer removal asks of it. The
 buffer-removal column of the repair was still 0 at the last line printed,
 so we suspect the first removal. The same script ran on route_6 without
 it. The setup repair now runs with ``-skip_buffer_removal``, and a second
-attempt of the first round was started by hand from the same extraction.
+attempt of the first round was started by hand from the same extraction
+(the commands of ``make -n postroute`` for round 1). Its three sessions
+ran through. Their own figures, on sign-off's SPEF with changed nets
+estimated, and with the reserve held in the functional sessions::
 
-Not run on this database: DRC, LVS, IR drop, equivalence and the other
-sign-off classes, the scan shift check, and the extra DRC rules. The
-post-route stage (``make postroute``) was started on it and had not
-finished its first round when this record was written.
+   [INFO FLW-9141] func before slow: setup -0.458 ns, hold 0.128 ns
+   [INFO FLW-9141] func after slow: setup -0.414 ns, hold 0.199 ns
+   [INFO FLW-9142] func after: setup TNS -58.915 ns, slew 0, capacitance 1, fanout 0
+   [INFO FLW-9143] func: 635 instances added or changed
+   [INFO FLW-9141] shift after fast: setup 4.843 ns, hold 0.050 ns
+   [INFO FLW-9143] shift: 5 instances added or changed
+   [INFO FLW-9141] func before slow: setup -0.329 ns, hold 0.209 ns
+   [INFO FLW-9141] func after slow: setup -0.406 ns, hold 0.209 ns
+   [INFO FLW-9143] func: 46 instances added or changed
+
+Hold, slew and fanout are repaired in this view, but setup is not: the
+third session read -0.329 ns before its repair and -0.406 ns after it. A
+repair that ends worse than it began points at the estimates of the nets
+it changes, which replace the extracted values, and this has not been
+looked into. The route session of the round was still running when this
+record was written, and sign-off has not judged its result.
+
+Scan shift passes on the final database (``scripts/scan_shift.sh``,
+11,679 registers on 9 chains, 1,452 cycles at 40 ns).
+
+Not run on this database: DRC, LVS, equivalence and the other sign-off
+classes, and the extra DRC rules.

@@ -34,5 +34,5 @@ rc_calibration,c14aae4,fit,not read,not read,not read,not run,not run,not read,"
 size_p8,e199fef,sign-off (size only),not read,not read,not read,not run,not run,not read,"signoff --only lock,size on route_6's netlist against the planned 105,000 cells: pass (104,725 logic cells)"
 route_7,f55524e,global route (failed),-0.742,-19.1,0.050,0,not run,2729000,"build p10 from an empty folder, 8 threads: Metal5 core stripes, flow/rc.tcl, 20% slew and capacitance margins, SRAM input drivers and read clock gates beside their macros; placed 46.4%; after the tree -0.229 ns on 135 endpoints (shot count to window_tag); first global route 0 overflow; repair after global routing 305 buffers, 370 hold buffers, -0.742 ns on the output-stage reserve; incremental route GRT-0116 over SB1; stopped"
 route_8,9fe750c,final (GDS),-0.179,-5.84,-0.001,0,0,2900520,"build p11, RTL 0ac3bcd, 8 threads: flow's own final report; after the tree -0.430 ns on 284 endpoints (SB0 read registers to window tags, 0.456 ns of clock skew); first global route 0 overflow, repair after global routing 107 buffers, 146 sized, 192 hold buffers, reserve left out, incremental routes 0 overflow; detailed route 0 violations in 42 min, 0 antenna nets; flow's IR drop 4.15% VDD, 4.58% VSS"
-p11_final,9fe750c,sign-off (partial),-0.458,-73.83,-0.032,0,not run,not read,"signoff --only parasitics,slack,electrical,clocks,routing on route_8's final database, -j 7: parasitics pass; slack open (420 setup endpoints slow, hold 4 fast in both modes); electrical open (3 slew, 2 capacitance pins); clocks open (core_clk port skew 0.588 ns, fb11.rdata[63]); routing not finished when recorded; reserve check 0.633 / 1.053 ns; clock check CB1 0.621, FB10 0.552, FB11 0.634 ns"
+p11_final,9fe750c,sign-off (partial),-0.458,-73.83,-0.032,0,0,not read,"signoff --only parasitics,slack,electrical,clocks,routing on route_8's final database, -j 7: parasitics pass; slack open (420 setup endpoints slow, hold 4 fast in both modes); electrical open (3 slew, 2 capacitance pins); clocks open (core_clk port skew 0.588 ns, fb11.rdata[63]); routing pass (6 of 6, 2,273 s); reserve check 0.633 / 1.053 ns; clock check CB1 0.621, FB10 0.552, FB11 0.634 ns"
 postroute_p11_1,9fe750c,post-route round 1 (failed),-0.458,-74.44,-0.032,not run,not run,not read,"make postroute on route_8: func session with the reserve held started at 653 endpoints; setup repair stopped with GRT-0703 at iteration 108 (suspected: a buffer removal merging two nets' routes, not confirmed); setup repair now skips buffer removal"
