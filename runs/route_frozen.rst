@@ -189,6 +189,14 @@ it changes, which replace the extracted values, and this has not been
 looked into. The route session of the round was still running when this
 record was written, and sign-off has not judged its result.
 
+Sign-off's static IR drop on the final database (``--only ir``, run
+p11_ir, 29 minutes) passes with the Metal5 stripes in the grid, fed over
+the TopMetal2 pin shapes::
+
+   PASS  ir           2 of 2 items passed, 1716 s
+   drop/VDD: 0.15692 % (at most 3), 1.88 mV at clkload16 (725.52, 815.972)
+   drop/VSS: 0.11283 % (at most 3), 1.35 mV at clkbuf_8_27_0_core_clk_regs (762.96, 517.47)
+
 Scan shift passes on the final database (``scripts/scan_shift.sh``,
 11,679 registers on 9 chains, 1,452 cycles at 40 ns).
 

@@ -36,3 +36,4 @@ route_7,f55524e,global route (failed),-0.742,-19.1,0.050,0,not run,2729000,"buil
 route_8,9fe750c,final (GDS),-0.179,-5.84,-0.001,0,0,2900520,"build p11, RTL 0ac3bcd, 8 threads: flow's own final report; after the tree -0.430 ns on 284 endpoints (SB0 read registers to window tags, 0.456 ns of clock skew); first global route 0 overflow, repair after global routing 107 buffers, 146 sized, 192 hold buffers, reserve left out, incremental routes 0 overflow; detailed route 0 violations in 42 min, 0 antenna nets; flow's IR drop 4.15% VDD, 4.58% VSS"
 p11_final,9fe750c,sign-off (partial),-0.458,-73.83,-0.032,0,0,not read,"signoff --only parasitics,slack,electrical,clocks,routing on route_8's final database, -j 7: parasitics pass; slack open (420 setup endpoints slow, hold 4 fast in both modes); electrical open (3 slew, 2 capacitance pins); clocks open (core_clk port skew 0.588 ns, fb11.rdata[63]); routing pass (6 of 6, 2,273 s); reserve check 0.633 / 1.053 ns; clock check CB1 0.621, FB10 0.552, FB11 0.634 ns"
 postroute_p11_1,9fe750c,post-route round 1 (failed),-0.458,-74.44,-0.032,not run,not run,not read,"make postroute on route_8: func session with the reserve held started at 653 endpoints; setup repair stopped with GRT-0703 at iteration 108 (suspected: a buffer removal merging two nets' routes, not confirmed); setup repair now skips buffer removal"
+p11_ir,9fe750c,sign-off (ir only),not read,not read,not read,not read,not read,not read,"signoff --only ir on route_8's final database, -j 4, 29 min: pass, VDD 0.157% (1.88 mV), VSS 0.113% (1.35 mV), at most 3%, static with the supplies on the TopMetal2 pin shapes"

@@ -58,7 +58,7 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | route_8 final, before the post-route stage: setup -0.458 ns on 420 endpoints (slow, TNS -73.83 ns), hold -0.032 ns on 4 (fast, scan data pins); slew 3 and capacitance 2 pins (60 and 16 on route_6); core_clk port skew 0.588 ns | run p11_final (partial), pending |
 | DRC (sign-off) | no marker | route_6, the kit's main rules: none; extra rules not run on route_6 | run signoff_4 |
-| Sign-off | SIGNOFF PASS | route_6: SIGNOFF OPEN (signoff_4); route_8 judged in part (parasitics and routing pass; slack, electrical, clocks open) | runs signoff_4 and p11_final |
+| Sign-off | SIGNOFF PASS | route_6: SIGNOFF OPEN (signoff_4); route_8 judged in part (parasitics, routing and IR drop pass, 0.157% on VDD; slack, electrical, clocks open) | runs signoff_4 and p11_final |
 
 ## Closed and open
 
@@ -77,8 +77,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 
 - The design is not signed off. Run route_8 routed the frozen RTL (build p11) to GDS with zero overflow and no
   router violation (runs/route_frozen.rst). Sign-off judged its final database in part (run p11_final): setup -0.458 ns
-  on 420 endpoints, hold -0.032 ns on 4, 3 slew and 2 capacitance pins, core_clk port skew 0.588 ns; routing passes. The
-  other classes (DRC, LVS, IR drop, equivalence and the rest) were not run on it. The post-route stage's first attempt on it stopped in the setup
+  on 420 endpoints, hold -0.032 ns on 4, 3 slew and 2 capacitance pins, core_clk port skew 0.588 ns; routing passes. Static IR
+  drop passes (0.157% on VDD, run p11_ir). DRC, LVS, equivalence and the other classes were not run on it. The post-route stage's first attempt on it stopped in the setup
   repair with GRT-0703 (the global router found no route segment at a pin). We suspect the resizer's buffer removal,
   which merges two nets' routes; the setup repair now skips it, and that change has not yet completed a round.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on some shots of
