@@ -27,7 +27,7 @@ global_route -start_incremental
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 9141 "$name is not in the base database"
+    utl::error FLW 9181 "$name is not in the base database"
   }
   return $inst
 }
@@ -135,7 +135,7 @@ while {[gets $patch line] >= 0} {
       odb::dbInst_destroy $inst
     }
     default {
-      utl::error FLW 9142 "patch line not understood: $line"
+      utl::error FLW 9182 "patch line not understood: $line"
     }
   }
 }
@@ -179,7 +179,7 @@ while {[llength $released]} {
     odb::dbNet_destroy $net
   }
 }
-utl::info FLW 9143 "[llength $added] instances added, [llength $removed] removed"
+utl::info FLW 9183 "[llength $added] instances added, [llength $removed] removed"
 
 # placement
 # Each new cell starts at the mean of the cells it connects to, in a few
@@ -257,7 +257,7 @@ foreach flop $registers {
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 9144 "no base flop on the clock of [$flop getName]"
+    utl::error FLW 9184 "no base flop on the clock of [$flop getName]"
   }
   [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
   set best_reset [[$best findITerm RESET_B] getNet]
@@ -268,7 +268,7 @@ foreach flop $registers {
   [$flop findITerm SCD] connect [[$best findITerm SCD] getNet]
   lappend lost_pin [[[$best findITerm SCD] getNet] getName]
   [$best findITerm SCD] connect [output_net $flop Q]
-  utl::info FLW 9145 "[$flop getName] on [[[$flop findITerm CLK] getNet] getName], scan ahead of [$best getName]"
+  utl::info FLW 9185 "[$flop getName] on [[[$flop findITerm CLK] getNet] getName], scan ahead of [$best getName]"
 }
 
 # legalise the new cells only
@@ -315,7 +315,7 @@ foreach net [dict keys $free_nets] {
     }
   }
 }
-utl::info FLW 9148 "[dict size $free_nets] nets open to the repair"
+utl::info FLW 9188 "[dict size $free_nets] nets open to the repair"
 set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $fresh $inst] && ![$inst isDoNotTouch]} {
@@ -366,7 +366,7 @@ proc report_mode {label} {
     }
   }
   close $channel
-  utl::info FLW 9147 [format "%s: setup %.3f ns (slow), hold %.3f ns (fast), through new cells %.3f and %.3f ns,\
+  utl::info FLW 9187 [format "%s: setup %.3f ns (slow), hold %.3f ns (fast), through new cells %.3f and %.3f ns,\
  slew %d, capacitance %d, fanout %d" $label [worst_slack -max -corner slow] [worst_slack -min -corner fast] \
     {*}$slack {*}[dict values $count]]
   return $slack
@@ -418,7 +418,7 @@ foreach pin $base_pins {
     incr reconnected
   }
 }
-utl::info FLW 9148 "[llength $added] instances added, $moved base instances moved or resized,\
+utl::info FLW 9188 "[llength $added] instances added, $moved base instances moved or resized,\
  $reconnected base pins moved to new nets"
 set report [open $::env(RESULTS_DIR)/eco_instances.txt w]
 foreach inst $added {
@@ -429,7 +429,7 @@ foreach name $removed {
 }
 close $report
 if {[llength $added] + $moved > 300} {
-  utl::error FLW 9149 "[expr {[llength $added] + $moved}] instances added or moved, more than 300"
+  utl::error FLW 9189 "[expr {[llength $added] + $moved}] instances added or moved, more than 300"
 }
 
 # new wires for every net of a new cell, and every net that lost a pin
@@ -458,7 +458,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 9146 "[dict size $touched] nets to route again"
+utl::info FLW 9186 "[dict size $touched] nets to route again"
 global_route -end_incremental
 
 # fillers before detailed routing, as in the flow

@@ -12,14 +12,37 @@ remove_fillers
 # Sign-off's SPEF files hold every net that existed when they were
 # extracted. Nets added or changed since then, by the repair or by an
 # earlier session of this round, are estimated from placement instead. The
-# estimate counts no vias, which sign-off extracts at 20 ohm each, so the
-# repair keeps the small buffers out and holds a setup margin. The first
-# estimate of all nets only sets the estimator up, since estimating single
-# nets crashes without it, and the SPEF files then replace it.
-if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+# first estimate of all nets only sets the estimator up, since estimating
+# single nets crashes without it, and the SPEF files then replace it.
+#
+# The estimate with the flow's wire RC reads the data nets faster than
+# sign-off's SPEF: on route_8's routed database the 1,213 endpoints within
+# 0.3 ns of failing gain 0.150 ns of setup slack in the median (quartiles
+# 0.038 and 0.173 ns) when their data nets are estimated (scripts/rc_bias.tcl,
+# run record route_frozen). A repair that times the nets it changes on that
+# estimate keeps moves for the estimate's error alone: round 1 of route_8
+# read -0.458 -> -0.414 ns, and the next session read the same database
+# at -0.329 ns before it repaired anything. The signal wire RC is therefore
+# scaled by estimate_scale here. At 1.05 the same endpoints read 0.017 ns
+# worse than on the SPEF in the median (quartiles 0.104 ns worse and
+# 0.003 ns better); at 1.03 still 0.051 ns better, at 1.07 0.087 ns worse.
+set estimate_scale 1.05
+if {![env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  utl::error FLW 9145 "post-route repair needs the fitted wire RC (LAYER_PARASITICS_FILE)"
+}
+source $::env(LAYER_PARASITICS_FILE)
+set scaled 0
+set channel [open $::env(LAYER_PARASITICS_FILE)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_wire_rc -corner (\S+) -signal -resistance (\S+) -capacitance (\S+)} $line -> corner r c]} {
+    set_wire_rc -corner $corner -signal -resistance [expr {$r * $estimate_scale}] \
+      -capacitance [expr {$c * $estimate_scale}]
+    incr scaled
+  }
+}
+close $channel
+if {$scaled != 2} {
+  utl::error FLW 9146 "$scaled signal wire RC lines in $::env(LAYER_PARASITICS_FILE), 2 expected"
 }
 estimate_parasitics -placement
 foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
@@ -101,6 +124,12 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# read clock branches against their SRAMs (flow/postroute_clock.tcl)
+if {$mode eq "func"} {
+  source [file dirname [info script]]/postroute_clock.tcl
+  balance_read_clocks
+}
 
 # repair, each class only where it is open
 # The two smallest buffers stay out, because on the long routed nets of this

@@ -18,7 +18,7 @@ foreach name [read_names $work/nets] {
     lappend nets $net
   }
 }
-utl::info FLW 9150 "[llength $nets] nets changed"
+utl::info FLW 9163 "[llength $nets] nets changed"
 
 # new wires for every changed net
 foreach net $nets {

@@ -10,7 +10,7 @@ set views $::env(PEC_VIEWS)
 # the slow clock-to-output), so each session reads exactly one corner.
 set libraries $::env([string toupper [lindex [split $corner _] 0]]_LIB_FILES)
 if {[lsearch -glob $libraries */sg13g2_stdcell_$corner.lib] < 0} {
-  utl::error FLW 9150 "no standard-cell library of corner $corner in $libraries"
+  utl::error FLW 9170 "no standard-cell library of corner $corner in $libraries"
 }
 foreach library $libraries {
   read_liberty $library

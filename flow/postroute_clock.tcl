@@ -1,0 +1,117 @@
+# Read clock branches against their SRAM, in the post-route session, on
+# sign-off's extraction (sourced by flow/postroute_repair.tcl in the
+# functional mode).
+#
+# The read registers of FB10, FB11 and CB1 hang behind their read clock gates
+# on one leaf of the gated core_clk tree, driven over about 2 mm from the
+# tree's second level, where the repair after the tree put a wire-length
+# buffer (max_length51159 in run route_8). The tree builder had balanced that
+# branch before the buffer was there, so those registers are clocked 0.55 to
+# 0.63 ns before their SRAM (clock check, run route_8) and 0.59 ns before the
+# port registers' mean (sign-off's port skew). Where an SRAM is clocked more
+# than read_clock_late ns after the mean of its read registers, and all of
+# them hang behind one clock gate, clock buffers are put in a chain in front
+# of that gate's clock pin, beside it, one at a time, until the gap is within
+# read_clock_target ns or read_clock_buffers are in.
+
+set read_clock_late 0.3
+set read_clock_target 0.2
+set read_clock_buffers 8
+set read_clock_master sg13g2_buf_8
+
+# registers on an SRAM output, through repair buffers (as scripts/clock_check.tcl)
+proc read_registers_after {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* $master]} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* $master] && [[$load getMTerm] getName] eq "A"} {
+      lappend found {*}[read_registers_after [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# the clock gate above a register, through clock buffers
+proc clock_gate_above {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+# in the user's time unit, ns
+proc clock_arrival_ns {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    utl::error FLW 9160 "no clock arrival at $pin_name"
+  }
+  return $value
+}
+
+proc read_clock_gap {macro registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [clock_arrival_ns [$register getName]/CLK]}]
+  }
+  return [expr {[clock_arrival_ns [$macro getName]/A_CLK] - $sum / [llength $registers]}]
+}
+
+proc balance_read_clocks {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::read_clock_master]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set registers {}
+    foreach term [$macro getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend registers {*}[read_registers_after [$term getNet]]
+      }
+    }
+    set registers [lsort -unique $registers]
+    if {![llength $registers]} continue
+    sta::worst_slack_cmd max
+    set gap [read_clock_gap $macro $registers]
+    if {$gap <= $::read_clock_late} continue
+    set gates [lsort -unique [lmap register $registers { clock_gate_above $register }]]
+    if {[llength $gates] != 1 || [lindex $gates 0] eq "NULL"} {
+      utl::warn FLW 9161 [format "%s clocked %.3f ns after its read registers, which hang behind %d clock gates; left" \
+        [$macro getName] $gap [llength $gates]]
+      continue
+    }
+    set gate [lindex $gates 0]
+    set first $gap
+    set added 0
+    while {$gap > $::read_clock_target && $added < $::read_clock_buffers} {
+      set input [$gate findITerm CLK]
+      set source [$input getNet]
+      set label [regsub -all {\W} [$gate getName] _]_clock_delay_$added
+      set buffer [odb::dbInst_create $block $master $label]
+      set output [odb::dbNet_create $block ${label}_net]
+      $output setSigType CLOCK
+      $input disconnect
+      $input connect $output
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $output
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      foreach net [list $source $output] {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+      incr added
+      sta::worst_slack_cmd max
+      set gap [read_clock_gap $macro $registers]
+    }
+    utl::info FLW 9162 [format "%s: %d read registers behind %s, %d clock buffers before it, SRAM clocked %.3f -> %.3f ns after them" \
+      [$macro getName] [llength $registers] [$gate getName] $added $first $gap]
+  }
+}
