@@ -112,9 +112,14 @@ postroute_repair = PEC_MODE=$(2) PEC_MODE_SDC=flow/pec_$(2).sdc PEC_POSTROUTE_IN
   PEC_POSTROUTE_WORK=$(POSTROUTE_RESULTS) PEC_SPEF_DIR=$(BUILD)/postroute_parasitics_$(1)/parasitics \
   $(ORFS) FLOW_VARIANT=postroute RUN_SCRIPT=flow/postroute_repair.tcl RUN_LOG_NAME_STEM=round$(1)_$(5) run
 
+# The first round's extraction is of the final database itself, and is kept
+# while the finishing stage's key stays the same.
 define postroute_round
-	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --only parasitics \
-	  --out $(BUILD)/postroute_parasitics_$(1) > $(LOGS)/postroute_parasitics_$(1).log
+	if [ $(1) != 1 ] || [ "$$(cat $(BUILD)/postroute_parasitics_1/final_key 2>/dev/null)" != $(FINISH_KEY) ]; then \
+	  signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --only parasitics \
+	    --out $(BUILD)/postroute_parasitics_$(1) > $(LOGS)/postroute_parasitics_$(1).log && \
+	  echo $(FINISH_KEY) > $(BUILD)/postroute_parasitics_$(1)/final_key; \
+	fi
 	rm -f $(POSTROUTE_RESULTS)/instances $(POSTROUTE_RESULTS)/nets
 	touch $(POSTROUTE_RESULTS)/instances
 	{ $(call postroute_repair,$(1),func,$(BUILD)/postroute.odb,$(POSTROUTE_RESULTS)/round$(1)_func.odb,func) && \
@@ -135,7 +140,7 @@ endef
 $(POSTROUTE_STAMP): $(FINISH_STAMP)
 	rm -f $(STAMPS)/postroute-*
 	rm -rf $(POSTROUTE_RESULTS) $(BUILD)/orfs/logs/ihp-sg13g2/pec/postroute $(BUILD)/orfs/reports/ihp-sg13g2/pec/postroute
-	rm -rf $(BUILD)/postroute_parasitics_* $(LOGS)/postroute.log
+	rm -rf $(BUILD)/postroute_parasitics_2 $(LOGS)/postroute.log
 	mkdir -p $(POSTROUTE_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(POSTROUTE_RESULTS)/postroute_in.sdc
 	cp $(RESULTS)/6_final.odb $(BUILD)/postroute.odb

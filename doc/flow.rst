@@ -509,7 +509,10 @@ long nets with many vias, and hold misses on scan data pins in both modes.
 extraction. It works in the flow variant ``postroute`` and leaves
 ``postroute.odb`` and ``postroute.gds`` in the build folder, which sign-off
 judges with ``-D stage=postroute``. The stage is keyed by the finishing
-stage, its two scripts and ``flow/pec_shift.sdc``, which only it reads.
+stage, its three scripts and ``flow/pec_shift.sdc``, which only it reads.
+The first round's extraction is of the final database itself, so it is
+kept in ``postroute_parasitics_1`` for as long as the finishing stage's key
+stays the same.
 
 A round starts with ``signoff run --only parasitics`` on ``postroute.odb``,
 which is a copy of the final database in the first round. One OpenROAD
@@ -533,6 +536,37 @@ round extracts the result and repairs it once more where anything is still
 open, because the first round timed its own changes on estimates. A round
 that changes nothing leaves the database as it is.
 
+The nets that a session changes are timed on the placement estimate, every
+other net on the SPEF. With the flow's fitted wire RC that estimate reads
+the data nets faster than sign-off: on route_8's routed block the 1,213
+endpoints within 0.3 ns of failing gained 0.150 ns of setup slack in the
+median when their data nets were estimated instead (``scripts/rc_bias.tcl``).
+A repair on that mix keeps moves for the estimate's error alone. In the
+first post-route round on route_8 the functional session read -0.458 ->
+-0.414 ns, and the next functional session read the same database at
+-0.329 ns before it had repaired anything, then ended at -0.406 ns. The
+sessions therefore scale the signal wire RC by 1.05, at which the median
+of those endpoints reads 0.017 ns worse than on the SPEF (quartiles 0.104
+ns worse and 0.003 ns better).
+
+The first functional session also sets the read clock branches of the
+SRAMs against their SRAM (``flow/postroute_clock.tcl``). The read registers
+of FB10, FB11 and CB1 hang behind their read clock gates on one leaf of
+the gated core_clk tree, which is driven over about 2 mm from the tree's
+second level. The repair after the tree put a wire-length buffer into that
+wire (``max_length51159`` in run route_8) after the tree builder had
+balanced the branch, so those registers were clocked 0.55 to 0.63 ns before
+their SRAM and 0.59 ns before the port registers' mean. Where an SRAM is
+clocked more than 0.3 ns after the mean of its read registers and all of
+them hang behind one clock gate, ``sg13g2_buf_8`` clock buffers go into a
+chain in front of that gate, one at a time on sign-off's SPEF, until the
+gap is within 0.2 ns (at most eight). The resizer refuses to start while
+nets edited outside it wait for new parasitics (EST-0104), so the session
+then estimates every net again, reads the SPEF files again and estimates
+the changed nets on top. The cause itself lies in the tree step (the
+balance is struck before the wire-length buffer), and is left there until
+the tree is built again.
+
 .. list-table::
    :header-rows: 1
 
@@ -544,7 +578,11 @@ that changes nothing leaves the database as it is.
      - as in the flow
    * - setup margin
      - 0.1 ns
-     - new nets are estimated without via resistance
+     - changed nets are estimated, not extracted
+   * - signal wire RC of the estimate
+     - the flow's fitted values times 1.05
+     - the fitted values read route_8's near-critical endpoints 0.150 ns
+       faster than sign-off's SPEF in the median
    * - buffer removal
      - off
      - on route_8 the setup repair stopped with GRT-0703, which the
@@ -569,8 +607,7 @@ test-mode bypass. The reset paths of the shift mode have only 0.61 ns
 that cell alone takes 1.26 ns, so 169 recovery checks missed by up to
 0.648 ns in the shift mode, which the functional session never timed (run
 record on the repair after routing).
-``make signoff`` still judges the final database of the flow (``stage =
-"final"``) until the post-route database passes more of sign-off.
+``make signoff`` judges the post-route database (``stage = "postroute"``).
 
 Late changes
 ~~~~~~~~~~~~
@@ -615,6 +652,13 @@ proves the result.
    any antenna diodes on its net, and works back through their inputs.
 #. It places each new cell at the mean of the cells it connects to, in six
    rounds.
+#. A base net that gains new loads more than 100 um from its driver gets a
+   new ``sg13g2_buf_4`` beside that driver, and the new loads move behind
+   it. The base net stays held in the repair below, since it has base
+   loads, but the buffer's own net is open to it. Without this, the clamp
+   revision on route_6 hung its new clear logic on an address decode of
+   the register file (a ``sg13g2_nor4_2``), which then drove 309 fF at
+   4.0 ns slew, and a cfg_clk clock-gate enable missed setup by 1.832 ns.
 #. A new flop takes the clock net and reset net of the nearest base flop
    whose pin traces back to the same root. It joins the scan chain just
    ahead of that flop, so the clock tree gets no new cell and every

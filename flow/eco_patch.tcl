@@ -220,6 +220,63 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# taps on held nets
+# A base net that gains new loads far from its driver stays held in the
+# repair below, since it has base loads. In the clamp revision on route_6 the
+# address decode _260619_ (a sg13g2_nor4_2 behind axil_awaddr[8]) so drove
+# 309 fF at 4.0 ns slew out to the clear logic of the new status bit, and a
+# cfg_clk clock-gate enable of the register file missed setup by 1.832 ns
+# (run record late_change_eco). New loads more than tap_reach from the
+# driver move behind a new buffer beside it, whose net the repair can size
+# and buffer; the base net gains one pin beside its driver.
+set tap_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set taps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set new_loads {}
+  set base_loads 0
+  set driver ""
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal]} {
+      set driver [expr {[dict exists $fresh $inst] ? "fresh" : [$inst getLocation]}]
+    } elseif {[$term isInputSignal]} {
+      if {![dict exists $fresh $inst]} {
+        incr base_loads
+      } elseif {[[$term getMTerm] getName] ni {CLK RESET_B SCE SCD}} {
+        lappend new_loads $term
+      }
+    }
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    set driver [list [$box xMin] [$box yMin]]
+  }
+  if {![llength $new_loads] || !$base_loads || $driver in {"" fresh}} continue
+  lassign $driver driver_x driver_y
+  set far 0
+  foreach term $new_loads {
+    lassign [[$term getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_reach} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set tap [new_inst sg13g2_buf_4 ${prefix}tap$taps]
+  set tap_net [odb::dbNet_create $block ${prefix}tap${taps}_net]
+  [$tap findITerm A] connect $net
+  [$tap findITerm X] connect $tap_net
+  foreach term $new_loads {
+    $term disconnect
+    $term connect $tap_net
+  }
+  $tap setLocation $driver_x $driver_y
+  utl::info FLW 9190 "[$net getName]: [llength $new_loads] new loads behind ${prefix}tap$taps"
+  incr taps
+}
+set added [dict keys $fresh]
+utl::info FLW 9191 "$taps held nets tapped for their new loads"
+
 # clock, reset and scan of new flops
 # A new flop takes the clock leaf and reset net of the nearest base flop
 # whose pin goes back to the same root, so the tree stays as it is, and

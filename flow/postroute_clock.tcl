@@ -66,7 +66,9 @@ proc read_clock_gap {macro registers} {
   return [expr {[clock_arrival_ns [$macro getName]/A_CLK] - $sum / [llength $registers]}]
 }
 
+# Returns the names of the nets that it changed or added.
 proc balance_read_clocks {} {
+  set changed {}
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::read_clock_master]
   foreach macro [$block getInsts] {
@@ -106,6 +108,7 @@ proc balance_read_clocks {} {
       $buffer setPlacementStatus PLACED
       foreach net [list $source $output] {
         est::estimate_parasitic_net [get_nets [$net getName]]
+        lappend changed [$net getName]
       }
       incr added
       sta::worst_slack_cmd max
@@ -114,4 +117,5 @@ proc balance_read_clocks {} {
     utl::info FLW 9162 [format "%s: %d read registers behind %s, %d clock buffers before it, SRAM clocked %.3f -> %.3f ns after them" \
       [$macro getName] [llength $registers] [$gate getName] $added $first $gap]
   }
+  return [lsort -unique $changed]
 }

@@ -44,22 +44,27 @@ close $channel
 if {$scaled != 2} {
   utl::error FLW 9146 "$scaled signal wire RC lines in $::env(LAYER_PARASITICS_FILE), 2 expected"
 }
-estimate_parasitics -placement
-foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  read_spef -corner $corner $::env(PEC_SPEF_DIR)/$file.spef
+proc load_parasitics {changed_nets} {
+  estimate_parasitics -placement
+  foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $::env(PEC_SPEF_DIR)/$file.spef
+  }
+  est::set_parasitics_src placement
+  foreach name $changed_nets {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  # a net's new parasitics do not clear the delays already found
+  sta::delays_invalid
 }
-est::set_parasitics_src placement
 set changed_nets {}
 if {[file exists $work/nets]} {
   set changed_nets [split [string trim [read [set channel [open $work/nets]]]] \n]
   close $channel
 }
-foreach name $changed_nets {
-  set net [get_nets -quiet $name]
-  if {$net ne ""} {
-    est::estimate_parasitic_net $net
-  }
-}
+load_parasitics $changed_nets
 utl::info FLW 9140 "$mode: [llength $changed_nets] nets changed since the extraction, estimated"
 
 # constraints as sign-off reads them
@@ -128,7 +133,13 @@ global_route -start_incremental
 # read clock branches against their SRAMs (flow/postroute_clock.tcl)
 if {$mode eq "func"} {
   source [file dirname [info script]]/postroute_clock.tcl
-  balance_read_clocks
+  set clock_nets [balance_read_clocks]
+  # The resizer refuses to start while nets edited outside it wait for new
+  # parasitics (EST-0104), so every net is estimated again, the SPEF files
+  # read again, and the changed nets estimated on top.
+  if {[llength $clock_nets]} {
+    load_parasitics [concat $changed_nets $clock_nets]
+  }
 }
 
 # repair, each class only where it is open
