@@ -1,0 +1,122 @@
+# Useful skew on the routed block, on sign-off's extraction (sourced in the
+# functional post-route session).
+#
+# The paths that miss setup after the post-route repair run from the shot
+# buffers' read registers into the interpolator's window and issue
+# registers, through 7.7 ns of logic, and the read registers are clocked
+# about 0.4 ns after the registers that capture (sign-off run p11_final,
+# sb1.rdata[60] to update_path.interpolator.issue_index[4]). A leaf of the
+# core_clk register tree whose registers miss setup, while every path that
+# they launch keeps more slack than the miss, is clocked later: clock
+# buffers go into a chain in front of the leaf buffer, beside it, enough at
+# skew_step ns each for its registers to meet setup, as long as the paths
+# they launch keep skew_keep ns and no more than skew_buffers go in. Hold
+# into the leaf is left to the hold repair that follows.
+
+set skew_keep 0.15
+set skew_buffers 4
+set skew_master sg13g2_buf_8
+set skew_step 0.11
+
+# setup slack of a pin set (ns), Inf when nothing is timed
+proc pins_slack {pins} {
+  set worst Inf
+  foreach pin $pins {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value] && ($worst eq "Inf" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# Returns the names of the nets that it changed or added.
+proc skew_leaves {} {
+  set changed {}
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::skew_master]
+  sta::worst_slack_cmd max
+  # leaves of registers that miss setup: buffers whose output drives
+  # register clock pins only
+  set failing [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    if {[catch {sta::sta_to_db_inst [[$path pin] instance]} inst]} continue
+    if {$inst ne "NULL" && $inst ne ""} {
+      dict set failing [$inst getName] 1
+    }
+  }
+  set seen [dict create]
+  set leaves {}
+  foreach name [dict keys $failing] {
+    set clock [[$block findInst $name] findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} continue
+    set inst [[[$clock getNet] getFirstOutput] getInst]
+    if {[dict exists $seen [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    dict set seen [$inst getName] 1
+    set output [[$inst findITerm X] getNet]
+    set registers {}
+    foreach term [$output getITerms] {
+      if {[$term getInst] eq $inst} continue
+      set load [$term getInst]
+      if {[[$term getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[$load getMaster] getName]]} {
+        set registers {}
+        break
+      }
+      lappend registers [$load getName]
+    }
+    if {[llength $registers]} {
+      lappend leaves [list $inst $registers]
+    }
+  }
+  # Each leaf's chain is sized from one timing state, at skew_step ns a
+  # buffer, since a timing update after every buffer took minutes each.
+  set plan {}
+  foreach leaf $leaves {
+    lassign $leaf inst registers
+    set d_pins [get_pins [lmap name $registers { string cat $name /D }]]
+    set q_pins [get_pins [lmap name $registers { string cat $name /Q }]]
+    set into [pins_slack $d_pins]
+    if {$into eq "Inf" || $into >= 0} continue
+    set from [pins_slack $q_pins]
+    set room [expr {$from eq "Inf" ? 1e9 : $from - $::skew_keep}]
+    set count [expr {min($::skew_buffers, int(ceil(-$into / $::skew_step)))}]
+    while {$count > 0 && $count * $::skew_step > $room} {
+      incr count -1
+    }
+    if {$count > 0} {
+      lappend plan [list $inst $registers $count $into $from]
+    }
+  }
+  foreach item $plan {
+    lassign $item inst registers count
+    for {set added 0} {$added < $count} {incr added} {
+      set input [$inst findITerm A]
+      set source [$input getNet]
+      set label [regsub -all {\W} [$inst getName] _]_skew_$added
+      set buffer [odb::dbInst_create $block $master $label]
+      set output [odb::dbNet_create $block ${label}_net]
+      $output setSigType CLOCK
+      $input disconnect
+      $input connect $output
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $output
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      foreach net [list $source $output] {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+        lappend changed [$net getName]
+      }
+    }
+  }
+  sta::worst_slack_cmd max
+  foreach item $plan {
+    lassign $item inst registers count into from
+    set d_pins [get_pins [lmap name $registers { string cat $name /D }]]
+    set q_pins [get_pins [lmap name $registers { string cat $name /Q }]]
+    utl::info FLW 9164 [format "%s: %d registers, %d clock buffers before it, setup into them %.3f -> %.3f ns, from them %s -> %s ns" \
+      [$inst getName] [llength $registers] $count $into [pins_slack $d_pins] $from [pins_slack $q_pins]]
+  }
+  set moved [llength $plan]
+  utl::info FLW 9165 "$moved register leaves clocked later"
+  return [lsort -unique $changed]
+}
