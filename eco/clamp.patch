@@ -868,7 +868,7 @@
    endtask
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -167,6 +167,6 @@
+@@ -167,9 +167,9 @@
  outline and with the same pins. The rounding change moves the
  interpolator from truncation to round-half-up. The dose clamp limits the
  corrected dose to a fixed minimum and maximum and raises a sticky clamp
@@ -878,6 +878,9 @@
 +flag. This revision contains the clamp. ``STATUS`` bit 10 is the sticky
 +``CLAMP`` flag, and register address 0x030 stays reserved, reading zero
 +and ignoring writes with an OKAY response.
+ 
+ Views
+ -----
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -211,10 +211,11 @@
