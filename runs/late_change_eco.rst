@@ -435,3 +435,53 @@ The shift-mode timing of either revision, the detailed route
 (``flow/eco_route.tcl``) and every sign-off check on the repaired databases
 were not run. The figures above rest on placement parasitics, not on
 sign-off's extraction.
+
+Clamp: the missing 1.840 ns, and a first try on route_8
+-------------------------------------------------------
+
+The path to ``regfile.gen_value[5].gen_byte[1].byte_gate.gate/GATE`` on
+the clamp's ``eco_placed.odb`` of route_6 (placement parasitics, 2
+threads)::
+
+   axil_awaddr[8] (in)                 11.676
+   input9165/X (sg13g2_buf_1)          11.788
+   _260619_/Y (sg13g2_nor4_2)          14.850   fanout 2, 309 fF, slew 4.015 ns
+   place46118/X (sg13g2_buf_2)         16.062
+   ...
+   regfile.gen_value[5].gen_byte[1].byte_gate.gate/GATE   20.502, required 18.671, slack -1.832
+
+``_260619_`` is a base cell (an address decode of the register file), and
+its net gained the patch's new clear logic as a load, far from the
+driver. Both stay held in the repair, because the net has base loads. The
+patch stage now puts a new ``sg13g2_buf_4`` beside the driver of every such
+net whose new loads lie more than 100 um away, and moves the new loads
+behind it (commit 1c8ef90). Run again on route_6 with four threads::
+
+   [INFO FLW-9191] 28 held nets tapped for their new loads
+   [INFO FLW-9187] func before repair: setup -2.205 ns (slow), hold 0.006 ns (fast), through new cells -2.205 and 0.258 ns, slew 11, capacitance 1, fanout 17
+   [INFO FLW-9187] func after repair: setup -0.516 ns (slow), hold 0.006 ns (fast), through new cells -0.516 and 0.258 ns, slew 11, capacitance 1, fanout 13
+   [INFO FLW-9188] 188 instances added, 0 base instances moved or resized, 0 base pins moved to new nets
+
+The worst endpoint is now the updater's ``handover_word[13]``, an output
+stage whose reserve was 0.198 ns on route_6.
+
+``make eco-clamp BUILD=build/p12 NUM_CORES=4`` then ran on route_8's final
+database (``BASE_STAGE=final``). It first stopped in ``make eco-rtl``: the
+patch's hunk for the integration notes had no trailing context and no
+longer applied once the Views section followed it (fixed in 98e2e07). On
+the second try the cones were far larger than on route_6::
+
+   [INFO FLW-9183] 577 instances added, 513 removed
+   [INFO FLW-9191] 33 held nets tapped for their new loads
+   [INFO FLW-9187] func before repair: setup -2.394 ns (slow), hold -0.066 ns (fast), through new cells -2.394 and 0.125 ns, slew 1, capacitance 0, fanout 31
+   [INFO FLW-9187] func after repair: setup -0.584 ns (slow), hold -0.066 ns (fast), through new cells -0.584 and 0.125 ns, slew 1, capacitance 0, fanout 28
+   [ERROR FLW-9189] 639 instances added or moved, more than 300
+
+``scripts/eco_cones.py`` listed 40 changed register inputs. Besides the
+updater's output stage (``handover_word``, ``upd_wd_wr_data``) and
+``axil_rdata[10]`` they include ``newton_error[0..9]`` and
+``newton_seed[12..14]`` of the updater's Newton step, which the clamp does
+not change, and the patch brings new registers ``table_base[20]``,
+``table_seed[13]`` and ``table_seed[14]``. Why the cone search finds those
+registers changed against the base netlist of RTL 0ac3bcd was not read.
+The rounding revision was not run on route_8.

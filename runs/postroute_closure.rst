@@ -163,3 +163,144 @@ not read. The step is not in the stage.
 Its first version timed the block again after every buffer and was stopped
 after 17 minutes; it now sizes every chain from one timing state at 0.11 ns
 a buffer and looks only at the leaves of failing endpoints.
+
+Round 1 in p12
+~~~~~~~~~~~~~~
+
+The three sessions of round 1, as the stage printed them::
+
+   [INFO FLW-9141] func before slow: setup -0.458 ns, hold 0.128 ns
+   [INFO FLW-9162] cb1.macro: 64 read registers behind cb1.read_gate.gate, 4 clock buffers before it, SRAM clocked 0.621 -> 0.165 ns after them
+   [INFO FLW-9162] fb10.macro: 64 read registers behind fb10.read_gate.gate, 4 clock buffers before it, SRAM clocked 0.552 -> 0.132 ns after them
+   [INFO FLW-9162] fb11.macro: 64 read registers behind fb11.read_gate.gate, 5 clock buffers before it, SRAM clocked 0.634 -> 0.141 ns after them
+   [INFO RSZ-0038] Inserted 29 buffers in 55 nets.
+   [INFO RSZ-0040] Inserted 23 buffers.
+   [INFO RSZ-0043] Swapped pins on 90 instances.
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   [INFO FLW-9141] func after slow: setup -0.467 ns, hold 0.199 ns
+   [INFO FLW-9142] func after: setup TNS -70.735 ns, slew 0, capacitance 1, fanout 0
+   [INFO FLW-9143] func: 662 instances added or changed
+   [INFO FLW-9141] shift before fast: setup 4.839 ns, hold 0.046 ns
+   [INFO FLW-9143] shift: 0 instances added or changed
+   [INFO FLW-9141] func before slow: setup -0.376 ns, hold 0.196 ns
+   [INFO FLW-9142] func before: setup TNS -56.736 ns, slew 0, capacitance 1, fanout 0
+   [INFO FLW-9141] func after slow: setup -0.465 ns, hold 0.196 ns
+   [INFO FLW-9143] func: 80 instances added or changed
+   [INFO FLW-9163] 1521 nets changed
+
+The route session's detailed route reached 0 violations (2,808 in the
+first pass), one antenna round took 4 nets to 0, and fill, the flow's
+final report and the GDS followed (20:22 to 21:39). The second round's
+extraction of this result then read it at -0.439 ns (TNS -71.33 ns).
+
+So the scaled estimate did not stop the drift inside a session: the first
+session still ended at -0.467 ns in its own view, the next one read its
+result at -0.376 ns, and sign-off's extraction at -0.439 ns. Round 1 gained
+0.019 ns on the worst endpoint, against 0.033 ns for the unscaled round 1
+of p11 (whose sign-off read -0.425 ns); the two rounds differ in the clock
+step as well, so the two figures do not isolate the scale. What the
+post-route repair can still win on these paths is small either way: they
+hold about 45 cells and 7.7 ns of logic between the shot buffers' read
+registers and the interpolator's window and issue registers, and 0.3 to
+0.4 ns of each is clock skew (SB0 and SB1's read registers at 3.37 and
+3.39 ns against a core_clk mean of 3.27 ns, clock check on p12r1).
+
+Round 2 in p12
+~~~~~~~~~~~~~~
+
+Round 2 extracted round 1's database (sign-off's parasitics, 8 jobs) and
+repaired it once more::
+
+   [INFO FLW-9141] func before slow: setup -0.439 ns, hold 0.188 ns
+   [INFO FLW-9142] func before: setup TNS -71.333 ns, slew 0, capacitance 1, fanout 3
+   [INFO FLW-9141] func after slow: setup -0.505 ns, hold 0.188 ns
+   [INFO FLW-9143] func: 51 instances added or changed
+   [INFO FLW-9143] shift: 0 instances added or changed
+   [INFO FLW-9141] func before slow: setup -0.403 ns, hold 0.188 ns
+   [INFO FLW-9141] func after slow: setup -0.523 ns, hold 0.188 ns
+   [INFO FLW-9143] func: 6 instances added or changed
+   [INFO FLW-9163] 125 nets changed
+
+The read clock step found nothing more to do. The stage ended at 23:02
+and wrote its stamp, so ``build/p12/postroute.odb`` is round 2's result.
+Sign-off's reading of it is below where it finished before the session
+landed.
+
+Full sign-off of round 1 (run p12r1)
+------------------------------------
+
+Round 1's database (copied to build p12r1 with the synthesis netlist, so
+that round 2 could go on) was judged in full with ``signoff run
+signoff/pec.toml -D build=build/p12r1 -D stage=postroute -j 4 --record``,
+5,907 s::
+
+   PASS  lock, design, size, structure, equiv, placement, bench, crossings, coverage, antenna, grid
+   PASS  drc          3 of 3 items passed, 3834 s
+   OPEN  electrical   17 of 19 items passed, 4120 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst sb1.rdata[30]$_DFF_P_/Q 307.5 fF (at most 300)
+   OPEN  slack        38 of 39 items passed, 4129 s
+         fail setup/func/slow_1p08V_125C: -0.43928 ns (at least 0), sb0.rdata[48]$_DFF_P_/Q to update_path.interpolator.window_tag[25]$_DFFE_PN0P_/D; 242 of 24033 endpoints miss, by 71.33 ns in all
+   FAIL  clocks       16 of 17 items passed, 4818 s
+         fail pending/*: nothing fails under the pending row pec:clocks: remove the row
+   PASS  corners, gatesim, power, rtl, exceptions, constrained, sdc, macros
+   PASS  ir           2 of 2 items passed, 5041 s
+   PASS  lvs          12 of 12 items passed, 5279 s
+   PASS  routing      6 of 6 items passed, 5793 s
+   PASS  mutants      2 of 2 items passed, 5907 s
+   SIGNOFF FAIL pec (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The clocks check failed only because the pending list still held the port
+skew, which now passes (0.335 ns, clock skew 0.516 ns); the row is
+removed, and with it the verdict would have read SIGNOFF OPEN. Hold passes
+in both modes at every corner (0.048 ns worst). ``runs/signoff.csv`` holds
+this run's figures.
+
+The own checks on the same database and SPEF::
+
+   SCAN PASS (11679 scan registers on 9 chains, shift of 1452 cycles at 40 ns)
+   FLOORPLAN PASS
+   pass output stage interpolator: worst setup slack 1.188 ns, reserve 1.000 ns
+   pass output stage updater: worst setup slack 1.116 ns, reserve 1.000 ns
+   FAIL core_clk and cfg_clk mean arrivals 0.253 ns apart, at most 0.25
+
+.. list-table:: route_8, sign-off by class
+   :header-rows: 1
+
+   * - class
+     - final database (p11_final)
+     - after round 1 (p12r1)
+   * - setup, func, slow
+     - -0.458 ns, 420 endpoints, TNS -73.83 ns
+     - -0.439 ns, 242 endpoints, TNS -71.33 ns
+   * - hold, fast, both modes
+     - -0.032 ns on 4
+     - met (0.048 ns)
+   * - slew / capacitance pins
+     - 3 / 2
+     - 0 / 1
+   * - port skew, core_clk
+     - 0.588 ns
+     - 0.335 ns (pass)
+   * - reserve, interpolator / updater
+     - 0.633 / 1.053 ns
+     - 1.188 / 1.116 ns
+   * - clock check, SRAMs to read registers
+     - CB1, FB10, FB11 at 0.55 to 0.63 ns (fail)
+     - at most 0.27 ns (pass); the clocks' means 0.253 ns apart (fail)
+   * - IR drop, VDD
+     - 0.157% (p11_ir)
+     - 0.157%
+   * - DRC (main rules), LVS, equiv, routing
+     - routing pass, the rest not run
+     - pass
+
+Extra DRC rules on the final database (run p11_extra_drc)
+---------------------------------------------------------
+
+Started at 18:25 in the background with ``signoff run ... -D stage=final
+-D decks=extra -j 3 --only drc`` on build p11's final database (the same
+database that the stage starts from). Deck results as KLayout wrote them:
+LU.a (``extra1``) 0 errors after 3,338 s, LU.d (``extra2``) 0 errors after
+about an hour. The decks with the other rules had not finished when the
+session landed; sign-off's own verdict for the run was therefore not
+written.

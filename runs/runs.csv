@@ -37,3 +37,9 @@ route_8,9fe750c,final (GDS),-0.179,-5.84,-0.001,0,0,2900520,"build p11, RTL 0ac3
 p11_final,9fe750c,sign-off (partial),-0.458,-73.83,-0.032,0,0,not read,"signoff --only parasitics,slack,electrical,clocks,routing on route_8's final database, -j 7: parasitics pass; slack open (420 setup endpoints slow, hold 4 fast in both modes); electrical open (3 slew, 2 capacitance pins); clocks open (core_clk port skew 0.588 ns, fb11.rdata[63]); routing pass (6 of 6, 2,273 s); reserve check 0.633 / 1.053 ns; clock check CB1 0.621, FB10 0.552, FB11 0.634 ns"
 postroute_p11_1,9fe750c,post-route round 1 (failed),-0.458,-74.44,-0.032,not run,not run,not read,"make postroute on route_8: func session with the reserve held started at 653 endpoints; setup repair stopped with GRT-0703 at iteration 108 (suspected: a buffer removal merging two nets' routes, not confirmed); setup repair now skips buffer removal"
 p11_ir,9fe750c,sign-off (ir only),not read,not read,not read,not read,not read,not read,"signoff --only ir on route_8's final database, -j 4, 29 min: pass, VDD 0.157% (1.88 mV), VSS 0.113% (1.35 mV), at most 3%, static with the supplies on the TopMetal2 pin shapes"
+p11_round1,9fe750c,sign-off (partial),-0.425,-64.81,-0.028,0,not run,not read,"round 1 of the post-route stage on route_8 (repair sessions of the previous session, estimate unscaled, no read clock step), route session run again, signoff --only parasitics,slack,clocks,electrical -j 4: setup 245 endpoints, hold 2 (cb1.rdata[28] to a scan data pin), 1 capacitance pin, core_clk port skew 0.588 ns"
+rc_bias_p11,c758fd9,estimate against SPEF,-0.458,not read,not read,not run,not run,not read,"scripts/rc_bias.tcl on route_8's final database: 1,213 endpoints within 0.3 ns; data nets on the estimate read 0.150 ns better in the median at scale 1.00, 0.017 ns worse at 1.05 (quartiles -0.104/+0.003)"
+postroute_p12,1c8ef90,post-route stage (2 rounds),-0.439,-71.33,0.048,not read,0,not read,"build p12 = p11 up to finishing, make postroute, 8 threads: read clock step CB1/FB10/FB11 4/4/5 buffers; round 1 662+0+80 instances, route 0 violations, 1 antenna round; round 2 read round 1 at -0.439 ns (figures here) and changed 51+0+6 instances; stage stamp written"
+p12r1,1c8ef90,sign-off (full),-0.439,-71.33,0.048,0,0,1956900,"full sign-off of round 1's database, -j 4, 5,907 s, --record: 26 pass; slack open (setup 242 endpoints, hold met everywhere), electrical open (sb1.rdata[30] 307.5 fF), clocks failed on a stale pending row only (port skew 0.335 ns passes); DRC, LVS, equiv, IR 0.157% pass; own checks: scan shift, floorplan, reserve 1.188/1.116 ns pass, clock check fails on the clocks' means 0.253 ns apart"
+skew_trial_p11,6fd1c74,useful skew trial,-0.425,-59.71,not read,not run,not run,not read,"flow/postroute_skew.tcl on round 1 of p11 with its slow SPEF: 8 leaves later, TNS -64.81 -> -59.71 ns, 245 -> 237 endpoints, worst unchanged; not in the stage"
+eco_clamp_p12,98e2e07,ECO patch (failed),-0.584,not read,-0.066,not run,not run,not read,"make eco-clamp on route_8's final database, 4 threads: cones 577 added / 513 removed (updater Newton registers among the changed inputs), 33 taps, after repair 639 instances; stopped at the 300-instance bound (FLW-9189)"

@@ -51,14 +51,14 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | route_8 final, sign-off's SPEF: 0.633 ns interpolator (fail), 1.053 ns updater; the post-route stage now holds it | `scripts/reserve_check.tcl`, `make eco-delay`, pending |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on route_6's final database | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | route_8 routed: insertion 3.517 ns, spread 0.879 ns, offset -0.242 ns pass; CB1, FB10 and FB11 0.621, 0.552 and 0.634 ns after their read registers (fail) | `scripts/clock_check.tcl`, pending |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p12r1 (round 1 of the post-route stage, sign-off's SPEF): 1.188 ns interpolator, 1.116 ns updater, pass (0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/postroute_closure.rst |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p12r1 (11,679 registers, 9 chains) | `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p12r1: insertion 3.521 ns, spread 0.542 ns, every SRAM within 0.27 ns of its read registers (CB1, FB10, FB11 at 0.55 to 0.63 ns before the stage); the clocks' means 0.253 ns apart (fail, 0.242 before) | `scripts/clock_check.tcl`, pending |
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | route_8 final, before the post-route stage: setup -0.458 ns on 420 endpoints (slow, TNS -73.83 ns), hold -0.032 ns on 4 (fast, scan data pins); slew 3 and capacitance 2 pins (60 and 16 on route_6); core_clk port skew 0.588 ns | run p11_final (partial), pending |
-| DRC (sign-off) | no marker | route_6, the kit's main rules: none; extra rules not run on route_6 | run signoff_4 |
-| Sign-off | SIGNOFF PASS | route_6: SIGNOFF OPEN (signoff_4); route_8 judged in part (parasitics, routing and IR drop pass, 0.157% on VDD; slack, electrical, clocks open) | runs signoff_4 and p11_final |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | p12r1: setup -0.439 ns on 242 endpoints (slow, func, TNS -71.33 ns); hold met in both modes at every corner; no slew pin, 1 capacitance pin (sb1.rdata[30], 307.5 fF); port skew passes for both clocks (core_clk 0.588 ns before the stage) | run p12r1, pending |
+| DRC (sign-off) | no marker | p12r1, the kit's main rules: none; extra rules on route_8's final database: LU.a and LU.d none, the other decks not finished after 4.8 h (run p11_extra_drc) | runs p12r1 and p11_extra_drc |
+| Sign-off | SIGNOFF PASS | p12r1 (route_8 after round 1 of the post-route stage, full run, -j 4, 98 min): SIGNOFF FAIL, 26 checks pass; slack and electrical open; clocks failed only on its pending row, which still listed the core_clk port skew that now passes (0.335 ns), and the row is gone | run p12r1, runs/signoff.csv |
 
 ## Closed and open
 
@@ -67,35 +67,42 @@ size by unit; the bit-exact reference model and its case files; the full RTL at 
 testbench from the specification, passing every run bit-exact with the workload under the 5,000-cycle limit and every
 tile held to the model's cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
 parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.rst) and the planned Metal5 stripes in
-the core grid; the full sign-off of route_6 in both modes at every corner (run signoff_4, SIGNOFF OPEN), where 25
-checks pass with the DRC of the kit's main rules, and size, which now passes against the specification's 105,000
+the core grid; the post-route stage against sign-off's extraction, with the late-change reserve held and the SRAM
+read clock branches set (runs/postroute_closure.rst); the full sign-off of route_8 after the stage's first round (run
+p12r1), where 26 checks pass, among them hold in both modes, port skew, DRC of the kit's main rules, LVS,
+equivalence, IR drop (0.157% on VDD) and size against the specification's 105,000
 cells; both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- The design is not signed off. Run route_8 routed the frozen RTL (build p11) to GDS with zero overflow and no
-  router violation (runs/route_frozen.rst). Sign-off judged its final database in part (run p11_final): setup -0.458 ns
-  on 420 endpoints, hold -0.032 ns on 4, 3 slew and 2 capacitance pins, core_clk port skew 0.588 ns; routing passes. Static IR
-  drop passes (0.157% on VDD, run p11_ir). DRC, LVS, equivalence and the other classes were not run on it. The post-route stage's first attempt on it stopped in the setup
-  repair with GRT-0703 (the global router found no route segment at a pin). We suspect the resizer's buffer removal,
-  which merges two nets' routes; the setup repair now skips it, and that change has not yet completed a round.
+- The design is not signed off. Run route_8 routed the frozen RTL to GDS with zero overflow and no router violation
+  (runs/route_frozen.rst). Round 1 of the post-route stage on it (build p12, commits c758fd9 and 1c8ef90,
+  runs/postroute_closure.rst), judged by the full sign-off (run p12r1): setup misses -0.439 ns on 242 endpoints at
+  the slow corner, from the shot buffers' read registers into the interpolator's window and issue registers (about
+  45 cells, 7.7 ns of logic); one capacitance pin (sb1.rdata[30], 307.5 fF); everything else passes, hold, port
+  skew, DRC of the main rules, LVS, equivalence and IR drop included. The post-route repair wins 0.02 to 0.03 ns a
+  round on these paths, so closing them needs a change at the cause (the tree's read branches of SB0 and SB1, or
+  the interpolator's first stage in the RTL). The stage's second round was still running when the session landed,
+  and no database is yet called the base.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on some shots of
   the build and edges runs (up to 22 and 23), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- The south SRAMs' read registers (CB1, FB10, FB11) are clocked about 0.6 ns before their macros and before the
-  core_clk mean, which fails the own clock check and sign-off's core_clk port skew. The tree report has not been read
-  for the cause yet.
-- The interpolator's output stage keeps 0.633 ns of the 1.0 ns reserve on route_8 (sign-off's SPEF); the post-route
-  stage now holds the reserve in its functional sessions.
-- The kit's extra DRC rules (`make signoff-extra-drc`, more than four hours) have not run on any block since route_4.
-- The late-change ECO stage (`make eco-rounding`, `make eco-clamp`, runs/late_change_eco.rst) has been tried on
-  route_6 only, through placement and global route. It now repairs the new cells with every base cell held. Rounding
-  (the kept-adder patch) adds 196 instances and its new gates meet timing; clamp adds 160 and still misses by
-  1.840 ns at a cfg_clk clock-gate enable, not yet diagnosed. The shift mode is not timed in the patch session.
-  Neither revision is routed on the frozen base or signed off.
+- The clock check fails by 0.003 ns on p12r1: the mean arrivals of cfg_clk and core_clk are 0.253 ns apart (at
+  most 0.25). The post-route stage's read clock step (`flow/postroute_clock.tcl`) delays the read registers of FB10,
+  FB11 and CB1 by about 0.45 ns, which fixed their SRAM gaps and sign-off's core_clk port skew, and raised the
+  core_clk mean by 0.011 ns. Their early branch comes from a wire-length buffer put into a 2 mm leaf wire after the
+  tree was balanced; the tree step itself is unchanged.
+- The kit's extra DRC rules ran on route_8's final database from the start of the session (run p11_extra_drc):
+  LU.a and LU.d have no marker; the other four decks had not finished when the session landed.
+- The late changes are not yet revisions of a routed base. On route_6 the clamp's -1.840 ns came from the register
+  file's address decode driving 309 fF to the new clear logic; the patch stage now taps such nets (-0.516 ns after
+  repair, runs/late_change_eco.rst). On route_8's final database the clamp's cones grew to 577 added and 513 removed
+  cells, among them registers of the updater's Newton step that the clamp does not change, and the stage stops at its
+  300-instance bound (FLW-9189); not yet diagnosed. The shift mode is not timed in the patch session, and the ECO
+  stage has no post-route repair against sign-off's parasitics yet.
 - `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
 - Mutants 23 (a prefetch bookkeeping bit, no port can see it) and the three control mutants 94, 102 and 103 survive
   (doc/verification.rst, Mutants).
