@@ -223,7 +223,16 @@ repaired it once more::
 
 The read clock step found nothing more to do. The stage ended at 23:02
 and wrote its stamp, so ``build/p12/postroute.odb`` is round 2's result.
-Sign-off's reading of it is below where it finished before the session
+Sign-off judged it in part (``--only parasitics,slack,clocks,electrical
+-j 8``, run p12_round2)::
+
+   OPEN  electrical   17 of 19 items passed, 1118 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst sb1.rdata[30]$_DFF_P_/Q 307.5 fF (at most 300)
+   OPEN  slack        38 of 39 items passed, 1130 s
+         fail setup/func/slow_1p08V_125C: -0.43533 ns (at least 0), sb0.rdata[48]$_DFF_P_/Q to update_path.interpolator.window_tag[25]$_DFFE_PN0P_/D; 242 of 24033 endpoints miss, by 70.37 ns in all
+
+Round 2 gained 0.004 ns on the worst endpoint and 0.96 ns of TNS; hold
+stays met (0.048 ns). Its clocks group had not reported when the session
 landed.
 
 Full sign-off of round 1 (run p12r1)
@@ -299,8 +308,11 @@ Extra DRC rules on the final database (run p11_extra_drc)
 
 Started at 18:25 in the background with ``signoff run ... -D stage=final
 -D decks=extra -j 3 --only drc`` on build p11's final database (the same
-database that the stage starts from). Deck results as KLayout wrote them:
-LU.a (``extra1``) 0 errors after 3,338 s, LU.d (``extra2``) 0 errors after
-about an hour. The decks with the other rules had not finished when the
-session landed; sign-off's own verdict for the run was therefore not
-written.
+database that the stage starts from). Deck results as KLayout wrote them
+by 23:45: ``extra1`` (LU.a) 0 errors in 3,338 s, ``extra2`` (LU.d) 0 errors
+in 3,634 s, ``extra3`` (LU.d1) 0 errors in 3,375 s, ``extra5`` (88 rules)
+0 errors in 1,790 s, and
+the main decks of the same run (front, back, wells) finished as well.
+``extra0`` (179 rules) and ``extra4`` (2 rules) had not finished after
+5.0 hours, when the session landed; sign-off's own verdict for the run was
+therefore not written.

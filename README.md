@@ -57,7 +57,7 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | p12r1: setup -0.439 ns on 242 endpoints (slow, func, TNS -71.33 ns); hold met in both modes at every corner; no slew pin, 1 capacitance pin (sb1.rdata[30], 307.5 fF); port skew passes for both clocks (core_clk 0.588 ns before the stage) | run p12r1, pending |
-| DRC (sign-off) | no marker | p12r1, the kit's main rules: none; extra rules on route_8's final database: LU.a and LU.d none, the other decks not finished after 4.8 h (run p11_extra_drc) | runs p12r1 and p11_extra_drc |
+| DRC (sign-off) | no marker | p12r1, the kit's main rules: none; extra rules on route_8's final database: four of six decks none (LU.a, LU.d, LU.d1 and an 88-rule deck), two not finished after 5.0 h (run p11_extra_drc) | runs p12r1 and p11_extra_drc |
 | Sign-off | SIGNOFF PASS | p12r1 (route_8 after round 1 of the post-route stage, full run, -j 4, 98 min): SIGNOFF FAIL, 26 checks pass; slack and electrical open; clocks failed only on its pending row, which still listed the core_clk port skew that now passes (0.335 ns), and the row is gone | run p12r1, runs/signoff.csv |
 
 ## Closed and open
@@ -84,8 +84,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   45 cells, 7.7 ns of logic); one capacitance pin (sb1.rdata[30], 307.5 fF); everything else passes, hold, port
   skew, DRC of the main rules, LVS, equivalence and IR drop included. The post-route repair wins 0.02 to 0.03 ns a
   round on these paths, so closing them needs a change at the cause (the tree's read branches of SB0 and SB1, or
-  the interpolator's first stage in the RTL). The stage's second round was still running when the session landed,
-  and no database is yet called the base.
+  the interpolator's first stage in the RTL). The stage's second round (its stamped result) reads -0.435 ns on 242
+  endpoints in sign-off (run p12_round2, partial). No database is yet called the base.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on some shots of
   the build and edges runs (up to 22 and 23), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
@@ -96,7 +96,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   core_clk mean by 0.011 ns. Their early branch comes from a wire-length buffer put into a 2 mm leaf wire after the
   tree was balanced; the tree step itself is unchanged.
 - The kit's extra DRC rules ran on route_8's final database from the start of the session (run p11_extra_drc):
-  LU.a and LU.d have no marker; the other four decks had not finished when the session landed.
+  four of the six decks have no marker; two (179 and 2 rules) had not finished after 5.0 hours, when the session
+  landed.
 - The late changes are not yet revisions of a routed base. On route_6 the clamp's -1.840 ns came from the register
   file's address decode driving 309 fF to the new clear logic; the patch stage now taps such nets (-0.516 ns after
   repair, runs/late_change_eco.rst). On route_8's final database the clamp's cones grew to 577 added and 513 removed
