@@ -231,9 +231,11 @@ Sign-off judged it in part (``--only parasitics,slack,clocks,electrical
    OPEN  slack        38 of 39 items passed, 1130 s
          fail setup/func/slow_1p08V_125C: -0.43533 ns (at least 0), sb0.rdata[48]$_DFF_P_/Q to update_path.interpolator.window_tag[25]$_DFFE_PN0P_/D; 242 of 24033 endpoints miss, by 70.37 ns in all
 
+   PASS  clocks       16 of 16 items passed, 1597 s
+
 Round 2 gained 0.004 ns on the worst endpoint and 0.96 ns of TNS; hold
-stays met (0.048 ns). Its clocks group had not reported when the session
-landed.
+stays met (0.048 ns), and the clocks group passes with the pec:clocks row
+gone from the pending list.
 
 Full sign-off of round 1 (run p12r1)
 ------------------------------------

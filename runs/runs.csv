@@ -43,5 +43,5 @@ postroute_p12,1c8ef90,post-route stage (2 rounds),-0.439,-71.33,0.048,not read,0
 p12r1,1c8ef90,sign-off (full),-0.439,-71.33,0.048,0,0,1956900,"full sign-off of round 1's database, -j 4, 5,907 s, --record: 26 pass; slack open (setup 242 endpoints, hold met everywhere), electrical open (sb1.rdata[30] 307.5 fF), clocks failed on a stale pending row only (port skew 0.335 ns passes); DRC, LVS, equiv, IR 0.157% pass; own checks: scan shift, floorplan, reserve 1.188/1.116 ns pass, clock check fails on the clocks' means 0.253 ns apart"
 skew_trial_p11,6fd1c74,useful skew trial,-0.425,-59.71,not read,not run,not run,not read,"flow/postroute_skew.tcl on round 1 of p11 with its slow SPEF: 8 leaves later, TNS -64.81 -> -59.71 ns, 245 -> 237 endpoints, worst unchanged; not in the stage"
 eco_clamp_p12,98e2e07,ECO patch (failed),-0.584,not read,-0.066,not run,not run,not read,"make eco-clamp on route_8's final database, 4 threads: cones 577 added / 513 removed (updater Newton registers among the changed inputs), 33 taps, after repair 639 instances; stopped at the 300-instance bound (FLW-9189)"
-p12_round2,1c8ef90,sign-off (partial),-0.435,-70.37,0.048,0,not run,not read,"round 2's stamped result of the post-route stage in build p12, signoff --only parasitics,slack,clocks,electrical -j 8: setup 242 endpoints, hold met, 1 capacitance pin (sb1.rdata[30]); clocks not reported at landing"
+p12_round2,1c8ef90,sign-off (partial),-0.435,-70.37,0.048,0,not run,not read,"round 2's stamped result of the post-route stage in build p12, signoff --only parasitics,slack,clocks,electrical -j 8: setup 242 endpoints, hold met, 1 capacitance pin (sb1.rdata[30]); clocks pass (16 of 16)"
 p11_extra_drc,9fe750c,sign-off (extra DRC),not read,not read,not read,not read,0 in 4 of 6 decks,not read,"make signoff-extra-drc's command on route_8's final database, -j 3, from 18:25: LU.a, LU.d, LU.d1 and an 88-rule deck 0 errors; the 179-rule and 2-rule decks not finished after 5.0 h"
