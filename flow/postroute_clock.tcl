@@ -13,11 +13,23 @@
 # them hang behind one clock gate, clock buffers are put in a chain in front
 # of that gate's clock pin, beside it, one at a time, until the gap is within
 # read_clock_target ns or read_clock_buffers are in.
+#
+# The shot buffers' read branches have the opposite fault. SB0 and SB1 hang
+# behind ten delay buffers that the tree builder put in to balance the gated
+# tree against the register tree, so their read registers are clocked after
+# their SRAM and after the registers they feed. The tree splits at the port,
+# so the 5% variation of sign-off counts on both whole branches, and the
+# paths from those registers into the interpolator miss setup by up to
+# 0.435 ns (run p12_round2). advance_read_clocks moves such a gate's clock
+# pin up its branch, one buffer at a time, while the SRAM stays within
+# read_clock_late ns of its read registers and the SRAM-to-register paths
+# keep read_clock_room ns.
 
-set read_clock_late 0.3
+set read_clock_late 0.4
 set read_clock_target 0.2
 set read_clock_buffers 8
 set read_clock_master sg13g2_buf_8
+set read_clock_room 0.2
 
 # registers on an SRAM output, through repair buffers (as scripts/clock_check.tcl)
 proc read_registers_after {net} {
@@ -116,6 +128,81 @@ proc balance_read_clocks {} {
     }
     utl::info FLW 9162 [format "%s: %d read registers behind %s, %d clock buffers before it, SRAM clocked %.3f -> %.3f ns after them" \
       [$macro getName] [llength $registers] [$gate getName] $added $first $gap]
+  }
+  return [lsort -unique $changed]
+}
+
+proc worst_pin_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property [get_pins $pin] slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+}
+
+# Returns the names of the nets that it changed.
+proc advance_read_clocks {} {
+  set changed {}
+  set block [ord::get_db_block]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set registers {}
+    foreach term [$macro getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend registers {*}[read_registers_after [$term getNet]]
+      }
+    }
+    set registers [lsort -unique $registers]
+    if {![llength $registers]} continue
+    set launch [lmap register $registers { expr {"[$register getName]/Q"} }]
+    set capture [lmap register $registers { expr {"[$register getName]/D"} }]
+    sta::worst_slack_cmd max
+    set from [worst_pin_slack $launch]
+    if {$from >= 0} continue
+    set gates [lsort -unique [lmap register $registers { clock_gate_above $register }]]
+    if {[llength $gates] != 1 || [lindex $gates 0] eq "NULL"} continue
+    set gate [lindex $gates 0]
+    set input [$gate findITerm CLK]
+    set first_from $from
+    set first_gap [read_clock_gap $macro $registers]
+    set moved 0
+
+    # one buffer up the branch at a time, back one step when a bound breaks
+    while 1 {
+      set net [$input getNet]
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set upper [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      estimate_nets [list $net $upper]
+      set gap [read_clock_gap $macro $registers]
+      set into [worst_pin_slack $capture]
+      set slack [worst_pin_slack $launch]
+      if {$gap > $::read_clock_late || $into < $::read_clock_room || $slack <= $from} {
+        $input disconnect
+        $input connect $net
+        estimate_nets [list $net $upper]
+        break
+      }
+      lappend changed [$net getName] [$upper getName]
+      set from $slack
+      incr moved
+    }
+    utl::info FLW 9166 [format "%s: %s moved up %d clock buffers, registers' setup %.3f -> %.3f ns, SRAM clocked %.3f -> %.3f ns after them" \
+      [$macro getName] [$gate getName] $moved $first_from $from $first_gap \
+      [read_clock_gap $macro $registers]]
   }
   return [lsort -unique $changed]
 }

@@ -134,6 +134,7 @@ global_route -start_incremental
 if {$mode eq "func"} {
   source [file dirname [info script]]/postroute_clock.tcl
   set clock_nets [balance_read_clocks]
+  lappend clock_nets {*}[advance_read_clocks]
   # The resizer refuses to start while nets edited outside it wait for new
   # parasitics (EST-0104), so every net is estimated again, the SPEF files
   # read again, and the changed nets estimated on top.
