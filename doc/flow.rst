@@ -557,7 +557,7 @@ second level. The repair after the tree put a wire-length buffer into that
 wire (``max_length51159`` in run route_8) after the tree builder had
 balanced the branch, so those registers were clocked 0.55 to 0.63 ns before
 their SRAM and 0.59 ns before the port registers' mean. Where an SRAM is
-clocked more than 0.3 ns after the mean of its read registers and all of
+clocked more than 0.4 ns after the mean of its read registers and all of
 them hang behind one clock gate, ``sg13g2_buf_8`` clock buffers go into a
 chain in front of that gate, one at a time on sign-off's SPEF, until the
 gap is within 0.2 ns (at most eight). The resizer refuses to start while
@@ -566,6 +566,22 @@ then estimates every net again, reads the SPEF files again and estimates
 the changed nets on top. The cause itself lies in the tree step (the
 balance is struck before the wire-length buffer), and is left there until
 the tree is built again.
+
+The read branches of SB0 and SB1 have the opposite fault. They share one
+leaf behind ten delay buffers, which the tree builder put in to balance the
+gated tree against the register tree, so their read registers were clocked
+about 0.1 ns after the registers they feed. The two trees part at the port,
+so sign-off's 5% variation counts on both whole branches, and every path
+that missed setup after round 2 of route_8 (242 endpoints, -0.435 ns in run
+p12_round2) started at SB0's read registers. The same step therefore moves
+a read clock gate up its branch, one buffer at a time, while its registers
+launch a miss. Each move is kept only if their setup improves, the SRAM
+stays within 0.4 ns of them, and the SRAM-to-register paths keep 0.2 ns.
+The clock check allows 0.5 ns there. On round 2's database with its SPEF
+(slow corner only), SB0's gate moved up four buffers and SB1's three, and
+the block went from -0.435 ns (TNS -70.4 ns) to -0.279 ns (TNS -30.5 ns)
+before any repair. The paths left then start at ``sb_select`` and the
+interpolator's ``queue_count``.
 
 .. list-table::
    :header-rows: 1
