@@ -30,6 +30,7 @@ set read_clock_target 0.2
 set read_clock_buffers 8
 set read_clock_master sg13g2_buf_8
 set read_clock_room 0.2
+set clock_nets_touched 0
 
 # registers on an SRAM output, through repair buffers (as scripts/clock_check.tcl)
 proc read_registers_after {net} {
@@ -186,6 +187,7 @@ proc advance_read_clocks {} {
       set upper [[$driver findITerm A] getNet]
       $input disconnect
       $input connect $upper
+      set ::clock_nets_touched 1
       estimate_nets [list $net $upper]
       set gap [read_clock_gap $macro $registers]
       set into [worst_pin_slack $capture]

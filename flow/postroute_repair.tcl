@@ -137,8 +137,9 @@ if {$mode eq "func"} {
   lappend clock_nets {*}[advance_read_clocks]
   # The resizer refuses to start while nets edited outside it wait for new
   # parasitics (EST-0104), so every net is estimated again, the SPEF files
-  # read again, and the changed nets estimated on top.
-  if {[llength $clock_nets]} {
+  # read again, and the changed nets estimated on top. A move that was taken
+  # back leaves the same state.
+  if {[llength $clock_nets] || $clock_nets_touched} {
     load_parasitics [concat $changed_nets $clock_nets]
   }
 }
