@@ -44,7 +44,7 @@ FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 POSTROUTE_STAMP = $(STAMPS)/postroute-$(POSTROUTE_KEY)
 POSTROUTE_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/postroute
 
-.PHONY: synth floorplan place cts route finish final postroute early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift xcheck schedule schedule-listed reserve-check bench tests ci signoff clean eco-rtl eco-bench eco-delay
+.PHONY: synth floorplan place cts route finish final postroute early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift xcheck schedule schedule-listed reserve-check bench tests ci signoff clean eco-rtl eco-bench eco-delay eco-cones
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -251,6 +251,20 @@ eco-delay: eco-rtl
 	grep -q '^rounding .*FAIL$$' $(ECO_RTL)/delay_bad.log
 	grep -q '^ECO DELAY FAIL' $(ECO_RTL)/delay_bad.log
 
+# Flops that the two syntheses keep under other names must read as the same
+# source, while a flop whose function changed stays a new one.
+eco-cones:
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/eco_cones.py $(ECO_LIBERTY) tests/cases/eco_cones_base.v tests/cases/eco_cones_renamed.v \
+	  eco_ 2> $(LOGS)/eco_cones_renamed.log > /dev/null
+	grep -q '^changed register, gate and port inputs: 0$$' $(LOGS)/eco_cones_renamed.log
+	grep -q '^registers added: 0, removed: 0$$' $(LOGS)/eco_cones_renamed.log
+	$(PYTHON) scripts/eco_cones.py $(ECO_LIBERTY) tests/cases/eco_cones_base.v tests/cases/eco_cones_changed.v \
+	  eco_ 2> $(LOGS)/eco_cones_changed.log > /dev/null
+	grep -q '^registers added: 2, removed: 1$$' $(LOGS)/eco_cones_changed.log
+	grep -q '^  - count_a' $(LOGS)/eco_cones_changed.log
+	grep -q '^  table_b.* = table_a' $(LOGS)/eco_cones_changed.log
+
 # ECO revisions on the routed base database. Each copy of eco-rtl is
 # synthesized with the flow's settings, flow/eco_patch.tcl copies the cones
 # of its changed registers into the base and routes them, and the revision
@@ -399,7 +413,7 @@ bench:
 tests:
 	$(PYTHON) -m pytest -q tests
 
-ci: bench tests early check-floorplan xcheck schedule-listed scan-shift
+ci: bench tests eco-cones early check-floorplan xcheck schedule-listed scan-shift
 
 # full sign-off of the routed block, then the checks that sign-off does not make
 # the kit's extra DRC rules, which the full run leaves out as at a release

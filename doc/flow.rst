@@ -657,6 +657,18 @@ zeros are never used as a cut, since their pattern says too little. The
 cut points are probable matches only, and the revision's ``equiv`` check
 proves the result.
 
+Yosys merges equivalent flops and keeps one name of each group, and the
+two syntheses need not keep the same one. In the clamp revision the base's
+``table_seed[12]`` is called ``table_base[20]``, so with a fresh pattern
+for that name everything behind it (the updater's Newton registers) read
+as changed. Flops that only one netlist has are therefore paired by
+function before the comparison. They start in one class for each cell
+type, and each class is split by the patterns of its members' inputs until
+nothing splits. A class with flops on both sides counts as one source
+under its base name. ``make eco-cones`` holds this on two small cases in
+``tests/cases`` (a renamed merged flop and counter, and the same with one
+flop changed and one new).
+
 ``flow/eco_patch.tcl`` applies the patch to a copy of the base database:
 
 #. It removes the fillers and starts the incremental global route.

@@ -485,3 +485,69 @@ not change, and the patch brings new registers ``table_base[20]``,
 ``table_seed[13]`` and ``table_seed[14]``. Why the cone search finds those
 registers changed against the base netlist of RTL 0ac3bcd was not read.
 The rounding revision was not run on route_8.
+
+Renamed flops (run eco_cones_h20)
+---------------------------------
+
+The three new and three missing registers are the same flops under other
+names. Yosys merged equivalent flops in both syntheses and kept different
+names. Each pair has the same cell, clock, reset and input pattern::
+
+   revision                     base                         Q net
+   table_base[20]$_DFF_P_       table_seed[12]$_DFF_P_       step_rows[506]
+   table_seed[13]$_DFF_P_       table_base[21]$_DFF_P_       step_rows[507]
+   table_seed[14]$_SDFF_PN0_    table_base[22]$_SDFF_PN0_    step_rows[508]
+
+Each new name drew a fresh pattern, so ``newton_seed[12]`` (which reads
+``step_rows[506]`` in both netlists) and the cells behind it read as
+changed, while its neighbour ``newton_seed[11]`` matched.
+``scripts/eco_cones.py`` now pairs such flops by function before the
+comparison (doc/flow.rst, late changes). Both revisions were run again on
+a copy of route_8's final database (build h20, ``BASE_STAGE=final``, 4
+threads). Sign-off, equivalence and the scan shift were not run on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route_8 final database
+     - clamp, before
+     - clamp, paired flops
+     - rounding, paired flops
+   * - changed register inputs
+     - 40
+     - 27
+     - 48 (the interpolator's ``level_*``)
+   * - registers added / removed
+     - 7 / 3
+     - 4 / 0
+     - 0 / 0
+   * - gates added
+     - 564
+     - 111
+     - 190
+   * - instances added or moved
+     - 639, stopped (FLW-9189)
+     - 170
+     - 203
+   * - detailed route and antenna violations
+     - not reached
+     - 0 / 0
+     - 0 / 0
+   * - setup after repair (slow, flow's estimate)
+     - -0.584 ns
+     - -0.584 ns, through the new cells
+     - -0.568 ns, -0.157 ns through the new cells
+   * - hold after repair (fast)
+     - -0.066 ns
+     - -0.066 ns
+     - -0.003 ns
+
+The clamp's four new registers are ``clamp_sticky``, ``clamp_event``,
+``clear_seen[2]`` and ``clear_toggle[2]``. Both revisions now stay within
+the 300-instance bound, but their setup after the patch session's repair
+is still negative, so neither is ready for sign-off. The pairing rests on
+random patterns, so it is probable rather than proven, and a flop that was
+renamed and changed at once becomes a new flop. A flop that Yosys drops as
+constant in one synthesis only is not handled (it did not occur here), and
+``flow/eco_patch.tcl`` has no case for the ``drive`` line that the script
+writes when an output port changes (FLW-9182).

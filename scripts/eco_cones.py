@@ -9,7 +9,15 @@
 # differs is changed, and the patch is the revision's cone behind it, cut wherever a net has
 # the word of a base net (or of its complement, through an inverter). Nets that are almost
 # constant over the words are never taken as a cut, since their word tells too little.
+#
+# Yosys merges equivalent flops and keeps one name of each group, and the two syntheses need
+# not keep the same one (table_seed[12] in the base is table_base[20] in the clamp revision).
+# A flop missing from either netlist is therefore paired by function first: all of them start
+# in one class per cell type, and a class is split by the words of its members' inputs until
+# no class splits. A class with members on both sides is one source, its base flops stay, and
+# its revision flops read as the first of them.
 
+import hashlib
 import random
 import re
 import sys
@@ -17,6 +25,8 @@ from collections import Counter
 
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 ANCHOR = re.compile(r"sg13g2_(s?df|dl|s?lgcp|sighold)|^RM_IHPSG13")
+REGISTER = re.compile(r"^sg13g2_(s?df|dl|s?lgcp)")
+CONTROL_PINS = {"CLK", "RESET_B", "SET_B", "SCE"}
 TRANSPARENT = re.compile(r"sg13g2_(buf|dlygate)")
 TIE = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 IDENTIFIER = re.compile(r"\\(\S+)\s*|([A-Za-z_][\w$]*)\s*")
@@ -164,9 +174,10 @@ def word(*name):
 
 
 class Simulation:
-    """Words of every net of one netlist."""
+    """Words of every net of one netlist, with the named sources in labels drawn under their label."""
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, labels=None):
+        labels = labels or {}
         self.netlist = netlist
         self.functions = functions
         self.values = {}
@@ -182,7 +193,8 @@ class Simulation:
                             if kind in TIE:
                                 self.values[bit] = MASK if TIE[kind] else 0
                             else:
-                                self.values[bit] = word("register", name, pin, len(bits) - 1 - position)
+                                label = labels.get(name, ("register", name))
+                                self.values[bit] = word(*label, pin, len(bits) - 1 - position)
 
     def __call__(self, bit):
         if isinstance(bit, int):
@@ -224,6 +236,51 @@ def rare(value):
     return ones < RARE or ones > WORDS - RARE
 
 
+def digest(value):
+    return hashlib.sha1(value.to_bytes(WORDS // 8, "little")).hexdigest()
+
+
+def match_registers(base, revision, functions):
+    """Classes of the flops that only one netlist has, as {name: label} for each netlist."""
+    loose = []
+    for side, netlist, other in (("base", base, revision), ("revision", revision, base)):
+        for kind, name, pins in netlist.cells:
+            if REGISTER.search(kind) and name not in other.by_name:
+                loose.append((side, name, pins, re.sub(r"_\d+$", "", kind)))
+
+    # A nearly constant data word matches too easily, so its flop is set apart and the classes
+    # are split again from the start.
+    alone = set()
+    while True:
+        classes = {(side, name): ("alone", side, name) if (side, name) in alone else ("class", family)
+                   for side, name, pins, family in loose}
+        while True:
+            labels = {"base": {}, "revision": {}}
+            for (side, name), label in classes.items():
+                labels[side][name] = label
+            values = {"base": Simulation(base, functions, labels["base"]),
+                      "revision": Simulation(revision, functions, labels["revision"])}
+            split = {}
+            nearly_constant = set()
+            for side, name, pins, family in loose:
+                inputs = []
+                for pin, bits in sorted(pins.items()):
+                    if pin in OUTPUT_PINS:
+                        continue
+                    words = [values[side](bit) for bit in bits]
+                    if pin not in CONTROL_PINS and any(rare(value) for value in words):
+                        nearly_constant.add((side, name))
+                    inputs.append((pin, [digest(value) for value in words]))
+                key = repr((classes[(side, name)], inputs))
+                split[(side, name)] = ("class", hashlib.sha1(key.encode()).hexdigest()[:16])
+            if len(set(split.values())) == len(set(classes.values())):
+                break
+            classes = split
+        if nearly_constant <= alone:
+            return labels
+        alone |= nearly_constant
+
+
 def database_name(name):
     return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
 
@@ -233,8 +290,16 @@ def main():
     base = Netlist(sys.argv[2])
     revision = Netlist(sys.argv[3])
     prefix = sys.argv[4]
-    base_value = Simulation(base, functions)
-    revision_value = Simulation(revision, functions)
+
+    # flops of one class are one source, under the name of its first base flop
+    labels = match_registers(base, revision, functions)
+    base_value = Simulation(base, functions, labels["base"])
+    revision_value = Simulation(revision, functions, labels["revision"])
+    first = {}
+    for name in sorted(labels["base"]):
+        first.setdefault(labels["base"][name], name)
+    alias = {name: first[label] for name, label in labels["revision"].items() if label in first}
+    kept = {name for name, label in labels["base"].items() if label in labels["revision"].values()}
 
     # where each word is found in the base: gate outputs first, then registers and ports
     found = {}
@@ -279,7 +344,7 @@ def main():
         if kind in TIE:
             return ("tie", TIE[kind])
         if ANCHOR.search(kind):
-            return ("pin", name, pin)
+            return ("pin", alias.get(name, name), pin)
         value = revision_value(bit)
         if not rare(value):
             if value in found:
@@ -308,9 +373,10 @@ def main():
     for index, (kind, name, pins) in enumerate(revision.cells):
         if not ANCHOR.search(kind):
             continue
-        if name not in base.by_name:
+        if alias.get(name, name) not in base.by_name:
             added_registers.append(index)
             continue
+        name = alias.get(name, name)
         base_pins = base.cells[base.by_name[name]][2]
         for pin, bits in sorted(pins.items()):
             if pin in OUTPUT_PINS:
@@ -320,7 +386,7 @@ def main():
                 if position >= len(old) or revision_value(bit) != base_value(old[position]):
                     changed.append((name, pin, position, len(bits), bit))
     removed = [name for kind, name, pins in base.cells
-               if ANCHOR.search(kind) and name not in revision.by_name]
+               if ANCHOR.search(kind) and name not in revision.by_name and name not in kept]
     for bit in revision.outputs:
         if bit not in base.outputs:
             raise SystemExit("output %s is not in the base" % bit)
@@ -360,6 +426,11 @@ def main():
         print("  %s %s" % (name, pin if width == 1 else "%s[%d]" % (pin, width - 1 - position)), file=summary)
     if len(changed) > 60:
         print("  ...", file=summary)
+    print("registers matched by function: %d" % len(alias), file=summary)
+    for name in sorted(alias):
+        print("  %s = %s" % (name, alias[name]), file=summary)
+    for name in sorted(kept - set(alias.values())):
+        print("  %s kept" % name, file=summary)
     print("registers added: %d, removed: %d" % (len(added_registers), len(removed)), file=summary)
     for index in added_registers:
         print("  + %s" % revision.cells[index][1], file=summary)
