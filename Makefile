@@ -33,7 +33,7 @@ PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl flo
 CTS_KEY := $(call key,clock tree,routing,$(PLACE_KEY),flow/macro_clocks.tcl flow/clock.tcl)
 ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/grt_repair.tcl flow/antenna.tcl flow/fill.tcl flow/antenna_route.tcl)
 FINISH_KEY := $(call key,finishing,end,$(ROUTE_KEY),)
-POSTROUTE_KEY := $(shell { echo $(FINISH_KEY); cat flow/postroute_repair.tcl flow/postroute_clock.tcl flow/postroute_route.tcl flow/pec_shift.sdc; } | sha256sum | cut -c1-16)
+POSTROUTE_KEY := $(shell { echo $(FINISH_KEY); cat flow/postroute_repair.tcl flow/postroute_clock.tcl flow/postroute_skew.tcl flow/postroute_split.tcl flow/postroute_route.tcl flow/pec_func.sdc flow/pec_shift.sdc; } | sha256sum | cut -c1-16)
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(STAMPS)/floorplan-$(FLOORPLAN_KEY)

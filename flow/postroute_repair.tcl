@@ -131,10 +131,17 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # read clock branches against their SRAMs (flow/postroute_clock.tcl)
+set clock_nets {}
 if {$mode eq "func"} {
   source [file dirname [info script]]/postroute_clock.tcl
-  set clock_nets [balance_read_clocks]
+  lappend clock_nets {*}[balance_read_clocks]
   lappend clock_nets {*}[advance_read_clocks]
+
+  # useful skew (flow/postroute_skew.tcl)
+  source [file dirname [info script]]/postroute_skew.tcl
+  lappend clock_nets {*}[advance_launch_registers]
+  lappend clock_nets {*}[skew_leaves]
+
   # The resizer refuses to start while nets edited outside it wait for new
   # parasitics (EST-0104), so every net is estimated again, the SPEF files
   # read again, and the changed nets estimated on top. A move that was taken
@@ -142,6 +149,15 @@ if {$mode eq "func"} {
   if {[llength $clock_nets] || $clock_nets_touched} {
     load_parasitics [concat $changed_nets $clock_nets]
   }
+}
+
+# long routes round the macros (flow/postroute_split.tcl)
+source [file dirname [info script]]/postroute_split.tcl
+set split_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(PEC_POSTROUTE_OUT)]]_split.rpt
+set split_nets [split_long_routes $split_report [concat $changed_nets $clock_nets]]
+if {[llength $split_nets]} {
+  lappend clock_nets {*}$split_nets
+  load_parasitics [concat $changed_nets $clock_nets]
 }
 
 # repair, each class only where it is open

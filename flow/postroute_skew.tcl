@@ -1,17 +1,71 @@
 # Useful skew on the routed block, on sign-off's extraction (sourced in the
-# functional post-route session).
+# functional post-route session after the read clock step).
 #
-# The paths that miss setup after the post-route repair run from the shot
-# buffers' read registers into the interpolator's window and issue
-# registers, through 7.7 ns of logic, and the read registers are clocked
-# about 0.4 ns after the registers that capture (sign-off run p11_final,
-# sb1.rdata[60] to update_path.interpolator.issue_index[4]). A leaf of the
-# core_clk register tree whose registers miss setup, while every path that
+# Once the read clock gates of SB0 and SB1 have moved up their branch, the
+# paths that miss setup start at single registers (sb_select, the
+# interpolator's queue_count) and end at the interpolator's window and issue
+# registers, through about 7.7 ns of logic. Two moves trade slack between
+# neighbouring stages. A register that launches a miss is clocked earlier:
+# its clock pin moves from its leaf to the net above, one level at a time,
+# while the paths into it keep launch_room ns and the miss shrinks. A leaf
+# of the register tree whose registers miss setup, while every path that
 # they launch keeps more slack than the miss, is clocked later: clock
 # buffers go into a chain in front of the leaf buffer, beside it, enough at
 # skew_step ns each for its registers to meet setup, as long as the paths
 # they launch keep skew_keep ns and no more than skew_buffers go in. Hold
-# into the leaf is left to the hold repair that follows.
+# is left to the hold repair that follows.
+
+set launch_room 0.3
+set launch_levels 2
+set launch_paths 200
+
+# Returns the names of the nets that it changed.
+proc advance_launch_registers {} {
+  set changed {}
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $::launch_paths -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    lappend starts [get_full_name $cell]
+  }
+  foreach register [lsort -unique $starts] {
+    set inst [sta::sta_to_db_inst [get_cells $register]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set launch [lmap pin [get_pins -of_objects [get_cells $register] -filter "direction==output"] { get_full_name $pin }]
+    set inputs [lmap pin [get_pins -of_objects [get_cells $register] -filter "direction==input&&name!=CLK"] {
+      get_full_name $pin
+    }]
+    set from [worst_pin_slack $launch]
+    set first $from
+    set moved 0
+    while {$moved < $::launch_levels} {
+      set net [$clock getNet]
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set upper [[$driver findITerm A] getNet]
+      $clock disconnect
+      $clock connect $upper
+      set ::clock_nets_touched 1
+      estimate_nets [list $net $upper]
+      set into [worst_pin_slack $inputs]
+      set slack [worst_pin_slack $launch]
+      if {$into < $::launch_room || $slack <= $from} {
+        $clock disconnect
+        $clock connect $net
+        estimate_nets [list $net $upper]
+        break
+      }
+      lappend changed [$net getName] [$upper getName]
+      set from $slack
+      incr moved
+    }
+    if {$moved} {
+      utl::info FLW 9168 [format "%s clocked %d levels earlier, setup from it %.3f -> %.3f ns" $register $moved $first $from]
+    }
+  }
+  return [lsort -unique $changed]
+}
 
 set skew_keep 0.15
 set skew_buffers 4
@@ -42,13 +96,13 @@ proc skew_leaves {} {
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
     if {[catch {sta::sta_to_db_inst [[$path pin] instance]} inst]} continue
     if {$inst ne "NULL" && $inst ne ""} {
-      dict set failing [$inst getName] 1
+      dict set failing $inst 1
     }
   }
   set seen [dict create]
   set leaves {}
-  foreach name [dict keys $failing] {
-    set clock [[$block findInst $name] findITerm CLK]
+  foreach register [dict keys $failing] {
+    set clock [$register findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} continue
     set inst [[[$clock getNet] getFirstOutput] getInst]
     if {[dict exists $seen [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -73,23 +127,29 @@ proc skew_leaves {} {
   set plan {}
   foreach leaf $leaves {
     lassign $leaf inst registers
-    set d_pins [get_pins [lmap name $registers { string cat $name /D }]]
-    set q_pins [get_pins [lmap name $registers { string cat $name /Q }]]
+    set d_pins [lmap name $registers { get_pins $name/D }]
+    set q_pins [lmap name $registers { get_pins $name/Q }]
     set into [pins_slack $d_pins]
     if {$into eq "Inf" || $into >= 0} continue
     set from [pins_slack $q_pins]
     set room [expr {$from eq "Inf" ? 1e9 : $from - $::skew_keep}]
-    set count [expr {min($::skew_buffers, int(ceil(-$into / $::skew_step)))}]
+    # an earlier session's chain counts against the bound
+    set label [regsub -all {\W} [$inst getName] _]_skew
+    set existing 0
+    while {[$block findInst ${label}_$existing] ne "NULL"} {
+      incr existing
+    }
+    set count [expr {min($::skew_buffers - $existing, int(ceil(-$into / $::skew_step)))}]
     while {$count > 0 && $count * $::skew_step > $room} {
       incr count -1
     }
     if {$count > 0} {
-      lappend plan [list $inst $registers $count $into $from]
+      lappend plan [list $inst $registers $count $into $from $existing]
     }
   }
   foreach item $plan {
-    lassign $item inst registers count
-    for {set added 0} {$added < $count} {incr added} {
+    lassign $item inst registers count into from existing
+    for {set added $existing} {$added < $existing + $count} {incr added} {
       set input [$inst findITerm A]
       set source [$input getNet]
       set label [regsub -all {\W} [$inst getName] _]_skew_$added
@@ -111,8 +171,8 @@ proc skew_leaves {} {
   sta::worst_slack_cmd max
   foreach item $plan {
     lassign $item inst registers count into from
-    set d_pins [get_pins [lmap name $registers { string cat $name /D }]]
-    set q_pins [get_pins [lmap name $registers { string cat $name /Q }]]
+    set d_pins [lmap name $registers { get_pins $name/D }]
+    set q_pins [lmap name $registers { get_pins $name/Q }]
     utl::info FLW 9164 [format "%s: %d registers, %d clock buffers before it, setup into them %.3f -> %.3f ns, from them %s -> %s ns" \
       [$inst getName] [llength $registers] $count $into [pins_slack $d_pins] $from [pins_slack $q_pins]]
   }
