@@ -583,6 +583,32 @@ the block went from -0.435 ns (TNS -70.4 ns) to -0.279 ns (TNS -30.5 ns)
 before any repair. The paths left then start at ``sb_select`` and the
 interpolator's ``queue_count``.
 
+Two useful-skew moves follow in the same sessions
+(``flow/postroute_skew.tcl``). A register that launches one of the 200
+worst misses has its clock pin moved from its leaf to the net above, up to
+two levels, while every other input of that register keeps 0.3 ns and the
+miss shrinks (``sb_select`` moved two levels, -0.279 -> -0.015 ns). A leaf
+whose registers miss setup, while the paths they launch keep more than the
+miss plus 0.15 ns, gets up to four ``sg13g2_buf_8`` in front of its
+buffer, counted over all sessions. Until this session the leaf step passed
+its registers' names from the database to the timer with escaped brackets
+in a list, so no register of a bus was found and the leaves of the worst
+endpoints were never taken (run skew_trial_p11). With both moves after the
+read clock step, round 2's database read -0.193 ns (TNS -3.05 ns) before
+repair, with 48 leaves later and two registers earlier. Hold on the moved
+registers is left to the hold repair of the same session and of the shift
+session.
+
+A net that still misses its capacitance or slew bar on the SPEF gets a
+``sg13g2_buf_8`` halfway along its routed path to the farthest load, and
+the loads beyond that point move to the buffer (``flow/postroute_split.tcl``).
+The resizer sizes a net on a Steiner estimate, which runs straight across a
+macro. The read register ``sb1.rdata[30]`` sits west of SB1 and drives a
+gate east of it, the router went round the macro's south end (1,056 um to
+the farthest load, 307.5 fF in run p12r1), and ``repair_design`` saw less
+than half of that and left it. The buffer went in at (503.5, 254.2), beside
+the macro's south-west corner.
+
 .. list-table::
    :header-rows: 1
 
