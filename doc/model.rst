@@ -58,132 +58,127 @@ from 0 and passes from 1.
 Cycle estimate
 --------------
 
-The estimate is built from the phase lengths of the specification's cycle
-budget. It follows the port-slot rules but not the RTL's pipeline, so it is
-a budget figure and the RTL may differ from it by a few cycles a phase.
+The estimate runs the schedule of the specification's Tile schedule
+section cycle by cycle, with the shot queue, the write buffers and the
+update path's lookahead as its Interpolate and update section describes
+them. It gives the ``BUILD_CYCLES`` and ``TILE_CYCLES`` that the RTL
+reports. The testbench holds every tile of a case file to both figures
+exactly, and all 36 tiles of the case files agree.
+
+Each phase starts with a one-cycle start pulse and ends with a one-cycle
+done pulse, and the sequencer raises the next start in the cycle after a
+done. The counters run from the start pulse up to the end cycle, as the
+interface description defines them. Shot positions do not change between
+passes, so every pass of a tile has the same schedule.
 
 .. list-table::
    :header-rows: 1
 
-   * - Phase
+   * - Step
      - Cycles
-   * - build
-     - N + build stalls + 6
-   * - flush
-     - largest number of entries left in one write buffer (0 to 4)
-   * - reduce with both 16x16 passes and the 32x32 row pass
-     - 264
-   * - column filter with the last ``V16`` writes
-     - 264
-   * - interpolate and update
-     - N + interpolation stalls + 4
-   * - path drain
-     - 14, once a tile, and after every pass in a tile of fewer than 16
-       shots
+   * - ``tile_start`` to the first ``build_start``
+     - 1
+   * - build, ``build_start`` to ``build_done``
+     - simulated, N + 9 in writing order
+   * - ``build_done`` to ``coarse_start``
+     - 1
+   * - reduce and column filter, ``coarse_start`` to ``coarse_done``
+     - 527
+   * - ``coarse_done`` to ``interp_start``
+     - 1
+   * - interpolate, ``interp_start`` to ``interp_done``
+     - simulated, N + 4 + interpolation stalls
+   * - ``interp_done`` to the next ``build_start``
+     - 1, or 12 in a tile of fewer than 16 shots
+   * - drain, last ``interp_done`` to the tile's end
+     - 11
 
-A tile takes the first five rows once for each pass, plus the drains.
-Shot positions do not change between passes, so every pass of a tile has
-the same schedule. A row tile of the workload, with 9 to 15 interpolation
-stalls a pass and a flush of two or three entries, comes to 4,733 to 4,751
-cycles. In a tile of fewer than 16 shots the next build would read WD
-before the last new doses are written, so the model lets every pass wait
-for the path to empty.
+The drain follows from the update path. ``interp_done`` comes two cycles
+after the last shot leaves the head, its WD write or hand-over 12 cycles
+after it leaves, and the path reads empty one cycle later. In a tile of
+fewer than 16 shots every pass waits for that empty path before the next
+build. A tile of 512 shots in one cell, for example, takes
+1 + 3 x (521 + 1 + 527 + 1 + 516) + 2 + 11 = 4,712 cycles.
+
+The reduce and the column filter do not depend on the shots. The column
+filter makes its first read request in the last cycle of the reduce, and
+``coarse_done`` comes with the write of the last ``V16`` word.
 
 Build
 ~~~~~
 
-The build is simulated cycle by cycle at the four merging write buffers.
-A shot whose word is in its bank's buffer adds into it. Otherwise it takes
-a new entry, zero-filled when the word's valid bit is clear and read from
-the bank when it is set. A read and a write-back never share a bank cycle.
-When a read is needed and the buffer is full, the oldest entry is written
-back first, which costs one stall cycle. A zero-filled entry can replace
-the oldest entry in the same cycle, because the bank is not read then.
-All other write-backs follow the specification's rule. Once three or more
-entries are held, the oldest one goes back in a cycle with no access to
-its bank, so one entry is normally free. It waits until its read data has
-merged, three cycles after the read is issued. The model also keeps an
-entry back in a cycle in which a shot adds into it, which changes none of
-the cases. With this rule the workload's builds run without stalls.
-Writing back only when the buffer is full would cost up to 16 stalls a
-pass on three of its row tiles.
+The build is simulated at the shot queue and the four write buffers, as
+the RTL's accumulator runs it. The read of shot 0 is requested in the
+cycle after ``build_start``, and each word lands two cycles after its
+request in a queue of five words. A read is requested only while every
+read in flight still finds a place in the queue. The queue head is looked
+up in its bank's buffer. A hit adds into its entry. A miss takes the least
+recently used entry that none of the three deposit stages holds, and a
+dirty entry only when the word needs no read, because its write-back then
+takes the port in the same cycle. When no entry qualifies the head waits,
+which is a build stall. In every cycle in which a bank is not read, its
+least recently used dirty entry that no deposit stage holds is written
+back. ``build_done`` follows the first cycle with no shot in flight and no
+dirty entry.
 
-Column filter
-~~~~~~~~~~~~~
-
-The column filter reads ``H32`` row ``R`` of a group in cycle ``R`` from
-``CB{R & 1}`` and writes it back seven cycles later, so both banks are busy
-from cycle 7 to cycle 255 and each has one free cycle in two at the head
-and in the tail. The model lets the 16x16 column lane give ``V16`` rows 14
-and 15 one cell a cycle from the first cycle of the phase, and writes each
-word in the first free cycle of its bank once the word is complete. Row 14
-goes to CB0 in cycles 5, 256, 258 and 260. The words of row 15 are
-complete from cycle 20 on, after the head, and CB1 is free in cycles 257,
-259 and 261 of the tail, so the last word takes cycle 263 and the phase
-264 cycles, one more than the 256 + 7 of the ``H32`` pass alone.
+In writing order the last shot is taken in cycle N + 3, its deposit lands
+in cycle N + 6 and its entry is written back in cycle N + 7, so the build
+takes N + 9 cycles. Note that the specification's Build section writes an
+entry back only once three are held. The RTL writes back at once, which
+leaves one dirty entry at the end instead of two or three, and its stalls
+differ from that rule by a few on scattered streams (504 against 502 a
+pass on ``build_one_bank``).
 
 Interpolation
 ~~~~~~~~~~~~~
 
-The coarse reads are modelled as slots of the two coarse banks, each of
-which gives one read a cycle, handed out in shot order. Cycle 0 is the
-cycle in which the word of shot 0 lands. For each level and bank a shot
-needs the one or two words that cover its 2x2 neighbourhood, and none for
-cells outside the level. A word that the shot before it also needs is held
-already and costs no read.
+The update path's head is simulated with its lookahead. Cycle 0 is
+``interp_start``. Shot 0 is looked up then, at the position that the build
+read, and its own word lands in cycle 3.
 
-A shot's buffer read is decided once at most two shots are left ahead of
-it, which is in the cycle in which the shot three places before it is
-used, and its word lands three cycles after that decision. It is looked up
-when it lands and the shot two places before it has been used. Shot 0 is
-looked up three cycles before it lands, from the first cycle of the phase.
-From the cycle in which the shot before it heads the path until its own
-lookup, the words at its predicted cell (the cell of the shot before it
-plus the step from the shot two places before) take free slots of their
-bank, and those that it needs cost it no read. Each level and bank holds
-four words, and a prefetch keeps the words of the head and of the shot
-before it and leaves one entry free, so a shot whose predecessor holds two
-words of a level and bank gets at most one prefetched word there. Its other
-reads take slots from its lookup on. A shot is used in the cycle
-after the shot before it, in its landing cycle at the earliest, or later
-while one of its reads is still missing. A read in the use cycle is in
-time. The stalls of a phase are the cycles by which the last shot is used
-after cycle N - 1.
+* A shot buffer read is requested while at most two shots are ahead of it
+  (queued or in flight), or three when the head leaves in the same cycle.
+  The word lands three cycles later.
+* One shot is looked up a cycle. That is the head, once its word has
+  landed, or, behind a head that waits, the next shot once it has landed.
+  While the word of shot 0 is in flight, no second shot is looked up.
+* Each level and bank has four entries. A word that an entry of the last
+  shot looked up or a prefetched entry holds costs no read. A missing word
+  takes a free entry, and a second one the next free entry or else a
+  prefetched one. The lookup makes these entries the new shot's own and
+  drops every other prefetched word.
+* Each coarse bank gives one read a cycle, to the head's missing words
+  first (``V32`` before ``V16``, left before right) and then to the next
+  shot's. The head leaves in the cycle in which its word is present and its
+  last read is made.
+* A bank cycle that neither uses goes to the prefetch, while no next shot
+  is looked up and some shot is still to be looked up. It reads one word of
+  the predicted position into the first free entry of its level and bank,
+  if no entry holds the word and another entry stays free. The prediction
+  is the last shot looked up plus the step from the one before, and one
+  step further in a cycle that looks a shot up. The first shot of a pass
+  predicts no move.
+* The last shot's departure clears every entry, and ``interp_done`` comes
+  two cycles later.
 
-The specification does not say what the prefetch predicts in the cycle
-in which the shot before is looked up, or whether a word prefetched for one
-shot still serves the next. The model predicts from the two shots before,
-and credits a prefetched word only to the shot that it was read for. On
-the 30 tiles that the bench holds to the model, the RTL's shots leave the
-head in the model's cycles in 27 tiles. Workload tiles 2 and 4 leave one
-cycle a pass earlier, at the first shot of a row, and tile 6 one cycle a
-pass later.
-
-The estimate does not count the cycle that the sequencer takes between a
-phase's done pulse and the next start, and its flush is the number of
-entries left, which the RTL exceeds by up to two cycles. For these reasons
-the RTL's tiles take 0 to 9 cycles more than estimated here (4,868
-against 4,862 for the column tiles of the workload).
-
-The column tiles of the workload show how the slots fill. Going down a
-column at a 2-cell pitch, each shot needs a new 32x32 row and every second
-shot a new 16x16 row, in CB0 and CB1 by turns. The prediction reads the
-next row in the bank that the shot before it leaves free. A new row costs
-two words where the neighbourhood straddles a word boundary. Columns 8 and
-24 straddle at the 32x32 level and need 40 reads a bank, column 16
-straddles at both levels and needs 48, and columns 14 and 30 straddle at
-the 16x16 level and need 32. With only one shot of warning, column 16
-stalls 16 cycles and the other four 8 each, and a column tile stalls 52
-cycles a pass with the second shot and the starts of columns 10, 18 and
-26. The row tiles stall once a row, at the
-first shot, whose words of both levels the prediction does not see.
+Down a column at a 2-cell pitch, each shot needs a new ``V32`` row and
+every second shot a new ``V16`` row, in CB0 and CB1 by turns. The
+prefetch reads the next row in the bank that the shot before it leaves
+free. A new row costs two words where the neighbourhood straddles a word
+boundary. Columns 8 and 24 straddle at the 32x32 level and need 40 reads a
+bank, column 16 at both levels and needs 48, and columns 14 and 30 at the
+16x16 level and need 32. A column tile of the workload stalls 52 cycles a
+pass. The row tiles stall at the first shot of a row, whose words the
+prediction does not see, 9 to 16 cycles a pass.
 
 The header word ``h4`` of each tile in a case file carries the build
-cycles with the flush included (the definition of ``BUILD_CYCLES``), the
-tile estimate and the interpolation stalls summed over the passes.
+cycles (the definition of ``BUILD_CYCLES``, equal in every pass), the tile
+estimate and the interpolation stalls summed over the passes.
 
 Estimates of the cases
 ~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below is also what the bench measured on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -194,45 +189,45 @@ Estimates of the cases
      - Interpolation stalls a pass
    * - workload, row tiles
      - 6
-     - 4,751
-     - 9 to 15
+     - 4,760
+     - 9 to 16
    * - workload, column tiles
      - 2
-     - 4,862
+     - 4,868
      - 52
    * - build_same_cell
      - 1
-     - 4,703
+     - 4,712
      - 0
    * - build_row_scan
      - 1
-     - 4,718
+     - 4,724
      - 4
    * - build_contact (rows, columns)
      - 2
-     - 4,751 and 4,862
+     - 4,757 and 4,868
      - 15 and 52
    * - build_random
      - 1
-     - 6,737
+     - 6,743
      - 677
    * - build_one_bank
      - 1
-     - 6,407
+     - 6,413
      - 63
    * - random_tiles (512 shots, 2 passes)
      - 6
-     - 4,542
+     - 4,545
      - 700
    * - edges (512 scattered shots)
-     - 11
-     - 6,767
+     - 16
+     - 6,776
      - 687
 
 Every workload tile stays under the 5,000-cycle limit, the column tiles
-by 138 cycles. The scattered tiles are bound by the coarse reads, as the
+by 132 cycles. The scattered tiles are bound by the coarse reads, as the
 specification's worst cases expect, and ``build_one_bank`` by its build
-of 1,024 cycles a pass.
+of 1,025 cycles a pass.
 
 Case files
 ----------

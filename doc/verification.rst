@@ -92,44 +92,19 @@ Cycle counters
 ~~~~~~~~~~~~~~
 
 ``BUILD_CYCLES`` and ``TILE_CYCLES`` are checked against figures, so that
-a change that only costs time is caught as well. Where a case file has the
-model's estimate, a build must lie within three cycles of it. The RTL sits
-one or two cycles over it.
+a change that only costs time is caught as well. Every tile of a case file
+that the bench runs alone with a ready receiver must take exactly the
+build and tile cycles of the model's estimate: the workload, the five build
+cases, ``random_tiles.hex`` (in the build run) and all of ``edges.hex``,
+36 tiles. The model runs the schedule cycle by cycle, with the update
+path's lookahead, so there is no band.
 
-A tile with an estimate must take from the estimate up to 3 cycles a pass
-more, which is 0 to 9 cycles for a tile of three passes. Neither the
-specification nor the model description gives a bound. The model
-description only says that the RTL may differ by a few cycles a phase, so
-the bound comes from what the RTL measures. On the 30 tiles with an
-estimate that the bench runs alone (the workload, the five build cases and
-all of ``edges.hex``) the RTL is never under the estimate and at most
-3 cycles a pass over it, and seven tiles reach that.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycles over the estimate
-     - Tiles
-   * - 0
-     - ``edges.hex`` tiles 3 and 5, workload tile 4
-   * - 1 (two passes)
-     - ``edges.hex`` tile 6
-   * - 3
-     - workload tiles 0 and 2, ``edges.hex`` tiles 0, 9, 10, 11 and 14
-   * - 6
-     - workload tiles 1 and 5, row scan, contact rows, random positions,
-       one-bank stream, ``edges.hex`` tiles 2, 7, 8, 12, 13 and 15
-   * - 9
-     - workload tiles 3, 6 and 7, one cell, contact columns, ``edges.hex``
-       tiles 1 and 4
-
-The band is this tight on purpose. A fault in the interpolator's windows
-or in its prefetch never changes a dose, because a word that is not held
-is read again, so only the time shows it. Such faults move a tile by a few
-cycles to a few tens of cycles, and a band of five cycles a phase (75 for
-three passes), which the bench used before, let them through (see
-Mutants). If a change of the schedule moves the RTL against the model, the
-model's estimate is to be brought up to date and the band kept.
+Exact figures are needed because a fault in the interpolator's windows or
+in its prefetch never changes a dose. A word that is not held is read
+again, so only the time shows it. If a change of the schedule moves the
+RTL against the model, the model is to be brought up to date. The run
+``+estimate_skew=N`` moves every estimate by ``N`` cycles and must fail
+the workload, build and edges runs.
 
 A tile in writing order that no case file holds is checked against the
 no-stall figure of the specification, ``P (2N + 541) + 14`` (a pass of
@@ -176,14 +151,14 @@ cycle count and prints a summary of what it saw.
        ``TILE_CYCLES``. It is the activity run for power.
      - R2, R3, R4, S1, S5
    * - ``test=build``
-     - the five ``build_*.hex`` cases one tile at a time, polling
-       ``BUILD_CYCLES`` during each tile, then the first 300 shots of the
+     - the five ``build_*.hex`` cases and ``random_tiles.hex`` one tile at
+       a time, polling ``BUILD_CYCLES`` during each tile, then the first 300 shots of the
        row scan and a stream that revisits written words of FB00 three at
        a time between first touches of new ones
      - Every word. Every build seen lies within ``N + 6`` to ``N + 10``
        for one cell, a row scan and the contact array, and at most
-       ``2N + 10`` for the rest, and within three cycles of the model
-       where it has an estimate. ``TILE_CYCLES`` of each tile as the
+       ``2N + 10`` for the rest, and exactly the model's estimate where
+       it has one. ``TILE_CYCLES`` of each tile as the
        section on cycle counters gives. The short row scan sets bit 8 of
        both counters. Prints each build and ``FIGURE build_cycles``.
      - R1, S5
@@ -696,12 +671,15 @@ Limits of the bench
   clear acts. The sticky run shows that the outcome of event against clear
   changes once, in order, near the write, but a clear that lasted two
   core cycles would only move that point by one cycle.
-* Only tiles run alone with a ready receiver and an estimate in their case
-  file are held to the model: the workload, the build cases and
-  ``edges.hex``. The tiles of ``random_tiles.hex`` run under back-pressure
-  or with other traffic, and the scattered tiles that the bench makes
-  itself have no estimate, so a change that costs only those tiles time is
-  not caught.
+* Only tiles run alone with a ready receiver are held to the model: the
+  workload, the build cases, ``random_tiles.hex`` in the build run and
+  ``edges.hex``. The model has no back-pressure from the output receiver,
+  and the scattered tiles that the bench makes itself have no estimate, so
+  a change that costs only those tiles time is not caught.
+* Where the specification is silent the model follows the RTL's own
+  choices (the write buffers' victim, eager write-back, the prefetch's
+  prediction two shots ahead), so it checks the schedule as a whole and not
+  those choices.
 * The band against the model has no margin over what the RTL measures. A
   change of the schedule that moves a tile by a cycle fails the workload,
   build or edges run, which is intended, and the model is then to be

@@ -288,8 +288,8 @@
    localparam logic [31:0] SAT_BIT = 32'h0000_0200;
 +  localparam logic [31:0] CLAMP_BIT = 32'h0000_0400;
  
-   // Cycle counters. The model's estimate follows the port-slot rules and not the pipeline, so a
-   // build may sit a few cycles off it, and a tile with no estimate five cycles a phase off the
+   // Cycle counters. A tile of a case file must take exactly the BUILD_CYCLES and TILE_CYCLES of
+   // the model's estimate, and a tile that the bench makes itself stays within five cycles a phase
 @@ -304,6 +305,7 @@
        if (check.saturates != tile.saturates) begin
          fail($sformatf("reference and case file differ on saturation of %s", tile.name));

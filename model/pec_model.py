@@ -2,7 +2,6 @@
 """Bit-exact reference model of the PEC engine, with a cycle estimate per tile."""
 
 import sys
-from collections import deque
 from dataclasses import dataclass
 
 GRID = 64
@@ -10,13 +9,14 @@ MAX16 = 0xFFFF
 TILE_SHOTS = 512
 
 BUFFER_WORDS = 4
-BUILD_LATENCY = 6
+SHOT_QUEUE = 5
+DEPOSIT_STAGES = 3
 REDUCE_CYCLES = 256 + 8
+COLUMN_CYCLES = 256 + 7
 INTERP_LATENCY = 4
 AHEAD = 2
-READ_LATENCY = 3  # cycles from the decision to read a shot to its landing
 WINDOW_WORDS = 4
-PATH_DRAIN = 14
+PATH_DRAIN = 11  # from interp_done to the empty path, 13 cycles after the last departure
 SMALL_TILE = 16
 
 SEED_TABLE = [(1 << 23) // (129 + 2 * f) for f in range(64)]
@@ -251,184 +251,316 @@ def coarse_words(level):
 
 # Cycle estimate
 
+def lowest(bits):
+    return bits & -bits
+
+
+def least_recent(candidates, order):
+    """First of the candidate entries in order, which runs from least to most recently used."""
+    return next((entry for entry in order if entry in candidates), None)
+
+
 def build_schedule(shots):
-    """Stalls and flush length of one build, cycle by cycle at the write buffers."""
-    buffers = [deque() for _ in range(4)]
+    """Cycles from build_start to build_done, and the cycles in which the queue head waits."""
+    count = len(shots)
+    cells = [fine_location(*shot.cell)[:2] for shot in shots]
+    used = [[False] * BUFFER_WORDS for _ in range(4)]
+    dirty = [[False] * BUFFER_WORDS for _ in range(4)]
+    tag = [[None] * BUFFER_WORDS for _ in range(4)]
+    order = [list(range(BUFFER_WORDS)) for _ in range(4)]
     valid = [set() for _ in range(4)]
-    cycle = 0
+    writing = [None] * 4
+    queue = []
+    reads = [0 if count else None, None, None]
+    issued = 1 if count else 0
+    stages = [None] * DEPOSIT_STAGES
     stalls = 0
 
-    def write_back(bank):
-        valid[bank].add(buffers[bank].popleft()[0])
+    # Cycle 0 is build_start, and the read of shot 0 is requested in cycle 1. build_done follows
+    # the cycle in which nothing is left in flight and no entry is dirty.
+    cycle = 1
+    while True:
+        flight = any(read is not None for read in reads) or queue or any(stages)
+        if issued == count and not flight and not any(any(flags) for flags in dirty):
+            return cycle + 1, stalls
 
-    for shot in shots:
-        bank, address, _ = fine_location(*shot.cell)
-        while True:
-            entries = buffers[bank]
-            hit = any(entry[0] == address for entry in entries)
-            busy = False
-            done = True
-            if hit:
-                pass
-            elif len(entries) < BUFFER_WORDS:
-                busy = address in valid[bank]
-                entries.append((address, cycle + 3 if busy else cycle))
-            elif address not in valid[bank]:
-                write_back(bank)
-                entries.append((address, cycle))
-                busy = True
+        # Lookup of the queue head
+        needed = [{stage[1] for stage in stages if stage and stage[0] == bank} for bank in range(4)]
+        head_bank = hit = entry = None
+        bank_read = False
+        if queue:
+            index, written = queue[0]
+            head_bank, word = cells[index]
+            written = written or writing[head_bank] == word
+            hit = next((entry for entry in range(BUFFER_WORDS)
+                        if used[head_bank][entry] and tag[head_bank][entry] == word), None)
+
+            # A dirty entry gives way only to a word that needs no read, because the port then
+            # carries its write-back in the same cycle.
+            if hit is None:
+                eligible = [entry for entry in range(BUFFER_WORDS) if entry not in needed[head_bank]
+                            and not (dirty[head_bank][entry] and written)]
+                entry = least_recent(eligible, order[head_bank])
+                bank_read = entry is not None and written
             else:
-                # The write-back and the read of the missing word need two cycles of this bank.
-                write_back(bank)
-                busy = True
-                done = False
-                stalls += 1
+                entry = hit
+            stalls += entry is None
 
-            # An idle bank writes back its oldest entry once one entry is left free, so that
-            # a later miss that needs a read finds room. An entry whose read has not yet been
-            # merged, or that this shot adds into, stays.
-            for other in range(4):
-                if other == bank and busy:
-                    continue
-                held = buffers[other]
-                if len(held) < BUFFER_WORDS - 1:
-                    continue
-                oldest, ready = held[0]
-                if ready <= cycle and not (other == bank and oldest == address):
-                    write_back(other)
-
-            cycle += 1
-            if done:
-                break
-
-    flush = max(len(held) for held in buffers)
-    return stalls, flush
-
-
-def coarse_words_needed(shot):
-    """Coarse words that the interpolator reads for a shot, by (level, bank)."""
-    needed = {}
-    for level_size, k in ((32, 1), (16, 2)):
-        r0, c0, _, _ = neighbourhood(k, shot.x, shot.y)
-        for row in (r0, r0 + 1):
-            if not 0 <= row < level_size:
+        # One access a bank and cycle: the head's read, or else the oldest dirty entry goes back
+        write_back = [None] * 4
+        for bank in range(4):
+            if bank == head_bank and bank_read:
                 continue
-            for col in (c0, c0 + 1):
-                if not 0 <= col < level_size:
+            held = hit if bank == head_bank else None
+            candidates = [other for other in range(BUFFER_WORDS)
+                          if dirty[bank][other] and other not in needed[bank] and other != held]
+            write_back[bank] = least_recent(candidates, order[bank])
+        next_writing = [None if entry is None else tag[bank][entry] for bank, entry in enumerate(write_back)]
+
+        # Shot reads, limited so that every read in flight finds a place in the queue
+        issue = issued != count and len(queue) + sum(read is not None for read in reads) < SHOT_QUEUE
+
+        # Entries and deposit stages
+        for bank in range(4):
+            if write_back[bank] is not None:
+                dirty[bank][write_back[bank]] = False
+        if stages[-1]:
+            dirty[stages[-1][0]][stages[-1][1]] = True
+        take = entry is not None
+        stages = [(head_bank, entry) if take else None] + stages[:-1]
+        if take:
+            used[head_bank][entry] = True
+            tag[head_bank][entry] = word
+            order[head_bank].remove(entry)
+            order[head_bank].append(entry)
+            queue.pop(0)
+
+        # Queue, with the valid bits of its words kept up to date
+        queue = [(index, written or writing[cells[index][0]] == cells[index][1]) for index, written in queue]
+        if reads[2] is not None:
+            bank, word_in = cells[reads[2]]
+            queue.append((reads[2], word_in in valid[bank] or writing[bank] == word_in))
+        for bank in range(4):
+            if writing[bank] is not None:
+                valid[bank].add(writing[bank])
+        writing = next_writing
+
+        reads = [issued if issue else None, reads[0], reads[1]]
+        issued += issue
+        cycle += 1
+
+
+def coarse_reads(col, row):
+    """Words of each coarse level and bank that a shot in fine cell (row, col) uses.
+
+    The result holds one (left, right) pair a window, indexed 2 * level + bank with V32 as
+    level 0, and None for a word outside the level. A right word that is the left one is None.
+    """
+    pairs = []
+    for level, (size, k) in enumerate(((32, 1), (16, 2))):
+        # Corner row and column, (y - (32 << k)) >> (6 + k) at the centre of the fine cell
+        row0 = ((row << 6) + 32 - (32 << k)) >> (6 + k)
+        col0 = ((col << 6) + 32 - (32 << k)) >> (6 + k)
+        for bank in range(2):
+            bank_row = row0 if row0 & 1 == bank else row0 + 1
+            left = right = None
+            if 0 <= bank_row < size:
+                if 0 <= col0 < size:
+                    left = coarse_location(size, bank_row, col0)[1]
+                if col0 + 1 < size:
+                    right = coarse_location(size, bank_row, col0 + 1)[1]
+                    if left == right:
+                        right = None
+            pairs.append((left, right))
+    return pairs
+
+
+class Windows:
+    """The four entries of each coarse level and bank: tag, owned by the last lookup, fetched."""
+
+    def __init__(self):
+        self.tag = [[None] * WINDOW_WORDS for _ in range(4)]
+        self.owned = [[False] * WINDOW_WORDS for _ in range(4)]
+        self.fetched = [[False] * WINDOW_WORDS for _ in range(4)]
+
+    def holds(self, window, word):
+        return next((entry for entry in range(WINDOW_WORDS) if (self.owned[window][entry]
+                     or self.fetched[window][entry]) and self.tag[window][entry] == word), None)
+
+    def free(self, window):
+        return [entry for entry in range(WINDOW_WORDS)
+                if not self.owned[window][entry] and not self.fetched[window][entry]]
+
+    def lookup(self, pairs):
+        """Entries of a shot's words, and its missing reads as one 4-bit mask a bank."""
+        missing = [0, 0]
+        entries = []
+        for window, (left, right) in enumerate(pairs):
+            free = self.free(window) + [None]
+            fetched = [entry for entry in range(WINDOW_WORDS) if self.fetched[window][entry]] + [None]
+            place_left = self.holds(window, left) if left is not None else None
+            place_right = self.holds(window, right) if right is not None else None
+            read_left = left is not None and place_left is None
+            read_right = right is not None and place_right is None
+            if read_left:
+                place_left = free[0]
+            if read_right:
+                place_right = (free[1] if free[1] is not None else fetched[0]) if read_left else free[0]
+            bank, level = window & 1, window >> 1
+            missing[bank] |= (read_left << 2 * level) | (read_right << 2 * level + 1)
+            entries.append(((left, place_left), (right, place_right)))
+        return missing, entries
+
+    def own(self, entries):
+        for window, pair in enumerate(entries):
+            self.fetched[window] = [False] * WINDOW_WORDS
+            self.owned[window] = [False] * WINDOW_WORDS
+            for word, entry in pair:
+                if word is not None:
+                    self.owned[window][entry] = True
+                    self.tag[window][entry] = word
+
+    def clear(self):
+        self.owned = [[False] * WINDOW_WORDS for _ in range(4)]
+        self.fetched = [[False] * WINDOW_WORDS for _ in range(4)]
+
+
+def interpolation_cycles(shots):
+    """Cycles from interp_start to interp_done, with the coarse reads of the update path's head."""
+    count = len(shots)
+    cells = [(shot.x >> 6, shot.y >> 6) for shot in shots]
+    windows = Windows()
+    reads = [None, None, None]
+    queue = []
+    looked = 0
+    head_pending = [0, 0]
+    next_pending = [0, 0]
+    early = False
+    issue_index = 0
+    departed = 0
+    last = near = far = (0, 0)
+    lookups_left = 0
+
+    # Cycle 0 is interp_start, in which shot 0 is looked up at the position that the build read.
+    # Its own shot buffer read lands in cycle 3.
+    cycle = 0
+    while True:
+        start = cycle == 0
+        landing = reads[2]
+        word_present = landing is not None or not (early or start)
+
+        # Lookup of one shot: the head, or the shot behind a held head
+        lookup = False
+        candidate = None
+        if looked == 0:
+            lookup = start or bool(queue) or landing is not None
+            candidate = 0 if start else queue[0] if queue else landing
+        elif looked == 1 and not early:
+            lookup = len(queue) >= 2 or landing is not None
+            candidate = queue[1] if len(queue) >= 2 else landing
+        if lookup:
+            found, entries = windows.lookup(coarse_reads(*cells[candidate]))
+
+        # One coarse read a bank and cycle, the head's before the next shot's
+        has_next = looked == 2 or (looked == 1 and lookup)
+        head_now = head_pending if looked else found if lookup else [0, 0]
+        next_now = next_pending if looked == 2 else found if has_next else [0, 0]
+        head_issue = [lowest(reads_left) for reads_left in head_now]
+        next_issue = [0 if head_now[bank] else lowest(next_now[bank]) for bank in range(2)]
+        depart = (looked or lookup) and word_present and all(head_now[bank] == head_issue[bank]
+                                                             for bank in range(2))
+
+        # Prefetch for the shot after the last lookup, one step on, in the cycles left free
+        prefetch = []
+        if looked != 2 and lookups_left > (1 if lookup else 0):
+            predicted = coarse_reads(*(far if lookup else near))
+            for bank in range(2):
+                if head_issue[bank] or next_issue[bank]:
                     continue
-                bank, address, _ = coarse_location(level_size, row, col)
-                needed.setdefault((level_size, bank), set()).add(address)
-    return needed
+                for window in (bank, bank + 2):
+                    free = windows.free(window)
+                    left, right = predicted[window]
+                    wanted = [word for word in (left, right)
+                              if word is not None and windows.holds(window, word) is None]
+                    if len(free) >= 2 and wanted:
+                        prefetch.append((window, free[0], wanted[0]))
+                        break
 
+        # Shot buffer reads, each landing three cycles on, while at most two shots stay ahead
+        committed = len(queue) + sum(read is not None for read in reads)
+        admit = issue_index < count and (committed <= AHEAD or committed == AHEAD + 1 and depart)
 
-def predicted_shot(shots, index):
-    """Position that the prefetch reads for: the step between the two shots before it, once more."""
-    if index < 2:
-        return shots[0]
-    (row1, col1), (row2, col2) = shots[index - 1].cell, shots[index - 2].cell
-    return Shot(x=(2 * col1 - col2) % GRID * 64 + 32, y=(2 * row1 - row2) % GRID * 64 + 32,
-                w=0, h=0, dose=0)
+        # Window owners and tags at the lookup and the prefetch, and the pass's last departure
+        if depart and departed + 1 == count:
+            windows.clear()
+            return cycle + 2
+        if lookup:
+            windows.own(entries)
+        for window, entry, word in prefetch:
+            windows.fetched[window][entry] = True
+            windows.tag[window][entry] = word
+
+        if lookup:
+            position = cells[candidate]
+            step = (0, 0) if start else tuple((position[axis] - last[axis]) % GRID for axis in range(2))
+            last = position
+            near = tuple((position[axis] + step[axis]) % GRID for axis in range(2))
+            far = tuple((position[axis] + 2 * step[axis]) % GRID for axis in range(2))
+            lookups_left = count - 1 if start else lookups_left - 1
+
+        if depart:
+            looked = 1 if has_next else 0
+            head_pending = [next_now[bank] & ~next_issue[bank] for bank in range(2)]
+            departed += 1
+        else:
+            if lookup:
+                looked += 1
+            head_pending = [head_now[bank] & ~head_issue[bank] for bank in range(2)]
+        next_pending = [next_now[bank] & ~next_issue[bank] for bank in range(2)]
+
+        if landing is not None:
+            queue.append(landing)
+        if depart:
+            queue.pop(0)
+        if start:
+            early = True
+        elif landing is not None:
+            early = False
+        reads = [issue_index if admit else None, reads[0], reads[1]]
+        issue_index += admit
+        cycle += 1
 
 
 def interpolation_stalls(shots):
-    """Stall cycles of one interpolation phase, with no shot waiting behind a moving head."""
-    needed = [coarse_words_needed(shot) for shot in shots]
-    # Cycle 0 is the cycle in which the word of shot 0 lands. The phase, and with it the reads of
-    # shot 0, starts three cycles earlier.
-    start = -READ_LATENCY
-    next_slot = [start, start]
-    admit, lookup, use = [], [], []
-    for index, words in enumerate(needed):
-        # A shot buffer read is made once at most AHEAD shots are left ahead of it, and a shot is
-        # looked up when it lands and the shot two places before it has been used.
-        if index == 0:
-            admit.append(start)
-            lookup.append(start)
-        else:
-            admit.append(max(admit[-1] + 1, use[index - AHEAD - 1] if index > AHEAD else start))
-            landed = admit[index] + READ_LATENCY
-            lookup.append(max(landed, use[index - 2] + 1 if index >= 2 else start))
-        held = needed[index - 1] if index > 0 else {}
-
-        # Prefetch for this shot in free slots while the shot before it heads the path
-        fetched = {}
-        if index > 0:
-            opens = max(lookup[index - 1], use[index - 2] if index >= 2 else start)
-            guess = coarse_words_needed(predicted_shot(shots, index))
-            for key, addresses in guess.items():
-                level_size, bank = key
-                for address in sorted(addresses - held.get(key, set())):
-                    slot = max(next_slot[bank], opens)
-                    if slot >= lookup[index]:
-                        break
-
-                    # The entries of the head and of the last shot looked up stay, and one is
-                    # kept free for the next lookup.
-                    kept = set(held.get(key, set()))
-                    if index >= 2 and slot == use[index - 2]:
-                        kept |= needed[index - 2].get(key, set())
-                    if len(kept) + len(fetched.get(key, ())) + 1 >= WINDOW_WORDS:
-                        break
-
-                    next_slot[bank] = slot + 1
-                    fetched.setdefault(key, set()).add(address)
-
-        # Reads still missing, from the lookup on. A read in the use cycle is in time.
-        ready = admit[index] + READ_LATENCY
-        for (level_size, bank), addresses in words.items():
-            key = (level_size, bank)
-            for _ in addresses - held.get(key, set()) - fetched.get(key, set()):
-                slot = max(next_slot[bank], lookup[index])
-                next_slot[bank] = slot + 1
-                ready = max(ready, slot)
-        use.append(max(use[-1] + 1 if use else 0, ready))
-    return use[-1] - (len(shots) - 1)
+    """Cycles by which one interpolation phase exceeds N + 4."""
+    return interpolation_cycles(as_shots(shots)) - len(shots) - INTERP_LATENCY
 
 
 def column_filter_cycles():
-    """Column filter length, with the last two V16 rows written in the cycles it leaves free."""
-    busy = [set(), set()]
-    for cycle in range(256):
-        # Row cycle % 32 of a group lies in CB{cycle & 1} and is written back seven cycles later.
-        busy[cycle & 1].update((cycle, cycle + 7))
-
-    # The 16x16 column lane gives V16 rows 14 and 15 one cell a cycle from the first cycle.
-    end = 256 + 7
-    for word in range(8):
-        bank = (14 + word // 4) & 1
-        cycle = 4 * word + 4
-        while cycle in busy[bank]:
-            cycle += 1
-        busy[bank].add(cycle)
-        end = max(end, cycle + 1)
-    return end
-
-
-COLUMN_CYCLES = column_filter_cycles()
+    """Column filter up to coarse_done, which comes with the write of the last V16 word."""
+    return COLUMN_CYCLES
 
 
 def estimate_cycles(shots, passes):
-    """Cycle estimate of a tile from the port-slot rules of the tile schedule."""
+    """Cycles of a tile from tile_start up to the cycle in which its path is empty."""
     shots = as_shots(shots)
     count = len(shots)
-    build_stalls, flush = build_schedule(shots)
-    interp_stalls = interpolation_stalls(shots)
+    build, build_stalls = build_schedule(shots)
+    interp = interpolation_cycles(shots)
 
-    # Positions do not change between passes, so every pass has the same schedule.
-    build = count + build_stalls + BUILD_LATENCY + flush
-    interp = count + interp_stalls + INTERP_LATENCY
-    per_pass = build + REDUCE_CYCLES + COLUMN_CYCLES + interp
+    # Each start pulse follows the done pulse before it by one cycle. Positions do not change
+    # between passes, so every pass has the same schedule.
+    per_pass = build + 1 + REDUCE_CYCLES + column_filter_cycles() + 1 + interp
 
-    # Every tile ends with the path drained. In a small tile every pass does, because the next
-    # build would otherwise read doses from WD before they are written.
-    drains = passes if count < SMALL_TILE else 1
+    # A small tile's next build waits for the path to empty, because it would read doses from
+    # WD before they are written.
+    between = 1 if count >= SMALL_TILE else 1 + PATH_DRAIN
     return {
         "build": [build] * passes,
         "build_stalls": [build_stalls] * passes,
-        "flush": [flush] * passes,
-        "interp_stalls": [interp_stalls] * passes,
-        "pass": [per_pass] * passes,
-        "tile": per_pass * passes + PATH_DRAIN * drains,
+        "interp": [interp] * passes,
+        "interp_stalls": [interp - count - INTERP_LATENCY] * passes,
+        "tile": 1 + per_pass * passes + between * (passes - 1) + PATH_DRAIN,
     }
 
 

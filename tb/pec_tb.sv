@@ -23,14 +23,11 @@ module pec_tb;
   localparam logic [31:0] NOLAST_BIT = 32'h0000_0100;
   localparam logic [31:0] SAT_BIT = 32'h0000_0200;
 
-  // Cycle counters. The model's estimate follows the port-slot rules and not the pipeline, so a
-  // build may sit a few cycles off it, and a tile with no estimate five cycles a phase off the
-  // no-stall figure. A tile with an estimate must take from the estimate to MODEL_OVER cycles a
-  // pass more, as the RTL measures, because a wider band hides a prefetch that goes wrong.
-  localparam int BUILD_SLACK = 3;
+  // Cycle counters. A tile of a case file must take exactly the BUILD_CYCLES and TILE_CYCLES of
+  // the model's estimate, and a tile that the bench makes itself stays within five cycles a phase
+  // of the no-stall figure.
   localparam int PHASE_SLACK = 5;
   localparam int PHASES = 5;
-  localparam int MODEL_OVER = 3;
 
   // What a tile's TILE_CYCLES is held to
   localparam int TILE_FROM_MODEL = 0;
@@ -1118,9 +1115,8 @@ module pec_tb;
         if (run_list[k].estimate != 0) begin
           reg_read(REG_TILE_CYCLES, data);
           note($sformatf("%s: TILE_CYCLES %0d, model %0d", run_list[k].name, data[15:0],
-                         run_list[k].estimate[47:32]));
-          check_tile_model(run_list[k].name, int'(data[15:0]), int'(run_list[k].estimate[47:32]),
-                           int'(run_list[k].settings.passes));
+                         model_tile_cycles(run_list[k])));
+          check_tile_model(run_list[k].name, int'(data[15:0]), model_tile_cycles(run_list[k]));
         end
       end
     end
@@ -1145,12 +1141,21 @@ module pec_tb;
     end
   endfunction
 
-  function automatic void check_tile_model(string what, int measured, int estimate, int passes);
-    int over;
-    over = measured - estimate;
-    if (over < 0 || over > MODEL_OVER * passes) begin
-      fail($sformatf("%s: TILE_CYCLES %0d, expected %0d to %0d from the model's estimate", what, measured,
-                     estimate, estimate + MODEL_OVER * passes));
+  // A wrong estimate given with +estimate_skew=N must make these checks fail
+  int estimate_skew = 0;
+  initial void'($value$plusargs("estimate_skew=%d", estimate_skew));
+
+  function automatic int model_build_cycles(pec_tile tile);
+    return int'(tile.estimate[15:0]) + estimate_skew;
+  endfunction
+
+  function automatic int model_tile_cycles(pec_tile tile);
+    return int'(tile.estimate[47:32]) + estimate_skew;
+  endfunction
+
+  function automatic void check_tile_model(string what, int measured, int estimate);
+    if (measured != estimate) begin
+      fail($sformatf("%s: TILE_CYCLES %0d, the model's estimate is %0d", what, measured, estimate));
     end
   endfunction
 
@@ -1211,7 +1216,7 @@ module pec_tb;
     estimate_worst = 0;
     foreach (run_list[k]) begin
       saturated = saturated | run_list[k].saturates;
-      if (int'(run_list[k].estimate[47:32]) > estimate_worst) estimate_worst = int'(run_list[k].estimate[47:32]);
+      if (model_tile_cycles(run_list[k]) > estimate_worst) estimate_worst = model_tile_cycles(run_list[k]);
     end
     tile_poll_run = 1;
     fork
@@ -1232,15 +1237,13 @@ module pec_tb;
                      finish_cycle[i] - finish_cycle[i - 1]));
     end
     foreach (tile_register[i]) begin
-      note($sformatf("tile %0d: TILE_CYCLES %0d, last BUILD_CYCLES %0d, model estimate %0d and %0d", i,
-                     tile_register[i], build_register[i], run_list[i].estimate[47:32],
-                     run_list[i].estimate[31:16]));
       if (i < run_list.size()) begin
-        check_tile_model($sformatf("workload tile %0d", i), tile_register[i], int'(run_list[i].estimate[47:32]),
-                         int'(run_list[i].settings.passes));
-        check_build_cycles($sformatf("workload tile %0d", i), build_register[i],
-                           int'(run_list[i].estimate[15:0]) - BUILD_SLACK,
-                           int'(run_list[i].estimate[31:16]) + BUILD_SLACK);
+        note($sformatf("tile %0d: TILE_CYCLES %0d, last BUILD_CYCLES %0d, model estimate %0d and %0d", i,
+                       tile_register[i], build_register[i], model_tile_cycles(run_list[i]),
+                       model_build_cycles(run_list[i])));
+        check_tile_model($sformatf("workload tile %0d", i), tile_register[i], model_tile_cycles(run_list[i]));
+        check_build_cycles($sformatf("workload tile %0d", i), build_register[i], model_build_cycles(run_list[i]),
+                           model_build_cycles(run_list[i]));
       end
     end
     if (tile_register.size() != run_list.size()) begin
@@ -1336,18 +1339,18 @@ module pec_tb;
       if (build_seen[i] > worst) worst = build_seen[i];
       check_build_cycles(tile.name, build_seen[i], low, high);
       if (modelled) begin
-        check_build_cycles({tile.name, " against the model"}, build_seen[i],
-                           int'(tile.estimate[15:0]) - BUILD_SLACK, int'(tile.estimate[31:16]) + BUILD_SLACK);
+        check_build_cycles({tile.name, " against the model"}, build_seen[i], model_build_cycles(tile),
+                           model_build_cycles(tile));
       end
     end
     if (worst > overall) overall = worst;
 
     passes = int'(tile.settings.passes);
-    if (tile_reference == TILE_FROM_MODEL) expected = int'(tile.estimate[47:32]);
+    if (tile_reference == TILE_FROM_MODEL) expected = model_tile_cycles(tile);
     else expected = no_stall_tile_cycles(count, passes);
     if (tile_reference == TILE_FROM_MODEL) begin
-      check_tile_model(tile.name, int'(data[15:0]), expected, passes);
-      limit = $sformatf("%0d to %0d", expected, expected + MODEL_OVER * passes);
+      check_tile_model(tile.name, int'(data[15:0]), expected);
+      limit = $sformatf("the model's %0d", expected);
     end else if (tile_reference == TILE_NO_STALL) begin
       check_tile_cycles(tile.name, int'(data[15:0]), expected, passes);
       limit = $sformatf("%0d within %0d", expected, PHASE_SLACK * PHASES * passes);
@@ -1357,14 +1360,14 @@ module pec_tb;
         fail($sformatf("%s: TILE_CYCLES %0d outside %s", tile.name, data[15:0], limit));
       end
     end
-    if (modelled) model = $sformatf(", model %0d to %0d", tile.estimate[15:0], tile.estimate[31:16]);
+    if (modelled) model = $sformatf(", model %0d", model_build_cycles(tile));
     else model = "";
     note($sformatf("%s: %0d shots, build cycles seen%s, limits %0d to %0d%s, TILE_CYCLES %0d against %s",
                    tile.name, count, seen, low, high, model, data[15:0], limit));
   endtask
 
   task automatic test_build();
-    string       files[5];
+    string       files[6];
     pec_tile     tile;
     pec_outcome  outcome;
     int          row[$];
@@ -1375,6 +1378,7 @@ module pec_tb;
     files[2] = "build_contact.hex";
     files[3] = "build_random.hex";
     files[4] = "build_one_bank.hex";
+    files[5] = "random_tiles.hex";
     watchdog_cycles = 150000;
     ready_mode = 0;
     overall = 0;

@@ -238,14 +238,18 @@ def test_output_word_keeps_other_fields():
 # Cycle estimate
 
 def test_build_schedule_cases():
-    assert build_schedule([centre(20, 20)] * 512) == (0, 1)
+    # One dirty entry is left after the last deposit, and build_done follows its write-back.
+    assert build_schedule([centre(20, 20)] * 512) == (512 + 9, 0)
     row_scan = [centre(row, col) for row in range(28, 36) for col in range(64)]
-    assert build_schedule(row_scan)[0] == 0
+    assert build_schedule(row_scan) == (512 + 9, 0)
     contacts = [centre(row, col) for col in range(0, 32, 2) for row in range(0, 64, 2)]
-    assert build_schedule(contacts)[0] == 0
+    assert build_schedule(contacts) == (512 + 9, 0)
     one_bank = [centre(0, 4 * word) for _ in range(64) for word in range(8)]
-    stalls, flush = build_schedule(one_bank)
-    assert stalls >= 500 and flush == 4
+    assert build_schedule(one_bank) == (1025, 504)
+
+
+def pass_cycles(cycles):
+    return cycles["build"][0] + 1 + 264 + 263 + 1 + cycles["interp"][0]
 
 
 def test_tile_estimate_without_stalls():
@@ -254,21 +258,23 @@ def test_tile_estimate_without_stalls():
     shots = [centre(20, 20)] * 512
     assert interpolation_stalls(shots) == 0
     cycles = estimate_cycles(shots, 3)
-    assert cycles["build"] == [512 + 6 + 1] * 3
-    assert cycles["tile"] == 3 * (519 + 264 + 264 + 512 + 4) + 14
+    assert cycles["build"] == [521] * 3
+    assert cycles["interp"] == [512 + 4] * 3
+    assert cycles["tile"] == 1 + 3 * (521 + 1 + 264 + 263 + 1 + 516) + 2 + 11 == 4712
 
 
 def test_column_filter_with_the_last_v16_rows():
-    # CB1 has three free cycles in the tail for the four words of V16 row 15.
-    assert column_filter_cycles() == 256 + 7 + 1
+    # The column filter reads from the last cycle of the reduce, and its done pulse comes with the
+    # write of the last V16 word.
+    assert column_filter_cycles() == 256 + 7
 
 
 def test_small_tile_drains_every_pass():
     shots = [centre(20, col) for col in range(16)]
     small = estimate_cycles(shots[:15], 3)
     full = estimate_cycles(shots, 3)
-    assert small["tile"] == 3 * (small["pass"][0] + 14)
-    assert full["tile"] == 3 * full["pass"][0] + 14
+    assert small["tile"] == 1 + 3 * pass_cycles(small) + 2 * (1 + 11) + 11
+    assert full["tile"] == 1 + 3 * pass_cycles(full) + 2 + 11
 
 
 def test_interpolation_window():

@@ -42,7 +42,7 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 | Target | Goal | Result | Where |
 |---|---|---|---|
-| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items), every tile with a model estimate within 0 to 3 cycles a pass over it; the model's estimate now holds four words a level and bank (column tiles 4,862) | RTL 0ac3bcd, `signoff run --only bench` (helper runs h10_full and model_cycles) |
+| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items); each of the 36 tiles of the case files takes exactly the model's build and tile cycles, now that the model runs the schedule cycle by cycle with the update path's prefetch | RTL 0ac3bcd, `signoff run --only bench` (run model_exact_h31) |
 | Longest workload tile (bench_tile_cycles) | at most 5,000 | 4,870 cycles (4,864 before the schedule change) | RTL 0ac3bcd |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd; survivors in doc/verification.rst, Mutants |
 | Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd |
