@@ -292,7 +292,8 @@ define eco_revision
 ECO_SYNTH_KEY_$(1) := $$(shell { echo $$(ECO_RTL_KEY) $(1); $$(call section,design,floorplan); cat scripts/eco_design.py; } | sha256sum | cut -c1-16)
 ECO_SYNTH_STAMP_$(1) = $$(STAMPS)/eco_$(1)_synth-$$(ECO_SYNTH_KEY_$(1))
 ECO_KEY_$(1) = $$(shell { echo $$(ECO_SYNTH_KEY_$(1)) $$(notdir $$(ECO_BASE_STAMP)) $$(BASE_STAGE); \
-  cat flow/eco_patch.tcl flow/pec_func.sdc flow/eco_route.tcl flow/antenna_route.tcl scripts/eco_cones.py; } | sha256sum | cut -c1-16)
+  cat flow/eco_patch.tcl flow/eco_shift.tcl flow/pec_func.sdc flow/pec_shift.sdc flow/eco_route.tcl flow/antenna_route.tcl \
+    scripts/eco_cones.py; } | sha256sum | cut -c1-16)
 ECO_STAMP_$(1) = $$(STAMPS)/eco_$(1)-$$(ECO_KEY_$(1))
 ECO_RESULTS_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/eco_$(1)
 
@@ -316,6 +317,7 @@ $$(ECO_STAMP_$(1)): $$(ECO_SYNTH_STAMP_$(1)) $$(ECO_BASE_STAMP)
 	  > $$(ECO_RESULTS_$(1))/eco_cones.tcl 2> $$(LOGS)/eco_$(1)_cones.log || { cat $$(LOGS)/eco_$(1)_cones.log; exit 1; }
 	cat $$(LOGS)/eco_$(1)_cones.log
 	{ PEC_ECO_NAME=$(1) $$(ORFS) FLOW_VARIANT=eco_$(1) RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_patch run && \
+	  $$(ORFS) FLOW_VARIANT=eco_$(1) RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift run && \
 	  $$(ORFS) FLOW_VARIANT=eco_$(1) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run && \
 	  $$(ORFS) FLOW_VARIANT=eco_$(1) do-gds; } > $$(LOGS)/eco_$(1).log 2>&1 || { tail -20 $$(LOGS)/eco_$(1).log; exit 1; }
 	cp $$(ECO_RESULTS_$(1))/6_final.odb $$(BUILD)/pec_$(1).odb

@@ -205,20 +205,96 @@ proc neighbours {inst} {
   }
   return $points
 }
-for {set round 0} {$round < 6} {incr round} {
-  foreach inst $added {
-    set points [neighbours $inst]
-    if {![llength $points]} continue
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
+set path_ends [dict create]
+proc mean_placement {} {
+  global added settled path_ends path_weight
+  for {set round 0} {$round < 6} {incr round} {
+    foreach inst $added {
+      set points [neighbours $inst]
+      if {![llength $points]} continue
+      if {[dict exists $path_ends $inst]} {
+        foreach end [dict get $path_ends $inst] {
+          lappend points {*}[lrepeat $path_weight [place_of $end]]
+        }
+      }
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+      dict set settled $inst 1
     }
-    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-    dict set settled $inst 1
   }
 }
+proc place_of {end} {
+  return [expr {[llength $end] == 2 ? $end : [$end getLocation]}]
+}
+mean_placement
+
+# functional constraints as sign-off reads them
+unset -nocomplain ::env(PEC_FLOW)
+set ::clock_tree_built 1
+read_sdc [file dirname [info script]]/pec_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# path placement
+# The mean placement ignores timing. In the clamp revision on route_8 it drew
+# the saturation compare eco_clamp_33 294 um east, towards its other inputs,
+# so the path to handover_word[14] ran there and back, and its last two gates
+# drove 47 fF and 46 fF. The placement is therefore run again with the driver
+# of the worst input and the worst load of every new gate within
+# placement_slack of failing counted path_weight times. Placing such gates
+# on the midpoint of those two alone was tried and was worse (-0.883 ns after
+# repair), since the gate then left its other loads, and the base nets that
+# feed it, far behind.
+set placement_slack 0.5
+set path_weight 4
+proc least_slack {objects} {
+  set worst ""
+  set least 1e30
+  foreach object $objects {
+    set slack [get_property $object slack_max]
+    if {[string is double -strict $slack] && $slack < $least} {
+      set worst $object
+      set least $slack
+    }
+  }
+  return $worst
+}
+# the instance of the pin of least slack, or the place of a port
+proc path_end {pins ports} {
+  set end [least_slack [concat $pins $ports]]
+  if {$end eq ""} {
+    return ""
+  }
+  if {[lsearch -exact $ports $end] >= 0} {
+    set box [[sta::sta_to_db_port $end] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return [sta::sta_to_db_inst [get_cells -of_objects $end]]
+}
+foreach inst $added {
+  if {[lsearch -exact $registers $inst] >= 0} continue
+  set cell [get_cells [$inst getName]]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set slack [get_property $output slack_max]
+  if {![string is double -strict $slack] || $slack >= $placement_slack} continue
+  set input [least_slack [get_pins -of_objects $cell -filter "direction == input"]]
+  if {$input eq ""} continue
+  set in_net [get_nets -of_objects $input]
+  set driver [path_end [get_pins -quiet -of_objects $in_net -filter "direction == output"] \
+    [get_ports -quiet -of_objects $in_net -filter "direction == input"]]
+  set out_net [get_nets -of_objects $output]
+  set load [path_end [get_pins -quiet -of_objects $out_net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $out_net -filter "direction == output"]]
+  if {$driver eq "" || $load eq ""} continue
+  dict set path_ends $inst [list $driver $load]
+}
+mean_placement
+utl::info FLW 9192 "[dict size $path_ends] new gates drawn to their worst path"
 
 # taps on held nets
 # A base net that gains new loads far from its driver stays held in the
@@ -280,7 +356,15 @@ utl::info FLW 9191 "$taps held nets tapped for their new loads"
 # clock, reset and scan of new flops
 # A new flop takes the clock leaf and reset net of the nearest base flop
 # whose pin goes back to the same root, so the tree stays as it is, and
-# joins the scan chain just ahead of that flop.
+# joins the scan chain just ahead of that flop. A flop on a reset tree looks
+# first among the flops on the same reset root. When it did not,
+# update_path.updater.clamp_event kept the root net of the core reset as the
+# patch gives it, 630 um from its driver, and the core reset missed recovery
+# in the shift mode by 0.831 ns. The scan link to the base flop goes through
+# a buffer of its own, because the base flop's SCD would otherwise hold the
+# new flop's Q net in the repair. In the clamp revision on route_8 the hold
+# miss of -0.066 ns from regfile.clear_toggle[2] (cfg_clk) to
+# core_config.clear_seen[2] (core_clk) could then not be repaired.
 proc root {net} {
   while {1} {
     set driver NULL
@@ -300,18 +384,26 @@ proc distance {a b} {
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
+set scan_links 0
 foreach flop $registers {
   set clock_root [root [[$flop findITerm CLK] getNet]]
   set reset_net [[$flop findITerm RESET_B] getNet]
   set reset_root [expr {$reset_net eq "NULL" ? "NULL" : [root $reset_net]}]
   set best NULL
-  foreach inst [$block getInsts] {
-    if {$inst eq $flop || [lsearch -exact $registers $inst] >= 0} continue
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-    if {[root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
-    if {$best eq "NULL" || [distance $inst $flop] < [distance $best $flop]} {
-      set best $inst
+  foreach same_reset {1 0} {
+    foreach inst [$block getInsts] {
+      if {$inst eq $flop || [lsearch -exact $registers $inst] >= 0} continue
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+      if {[root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
+      if {$same_reset} {
+        set inst_reset [[$inst findITerm RESET_B] getNet]
+        if {$reset_root eq "NULL" || $inst_reset eq "NULL" || [root $inst_reset] ne $reset_root} continue
+      }
+      if {$best eq "NULL" || [distance $inst $flop] < [distance $best $flop]} {
+        set best $inst
+      }
     }
+    if {$best ne "NULL"} break
   }
   if {$best eq "NULL"} {
     utl::error FLW 9184 "no base flop on the clock of [$flop getName]"
@@ -324,9 +416,15 @@ foreach flop $registers {
   [$flop findITerm SCE] connect [[$best findITerm SCE] getNet]
   [$flop findITerm SCD] connect [[$best findITerm SCD] getNet]
   lappend lost_pin [[[$best findITerm SCD] getNet] getName]
-  [$best findITerm SCD] connect [output_net $flop Q]
+  set scan [new_inst sg13g2_buf_1 ${prefix}scan$scan_links]
+  [$scan findITerm A] connect [output_net $flop Q]
+  [$scan findITerm X] connect [odb::dbNet_create $block ${prefix}scan${scan_links}_net]
+  [$best findITerm SCD] connect [[$scan findITerm X] getNet]
+  $scan setLocation {*}[$best getLocation]
   utl::info FLW 9185 "[$flop getName] on [[[$flop findITerm CLK] getNet] getName], scan ahead of [$best getName]"
+  incr scan_links
 }
+set added [dict keys $fresh]
 
 # legalise the new cells only
 proc legalise_new_cells {} {
@@ -397,18 +495,22 @@ dict for {net unused} $free_nets {
   }
 }
 
-# functional constraints as sign-off reads them
-unset -nocomplain ::env(PEC_FLOW)
-set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/pec_func.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set through [get_pins -quiet -of_objects [get_cells ${prefix}*] -filter "direction == output"]
+# Paths through new cells include those from and to the new flops.
+set new_flops [lmap flop $registers {get_cells [$flop getName]}]
+set through [get_pins -quiet -of_objects [concat [get_cells ${prefix}*] $new_flops] -filter "direction == output"]
 proc report_mode {label} {
   set slack {}
   foreach {delay corner} {max slow min fast} {
-    set paths [find_timing_paths -through $::through -path_delay $delay -corner $corner -sort_by_slack]
-    lappend slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "Inf"}]
+    set least Inf
+    foreach option {-through -to} objects [list $::through $::new_flops] {
+      if {![llength $objects]} continue
+      set paths [find_timing_paths $option $objects -path_delay $delay -corner $corner -sort_by_slack]
+      if {[llength $paths]} {
+        set least [expr {min($least, [get_property [lindex $paths 0] slack])}]
+      }
+    }
+    lappend slack $least
   }
   # sta::max_fanout_violation_count crashes on this database, so the report is counted
   set file $::env(REPORTS_DIR)/eco_[string map {" " _} $label].rpt
@@ -444,8 +546,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 legalise_new_cells
 report_mode "func after repair"
 
-# The shift mode is timed in a session of its own, since the port budgets of
-# sign-off's sdc.tcl cannot be read a second time in one session.
+# The shift mode is timed in flow/eco_shift.tcl, a session of its own, since
+# the port budgets of sign-off's sdc.tcl cannot be read twice in one session.
 
 foreach object $held {
   $object setDoNotTouch 0

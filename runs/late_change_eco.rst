@@ -551,3 +551,83 @@ renamed and changed at once becomes a new flop. A flop that Yosys drops as
 constant in one synthesis only is not handled (it did not occur here), and
 ``flow/eco_patch.tcl`` has no case for the ``drive`` line that the script
 writes when an output port changes (FLW-9182).
+
+Clamp timing and the shift mode in the patch stage (run eco_timing_h20)
+-----------------------------------------------------------------------
+
+The clamp's miss is mostly physical. Timed on the patched database (slow
+corner, placement parasitics), its worst path to ``handover_word[14]``
+matches the base's as far as ``_243923_`` and then runs through the new
+compare and select::
+
+   _298681_/Y      inv_1, base, (1014, 556)                       9.460
+   rebuffer53561/X buf_8, net 292 x 34 um, 68 fF                  9.627
+   eco_clamp_33/Y  nor3_2 (1308, 567)                             9.832
+   rebuffer53558/X buf_8, net 194 x 53 um, 51 fF                 10.025
+   eco_clamp_29/Y  nand3_1 (1120, 522), clamp select, fanout 12  10.275
+   eco_clamp_52/Y  nand3_1 (1025, 461), 47 fF, slew 0.660        11.223
+   eco_clamp_51/Y  nand2_2 (898, 359), 46 fF                     11.640
+   handover_word[14]/D (774, 246)                                slack -0.620
+
+The base reaches the same endpoint at 10.010 ns (+1.060 ns). The ECO adds
+1.64 ns there, against 0.282 ns measured for the clamp in synthesis
+(``make eco-delay``). The mean placement drew ``eco_clamp_33`` 294 um east
+towards its other inputs, so the path goes out and back about 480 um, the
+far ``handover_word`` flops sit about 550 um from the compare, the kit has
+no nand3 stronger than ``nand3_1``, and the last net ends on a base flop,
+so the repair may not buffer it.
+
+``flow/eco_patch.tcl`` now places the new gates within 0.5 ns of failing
+a second time with the driver of their worst input and their worst load
+counted four times, gives each new flop its own scan-link buffer (so the
+base flop's scan pin no longer holds the new Q net, and the hold miss from
+``regfile.clear_toggle[2]`` to ``core_config.clear_seen[2]`` could be
+repaired), and connects a new flop on a reset tree to a neighbour on the
+same reset root. ``clamp_event`` had kept the core reset's root net 630 um
+from its driver, and shift recovery from ``core_rst_n`` read -0.831 ns
+(-0.139 ns with the fix). ``flow/eco_shift.tcl`` times the shift mode in a
+session of its own after the patch (FLW-9193) and stops the stage when
+shift hold through the new cells is below ``PEC_ECO_SHIFT_HOLD_MARGIN``
+(FLW-9194, seen to fail with a margin of 10 ns on the rounding revision).
+Figures from the patch sessions (build h20, ``BASE_STAGE=final``, 2
+threads, not routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch session
+     - clamp, before
+     - clamp, after
+     - rounding, before
+     - rounding, after
+   * - instances added or moved
+     - 170
+     - 181
+     - 203
+     - 194
+   * - func setup through new cells (slow)
+     - -0.584 ns
+     - -0.709 ns
+     - -0.157 ns
+     - +0.072 ns
+   * - func hold overall (fast)
+     - -0.066 ns
+     - -0.003 ns (base, ``axil_arready``)
+     - -0.003 ns
+     - -0.003 ns
+   * - shift setup / hold overall (slow)
+     - not timed
+     - -0.139 / 0.219 ns
+     - not timed
+     - -0.123 / 0.219 ns
+
+The weighted placement helps the rounding and makes the clamp worse by
+0.125 ns. Two other placements were worse still (the midpoint of the two
+ends -0.883 ns, the output gates beside their base loads -0.969 ns), so
+the repair's result moves by several tenths with the starting placement.
+The clamp's miss stays open. Opening the held output net to repair, or
+copying the clamp select near the far flops in the patch, are the next
+steps. The hold figures "through new cells" now include paths from and to
+the new flops, so before and after are not measured on the same set. The
+routed results of this code, sign-off, equivalence and the scan shift of
+both revisions were not run to the end.
