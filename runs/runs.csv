@@ -47,4 +47,4 @@ p12_round2,1c8ef90,sign-off (partial),-0.435,-70.37,0.048,0,not run,not read,"ro
 p11_extra_drc,9fe750c,sign-off (extra DRC),not read,not read,not read,not read,0 in 4 of 6 decks,not read,"make signoff-extra-drc's command on route_8's final database, -j 3, from 18:25: LU.a, LU.d, LU.d1 and an 88-rule deck 0 errors; the 179-rule and 2-rule decks not finished after 5.0 h"
 eco_cones_h20,94441ac,ECO patch (2),-0.584,not read,-0.066,0,not run,not read,"make eco-clamp and eco-rounding on route_8's final database (build h20, BASE_STAGE=final, 4 threads) with flops paired by function in scripts/eco_cones.py: clamp 27 changed inputs, 4/0 registers added/removed, 111 gates, 170 instances; rounding 48 inputs, 190 gates, 203 instances; both routed with 0 violations and 0 antenna nets; setup after repair -0.584 (clamp) and -0.568 ns (rounding), hold -0.066 / -0.003 ns; sign-off not run"
 model_exact_h31,c9db105,bench,not read,not read,not read,not run,not run,not read,"model/pec_model.py against the RTL of 0ac3bcd, 2 threads: 36 tiles of the case files, tile and build cycles equal in every one (0 to 9 cycles apart before); signoff --only bench 15 of 15, bench_tile_cycles 4,870; +estimate_skew=1 and -1 fail the workload, build and edges runs; coverage and mutants not run again"
-eco_timing_h20,PENDING,ECO patch sessions (2),-0.709,not read,-0.003,not run,not run,not read,"flow/eco_patch.tcl with timing-weighted placement of new gates near failing, scan-link buffers and reset-root neighbours for new flops, flow/eco_shift.tcl for the shift mode, build h20 on route_8 final, 2 threads: clamp 181 instances, setup through new cells -0.584 -> -0.709 ns; rounding 194 instances, -0.157 -> +0.072 ns; hold -0.066 -> -0.003 ns (base path); shift recovery -0.831 -> -0.139 ns; not routed, no sign-off"
+eco_timing_h20,c331328,ECO patch sessions (2),-0.709,not read,-0.003,not run,not run,not read,"flow/eco_patch.tcl with timing-weighted placement of new gates near failing, scan-link buffers and reset-root neighbours for new flops, flow/eco_shift.tcl for the shift mode, build h20 on route_8 final, 2 threads: clamp 181 instances, setup through new cells -0.584 -> -0.709 ns; rounding 194 instances, -0.157 -> +0.072 ns; hold -0.066 -> -0.003 ns (base path); shift recovery -0.831 -> -0.139 ns; not routed, no sign-off"
