@@ -731,10 +731,21 @@ flop changed and one new).
 
 ``flow/eco_route.tcl`` then runs the detailed router, the flow's own
 antenna rounds (``flow/antenna_route.tcl``) and writes the final database.
-The GDS comes from the flow's own ``do-gds``. The shift mode is not yet
-timed in the patch session, because its SDC cannot be read after the
+The GDS comes from the flow's own ``do-gds``. The shift mode is timed
+between the patch and the route in a session of its own
+(``flow/eco_shift.tcl``), because its SDC cannot be read after the
 functional one in one OpenROAD session (the port-budget script refuses to
-replace an input delay with a reference pin).
+replace an input delay with a reference pin). It reports setup and hold at
+both corners (FLW-9193) and stops the stage when shift hold through the new
+cells is below ``PEC_ECO_SHIFT_HOLD_MARGIN`` (0 unless set).
+
+New gates within 0.5 ns of failing after the first placement are placed
+again with the driver of their worst input and their worst load counted
+four times, so that a gate is not drawn away from its critical path by its
+other pins. A new flop joins the scan chain through a buffer of its own,
+so that the base flop's scan pin does not hold the new Q net out of the
+repair, and a new flop on a reset tree takes a neighbour on the same reset
+root (runs/late_change_eco.rst, run eco_timing_h20).
 
 Each revision has its own sign-off configuration,
 ``signoff/pec_rounding.toml`` and ``signoff/pec_clamp.toml``, with the same
