@@ -576,8 +576,11 @@ that missed setup after round 2 of route_8 (242 endpoints, -0.435 ns in run
 p12_round2) started at SB0's read registers. The same step therefore moves
 a read clock gate up its branch, one buffer at a time, while its registers
 launch a miss. Each move is kept only if their setup improves, the SRAM
-stays within 0.4 ns of them, and the SRAM-to-register paths keep 0.2 ns.
-The clock check allows 0.5 ns there. On round 2's database with its SPEF
+stays within 0.3 ns of them, and the SRAM-to-register paths keep 0.2 ns.
+The clock check allows 0.5 ns there. The bound was 0.4 ns at first, and
+after routing SB0's gap read 0.530 ns on sign-off's SPEF against 0.328 ns
+in the session (SB1 0.399 against 0.282 ns, run p13r1), because the moved
+clock net is only estimated there. On round 2's database with its SPEF
 (slow corner only), SB0's gate moved up four buffers and SB1's three, and
 the block went from -0.435 ns (TNS -70.4 ns) to -0.279 ns (TNS -30.5 ns)
 before any repair. The paths left then start at ``sb_select`` and the

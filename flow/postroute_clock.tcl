@@ -22,14 +22,21 @@
 # paths from those registers into the interpolator miss setup by up to
 # 0.435 ns (run p12_round2). advance_read_clocks moves such a gate's clock
 # pin up its branch, one buffer at a time, while the SRAM stays within
-# read_clock_late ns of its read registers and the SRAM-to-register paths
-# keep read_clock_room ns.
+# read_clock_advance_gap ns of its read registers and the SRAM-to-register
+# paths keep read_clock_room ns.
 
 set read_clock_late 0.4
 set read_clock_target 0.2
 set read_clock_buffers 8
 set read_clock_master sg13g2_buf_8
 set read_clock_room 0.2
+
+# The moved clock net is estimated, and on route_8 its routed wire came out
+# faster than the estimate: SB0's gap read 0.328 ns in the session and
+# 0.530 ns on sign-off's SPEF after routing, SB1's 0.282 and 0.399 ns (run
+# p13r1). Moves up the branch therefore stop at a smaller gap than the one
+# that starts the opposite step, to keep the clock check's 0.5 ns.
+set read_clock_advance_gap 0.3
 set clock_nets_touched 0
 
 # registers on an SRAM output, through repair buffers (as scripts/clock_check.tcl)
@@ -192,7 +199,7 @@ proc advance_read_clocks {} {
       set gap [read_clock_gap $macro $registers]
       set into [worst_pin_slack $capture]
       set slack [worst_pin_slack $launch]
-      if {$gap > $::read_clock_late || $into < $::read_clock_room || $slack <= $from} {
+      if {$gap > $::read_clock_advance_gap || $into < $::read_clock_room || $slack <= $from} {
         $input disconnect
         $input connect $net
         estimate_nets [list $net $upper]
