@@ -48,3 +48,7 @@ p11_extra_drc,9fe750c,sign-off (extra DRC),not read,not read,not read,not read,0
 eco_cones_h20,94441ac,ECO patch (2),-0.584,not read,-0.066,0,not run,not read,"make eco-clamp and eco-rounding on route_8's final database (build h20, BASE_STAGE=final, 4 threads) with flops paired by function in scripts/eco_cones.py: clamp 27 changed inputs, 4/0 registers added/removed, 111 gates, 170 instances; rounding 48 inputs, 190 gates, 203 instances; both routed with 0 violations and 0 antenna nets; setup after repair -0.584 (clamp) and -0.568 ns (rounding), hold -0.066 / -0.003 ns; sign-off not run"
 model_exact_h31,c9db105,bench,not read,not read,not read,not run,not run,not read,"model/pec_model.py against the RTL of 0ac3bcd, 2 threads: 36 tiles of the case files, tile and build cycles equal in every one (0 to 9 cycles apart before); signoff --only bench 15 of 15, bench_tile_cycles 4,870; +estimate_skew=1 and -1 fail the workload, build and edges runs; coverage and mutants not run again"
 eco_timing_h20,c331328,ECO patch sessions (2),-0.709,not read,-0.003,not run,not run,not read,"flow/eco_patch.tcl with timing-weighted placement of new gates near failing, scan-link buffers and reset-root neighbours for new flops, flow/eco_shift.tcl for the shift mode, build h20 on route_8 final, 2 threads: clamp 181 instances, setup through new cells -0.584 -> -0.709 ns; rounding 194 instances, -0.157 -> +0.072 ns; hold -0.066 -> -0.003 ns (base path); shift recovery -0.831 -> -0.139 ns; not routed, no sign-off"
+read_advance_trial,24b6fdc,post-route session trial,-0.199,-3.35,not read,not run,not run,not read,"read clock step, launch registers earlier, skew leaves and long-route split on round 2 of build p12 with its sign-off SPEF, slow corner only, 4 threads, no repair: -0.435 -> -0.279 ns (TNS -70.4 -> -30.5) after the read clock gates, -0.196 after sb_select 2 levels earlier, -0.199 ns (TNS -3.35) after 48 leaves later; skew_leaves had found no bus-bit register before"
+postroute_p13,94a4f90,post-route stage round 1 (by hand),-0.199,-9.38,-0.028,not read,0,not read,"build p13 = route_8 to finishing, 8 threads: the stage at 24b6fdc stopped with EST-0104 in round 1's second functional session; fixed in 94a4f90 and that session and the route session run from round1_shift.odb by make -n's commands; SB0/SB1 read clock gates up 4 and 3 buffers, session views -0.458 -> -0.248, -0.183 -> -0.229 ns; route 0 violations, 1 antenna net; round 2 not run, no stage stamp"
+p12_extra_drc,1c8ef90,sign-off (extra DRC),not read,not read,not read,not read,0 in 4 of 6 decks,not read,"signoff --only drc -D decks=extra on round 2 of build p12, -j 3, from 01:58: four decks (extra1, extra2, extra3, extra5) without a marker by 05:13; extra0 (179 rules) and extra4 (2 rules) not finished when the session landed, after about 5.8 h"
+postroute_p14,da6b3b7,post-route stage round 1 (stopped),-0.065,-0.224,0.004,not read,not read,not read,"build p14 = route_8 to finishing, make postroute, 8 threads, read clock gates up to a 0.4 ns gap, launch registers earlier, skew leaves, long-route split: first functional session -0.458 -> -0.065 ns (TNS -0.224, 7 registers earlier, 96 leaves later, 3 nets split, capacitance 0), shift hold 0.004 ns at fast, second functional session read +0.003 ns; session figures on estimates; the route session was still running when the session landed, so nothing was extracted or signed off"

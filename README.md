@@ -51,13 +51,13 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p12r1 (round 1 of the post-route stage, sign-off's SPEF): 1.188 ns interpolator, 1.116 ns updater, pass (0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/postroute_closure.rst |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p12r1 (11,679 registers, 9 chains) | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p12r1: insertion 3.521 ns, spread 0.542 ns, every SRAM within 0.27 ns of its read registers (CB1, FB10, FB11 at 0.55 to 0.63 ns before the stage); the clocks' means 0.253 ns apart (fail, 0.242 before) | `scripts/clock_check.tcl`, pending |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p13r1 (round 1 with the read clock gates moved, sign-off's SPEF): 1.083 ns interpolator, 1.116 ns updater, pass (p12r1 1.188 and 1.116 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/postroute_read_advance.rst |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p13r1 and p12r1 (11,679 registers, 9 chains) | `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p13r1: insertion 3.522 ns, spread 0.712 ns; SB0 clocked 0.530 ns after its read registers (fail; 0.328 ns in the session's estimate), the others within 0.40 ns; the clocks' means 0.252 ns apart (fail). p12r1: SRAMs within 0.27 ns, means 0.253 ns apart | `scripts/clock_check.tcl`, pending |
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | p12r1: setup -0.439 ns on 242 endpoints (slow, func, TNS -71.33 ns); hold met in both modes at every corner; no slew pin, 1 capacitance pin (sb1.rdata[30], 307.5 fF); port skew passes for both clocks (core_clk 0.588 ns before the stage) | run p12r1, pending |
-| DRC (sign-off) | no marker | p12r1, the kit's main rules: none; extra rules on route_8's final database: four of six decks none (LU.a, LU.d, LU.d1 and an 88-rule deck), two not finished after 5.0 h (run p11_extra_drc) | runs p12r1 and p11_extra_drc |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | p13r1 (read clock gates of SB0 and SB1 moved up their branch): setup -0.199 ns on 158 endpoints (slow, func, TNS -9.38 ns), all from `sb_select`; hold -0.028 ns on one scan pin at the fast corner in both modes (sb0.rdata[2] to exp_shot[4]); 1 capacitance pin (sb1.rdata[30], 307.5 fF). p12r1: setup -0.439 ns on 242 (TNS -71.33 ns), hold met | runs p13r1 and p12r1, pending |
+| DRC (sign-off) | no marker | p13r1 and p12r1, the kit's main rules: none; extra rules on round 2 of build p12 (run p12_extra_drc, from the session's start, -j 3): four of six decks none, the 179-rule and 2-rule decks not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p13r1, p12_extra_drc |
 | Sign-off | SIGNOFF PASS | p12r1 (route_8 after round 1 of the post-route stage, full run, -j 4, 98 min): SIGNOFF FAIL, 26 checks pass; slack and electrical open; clocks failed only on its pending row, which still listed the core_clk port skew that now passes (0.335 ns), and the row is gone | run p12r1, runs/signoff.csv |
 
 ## Closed and open
@@ -65,7 +65,7 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 Closed: the specification with the tile schedule, the update path stage by stage, stated outcomes, floorplan and the
 size by unit; the bit-exact reference model and its case files; the full RTL at LANES = 4, frozen at 0ac3bcd; the
 testbench from the specification, passing every run bit-exact with the workload under the 5,000-cycle limit and every
-tile held to the model's cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
+tile of the case files taking exactly the model's cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
 parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.rst) and the planned Metal5 stripes in
 the core grid; the post-route stage against sign-off's extraction, with the late-change reserve held and the SRAM
 read clock branches set (runs/postroute_closure.rst); the full sign-off of route_8 after the stage's first round (run
@@ -78,32 +78,34 @@ late-change reserve, each with a bad input.
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
 - The design is not signed off. Run route_8 routed the frozen RTL to GDS with zero overflow and no router violation
-  (runs/route_frozen.rst). Round 1 of the post-route stage on it (build p12, commits c758fd9 and 1c8ef90,
-  runs/postroute_closure.rst), judged by the full sign-off (run p12r1): setup misses -0.439 ns on 242 endpoints at
-  the slow corner, from the shot buffers' read registers into the interpolator's window and issue registers (about
-  45 cells, 7.7 ns of logic); one capacitance pin (sb1.rdata[30], 307.5 fF); everything else passes, hold, port
-  skew, DRC of the main rules, LVS, equivalence and IR drop included. The post-route repair wins 0.02 to 0.03 ns a
-  round on these paths, so closing them needs a change at the cause (the tree's read branches of SB0 and SB1, or
-  the interpolator's first stage in the RTL). The stage's second round (its stamped result) reads -0.435 ns on 242
-  endpoints in sign-off (run p12_round2, partial). No database is yet called the base.
+  (runs/route_frozen.rst). Every miss after round 2 of the post-route stage started at SB0's read registers, whose
+  branch of the gated tree sits behind ten delay buffers, on a tree that parts from the register tree at the port.
+  The stage now moves those read clock gates up their branch (runs/postroute_read_advance.rst). Round 1 of that
+  stage (build p13, commit 94a4f90, full sign-off run p13r1) reads setup -0.199 ns on 158 endpoints (TNS -9.38 ns,
+  -0.439 ns on 242 before), all from `sb_select`, one hold miss of -0.028 ns on a scan pin at the fast corner, and
+  one capacitance pin (sb1.rdata[30]). Useful skew on launch registers and register leaves and a buffer on long
+  routed nets are in the stage since da6b3b7; its first session read -0.065 ns on estimates (build p14), but no
+  database of that stage has been routed to the end or signed off. No database is yet called the base.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on some shots of
   the build and edges runs (up to 22 and 23), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- The clock check fails by 0.003 ns on p12r1: the mean arrivals of cfg_clk and core_clk are 0.253 ns apart (at
-  most 0.25). The post-route stage's read clock step (`flow/postroute_clock.tcl`) delays the read registers of FB10,
-  FB11 and CB1 by about 0.45 ns, which fixed their SRAM gaps and sign-off's core_clk port skew, and raised the
-  core_clk mean by 0.011 ns. Their early branch comes from a wire-length buffer put into a 2 mm leaf wire after the
-  tree was balanced; the tree step itself is unchanged.
-- The kit's extra DRC rules ran on route_8's final database from the start of the session (run p11_extra_drc):
-  four of the six decks have no marker; two (179 and 2 rules) had not finished after 5.0 hours, when the session
-  landed.
-- The late changes are not yet revisions of a routed base. On route_6 the clamp's -1.840 ns came from the register
-  file's address decode driving 309 fF to the new clear logic; the patch stage now taps such nets (-0.516 ns after
-  repair, runs/late_change_eco.rst). On route_8's final database the clamp's cones grew to 577 added and 513 removed
-  cells, among them registers of the updater's Newton step that the clamp does not change, and the stage stops at its
-  300-instance bound (FLW-9189); not yet diagnosed. The shift mode is not timed in the patch session, and the ECO
-  stage has no post-route repair against sign-off's parasitics yet.
+- The clock check fails on p13r1: SB0 is clocked 0.530 ns after its moved read registers (at most 0.5; the session
+  estimated 0.328 ns), and the clocks' means are 0.252 ns apart (at most 0.25; 0.253 on p12r1). The moves up the
+  branch now stop at an estimated 0.3 ns (commit 92886cc).
+- The kit's extra DRC rules ran from the start of the session on round 2 of build p12 (run p12_extra_drc): four of
+  the six decks have no marker; the 179-rule and 2-rule decks had not finished after about 5.8 hours, when the
+  session landed (5.0 hours on route_8's final database before).
+- The late changes are not yet revisions of a routed base. The clamp's cones had grown to 639 instances on route_8's
+  final database because the two syntheses kept merged flops under other names; `scripts/eco_cones.py` now pairs
+  them by function (`make eco-cones`), and the clamp takes 170 instances, the rounding 203, both routed with no
+  violation (run eco_cones_h20). The clamp still misses setup through its new cells (-0.709 ns in the patch session
+  after the placement change of run eco_timing_h20, -0.584 ns before), from its compare and select placed far from
+  the output flops. The shift mode is now timed in the patch stage. The ECO stage has no post-route repair against
+  sign-off's parasitics yet, and neither revision has been signed off.
+- The specification's Build section has an entry written back once three are held and a build of N + stalls + 6
+  cycles; the RTL writes a dirty entry back as soon as its bank is free and takes N + 8 plus the entries left dirty.
+  The reference model follows the RTL (doc/model.rst), and the specification's text is not yet brought in line.
 - `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
 - Mutants 23 (a prefetch bookkeeping bit, no port can see it) and the three control mutants 94, 102 and 103 survive
   (doc/verification.rst, Mutants).
