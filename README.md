@@ -58,7 +58,7 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | p13r1 (read clock gates of SB0 and SB1 moved up their branch): setup -0.199 ns on 158 endpoints (slow, func, TNS -9.38 ns), all from `sb_select`; hold -0.028 ns on one scan pin at the fast corner in both modes (sb0.rdata[2] to exp_shot[4]); 1 capacitance pin (sb1.rdata[30], 307.5 fF). p12r1: setup -0.439 ns on 242 (TNS -71.33 ns), hold met | runs p13r1 and p12r1, pending |
 | DRC (sign-off) | no marker | p13r1 and p12r1, the kit's main rules: none; extra rules on round 2 of build p12 (run p12_extra_drc, from the session's start, -j 3): four of six decks none, the 179-rule and 2-rule decks not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p13r1, p12_extra_drc |
-| Sign-off | SIGNOFF PASS | p12r1 (route_8 after round 1 of the post-route stage, full run, -j 4, 98 min): SIGNOFF FAIL, 26 checks pass; slack and electrical open; clocks failed only on its pending row, which still listed the core_clk port skew that now passes (0.335 ns), and the row is gone | run p12r1, runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | p13r1 (route_8 after round 1 of the post-route stage with the read clock gates moved, full run, -j 4, 92 min): SIGNOFF OPEN, 27 checks pass; slack and electrical open, both on the pending list; IR drop 0.16% on VDD. p12r1 before: SIGNOFF FAIL on a stale pending row, 26 pass | runs p13r1 and p12r1, runs/signoff.csv |
 
 ## Closed and open
 
