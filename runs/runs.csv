@@ -52,3 +52,4 @@ read_advance_trial,24b6fdc,post-route session trial,-0.199,-3.35,not read,not ru
 postroute_p13,94a4f90,post-route stage round 1 (by hand),-0.199,-9.38,-0.028,not read,0,not read,"build p13 = route_8 to finishing, 8 threads: the stage at 24b6fdc stopped with EST-0104 in round 1's second functional session; fixed in 94a4f90 and that session and the route session run from round1_shift.odb by make -n's commands; SB0/SB1 read clock gates up 4 and 3 buffers, session views -0.458 -> -0.248, -0.183 -> -0.229 ns; route 0 violations, 1 antenna net; round 2 not run, no stage stamp"
 p12_extra_drc,1c8ef90,sign-off (extra DRC),not read,not read,not read,not read,0 in 4 of 6 decks,not read,"signoff --only drc -D decks=extra on round 2 of build p12, -j 3, from 01:58: four decks (extra1, extra2, extra3, extra5) without a marker by 05:13; extra0 (179 rules) and extra4 (2 rules) not finished when the session landed, after about 5.8 h"
 postroute_p14,da6b3b7,post-route stage round 1 (stopped),-0.065,-0.224,0.004,not read,not read,not read,"build p14 = route_8 to finishing, make postroute, 8 threads, read clock gates up to a 0.4 ns gap, launch registers earlier, skew leaves, long-route split: first functional session -0.458 -> -0.065 ns (TNS -0.224, 7 registers earlier, 96 leaves later, 3 nets split, capacitance 0), shift hold 0.004 ns at fast, second functional session read +0.003 ns; session figures on estimates; the route session was still running when the session landed, so nothing was extracted or signed off"
+p13r1,94a4f90,sign-off (full),-0.199,-9.38,-0.028,0,0,not read,"full sign-off of build p13 (round 1 with the read clock gates of SB0 and SB1 moved up 4 and 3 buffers), -j 4, 5,512 s, --record: SIGNOFF OPEN, 27 pass; setup 158 endpoints all from sb_select; hold -0.028 ns on sb0.rdata[2] to exp_shot[4] SCD in both modes; 1 capacitance pin (sb1.rdata[30]); clocks, DRC, LVS, equiv, IR 0.16% pass; own checks: scan, floorplan, reserve 1.083/1.116 ns pass, clock check fails (SB0 gap 0.530 ns, means 0.252 ns)"
