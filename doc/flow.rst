@@ -633,8 +633,10 @@ the macro's south-west corner.
      - on route_8 the setup repair stopped with GRT-0703, which the
        global router raises when it merges two nets' routes
    * - hold margin
-     - 0.05 ns
-     - the flow's own; sign-off's hold misses are on scan data pins
+     - 0.1 ns, repaired wherever hold reads under it
+     - on build p13 the sessions read a scan data pin at +0.046 ns and
+       sign-off's SPEF of the routed result -0.028 ns (run p13r1); 0.05 ns
+       and a repair only below 0 before
    * - cells kept out
      - ``sg13g2_buf_1`` and ``sg13g2_buf_2`` always, the delay cells
        except for hold

@@ -174,8 +174,13 @@ if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 }
 unset_dont_use $delay_cells
-if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 0.05 -verbose
+# Hold is repaired to 0.1 ns wherever it reads under that, not only where it
+# misses: on build p13 the sessions read the scan data pin of
+# updater.exp_shot[4] at +0.046 ns at the fast corner, and sign-off's SPEF of
+# the routed result -0.028 ns (run p13r1).
+set hold_margin 0.1
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 report_state after
 
