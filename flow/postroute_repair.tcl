@@ -6,6 +6,10 @@ read_db $::env(PEC_POSTROUTE_IN)
 set block [ord::get_db_block]
 set mode $::env(PEC_MODE)
 set work $::env(PEC_POSTROUTE_WORK)
+
+# A late-change revision keeps the base's clock tree and has used the
+# reserve, so its sessions leave out the clock moves and the reserve.
+set revision [expr {[env_var_exists_and_non_empty PEC_POSTROUTE_REVISION] && $::env(PEC_POSTROUTE_REVISION)}]
 remove_fillers
 
 # parasitics
@@ -78,7 +82,7 @@ set_propagated_clock [all_clocks]
 # reserve is put back here on the same pins. Only these parasitics show what
 # the late changes will find, and the estimate at global route read these
 # paths about 1 ns worse than the estimate after the tree (run route_7).
-if {$mode eq "func"} {
+if {$mode eq "func" && !$revision} {
   set reserve_pins [get_pins {update_path.interpolator.level_fine*/D update_path.interpolator.level_32*/D
     update_path.interpolator.level_16*/D update_path.updater.upd_wd_wr_data*/D
     update_path.updater.handover_word*/D update_path.updater.sat_event*/D}]
@@ -132,7 +136,7 @@ global_route -start_incremental
 
 # read clock branches against their SRAMs (flow/postroute_clock.tcl)
 set clock_nets {}
-if {$mode eq "func"} {
+if {$mode eq "func" && !$revision} {
   source [file dirname [info script]]/postroute_clock.tcl
   lappend clock_nets {*}[balance_read_clocks]
   lappend clock_nets {*}[advance_read_clocks]
