@@ -47,7 +47,7 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd; survivors in doc/verification.rst, Mutants |
 | Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd |
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
-| Update path | at most 14 cycles from the shot buffer read | workload 10,857 of 12,288 shots in 14, 1,431 in 15 or 16 (all 12,288 took 15 to 19 before); build run longest 22 | `make schedule` fails, a listed miss; CI holds it with `make schedule-listed` |
+| Update path | at most 14 cycles from the shot buffer read | workload 10,857 of 12,288 shots in 14, 1,431 in 15 or 16 (all 12,288 took 15 to 19 before); build run 6,484 of 13,968 shots over, longest 23 (2,305 of them among the 2,316 shots of random_tiles.hex, which joined the build run at c9db105) | `make schedule` fails, a listed miss; CI holds it with `make schedule-listed` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
@@ -86,9 +86,10 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   one capacitance pin (sb1.rdata[30]). Useful skew on launch registers and register leaves and a buffer on long
   routed nets are in the stage since da6b3b7; its first session read -0.065 ns on estimates (build p14), but no
   database of that stage has been routed to the end or signed off. No database is yet called the base.
-- The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on some shots of
-  the build and edges runs (up to 22 and 23), where a shot needs more than one new coarse word in a bank that the
-  prefetch did not predict. `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
+- The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on 6,484 of
+  13,968 shots of the build run (up to 23 cycles), where a shot needs more than one new coarse word in a bank that the
+  prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
+  2,305 miss (the five build files alone: 4,179 of 11,652, up to 22, measured again in this session). `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
 - The clock check fails on p13r1: SB0 is clocked 0.530 ns after its moved read registers (at most 0.5; the session
   estimated 0.328 ns), and the clocks' means are 0.252 ns apart (at most 0.25; 0.253 on p12r1). The moves up the
