@@ -912,3 +912,64 @@ sequencer's state case and, in the interpolator's lookup, a shot taken
 from the queue while no shot is looked up, which the runs never reach
 because every shot is looked up as it lands.
 
+Update path unit bench
+----------------------
+
+``tb/unit/update_tb.sv`` tests ``pec_update_path`` on its own, against
+behavioural memories that answer with the latency of the macros and their
+read registers. ``tb/unit/update_ref.py`` writes the runs and their
+expected results, and ``tb/unit/run_update.sh`` lints the unit, builds the
+bench in Verilator and Icarus and runs it for each seed in
+``UPDATE_SEEDS`` (1 2 3 by default). Each run pulses ``build_start`` with
+``shot_count`` held, makes the build's shot buffer reads from shot 0 on
+and then pulses ``interp_start``, as the sequencer does. Every new dose
+written to WD and every word on the output link is compared with the
+reference, and so are the request bundles, the order of the SB and WD
+accesses, the saturation events and the 12 cycles from a shot's departure
+to its write. One last pass is cut by a reset while words wait in the
+streamer, and the first run is repeated right after that reset.
+
+The script computes the interpolated levels and the new dose from the
+specification, and on every call checks them against the reference model
+at 3,000 random positions and 90,000 exposures. The interpolation cycles
+(``interp_start`` to ``interp_done``) and the coarse reads of each bank
+are taken from the model's ``interpolation_schedule``, the cycle-by-cycle
+schedule with the prefetch that the top-level bench is held to, so there
+is one copy of it. Every run with a ready receiver must match both
+figures exactly.
+
+A receiver that stalls holds the head in the last pass and moves the
+prefetch with it, and the model has no back-pressure. The three runs with
+such a receiver (paced, random and a stalling row scan) are held only to a
+lower bound on the coarse reads, which counts a word unless the shot looked
+up before used it. A prefetch can replace such a read but never save one,
+because a lookup finds only the words of the shot looked up before it and
+those prefetched since. To see that these runs still follow the schedule,
+we fed the cycles in which the RTL held the head (``depart_allowed`` low)
+into a copy of the model. It then gave the RTL's cycles and reads in all 24
+stalled runs of seeds 1 to 8. That copy is not kept.
+
+The bad input at the end of ``run_update.sh`` is a reference written with
+``--skew 1``, which moves every expected cycle count and coarse read count
+by one. The bench must then fail with both kinds of error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Verilator, seeds 1 to 8, 18 runs each
+     - pass, no error
+   * - Icarus, seed 1
+     - pass
+   * - ``--skew 1``, seed 1
+     - fail, 30 errors (both figures of the 15 runs with a ready receiver)
+   * - lower bound raised above the reads of the stalled runs, seed 1
+     - fail, 3 errors (a one-off stimulus, not kept)
+
+Before the script took its schedule from the model, it expected the cycles
+and coarse reads of the schedule without the prefetch, and the bench
+failed with 30 errors a seed. ``run_update.sh`` is not part of ``make ci``
+or of sign-off. With the three default seeds it takes about 3 minutes, of
+which the Icarus run takes 2.5 minutes and the Verilator build 40 s, and
+each further seed adds about 2 s.

@@ -425,8 +425,8 @@ class Windows:
         self.fetched = [[False] * WINDOW_WORDS for _ in range(4)]
 
 
-def interpolation_cycles(shots):
-    """Cycles from interp_start to interp_done, with the coarse reads of the update path's head."""
+def interpolation_schedule(shots):
+    """Cycles from interp_start to interp_done, and the reads made on each coarse bank."""
     count = len(shots)
     cells = [(shot.x >> 6, shot.y >> 6) for shot in shots]
     windows = Windows()
@@ -440,6 +440,7 @@ def interpolation_cycles(shots):
     departed = 0
     last = near = far = (0, 0)
     lookups_left = 0
+    bank_reads = [0, 0]
 
     # Cycle 0 is interp_start, in which shot 0 is looked up at the position that the build read.
     # Its own shot buffer read lands in cycle 3.
@@ -490,10 +491,16 @@ def interpolation_cycles(shots):
         committed = len(queue) + sum(read is not None for read in reads)
         admit = issue_index < count and (committed <= AHEAD or committed == AHEAD + 1 and depart)
 
+        # Reads of this cycle on each coarse bank
+        for bank in range(2):
+            bank_reads[bank] += bool(head_issue[bank] or next_issue[bank])
+        for window, _, _ in prefetch:
+            bank_reads[window & 1] += 1
+
         # Window owners and tags at the lookup and the prefetch, and the pass's last departure
         if depart and departed + 1 == count:
             windows.clear()
-            return cycle + 2
+            return cycle + 2, bank_reads
         if lookup:
             windows.own(entries)
         for window, entry, word in prefetch:
@@ -529,6 +536,10 @@ def interpolation_cycles(shots):
         reads = [issue_index if admit else None, reads[0], reads[1]]
         issue_index += admit
         cycle += 1
+
+
+def interpolation_cycles(shots):
+    return interpolation_schedule(shots)[0]
 
 
 def interpolation_stalls(shots):

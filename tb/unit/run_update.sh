@@ -23,3 +23,11 @@ done
 iverilog -g2012 -o "$out/update_tb.vvp" -s update_tb $rtl "$root/tb/unit/update_tb.sv"
 vvp -n "$out/update_tb.vvp" +stim="$out/runs_1.hex" | tee "$out/icarus_1.log"
 grep -q "^PASS update_tb" "$out/icarus_1.log"
+
+# Bad input: a reference one cycle and one read off must fail
+python3 "$root/tb/unit/update_ref.py" "$out/runs_skew.hex" --seed 1 --skew 1 > "$out/ref_skew.log"
+"$out/verilator/update_tb" +stim="$out/runs_skew.hex" +verilator+seed+1 > "$out/verilator_skew.log"
+grep -q "^FAIL update_tb" "$out/verilator_skew.log"
+grep -q "interpolation took [0-9]* cycles, expected" "$out/verilator_skew.log"
+grep -q "coarse reads [0-9]* [0-9]*, expected" "$out/verilator_skew.log"
+echo "bad input: $(grep "^FAIL update_tb" "$out/verilator_skew.log")"

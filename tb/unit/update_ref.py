@@ -6,6 +6,9 @@ import os
 import random
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import pec_model as model  # noqa: E402
+
 MAX16 = 0xFFFF
 SEED_TABLE = [(1 << 23) // (129 + 2 * f) for f in range(64)]
 
@@ -83,7 +86,12 @@ def new_dose(dose, i_fine, i_32, i_16, eta, k16, target):
 
 
 def window_reads(shots):
-    """Coarse reads of every shot per bank: a word is read unless the shot before used it."""
+    """Coarse reads of every shot per bank if nothing were prefetched.
+
+    A word is read unless the shot before used it. A lookup finds only the words of the shot
+    looked up before it and those prefetched since, so a prefetch can replace one of these reads
+    but never save it, and their sum is a lower bound for any receiver.
+    """
     windows = {}
     per_shot = []
     for word in shots:
@@ -104,70 +112,9 @@ def window_reads(shots):
     return per_shot
 
 
-def interpolation_cycles(shots, queue_depth=5):
-    """Cycles from interp_start to interp_done with a receiver that never stalls.
-
-    Shot words are read while fewer than queue_depth shots are queued or in flight, and land
-    two cycles after the read. The head of the queue and the shot behind it (the next) may both
-    have made their lookup, one lookup a cycle; each coarse bank makes one read a cycle, the
-    head's reads first and the next's in the cycles the head leaves free. The head leaves once
-    all its reads are made, and interp_done follows two cycles after the last shot has left.
-    """
-    reads = window_reads(shots)
-    count = len(shots)
-    issued = 0
-    request = stage1 = landing = None
-    queue = []
-    looked = 0
-    head = ahead = None
-    departed = 0
-    cycle = 0
-    while departed < count:
-        committed = len(queue) + sum(x is not None for x in (request, stage1, landing))
-        admit = issued < count and committed < queue_depth
-
-        available = queue + ([landing] if landing is not None else [])
-        candidate = None
-        if looked < 2 and len(available) > looked:
-            candidate = list(reads[available[looked]])
-        head_reads = head if looked >= 1 else candidate
-        next_reads = ahead if looked == 2 else (candidate if looked == 1 else None)
-        for bank in (0, 1):
-            if head_reads is not None and head_reads[bank] > 0:
-                head_reads[bank] -= 1
-            elif next_reads is not None and next_reads[bank] > 0:
-                next_reads[bank] -= 1
-        depart = head_reads is not None and head_reads == [0, 0]
-
-        bypass = depart and looked == 0 and not queue
-        if depart:
-            departed += 1
-            if queue:
-                queue.pop(0)
-        if landing is not None and not bypass:
-            queue.append(landing)
-        if depart:
-            if looked == 2 or (looked == 1 and candidate is not None):
-                looked, head, ahead = 1, next_reads, None
-            else:
-                looked, head, ahead = 0, None, None
-        elif looked == 0 and candidate is not None:
-            looked, head = 1, head_reads
-        elif looked == 1 and candidate is not None:
-            looked, ahead = 2, next_reads
-
-        landing, stage1, request = stage1, request, (issued if admit else None)
-        issued += int(admit)
-        cycle += 1
-    return cycle + 1
-
-
 # Cross-check against the reference model
 
-def cross_check(rng, model_dir):
-    sys.path.insert(0, model_dir)
-    import pec_model as model
-
+def cross_check(rng):
     banks = random_banks(rng, 0x3000, 0.9)
     fine = [[banks.fine_cell(r, c) for c in range(64)] for r in range(64)]
     v32 = [[banks.coarse_cell(32, r, c) for c in range(32)] for r in range(32)]
@@ -218,11 +165,13 @@ def make_run(name, banks, shots, doses, first, last, config, ready=(READY_ALWAYS
         xr, yr = word >> 52 & 0xFFF, word >> 40 & 0xFFF
         raw = new_dose(dose, *levels(banks, xr, yr), eta, k16, target)
         expected.append(min(raw, MAX16) | (raw > MAX16) << 16)
-    reads = window_reads(shots)
+    cycles, reads = model.interpolation_schedule(model.as_shots(shots))
+    demand = window_reads(shots)
+    demand = [sum(r[0] for r in demand), sum(r[1] for r in demand)]
+    assert all(reads[bank] >= demand[bank] for bank in range(2)), (name, reads, demand)
     return {"name": name, "banks": banks, "shots": shots, "doses": doses, "first": first,
             "last": last, "config": config, "ready": ready, "expected": expected,
-            "cycles": interpolation_cycles(shots),
-            "coarse_reads": [sum(r[0] for r in reads), sum(r[1] for r in reads)]}
+            "cycles": cycles, "coarse_reads": reads, "demand_reads": demand}
 
 
 def runs(rng):
@@ -309,7 +258,8 @@ def write_runs(path, all_runs):
         words.append(len(run["shots"]) | run["first"] << 16 | run["last"] << 17 | mode << 20
                      | parameter << 24 | run["cycles"] << 32 | sat_count << 48)
         words.append(eta << 48 | k16 << 32 | target << 16)
-        words.append(run["coarse_reads"][0] | run["coarse_reads"][1] << 16)
+        words.append(run["coarse_reads"][0] | run["coarse_reads"][1] << 16
+                     | run["demand_reads"][0] << 32 | run["demand_reads"][1] << 48)
         banks = run["banks"]
         for bank in range(4):
             words.extend(banks.fine[bank])
@@ -332,15 +282,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", help="stimulus file for update_tb")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--skew", type=int, default=0,
+                        help="move every expected cycle and coarse read count by this much (bad input)")
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    model_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model")
-    cross_check(random.Random(args.seed + 1000), model_dir)
+    cross_check(random.Random(args.seed + 1000))
     all_runs = runs(rng)
+    for run in all_runs:
+        run["cycles"] += args.skew
+        run["coarse_reads"] = [reads + args.skew for reads in run["coarse_reads"]]
+        run["demand_reads"] = [reads + args.skew for reads in run["demand_reads"]]
     count = write_runs(args.output, all_runs)
     for index, run in enumerate(all_runs):
         print(f"run {index:2d} {run['name']:18s} shots {len(run['shots']):3d} cycles {run['cycles']:4d} "
-              f"coarse reads {run['coarse_reads'][0]:4d} {run['coarse_reads'][1]:4d}")
+              f"coarse reads {run['coarse_reads'][0]:4d} {run['coarse_reads'][1]:4d} "
+              f"at least {run['demand_reads'][0]:4d} {run['demand_reads'][1]:4d}")
     print(f"{count} words written to {args.output}")
 
 

@@ -456,10 +456,19 @@ module update_tb;
     if (wd_writes != (run_last ? 0 : run_shots)) fail($sformatf("%0d WD writes", wd_writes));
     if (outputs != (run_last ? run_shots : 0)) fail($sformatf("%0d output words", outputs));
     if (sat_count != sats) fail($sformatf("%0d saturation events, expected %0d", sat_count, sats));
-    if (coarse_reads[0] != int'(h2[15:0]) || coarse_reads[1] != int'(h2[31:16])) begin
-      fail($sformatf("coarse reads %0d %0d, expected %0d %0d", coarse_reads[0], coarse_reads[1],
-                     h2[15:0], h2[31:16]));
+
+    // A stalling receiver holds the head and so moves the prefetch. Those runs are held only
+    // to the reads that no prefetch can save.
+    if (ready_mode == 0) begin
+      if (coarse_reads[0] != int'(h2[15:0]) || coarse_reads[1] != int'(h2[31:16])) begin
+        fail($sformatf("coarse reads %0d %0d, expected %0d %0d", coarse_reads[0], coarse_reads[1],
+                       h2[15:0], h2[31:16]));
+      end
+    end else if (coarse_reads[0] < int'(h2[47:32]) || coarse_reads[1] < int'(h2[63:48])) begin
+      fail($sformatf("coarse reads %0d %0d, below the %0d %0d needed without a prefetch", coarse_reads[0],
+                     coarse_reads[1], h2[47:32], h2[63:48]));
     end
+
     fine_total = fine_reads[0] + fine_reads[1] + fine_reads[2] + fine_reads[3];
     if (fine_reads[0] > run_shots || fine_reads[1] > run_shots || fine_reads[2] > run_shots
         || fine_reads[3] > run_shots) fail("more than one fine read a bank and shot");
@@ -467,7 +476,8 @@ module update_tb;
       fail($sformatf("interpolation took %0d cycles, expected %0d", done_cycle - start_cycle, cycles));
     end
     if (latency_min < Latency) fail($sformatf("shortest path %0d cycles", latency_min));
-    if (cycles == run_shots + 4 && (latency_min != Latency || latency_max != Latency)) begin
+    if (ready_mode == 0 && cycles == run_shots + 4
+        && (latency_min != Latency || latency_max != Latency)) begin
       fail($sformatf("path %0d to %0d cycles without holds", latency_min, latency_max));
     end
     $display("run %2d shots %3d pass %s%s stalls %4d interpolation %4d cycles (%0.3f a shot) path %0d..%0d",

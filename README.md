@@ -110,9 +110,10 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
 - Mutants 23 (a prefetch bookkeeping bit, no port can see it) and the three control mutants 94, 102 and 103 survive
   (doc/verification.rst, Mutants).
-- `tb/unit/update_tb.sv`, the update path's unit bench, fails: it now drives `build_start` and holds `shot_count`,
-  and every functional check passes, but its reference script `tb/unit/update_ref.py` still expects the cycle counts
-  and coarse reads of the schedule before the prefetch (30 errors a seed). It is not part of CI or sign-off.
+- `tb/unit/update_tb.sv`, the update path's unit bench, passes seeds 1 to 8 (`tb/unit/run_update.sh`, with a bad
+  reference one cycle off that fails) now that `tb/unit/update_ref.py` takes its cycles and coarse reads from the
+  model's schedule. The model has no back-pressure, so the three runs with a stalling receiver are held only to the
+  coarse reads that no prefetch can save and get no cycle check. The bench is not part of CI or sign-off.
 
 ## Tools
 
