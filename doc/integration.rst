@@ -1,14 +1,69 @@
 Integration notes
 =================
 
-``pec`` is one flat hard block with nine SRAMs. Its die is 4,263.84 x
-1,421.28 um (3:1, 6.06 mm2) until the outline is frozen at RTL freeze. It takes shot words
-from the pattern decompressor at its north edge and hands corrected shot
-words to the deflection sequencer at its south edge. Kernel weights,
+``pec`` is one flat hard block with nine SRAMs, in a die of 4,263.84 x
+1,421.28 um (3:1, 6.06 mm2) that was fixed at RTL freeze. It takes shot
+words from the pattern decompressor at its north edge and hands corrected
+shot words to the deflection sequencer at its south edge. Kernel weights,
 backscatter ratio, target and pass count are set through an AXI4-Lite port
 at its west edge. This page lists what the chip has to provide around it.
 The function, the register map and the behaviour at the ports are in the
 specification and the interface description.
+
+No routed database has been declared the base yet, and the block is not
+signed off. The layout figures below come from sign-off run p13r1, which
+judged build p13 (route_8 after the first round of the post-route stage,
+commit 94a4f90) and ended SIGNOFF OPEN, with setup, one hold path and one
+capacitance pin still open. Every figure names its run, and all of them
+will move when the base is declared. The rules that come from the
+constraints and the specification will not.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pin centres along the edge (um)
+   * - north
+     - ``shot_in_data[63:0]``, ``shot_in_last``, ``shot_in_ready``,
+       ``shot_in_valid``
+     - Metal2
+     - x = 235.20 to 510.72
+   * - north
+     - ``core_clk``
+     - Metal2
+     - x = 2,220.48
+   * - south
+     - ``shot_out_data[63:0]``, ``shot_out_last``, ``shot_out_ready``,
+       ``shot_out_valid``
+     - Metal2
+     - x = 235.20 to 510.72
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``scan_cfg_in``, ``scan_cfg_out``
+     - Metal3
+     - y = 17.64 to 301.14
+   * - west
+     - ``axil_ar*``, ``axil_r*``, ``cfg_clk``, ``core_rst_n``,
+       ``cfg_rst_n``, ``axil_aw*``, ``axil_w*``, ``axil_b*``
+     - Metal3
+     - y = 1,113.42 to 1,409.94
+   * - east
+     - none
+     -
+     -
+
+Positions count from the die's lower left corner and were read from the
+layout of run p13r1. Every pin is a 0.2 x 0.8 um shape at the die edge.
+Each group runs in the order of the table, from west to east on the north
+and south edges and from south to north on the west edge, with bus bits in
+ascending order (``shot_in_data[0]`` at x = 235.20 um, ``cfg_clk`` at
+y = 1,250.76 um). The corrected link lies exactly below the shot link. The
+pins are frozen, so both revisions keep them.
 
 Clocks
 ------
@@ -26,32 +81,258 @@ Clocks
      - 60 MHz, ``core_clk`` divided by two
      - 25 MHz (40 ns) from the tester, in phase with ``core_clk``
 
-The divider is outside the block. The two clocks must reach the block pins
-with their rising edges aligned, because the block times the paths between
-the domains as single-clock paths with the edges aligned at the pins (its
-constraints declare ``cfg_clk`` as a clock generated from ``core_clk``,
-divided by two). Any offset that the chip leaves between the two pins
-comes out of the block's 50 ps hold uncertainty and 250 ps setup
-uncertainty on those paths. In test mode the divider must be bypassed, so
-that the tester drives both pins at 40 ns.
+The divider is outside the block. In test mode it must be bypassed, so
+that the tester drives both pins with one 40 ns waveform.
+
+Phase at the boundary
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints declare ``cfg_clk`` as a clock generated from the
+``core_clk`` pin, divided by two, with no latency between the two pins.
+Sign-off therefore times every path between the domains as a synchronous
+path of one core period, with each rising edge of ``cfg_clk`` at its pin
+on a rising edge of ``core_clk`` at its pin and the falling edge on the
+``core_clk`` edge in between. Inside the block the two trees are balanced
+to each other, and ``scripts/clock_check.tcl`` holds their mean register
+arrivals within 0.25 ns. The chip must deliver the same relation at the
+pins. ``cfg_clk`` rises with every second rising edge of ``core_clk``, with
+a 50% duty cycle, and the chip balances the two pins against each other.
+The difference between the block's two trees (0.24 ns at the slow corner
+in run p13r1) is the block's own and needs nothing from the chip. The
+divider's own clock-to-output delay counts as offset, so the chip's tree
+has to balance it out.
+
+An offset between the pins adds to the block's own, and no margin is set
+aside for it, since the 0.25 ns setup and 0.05 ns hold uncertainty of the
+constraints are kept for jitter. What is left is the slack of the crossing
+paths. The chip's own timing cannot see them, because they lie inside the
+block and the timing models have no path from one clock pin to the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Paths
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+     - Bounds
+   * - ``cfg_clk`` to ``core_clk``
+     - committed set into the shadow registers, clear toggles
+     - 4.41
+     - 0.047
+     - ``cfg_clk`` early
+   * - ``core_clk`` to ``cfg_clk``
+     - load toggle, status and counters read over AXI
+     - 5.38
+     - 0.121
+     - ``cfg_clk`` late
+
+The figures are the worst paths from one clock to the other on the
+database of run p13r1, timed with its extraction and the functional
+constraints. Hold at the fast corner binds, so ``cfg_clk`` may reach its
+pin at most 0.04 ns before the ``core_clk`` edge and at most 0.12 ns after
+it, at every corner. On the same run the clock check read the mean arrival
+of ``cfg_clk`` 0.252 ns before that of ``core_clk`` (a miss of 2 ps,
+listed as pending). Until the base is declared and this window measured
+again, the chip should aim at no offset at all.
+
+Two things are assumed. Both pins are fed from one source, so their jitter
+is common and covered by the block's uncertainty. And the offset stays
+inside the window at every corner. At the typical corner sign-off of run
+p13r1 read more hold slack on these paths (0.129 and 0.218 ns) than at the
+fast corner.
+
+Port budgets
+------------
+
+The budgets are set per interface in the constraints of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+     - Driver and load assumed
+   * - shot link (``shot_in_valid``, ``shot_in_data``, ``shot_in_last`` in,
+       ``shot_in_ready`` out)
+     - ``core_clk``
+     - 3.0, 0.0
+     - 3.0, 0.0
+     - ``sg13g2_buf_4``, 10 fF
+   * - corrected link (``shot_out_ready`` in, ``shot_out_valid``,
+       ``shot_out_data``, ``shot_out_last`` out)
+     - ``core_clk``
+     - 3.3, 0.0
+     - 3.3, 0.0
+     - ``sg13g2_buf_4``, 10 fF
+   * - AXI4-Lite (``axil_*``)
+     - ``cfg_clk``
+     - 8.3, 0.0
+     - 8.3, 0.0
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - ``core_clk``
+     - 2.08, 0.0 (25%)
+     - 2.08, 0.0 (25%)
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``scan_cfg_in`` in, ``scan_cfg_out`` out
+     - ``cfg_clk``
+     - 4.17, 0.0 (25%)
+     - 4.17, 0.0 (25%)
+     - ``sg13g2_buf_4``, 20 fF
+   * - every port in ``shift``
+     - its domain's clock at 40 ns
+     - 10.0, 0.0 (25%)
+     - 10.0, 0.0 (25%)
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - at most 8.0 ns to every register inside
+     -
+     - ``sg13g2_buf_4``
+
+An input delay is the time that the chip may use before a pin, and an
+output delay the time that it needs after one. A minimum of zero lets an
+input change at the clock edge, never before it, and lets an output change
+at the edge, so the chip's paths from the output pins must cover the hold
+time of its own registers. Both count from the clock edge at the block's
+registers, which the constraints take at the register nearest the mean
+clock arrival. The chip's registers at the far end of a link therefore get
+the full budget only when they are clocked at that time, which is later
+than the edge at the block's clock pin by the mean insertion delay below
+(the pin driven by an ``sg13g2_buf_4``, as the constraints assume).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register arrival (ns)
+     - slow, 1.08 V, 125 C
+     - typical, 1.20 V, 25 C
+     - fast, 1.32 V, -40 C
+   * - ``core_clk``
+     - 3.112
+     - 1.989
+     - 1.377
+   * - ``cfg_clk``
+     - 2.872
+     - 1.842
+     - 1.274
+
+These are sign-off's figures of run p13r1, where every port register lay
+within 0.434 ns of the mean on ``core_clk`` and 0.336 ns on ``cfg_clk`` at
+the slow corner (at most 0.5 ns). The block met every port budget on that
+run, with the slack below left inside it in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup slack in, slow (ns)
+     - Setup slack out, slow (ns)
+     - Hold slack in, fast (ns)
+     - Hold slack out, fast (ns)
+   * - shot link
+     - 0.658
+     - 3.904
+     - 0.060
+     - 0.320
+   * - corrected link
+     - 0.190
+     - 3.674
+     - 0.140
+     - 0.146
+   * - AXI4-Lite
+     - 0.408
+     - 6.041
+     - 0.084
+     - 0.241
+   * - core test pins
+     - 4.087
+     - 3.678
+     - 0.151
+     - 0.226
+   * - configuration scan chain
+     - 10.098
+     - 10.678
+     - 0.516
+     - 0.441
 
 Resets
 ------
 
 Both resets are active low and asynchronous. Each may be asserted alone or
-with the other, at any time and in either order, and each must be held low
-for at least 16 ``core_clk`` cycles (8 ``cfg_clk`` cycles) while both
-clocks run, since part of the clearing is synchronous. Each domain leaves
-reset two of its own cycles after its pin rises, and no port takes a
-transfer before then. Inside the block each reset pin's paths are bounded
-by a maximum delay of no more than 8.0 ns. In ``test_mode`` the reset pins
-bypass the synchronisers and act directly.
+with the other, at any time, and released in either order. Each must be
+held low for at least 16 ``core_clk`` cycles (8 ``cfg_clk`` cycles) while
+both clocks run, since part of the clearing is synchronous, so at power-up
+the clocks must run for that long before either pin rises. Each domain
+leaves reset two of its own cycles after its pin rises, and no port takes
+a transfer before then. The chip needs no timing between a reset pin and
+either clock, because the release is synchronised inside the block and
+every path from the pins is bounded by a maximum delay of 8.0 ns. In
+``test_mode`` the reset pins bypass the synchronisers and act directly.
 
 A core reset drops every tile that has not fully left the block, so the
 decompressor's and the sequencer's link logic should be reset with it. A
 configuration reset drops an AXI transfer in flight, so the AXI bridge
 should be reset with it. After either reset the core runs with the default
 configuration unless software commits a new one.
+
+Supply
+------
+
+The supply pins are TopMetal2 straps, 4.0 um wide and running east-west.
+There are 18 of VDD, centred from y = 86.94 um to 1,372.14 um, and 19 of
+VSS, from y = 49.14 um to 1,409.94 um, all at a pitch of 75.6 um with VDD
+and VSS 37.8 um apart. Each strap runs from x = 31.68 um to 4,232.16 um,
+the core's west and east edges, so it ends 31.68 um inside the die edge at
+both ends (layout of run p13r1). TopMetal2 carries nothing else, and the
+chip connects to every strap at both ends with its own TopMetal2.
+
+Sign-off's static IR drop of run p13r1, at the 137.9 mW of the workload
+(typical corner, functional mode), is 0.16% (1.90 mV) on VDD and 0.11%
+(1.36 mV) on VSS, against the specification's 3% per rail. That run holds
+each strap at the ideal supply along its whole length, so the drop along
+the straps themselves is not in it. We estimate that part from the kit's
+0.0145 ohm per square on TopMetal2. A strap of 4.0 x 4,200 um is 15.2 ohm,
+and with the workload's 115 mA (137.9 mW at 1.2 V) shared by 18 straps,
+each fed at both ends, the drop at its middle is about 12 mV (1.0%). Fed at one end only it would
+be about 49 mV (4%), beyond the limit, which is why both ends are needed.
+
+The drops of the block and the chip add. We take 1.5% (18 mV) per rail for
+the block, counted from the strap ends, which covers the 1.90 mV measured
+and the 12 mV estimated with room for the base to move. The chip keeps its
+own drop up to the strap ends within the other 1.5%.
+
+Keep-outs
+---------
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the block,
+from its west edge to x = 4,232.16 um, so the chip places and routes
+nothing there. The 31.68 um margin at the east edge is open on every
+layer, and the east ends of the straps are reached through it. The west
+ends lie inside the obstruction, although no shape of the block lies on
+TopMetal2 west of x = 31.68 um, so the chip's straps have to enter the
+abstract there. This was read from an abstract written as ``make views``
+writes it, from the database of run p13r1.
+
+Shot links
+----------
+
+The block takes a tile's shots at up to one a cycle and, on a tile's last
+pass, sends the corrected shots at up to one a cycle. The longest tile of
+the workload, whose shots come in writing order, took 4,870 cycles in the
+bench of run p13r1, which is 12.6 Mshot/s against the 10 Mshot/s that one
+column consumes. Streams in other orders take longer, up to the worst
+cases that the specification states. This rate needs the receiver to take
+the burst of each tile's last pass at up to one shot a cycle. The block
+holds 16 corrected words in its skid buffer, and beyond that a slower
+receiver holds the engine. For example, a receiver that takes one shot
+every 12 cycles stretches a tile to more than 10,000 cycles. A receiver
+slower than one shot a cycle needs a buffer of its own for the burst. The
+sender must offer the next tile within the current tile's time to keep the
+engine busy.
 
 Software
 --------
@@ -62,81 +343,8 @@ The new set takes effect at the next tile start, and ``CTRL.COMMIT`` reads
 software polls ``CTRL`` before committing again. Sticky errors in
 ``STATUS`` are cleared by writing 1 to them.
 
-Shot links
-----------
-
-The block takes a tile's shots at up to one a cycle and, on a tile's last
-pass, sends the corrected shots at up to one a cycle. A tile of 512 shots
-takes about 4,709 cycles when the shots come in writing order, which is 13
-Mshot/s against the 10 Mshot/s that one column consumes. This rate needs
-the receiver to take the burst of each tile's last pass at up to one shot
-a cycle. The block holds 16 corrected words in its skid buffer, and beyond
-that a slower receiver holds the engine. For example, a receiver that takes
-one shot every 12 cycles stretches a tile to more than 10,000 cycles. A
-receiver slower than one shot a cycle needs a buffer of its own for the
-burst. The sender must offer the next tile within the current tile's time
-to keep the engine busy.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Clock
-     - Budget outside the block, each way
-     - Driver and load assumed
-   * - shot link (``shot_in_*``)
-     - ``core_clk``
-     - 3.0 ns
-     - ``sg13g2_buf_4``, 10 fF
-   * - corrected link (``shot_out_*``)
-     - ``core_clk``
-     - 3.3 ns
-     - ``sg13g2_buf_4``, 10 fF
-   * - AXI4-Lite (``axil_*``)
-     - ``cfg_clk``
-     - 8.3 ns
-     - ``sg13g2_buf_4``, 20 fF
-   * - test pins
-     - both
-     - 25% of the period
-     - ``sg13g2_buf_4``, 20 fF
-
-The budget outside is the input delay that the chip may use before a pin
-and the output delay that it needs after one, both from the clock edge at
-the block's registers.
-
-Pins and supply
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - north
-     - ``shot_in_valid``, ``shot_in_ready``, ``shot_in_data[63:0]``,
-       ``shot_in_last``, ``core_clk``
-   * - south
-     - ``shot_out_valid``, ``shot_out_ready``, ``shot_out_data[63:0]``,
-       ``shot_out_last``
-   * - west
-     - ``axil_*``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
-       ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
-       ``scan_cfg_in``, ``scan_cfg_out``
-   * - east
-     - none
-
-The supply pins are ten pairs of VDD and VSS straps on TopMetal2, 10 um
-wide, running east-west over the full width of the block to its east and
-west edges. The chip connects to every strap, at both ends at least. No
-chip routing may cross the block on TopMetal1 or TopMetal2, and the block
-uses Metal1 to Metal5 for its signals. The block's own static IR drop is
-measured from these straps and stays within 3% per rail. The chip's drop
-up to the straps adds to it, so the chip must budget its own share
-separately.
-
-Scan
-----
+Scan and test mode
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +361,92 @@ Scan
      - 1
      - 1
      - both pins driven by the tester at 40 ns
+   * - capture
+     - 1
+     - 0
+     - both pins driven by the tester
 
-There are eight chains on ``core_clk`` (``scan_in[7:0]`` to
-``scan_out[7:0]``) and one on ``cfg_clk`` (``scan_cfg_in`` to
-``scan_cfg_out``). ``scan_en`` also enables every clock gate in test, and
-``test_mode`` bypasses the reset synchronisers. In functional use the chip
-ties both low.
+A test runs in this order:
+
+#. The divider is bypassed, so that the tester drives both clock pins with
+   one waveform.
+#. ``test_mode`` is set high and stays high for the whole test. The reset
+   pins then act directly on the registers, and the tester holds both high
+   while the chains shift.
+#. ``scan_en`` is set high, which also enables every clock gate, and the
+   chains are shifted for the length of the longest one (1,420 cycles).
+#. ``scan_en`` is set low for the capture cycles and high again to shift
+   the result out.
+
+Only ``func`` and ``shift`` are constrained as modes, so capture is not
+timed on its own. In functional use the chip ties ``test_mode`` and
+``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+   * - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 6
+     - ``core_clk``
+     - 1,420 each
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``core_clk``
+     - 1,413
+   * - ``scan_cfg_in`` to ``scan_cfg_out``
+     - ``cfg_clk``
+     - 326
+
+The chains were traced on the database of run p13r1. All 11,679 registers
+are on a chain, none through an inversion, and the shift simulation passed
+on that database at 40 ns. The nine SRAMs are not on the chains, and their
+BIST ports are tied off inside the block, so the chip cannot test them
+through the block's pins.
 
 Late changes
 ------------
 
-Two changes will follow as revisions of the same block, in the same
-outline and with the same pins. The rounding change moves the
-interpolator from truncation to round-half-up. The dose clamp limits the
-corrected dose to a fixed minimum and maximum and raises a sticky clamp
-flag. Register address 0x030 and ``STATUS`` bit 10 are reserved for the
-clamp. In the base block they read zero and ignore writes, with an OKAY
-response, so software must not rely on their value.
+The block comes in three revisions with the same outline, pins, abstract
+and supply straps. Two of them add one late change each to the routed
+base, as an ECO, and no revision carries both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+     - What software sees
+     - Chosen when
+     - Views
+   * - base
+     - none, the interpolator truncates
+     - ``STATUS`` bit 10 and address 0x030 read zero
+     - by default
+     - ``make views``
+   * - rounding
+     - the interpolator rounds half up, which removes a half-LSB dose bias
+     - no register changes
+     - the customer's dose-error acceptance test has passed
+     - ``make views-rounding``
+   * - clamp
+     - every new dose is clamped to 0x0400 to 0xE000 (1/16 to 3.5 times the
+       nominal 0x4000)
+     - ``STATUS`` bit 10 is the sticky ``CLAMP`` flag, cleared by writing 1
+     - the column vendor has approved the blanker limits
+     - ``make views-clamp``
+
+The chip takes every view of one revision. Software cannot tell the
+revisions apart by their registers (``CLAMP`` sets only once a dose has
+been clamped), so the chip's own records must say which one is fitted.
+Address 0x030 stays reserved in all three, reading zero and ignoring writes
+with an OKAY response.
+
+Neither revision is signed off. Both were built on route_8's final
+database rather than on a declared base. The clamp took 170 instances and
+the rounding 203, and both routed without a violation (run eco_cones_h20).
+The clamp still misses setup through its new cells (-0.709 ns in the patch
+session of run eco_timing_h20).
 
 Views
 -----
@@ -180,7 +457,8 @@ judges. ``make views-rounding`` and ``make views-clamp`` write those of the
 two revisions to ``views/rounding/`` and ``views/clamp/`` in the same build
 folder. The views are built and never committed. Each target first has
 sign-off extract its database at every corner, which takes about a quarter
-of an hour, and the views then take about ten minutes.
+of an hour, and the views then take about ten minutes. So far they have
+been made only as a trial, on route_6's post-route database.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +516,3 @@ them, written back by the timing tool with every value resolved. Their port
 delays count from the register nearest the mean clock arrival
 (``-reference_pin``), so they serve to time the block from its netlist and
 SPEF. At the chip level the timing models take their place.
-
-The obstructions of the abstract end at the core's east edge, since no pin
-or shape lies beyond it, so the 31.68 um margin between the core and the
-block's east edge is open in the LEF.

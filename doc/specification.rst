@@ -349,23 +349,46 @@ Build
 ~~~~~
 
 The build reads each shot word from its shot buffer, and in passes 2 and 3
-its dose from WD, one shot a cycle. The deposit ``q`` is formed in two
-pipeline stages. Each fine bank has a merging write buffer of four words. A
-shot whose word is in the buffer adds into it. A shot whose word is not in
-the buffer takes a free entry, loaded with zero if the word's valid bit is
-clear and with the word read from the bank otherwise. No read is made for a
-word whose valid bit is clear or whose entry is still waiting for its read.
-An entry is written back in a cycle in which its bank is not read: the
-oldest entry whose read has merged goes back as soon as three or more
-entries are held, and any entry when a shot needs one and none is free. The
-deposit loop, from the read register or the entry through the slot select
-and the 16-bit saturating add back into the entry, is one cycle.
+its dose from WD, one shot a cycle. The words land in a queue of five
+words, and a read is requested only while every read in flight still finds
+a place in it. The deposit ``q`` is formed in two pipeline stages. Each
+fine bank has a merging write buffer of four words, in which the shot at
+the head of the queue is looked up. A shot whose word is in the buffer adds
+into it. A shot whose word is not in the buffer takes the least recently
+used entry that no shot in the deposit pipeline still needs, loaded with
+zero if the word's valid bit is clear and with the word read from the bank
+otherwise. No read is made for a word whose valid bit is clear or whose
+entry is still waiting for its read. A dirty entry can be taken only by a
+word that needs no read, because its write back then has the bank port in
+the same cycle. When no entry qualifies, the head waits, which is a build
+stall. In every cycle in which a bank is not read, its least recently used
+dirty entry that no deposit stage needs is written back. The deposit loop,
+from the read register or the entry through the slot select and the 16-bit
+saturating add back into the entry, is one cycle.
+
+We kept this eager write back of the frozen RTL rather than waiting
+until three entries are held. It uses only bank cycles that no read
+wants, and it leaves one entry to write back at the end of a build in
+writing order instead of two or three. On scattered streams it stalls a
+little more often (504 against 502 stalls a pass on ``build_one_bank`` in
+the reference model), and the workload's tiles have no build stall.
+
+The build ends once no shot is in flight and no entry is dirty, so its
+last write backs (the flush below) belong to it and to ``BUILD_CYCLES``.
+From ``build_start`` to ``build_done`` it takes N + 8 cycles, plus one
+cycle for each stall and one for each write back that the busiest bank
+still owes when the last deposit lands. In writing order the last shot is
+taken in cycle N + 3, its deposit lands in cycle N + 6 and its entry is
+written back in cycle N + 7, so the build takes N + 9 cycles. Every tile
+of the case files builds in exactly N + 9 cycles plus its stalls.
 
 Shots in one cell, along a row or down a column at a pitch of up to two
 cells, or spread over the four banks, cost no stall. A stream that cycles
 through more than four words of one bank, each already written in this
 build, needs a read and a write back on that bank for every shot, and costs
-two cycles a shot. That is the worst case of the build.
+two cycles a shot. That is the worst case of the build. For example,
+``build_one_bank`` cycles 512 shots through eight words of FB00 and builds
+in 1,025 cycles.
 
 Flush
 ~~~~~

@@ -104,10 +104,19 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   after the placement change of run eco_timing_h20, -0.584 ns before), from its compare and select placed far from
   the output flops. The shift mode is now timed in the patch stage. The ECO stage has no post-route repair against
   sign-off's parasitics yet, and neither revision has been signed off.
-- The specification's Build section has an entry written back once three are held and a build of N + stalls + 6
-  cycles; the RTL writes a dirty entry back as soon as its bank is free and takes N + 8 plus the entries left dirty.
-  The reference model follows the RTL (doc/model.rst), and the specification's text is not yet brought in line.
+- The specification's Build section now describes the RTL's eager write-back and its N + 8 cycles plus stalls and
+  owed write-backs. Its Cycle budget, Flush, Lane count and Worst cases still count the build as N + stalls + 6 with
+  a flush of up to 4 (518 cycles for the build's port slots, a tile of 4,709). The split differs from the RTL's
+  N + 9 in writing order, and those sections are not yet recounted.
 - `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
+  The abstract written from p13r1 obstructs every layer up to TopMetal2 from the die's west edge, so the west ends
+  of the supply straps lie under the obstruction. The straps end at the core edges, 31.68 um inside the die, where
+  the specification's Power grid section has them run to the die edges.
+- Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
+  not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
+  test them through the block's pins; no register tells software which revision it runs. The block's share of the
+  IR drop (1.5% a rail from the strap ends, with about 12 mV along each strap estimated by hand, not by sign-off)
+  is a proposal in doc/integration.rst, not a limit of the specification.
 - Mutants 23 (a prefetch bookkeeping bit, no port can see it) and the three control mutants 94, 102 and 103 survive
   (doc/verification.rst, Mutants).
 - `tb/unit/update_tb.sv`, the update path's unit bench, passes seeds 1 to 8 (`tb/unit/run_update.sh`, with a bad
