@@ -123,11 +123,10 @@ dirty entry.
 
 In writing order the last shot is taken in cycle N + 3, its deposit lands
 in cycle N + 6 and its entry is written back in cycle N + 7, so the build
-takes N + 9 cycles. Note that the specification's Build section writes an
-entry back only once three are held. The RTL writes back at once, which
-leaves one dirty entry at the end instead of two or three, and its stalls
-differ from that rule by a few on scattered streams (504 against 502 a
-pass on ``build_one_bank``).
+takes N + 9 cycles, as the specification's Build section states. An
+earlier rule that wrote an entry back only once three were held would leave
+two or three dirty entries at the end, and on scattered streams its stalls
+differ by a few (502 against 504 a pass on ``build_one_bank``).
 
 Interpolation
 ~~~~~~~~~~~~~

@@ -341,8 +341,8 @@ The first-pass results ``H`` are overwritten in place by ``V``.
 Tile schedule
 -------------
 
-A pass runs build, flush, reduce, column filter and interpolate, strictly
-in that order. The two shot buffers let the loader fill the next tile while
+A pass runs build, reduce, column filter and interpolate, strictly in
+that order. The two shot buffers let the loader fill the next tile while
 the engine works on the current one.
 
 Build
@@ -393,8 +393,13 @@ in 1,025 cycles.
 Flush
 ~~~~~
 
-The write buffers are written back, one entry a bank per cycle, at most
-four cycles.
+The flush is the end of the build, not a phase of its own. A dirty entry
+goes back as soon as its bank has a cycle without a read, so when the last
+deposit lands only that deposit's entry is still dirty. The Build
+section's rule of N + 8 cycles and one for each write back still owed then
+gives N + 9 cycles plus the stalls. The reference model finds exactly one
+write back owed at that point on every tile of the case files and on
+20,000 random short streams aimed at one or two banks.
 
 Reduce with the first filter pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,8 +558,8 @@ fine reads, so the path's tail overlaps the next build, and no fine read of
 the pass comes after the build has begun to clear the valid bits. In a tile
 of fewer than 16 shots the build would read WD before the last new doses
 are written, so there the next build starts only once the path is empty,
-about 10 cycles later, and the pass takes ``2N + 547 + f + sb + si``
-cycles in the terms of the cycle budget below.
+11 cycles later, and the pass takes ``2N + 554 + sb + si`` cycles in the
+terms of the cycle budget below.
 
 The 48 bits of the shot word other than the dose travel down the path, so
 on the last pass the output streamer takes the word from the path and has
@@ -574,16 +579,11 @@ Cycle budget
      - Coarse-bank accesses
      - Lane outputs
      - Cycles
-   * - build
+   * - build, with the flush
      - at most one read and one write a shot
      - none
      - none
-     - N + stalls + 6
-   * - flush
-     - up to 4 writes a bank
-     - none
-     - none
-     - up to 4
+     - N + 9 + sb
    * - reduce, with both 16x16 passes and the 32x32 row pass
      - 1,024 reads
      - 256 + 56 writes
@@ -593,18 +593,26 @@ Cycle budget
      - none
      - 256 reads, 256 + 8 writes
      - 1,024
-     - 256 + 7, up to 8 more
+     - 256 + 7
    * - interpolate and update
      - 4 reads a shot
      - up to 4 reads a shot, windowed, and prefetches in free cycles
      - none
-     - N + stalls + 4
+     - N + 4 + si
+   * - hand-over from each done pulse to the next start pulse
+     - none
+     - none
+     - none
+     - 3
 
-With N = 512 and no stalls a pass takes about 1,565 cycles and a tile about
-4,710, against the limit of 5,000 for the workload's tiles, which are
-written in writing order. With their interpolation stalls the workload's
-tiles take 4,739 to 4,868 cycles. The reference model counts these cycles for every tile from the same
-rules.
+Here ``sb`` counts the build stalls and ``si`` the interpolation stalls of
+one pass. The last ``V16`` writes fall into the column filter's tail, so
+``coarse_start`` to ``coarse_done`` is 527 cycles for every tile. With
+N = 512 and no stalls a pass takes 1,567 cycles and a tile 4,712, against
+the limit of 5,000 for the workload's tiles, which are written in writing
+order. With their interpolation stalls (9 to 52 cycles a pass) the
+workload's tiles take 4,739 to 4,868 cycles. The reference model counts
+these cycles for every tile from the same rules.
 
 LANES is 4. The reduce produces exactly four ``L32`` cells a cycle and the
 column pass moves one word (four cells) a cycle through each bank, so both
@@ -633,19 +641,13 @@ the engine.
      - WD
      - Lanes
    * - build
-     - 518
-     - reads and write-backs of the write buffer, at most one a cycle
+     - 521
+     - reads and write-backs of the write buffer, at most one a cycle,
+       the last write back included
      - idle
      - one read a shot
      - port B one read a shot (passes 2 and 3), port A the last writes
        of the previous pass
-     - idle
-   * - flush
-     - up to 4
-     - one write a cycle
-     - idle
-     - idle
-     - idle
      - idle
    * - reduce
      - 264
@@ -673,14 +675,20 @@ the engine.
      - idle
 
 The reduce is bound by the fine banks and the column filter by the coarse
-banks, and both move exactly four cells a cycle. A pass therefore takes
-``2N + 537 + f + sb + si`` cycles, where ``f`` is the flush (up to 4),
-``sb`` the build stalls and ``si`` the interpolation stalls. Between passes
-the drain of the update path overlaps the next build. Between tiles it
-does not, because the next tile starts only after the last shot has left
-the updater, so a tile of ``P`` passes takes ``P`` passes and up to 14
-cycles of drain. With N = 512, P = 3 and no stalls that is 3 x 1,565 + 14
-= 4,709 cycles.
+banks, and both move exactly four cells a cycle. Each phase ends with a
+done pulse and the sequencer raises the next start in the cycle after it,
+which adds three cycles a pass. A pass, from one ``build_start`` to the
+next, therefore takes (N + 9 + sb) + 527 + (N + 4 + si) + 3 =
+``2N + 543 + sb + si`` cycles. Between passes the drain of the update path
+overlaps the next build. Between tiles it does not, because the next tile
+starts only after the last shot has left the updater. ``interp_done``
+comes two cycles after the last shot leaves the head and the path is empty
+13 cycles after it leaves, so 11 cycles of drain follow the last
+``interp_done``. With the cycle from ``tile_start`` to the first
+``build_start`` in place of the last hand-over, a tile of ``P`` passes
+takes ``P (2N + 543 + sb + si) + 11`` cycles. With N = 512, P = 3 and no
+stalls that is 3 x 1,567 + 11 = 4,712 cycles, which the reference model
+gives for ``build_same_cell``.
 
 Lane count
 ~~~~~~~~~~
@@ -701,33 +709,37 @@ stalls.
      - 264, ``L32`` written unfiltered
      - own phase, at least 342 + 7
      - at least 342 + 7
-     - at least 2,000
-     - at least 6,014
+     - at least 2,002
+     - at least 6,017
    * - 4
      - 264
      - inside the reduce
      - 263
-     - 1,565
-     - 4,709
+     - 1,567
+     - 4,712
    * - 5
      - 264, one lane idle
      - inside the reduce
      - 263
-     - 1,565
-     - 4,709
+     - 1,567
+     - 4,712
    * - 6
      - 264, two lanes idle
      - inside the reduce
      - 263
-     - 1,565
-     - 4,709
+     - 1,567
+     - 4,712
 
 Three lanes cannot keep up with the four ``L32`` cells that the reduce
 gives each cycle, so the 32x32 row pass needs its own phase of at least
-1,024 / 3 cycles, and the column filter needs at least as many. These
-are lane-bound floors, and a real three-lane layout of four-cell words
-would need more. Even the floor is slower than the column's own rate of
-6,144 cycles a tile. Five or six lanes shorten nothing, because the reduce
+1,024 / 3 cycles, and the column filter needs at least as many. A pass
+then takes at least 1,567 - 263 + 2 x 349 = 2,002 cycles. These are
+lane-bound floors, and a real three-lane layout of four-cell words would
+need more. The floor misses the 5,000-cycle limit by more than 1,000
+cycles. Without stalls it stays 127 cycles inside the column's own rate of
+6,144 cycles a tile, but the workload's column tiles, with 156 cycles of
+interpolation stalls, would take at least 6,173 cycles and fall behind the
+column. Five or six lanes shorten nothing, because the reduce
 cannot read more than one word of each fine bank a cycle and the column
 filter cannot move more than one word a cycle through the coarse banks.
 
@@ -736,14 +748,24 @@ Worst cases and throughput
 
 Shots in writing order (along rows, down columns at a pitch of up to two
 cells, or many in one cell) make no build stalls and few interpolation
-stalls, so a full tile takes about 4,709 cycles. At 120 MHz that is
-13 Mshot/s, against the 10 Mshot/s (6,144 cycles a tile) that one column
-consumes, and it leaves about 290 cycles of the 5,000-cycle limit. The
-limit is held on the workload, whose tiles are in writing order. Other
-streams are bounded by the worst cases below.
+stalls. Without stalls a full tile takes 4,712 cycles. At 120 MHz that is
+13.0 Mshot/s, against the 10 Mshot/s (6,144 cycles a tile) that one column
+consumes, and it leaves 288 cycles of the 5,000-cycle limit. The
+interpolation stalls of the workload take more than half of that margin.
+Its column tiles stall 52 cycles a pass and take 4,868 cycles, 132 cycles
+inside the limit. The limit is held on the workload, whose tiles are in
+writing order. Other streams are bounded by the worst cases below.
 
-The build costs at most two cycles a shot and the interpolation at most
-four, which gives these tiles with N = 512 and P = 3:
+A shot waits in the build only when its word needs a read and every entry
+that the deposit stages leave is dirty, and the write back made in that
+cycle frees an entry for it. The build therefore stalls at most once a
+shot. A word needs a read only after more than four words of its bank have
+been taken, so the first five shots never stall, and the build takes at
+most 2N + 4 cycles. A shot needs at most four words of each coarse bank,
+each bank gives one read a cycle, and the first shot's reads start at
+``interp_start``, so the interpolation takes at most 4N + 1 cycles. With
+N = 512 and P = 3 these bounds give the tiles below. The reference model
+reaches each row exactly with the stream named in it.
 
 .. list-table::
    :header-rows: 1
@@ -754,37 +776,48 @@ four, which gives these tiles with N = 512 and P = 3:
      - Pass
      - Tile
      - Mshot/s
-   * - writing order
-     - 518
+   * - writing order (``build_same_cell``)
+     - 521
      - 516
-     - 1,565
-     - 4,709
+     - 1,567
+     - 4,712
      - 13.0
-   * - more than four written words of one fine bank in turn
-     - 1,030
+   * - more than four written words of one fine bank in turn (five words
+       of FB00 along fine row 0)
+     - 1,028
      - 516
-     - 2,077
-     - 6,245
-     - 9.8
+     - 2,074
+     - 6,233
+     - 9.9
    * - scattered shots whose neighbourhoods straddle word boundaries at
-       both coarse levels
-     - 518
-     - 2,052
-     - 3,101
-     - 9,317
+       both coarse levels (nine positions, at most three in a fine bank)
+     - 521
+     - 2,049
+     - 3,100
+     - 9,311
      - 6.6
-   * - both
-     - 1,030
-     - 2,052
-     - 3,613
-     - 10,853
+   * - both (five of those positions, all in FB00)
+     - 1,028
+     - 2,049
+     - 3,607
+     - 10,832
      - 5.7
 
-As an example of the last row, take shots at ``x`` and ``y`` of 16, 32 and
-48 fine cells, with both coordinates changing from one shot to the next.
-All nine positions fall into nine words of FB00, and each shot's 2x2
-neighbourhood straddles a word boundary at both coarse levels, in rows that
-the previous shot did not use, so each coarse bank needs four new words.
+Each pass is the build and the interpolation plus 530 cycles (527 for the
+coarse phases and 3 for the hand-overs), and each tile three passes plus 11
+cycles. Only writing order keeps up with the column. The one-bank stream
+falls behind it by 89 cycles a tile.
+
+The streams of the last two rows place shots at fine rows and columns of
+16, 32 and 48, with both coordinates changing from one shot to the next.
+Each shot's 2x2 neighbourhood then straddles a word boundary at both
+coarse levels, in rows that the previous shot did not use, and the
+prefetch predicts none of them, so each coarse bank needs four new words.
+The nine positions fall into nine words of FB00. For the third row some of
+them move one cell up or to the left, which keeps the straddle and spreads
+them over the four banks. For the last row five of them are taken in turn,
+for example (row, column) (16, 48), (48, 32), (32, 48), (48, 16) and
+(32, 32).
 
 Clocks, resets and modes
 ------------------------

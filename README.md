@@ -104,10 +104,11 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   after the placement change of run eco_timing_h20, -0.584 ns before), from its compare and select placed far from
   the output flops. The shift mode is now timed in the patch stage. The ECO stage has no post-route repair against
   sign-off's parasitics yet, and neither revision has been signed off.
-- The specification's Build section now describes the RTL's eager write-back and its N + 8 cycles plus stalls and
-  owed write-backs. Its Cycle budget, Flush, Lane count and Worst cases still count the build as N + stalls + 6 with
-  a flush of up to 4 (518 cycles for the build's port slots, a tile of 4,709). The split differs from the RTL's
-  N + 9 in writing order, and those sections are not yet recounted.
+- The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
+  no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit). The bench still
+  holds tiles to the earlier formulas, P(2N + 541) + 14 without stalls (within its slack of five cycles a phase)
+  and P(6N + 541) + 14 at worst, about 21 cycles looser than the recounted P(6N + 535) + 11. The 2N + 4 and 4N + 1
+  worst phases are reached in the model with named streams, not proved on the RTL.
 - `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
   The abstract written from p13r1 obstructs every layer up to TopMetal2 from the die's west edge, so the west ends
   of the supply straps lie under the obstruction. The straps end at the core edges, 31.68 um inside the die, where
