@@ -357,7 +357,7 @@ view_session = PEC_VIEW_ODB=$(2) PEC_VIEW_CORNER=$(3) PEC_VIEW_MODE=$(4) PEC_VIE
 define views_of
 VIEWS_PARASITICS_KEY_$(1) = $$(shell echo $$(notdir $(4)) | sha256sum | cut -c1-16)
 VIEWS_PARASITICS_STAMP_$(1) = $$(STAMPS)/views_$(1)_parasitics-$$(VIEWS_PARASITICS_KEY_$(1))
-VIEWS_KEY_$(1) = $$(call key,corners and macro views,synthesis,$$(VIEWS_PARASITICS_KEY_$(1)),flow/views.tcl flow/pec_func.sdc flow/pec_shift.sdc)
+VIEWS_KEY_$(1) = $$(call key,corners and macro views,synthesis,$$(VIEWS_PARASITICS_KEY_$(1)),flow/views.tcl flow/pec_func.sdc flow/pec_shift.sdc scripts/lef_check.py)
 VIEWS_STAMP_$(1) = $$(STAMPS)/views_$(1)-$$(VIEWS_KEY_$(1))
 VIEWS_WORK_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/views_$(1)
 
@@ -383,6 +383,8 @@ $$(VIEWS_STAMP_$(1)): $$(VIEWS_PARASITICS_STAMP_$(1))
 	done
 	$$(call view_session,$(1),$(2),slow_1p08V_125C,func,flow/pec_func.sdc,sdc lef verilog,func) \
 	  > $$(LOGS)/views_$(1)_func.log 2>&1 || { tail -20 $$(LOGS)/views_$(1)_func.log; exit 1; }
+	$$(PYTHON) scripts/lef_check.py $$(BUILD)/views/$(1)/pec.lef $$(BUILD)/views/$(1)/pec.v \
+	  > $$(LOGS)/views_$(1)_lef.log || { tail -20 $$(LOGS)/views_$(1)_lef.log; exit 1; }
 	$$(call view_session,$(1),$(2),slow_1p08V_125C,shift,flow/pec_shift.sdc,sdc,shift) \
 	  > $$(LOGS)/views_$(1)_shift.log 2>&1 || { tail -20 $$(LOGS)/views_$(1)_shift.log; exit 1; }
 	ls -l $$(BUILD)/views/$(1)
@@ -391,9 +393,22 @@ endef
 $(eval $(call views_of,base,$(BUILD)/postroute.odb,$(BUILD)/postroute.gds,$(POSTROUTE_STAMP),signoff/pec.toml,-D stage=postroute))
 $(foreach name,$(ECO_NAMES),$(eval $(call views_of,$(name),$(BUILD)/pec_$(name).odb,$(BUILD)/pec_$(name).gds,$(ECO_STAMP_$(name)),signoff/pec_$(name).toml,-D base=$(BASE_STAGE))))
 
-.PHONY: views $(addprefix views-,$(ECO_NAMES))
+.PHONY: views $(addprefix views-,$(ECO_NAMES)) lef-check
 views: $(VIEWS_STAMP_base)
 $(foreach name,$(ECO_NAMES),$(eval views-$(name): $(VIEWS_STAMP_$(name))))
+
+# abstract check
+# The bad case is the base abstract with the writer's TopMetal2 cover put
+# back over the supply straps, which the check must fail.
+LEF_CHECK_DIR = $(BUILD)/lef_check
+lef-check:
+	@mkdir -p $(LEF_CHECK_DIR)
+	$(PYTHON) scripts/lef_check.py $(BUILD)/views/base/pec.lef $(BUILD)/views/base/pec.v
+	sed '/^  OBS$$/a\    LAYER TopMetal2 ;\n     RECT  0 0 4232.16 1421.28 ;' $(BUILD)/views/base/pec.lef > $(LEF_CHECK_DIR)/strap_cover.lef
+	! $(PYTHON) scripts/lef_check.py $(LEF_CHECK_DIR)/strap_cover.lef $(BUILD)/views/base/pec.v > $(LEF_CHECK_DIR)/strap_cover.log
+	grep -q '^VDD: supply pin shape TopMetal2 31.68 ' $(LEF_CHECK_DIR)/strap_cover.log
+	grep -q '^LEF FAIL$$' $(LEF_CHECK_DIR)/strap_cover.log
+	tail -1 $(LEF_CHECK_DIR)/strap_cover.log
 
 # The update path still misses its bound on some shots, so make schedule
 # fails (README, Closed and open). CI holds that miss to its listed figures

@@ -308,14 +308,31 @@ own drop up to the strap ends within the other 1.5%.
 Keep-outs
 ---------
 
-The abstract obstructs every layer from Metal1 to TopMetal2 over the block,
-from its west edge to x = 4,232.16 um, so the chip places and routes
-nothing there. The 31.68 um margin at the east edge is open on every
-layer, and the east ends of the straps are reached through it. The west
-ends lie inside the obstruction, although no shape of the block lies on
-TopMetal2 west of x = 31.68 um, so the chip's straps have to enter the
-abstract there. This was read from an abstract written as ``make views``
-writes it, from the database of run p13r1.
+The abstract obstructs Metal1 to TopMetal1 over the block, from the die's
+west edge to x = 4,232.16 um and over the full height, so the chip places
+and routes nothing there on these layers. Each signal pin lies in a
+notch of the obstruction on its own layer (Metal2 on the north and south
+edges, Metal3 on the west edge). The notch keeps the layer's minimum
+spacing of 0.21 um free around the pin, so for a 0.2 x 0.8 um pin it is
+0.62 um wide and reaches 1.01 um into the block. The chip enters it on the
+pin's layer from outside the die edge. The layers above and below a pin
+stay obstructed, so no pin can be reached through a via.
+
+TopMetal2 has no obstruction at all, because the block has nothing on it
+but the supply straps, and these are pins. The chip's own TopMetal2
+therefore runs onto both ends of every strap, across the 31.68 um margins
+at the west and east edges. The east margin is open on every layer.
+
+On its own, OpenROAD's abstract writer covers each layer that the block
+uses with the bounding box of all its shapes. The west pins sit on the die
+edge, so that cover reached x = 0 and lay over all 264 signal pins and all
+37 straps, whose west ends could then not be reached. ``flow/views.tcl``
+therefore replaces it with the obstruction described above.
+``scripts/lef_check.py`` fails an abstract in which an obstruction overlaps
+a pin shape on the same layer, or in which a port of the netlist has no pin
+shape. The figures in this section were read from the abstract written from
+build p13's post-route database (run p13r1), which passed that check with
+266 pins, 272 obstruction rectangles and no finding.
 
 Shot links
 ----------
@@ -470,8 +487,8 @@ been made only as a trial, on route_6's post-route database.
      - layout, a copy of the routed GDS
      - all
    * - ``pec.lef``
-     - abstract with every pin, Metal1 to TopMetal2 obstructed over the
-       block
+     - abstract with every pin, Metal1 to TopMetal1 obstructed over the
+       block except at the signal pins
      - all
    * - ``pec.v``
      - netlist, with antenna diodes but without fillers
@@ -516,3 +533,10 @@ them, written back by the timing tool with every value resolved. Their port
 delays count from the register nearest the mean clock arrival
 (``-reference_pin``), so they serve to time the block from its netlist and
 SPEF. At the chip level the timing models take their place.
+
+The abstract is written in the functional session, and ``make views``
+runs ``scripts/lef_check.py`` on it and the netlist before it goes on.
+``make lef-check`` runs the same check on the base views and then on a
+copy of their abstract with a TopMetal2 cover put back over the straps,
+which the check must fail. From build p13's database the abstract took
+about 20 s to write and is 54 KB.

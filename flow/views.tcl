@@ -36,6 +36,75 @@ if {"sdc" in $views} {
 
 if {"lef" in $views} {
   write_abstract_lef -bloat_occupied_layers $out/pec.lef
+
+  # obstructions, notched at the pins
+  # The writer covers every occupied layer with the block's bounding box, which
+  # the west pins stretch to the die edge, so the cover hid the signal pins and
+  # the west ends of the supply straps. TopMetal2 holds nothing but the straps,
+  # which are pins, so it gets no cover at all. On every other layer each pin
+  # shape is cut out of the cover with one minimum spacing around it.
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set bounds [$block getBBox]
+  set channel [open $out/pec.lef]
+  set abstract [read $channel]
+  close $channel
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $abstract section]} {
+    utl::error FLW 9171 "no obstructions in $out/pec.lef"
+  }
+  set obstructions "\n  OBS\n"
+  foreach {- layer_name} [regexp -all -inline {LAYER (\S+) ;} [string range $abstract {*}$section]] {
+    if {$layer_name eq "TopMetal2"} continue
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    set rects [list [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]]
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] ne $layer} continue
+          set x1 [expr {[$box xMin] - $spacing}]
+          set y1 [expr {[$box yMin] - $spacing}]
+          set x2 [expr {[$box xMax] + $spacing}]
+          set y2 [expr {[$box yMax] + $spacing}]
+          set pieces {}
+          foreach rect $rects {
+            lassign $rect left bottom right top
+            if {$x1 >= $right || $x2 <= $left || $y1 >= $top || $y2 <= $bottom} {
+              lappend pieces $rect
+              continue
+            }
+            if {$left < $x1} {
+              lappend pieces [list $left $bottom $x1 $top]
+            }
+            if {$x2 < $right} {
+              lappend pieces [list $x2 $bottom $right $top]
+            }
+            set inner_left [expr {max($left, $x1)}]
+            set inner_right [expr {min($right, $x2)}]
+            if {$bottom < $y1} {
+              lappend pieces [list $inner_left $bottom $inner_right $y1]
+            }
+            if {$y2 < $top} {
+              lappend pieces [list $inner_left $y2 $inner_right $top]
+            }
+          }
+          set rects $pieces
+        }
+      }
+    }
+    append obstructions "    LAYER $layer_name ;\n"
+    foreach rect $rects {
+      lassign $rect left bottom right top
+      append obstructions [format "     RECT  %.11g %.11g %.11g %.11g ;\n" \
+        [expr {$left / $dbu}] [expr {$bottom / $dbu}] [expr {$right / $dbu}] [expr {$top / $dbu}]]
+    }
+    utl::info FLW 9172 "[llength $rects] obstructions on $layer_name"
+  }
+  append obstructions "  END\n"
+  set channel [open $out/pec.lef w]
+  puts -nonewline $channel [string replace $abstract {*}$section $obstructions]
+  close $channel
 }
 
 # Antenna diodes stay in the netlist, because the SPEF holds their pins.
