@@ -107,12 +107,14 @@ RTL against the model, the model is to be brought up to date. The run
 the workload, build and edges runs.
 
 A tile in writing order that no case file holds is checked against the
-no-stall figure of the specification, ``P (2N + 541) + 14`` (a pass of
-``2N + 537`` cycles, a flush of four and the drain), within five cycles a
-phase, and its builds against ``N + 6`` to ``N + 10``. Scattered tiles
-that the bench makes itself are held only to the specification's bounds:
-a build of at most ``2N + 10`` cycles and a tile between ``P (2N + 537)``
-and the worst case ``P (6N + 541) + 14``.
+no-stall figure of the specification, ``P (2N + 543) + 11`` (a pass of
+``2N + 543`` cycles and 11 cycles of drain), within five cycles a phase,
+and its builds against ``N + 8`` to ``N + 9``. Scattered tiles that the
+bench makes itself are held only to the specification's bounds: a build of
+``N + 8`` to ``2N + 4`` cycles and a tile between the no-stall figure and
+the worst case ``P (6N + 535) + 11``. With the writing-order build held
+to ``N + 8`` instead, the build run fails on its first tile,
+``build_same_cell.hex``, which builds in 521 cycles.
 
 Configuration
 ~~~~~~~~~~~~~

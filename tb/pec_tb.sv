@@ -1165,15 +1165,14 @@ module pec_tb;
     end
   endfunction
 
-  // A pass without stalls takes 2N + 537 cycles and a flush of up to four, and a tile ends with up
-  // to 14 cycles of drain
+  // A pass without stalls takes 2N + 543 cycles, and a tile ends with 11 cycles of drain
   function automatic int no_stall_tile_cycles(int count, int passes);
-    return passes * (2 * count + 541) + 14;
+    return passes * (2 * count + 543) + 11;
   endfunction
 
-  // At most one build stall and three interpolation stalls a shot
+  // A build of at most 2N + 4 and an interpolation of at most 4N + 1 cycles a pass
   function automatic int worst_tile_cycles(int count, int passes);
-    return passes * (6 * count + 541) + 14;
+    return passes * (6 * count + 535) + 11;
   endfunction
 
   // Workload: throughput and activity
@@ -1329,9 +1328,10 @@ module pec_tb;
     check_sticky(0, tile.saturates, tile.name);
     reg_read(REG_TILE_CYCLES, data);
 
-    // Writing order costs no stall, anything else at most one a shot. The flush adds up to four.
-    low = count + 6;
-    high = writing_order ? count + 10 : 2 * count + 10;
+    // A build takes N + 8 cycles and the write backs still owed. Writing order owes one and costs
+    // no stall, and no stream takes more than 2N + 4.
+    low = count + 8;
+    high = writing_order ? count + 9 : 2 * count + 4;
     worst = 0;
     seen = "";
     foreach (build_seen[i]) begin
@@ -1355,8 +1355,9 @@ module pec_tb;
       check_tile_cycles(tile.name, int'(data[15:0]), expected, passes);
       limit = $sformatf("%0d within %0d", expected, PHASE_SLACK * PHASES * passes);
     end else begin
-      limit = $sformatf("%0d to %0d", passes * (2 * count + 537), worst_tile_cycles(count, passes));
-      if (int'(data[15:0]) < passes * (2 * count + 537) || int'(data[15:0]) > worst_tile_cycles(count, passes)) begin
+      limit = $sformatf("%0d to %0d", no_stall_tile_cycles(count, passes), worst_tile_cycles(count, passes));
+      if (int'(data[15:0]) < no_stall_tile_cycles(count, passes)
+          || int'(data[15:0]) > worst_tile_cycles(count, passes)) begin
         fail($sformatf("%s: TILE_CYCLES %0d outside %s", tile.name, data[15:0], limit));
       end
     end
@@ -1490,7 +1491,7 @@ module pec_tb;
     check_sticky(0, tile.saturates, "hold");
     reg_expect(REG_TILE_CYCLES, 32'h0000_ffff, "TILE_CYCLES after a hold past 65,535 cycles");
     reg_read(REG_BUILD_CYCLES, data);
-    check_build_cycles("hold", int'(data), tile.count + 6, 2 * tile.count + 10);
+    check_build_cycles("hold", int'(data), tile.count + 8, 2 * tile.count + 4);
     note($sformatf("%s held for %0d cycles, then bit-exact", tile.name, release_at - last_accept_cycle));
   endtask
 
