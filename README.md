@@ -105,10 +105,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   the output flops. The shift mode is now timed in the patch stage. The ECO stage has no post-route repair against
   sign-off's parasitics yet, and neither revision has been signed off.
 - The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
-  no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit). The bench still
-  holds tiles to the earlier formulas, P(2N + 541) + 14 without stalls (within its slack of five cycles a phase)
-  and P(6N + 541) + 14 at worst, about 21 cycles looser than the recounted P(6N + 535) + 11. The 2N + 4 and 4N + 1
-  worst phases are reached in the model with named streams, not proved on the RTL.
+  no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
+  holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
+  the model with named streams, not proved on the RTL.
 - `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
   The abstract written from p13r1 obstructs every layer up to TopMetal2 from the die's west edge, so the west ends
   of the supply straps lie under the obstruction. The straps end at the core edges, 31.68 um inside the die, where
