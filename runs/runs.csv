@@ -53,3 +53,5 @@ postroute_p13,94a4f90,post-route stage round 1 (by hand),-0.199,-9.38,-0.028,not
 p12_extra_drc,1c8ef90,sign-off (extra DRC),not read,not read,not read,not read,0 in 4 of 6 decks,not read,"signoff --only drc -D decks=extra on round 2 of build p12, -j 3, from 01:58: four decks (extra1, extra2, extra3, extra5) without a marker by 05:13; extra0 (179 rules) and extra4 (2 rules) not finished when the session landed, after about 5.8 h"
 postroute_p14,da6b3b7,post-route stage round 1 (stopped),-0.065,-0.224,0.004,not read,not read,not read,"build p14 = route_8 to finishing, make postroute, 8 threads, read clock gates up to a 0.4 ns gap, launch registers earlier, skew leaves, long-route split: first functional session -0.458 -> -0.065 ns (TNS -0.224, 7 registers earlier, 96 leaves later, 3 nets split, capacitance 0), shift hold 0.004 ns at fast, second functional session read +0.003 ns; session figures on estimates; the route session was still running when the session landed, so nothing was extracted or signed off"
 p13r1,94a4f90,sign-off (full),-0.199,-9.38,-0.028,0,0,not read,"full sign-off of build p13 (round 1 with the read clock gates of SB0 and SB1 moved up 4 and 3 buffers), -j 4, 5,512 s, --record: SIGNOFF OPEN, 27 pass; setup 158 endpoints all from sb_select; hold -0.028 ns on sb0.rdata[2] to exp_shot[4] SCD in both modes; 1 capacitance pin (sb1.rdata[30]); clocks, DRC, LVS, equiv, IR 0.16% pass; own checks: scan, floorplan, reserve 1.083/1.116 ns pass, clock check fails (SB0 gap 0.530 ns, means 0.252 ns)"
+schedule_five_files,36aa85a,RTL (schedule check),not read,not read,not read,not read,not read,not read,"scripts/schedule_check.sh with the build run's file list cut back to the five build files (random_tiles.hex left out, scratch copy only): build run 4,179 of 11,652 shots over 14 cycles, longest 22, the figures listed before; with random_tiles.hex 6,484 of 13,968, longest 23, which schedule-listed now holds (commit 6645d2a)"
+bench_bounds,757308c,RTL (bench),not read,not read,not read,not read,not read,not read,"signoff --only lock,design,bench -j 3 with the bench's tile and build bounds recounted (no-stall P(2N + 543) + 11, worst P(6N + 535) + 11, builds N + 8 to N + 9 in writing order, at most 2N + 4): 15 of 15 items pass in 149 s; bad case with the writing-order build held to N + 8 fails on build_same_cell.hex (521 cycles)"
