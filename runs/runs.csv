@@ -55,3 +55,4 @@ postroute_p14,da6b3b7,post-route stage round 1 (stopped),-0.065,-0.224,0.004,not
 p13r1,94a4f90,sign-off (full),-0.199,-9.38,-0.028,0,0,not read,"full sign-off of build p13 (round 1 with the read clock gates of SB0 and SB1 moved up 4 and 3 buffers), -j 4, 5,512 s, --record: SIGNOFF OPEN, 27 pass; setup 158 endpoints all from sb_select; hold -0.028 ns on sb0.rdata[2] to exp_shot[4] SCD in both modes; 1 capacitance pin (sb1.rdata[30]); clocks, DRC, LVS, equiv, IR 0.16% pass; own checks: scan, floorplan, reserve 1.083/1.116 ns pass, clock check fails (SB0 gap 0.530 ns, means 0.252 ns)"
 schedule_five_files,36aa85a,RTL (schedule check),not read,not read,not read,not read,not read,not read,"scripts/schedule_check.sh with the build run's file list cut back to the five build files (random_tiles.hex left out, scratch copy only): build run 4,179 of 11,652 shots over 14 cycles, longest 22, the figures listed before; with random_tiles.hex 6,484 of 13,968, longest 23, which schedule-listed now holds (commit 6645d2a)"
 bench_bounds,757308c,RTL (bench),not read,not read,not read,not read,not read,not read,"signoff --only lock,design,bench -j 3 with the bench's tile and build bounds recounted (no-stall P(2N + 543) + 11, worst P(6N + 535) + 11, builds N + 8 to N + 9 in writing order, at most 2N + 4): 15 of 15 items pass in 149 s; bad case with the writing-order build held to N + 8 fails on build_same_cell.hex (521 cycles)"
+ci_par,6645d2a+patch,CI trial,not read,not read,not read,not read,not read,not read,"make ci with its parts side by side (make -j 2, 4 threads in all) on a clean clone, empty HOME: exit 0 in 6,623 s; bench 446 s, coverage 459 s, mutants 1,349 s (-j 2), synthesis 4.4 min, floorplan 5.2 min, place 80.8 min (global placement 18.3, repair step 55.4 of which flow/place_repair.tcl 40.8, legalization 6.8), early 5.8 min, schedule-listed 7.9 min; on build p14's globally placed database the early run and scan shift pass and the floorplan check fails (5 cells in SRAM pin keep-outs); patch not landed"

@@ -123,6 +123,12 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   reference one cycle off that fails) now that `tb/unit/update_ref.py` takes its cycles and coarse reads from the
   model's schedule. The model has no back-pressure, so the three runs with a stalling receiver are held only to the
   coarse reads that no prefetch can save and get no cycle check. The bench is not part of CI or sign-off.
+- CI takes about 105 minutes against its 20-minute aim, one part after another. In a trial with the parts side by
+  side at four threads (run ci_par, 110 minutes) the place stage took 81 minutes, 55 of them in its repair step
+  (`flow/place_repair.tcl` alone 41), and the bench, coverage and mutants 22. CI cannot stop at global placement as
+  the requirements state, because the floorplan check then fails on five cells in the SRAM pin keep-outs, which
+  only legalization clears. The side-by-side patch was not landed, since at four threads it gained nothing and it
+  was never run at the full width.
 
 ## Tools
 
