@@ -10,6 +10,16 @@ set work $::env(PEC_POSTROUTE_WORK)
 # A late-change revision keeps the base's clock tree and has used the
 # reserve, so its sessions leave out the clock moves and the reserve.
 set revision [expr {[env_var_exists_and_non_empty PEC_POSTROUTE_REVISION] && $::env(PEC_POSTROUTE_REVISION)}]
+
+# Clock moves only in the first round. A moved clock net is timed on its
+# estimate until the next extraction, and on build p15 the second round's
+# moves (SB1's read clock gate one buffer further up, three launch registers
+# and three leaves) were again timed that way, where the first round's had
+# read 0.044 ns of setup and 0.114 ns of hold better than sign-off after
+# routing (run p15r1). The last round repairs the data paths against
+# extracted clocks only.
+set clock_moves [expr {!$revision && !([env_var_exists_and_non_empty PEC_POSTROUTE_ROUND] &&
+  $::env(PEC_POSTROUTE_ROUND) > 1)}]
 remove_fillers
 
 # parasitics
@@ -136,7 +146,7 @@ global_route -start_incremental
 
 # read clock branches against their SRAMs (flow/postroute_clock.tcl)
 set clock_nets {}
-if {$mode eq "func" && !$revision} {
+if {$mode eq "func" && $clock_moves} {
   source [file dirname [info script]]/postroute_clock.tcl
   lappend clock_nets {*}[balance_read_clocks]
   lappend clock_nets {*}[advance_read_clocks]

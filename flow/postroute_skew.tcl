@@ -19,6 +19,14 @@ set launch_room 0.3
 set launch_levels 2
 set launch_paths 200
 
+# Sign-off holds clock pins to 150 ps at the typical corner. On build p15,
+# update_path.interpolator.column_fy[13] moved two levels up and read
+# 166.1 ps there (run p15r1), where the tree's own leaf pins read about
+# 40 ps at the slow corner. The session has only the slow and fast corners,
+# so a move is kept only while the slow slew at the clock pin stays within
+# 100 ps.
+set launch_clock_slew 0.100
+
 # Returns the names of the nets that it changed.
 proc advance_launch_registers {} {
   set changed {}
@@ -50,7 +58,8 @@ proc advance_launch_registers {} {
       estimate_nets [list $net $upper]
       set into [worst_pin_slack $inputs]
       set slack [worst_pin_slack $launch]
-      if {$into < $::launch_room || $slack <= $from} {
+      set slew [get_property [get_pins -of_objects [get_cells $register] -filter "name==CLK"] slew_max]
+      if {$into < $::launch_room || $slack <= $from || $slew > $::launch_clock_slew} {
         $clock disconnect
         $clock connect $net
         estimate_nets [list $net $upper]
