@@ -164,3 +164,83 @@ the 0.4 ns bound of the moves up the branch, which is now 0.3 ns.
 Not run or not read: round 2 of build p13, the routed result of build
 p14, the clock check on build p14, and the hold margin of the shift
 session, which repairs only a negative slack and left 0.004 ns.
+
+Round 1 with the 0.3 ns bound, skew and split (build p15, run p15r1)
+--------------------------------------------------------------------
+
+Build p15 runs the stage at commit 80dc590 from route_8's final database
+(8 threads): moves up the branch stop at an estimated 0.3 ns gap, launch
+registers and leaves are skewed, long routed nets are split, and hold is
+repaired to 0.1 ns wherever it reads under that (commit 3d84d9f, from
+p13r1's hold miss). Round 1's sessions::
+
+   [INFO FLW-9166] sb0.macro: sb0.read_gate.gate moved up 3 clock buffers, registers' setup -0.424 -> -0.190 ns, SRAM clocked -0.008 -> 0.146 ns after them
+   [INFO FLW-9166] sb1.macro: sb1.read_gate.gate moved up 3 clock buffers, registers' setup -0.647 -> -0.300 ns, SRAM clocked -0.100 -> 0.247 ns after them
+   [INFO FLW-9168] update_path.interpolator.column_fy[13]$_DFF_P_ clocked 2 levels earlier, setup from it -0.104 -> 0.291 ns
+   [INFO FLW-9165] 98 register leaves clocked later
+   [INFO FLW-9141] func after slow: setup -0.224 ns, hold 0.261 ns
+   [INFO FLW-9143] func: 1661 instances added or changed
+   [INFO FLW-9141] shift after fast: setup 4.805 ns, hold 0.100 ns
+   [INFO FLW-9141] func after slow: setup -0.086 ns, hold 0.261 ns
+   [INFO FLW-9142] func after: setup TNS -0.306 ns, slew 0, capacitance 0, fanout 0
+
+The first session's setup repair ended at -0.231 ns where build p14's had
+ended at -0.065 ns. The smaller gap bound moves SB0's gate three buffers
+instead of four, so its read registers start the sb_select paths later.
+The route left no violation and no antenna. Sign-off of round 1's result
+(``--only parasitics,slack,clocks,electrical``, -j 3, 1,685 s)::
+
+   OPEN  slack        36 of 39 items passed, 1044 s
+         fail setup/func/slow_1p08V_125C: -0.13022 ns (at least 0), sb_select$_DFF_PN0_/Q to update_path.interpolator.window_tag[25]$_DFFE_PN0P_/D; 20 of 24033 endpoints miss, by 0.7288 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.014256 ns (at least 0), sb1.rdata[41]$_DFF_P_/Q to update_path.interpolator.queue_word[2][41]$_DFFE_PP_/D; 1 of 24027 endpoints miss
+   FAIL  clocks       14 of 16 items passed, 1682 s
+         fail slew/func/typ_1p20V_25C: 166.1 ps (at most 150), update_path.interpolator.column_fy[13]$_DFF_P_/CLK; 1 of 11679 pins over
+   FAIL  electrical   19 of 20 items passed, 1037 s
+         fail pending/*: nothing fails under the pending row pec:electrical: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p13r1 (round 1, 0.4 ns bound)
+     - p15r1 (round 1, 0.3 ns bound, skew, split)
+   * - setup, func slow
+     - -0.199 ns, 158 endpoints, TNS -9.38 ns
+     - -0.130 ns, 20 endpoints, TNS -0.729 ns
+   * - hold, fast, both modes
+     - -0.028 ns on 1 (scan pin)
+     - -0.014 ns on 1 (data pin)
+   * - capacitance and slew pins
+     - 1 (sb1.rdata[30])
+     - 0
+   * - clock slew at typical
+     - pass
+     - 166.1 ps on 1 pin
+   * - SRAM gap SB0 / SB1 (own check)
+     - 0.530 / 0.40 ns and below
+     - 0.329 / 0.467 ns
+   * - mean arrivals apart (own check)
+     - 0.252 ns
+     - 0.269 ns
+   * - reserve, interpolator / updater
+     - 1.083 / 1.116 ns
+     - 1.055 / 1.119 ns
+
+So the split cleared the capacitance pin, the smaller bound cleared SB0's
+gap, and setup fell to 20 endpoints. Three things got worse. The launch
+register ``column_fy[13]`` sits two levels up the tree after its move, on
+a net whose routed wire gives its clock pin 166.1 ps of slew. The hold
+miss is on a read register of SB1, whose gate moved, where the session
+had read 0.100 ns. Round 1's last session read setup 0.044 ns and hold
+0.114 ns better than sign-off after the route. The later leaves raise
+core_clk's mean arrival, so the two clocks' means are 0.269 ns apart.
+
+Fixes for the next build (commit 06d66e6): a launch register moves only
+while its estimated slow slew stays within 100 ps (leaf pins read about
+40 ps there), and only the first round moves clocks, so that the second
+round repairs against extracted clocks. Round 2 of build p15 still moved
+SB1's gate one buffer further, three launch registers and three leaves,
+and its first session read -0.130 -> -0.157 ns after repair. It was
+running when this session landed. The means of the two clocks are not yet
+addressed. Not run on p15r1: DRC, LVS, antenna, IR drop, equivalence and
+the scan shift; the whole sign-off waits for a build with these fixes.

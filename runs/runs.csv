@@ -56,3 +56,4 @@ p13r1,94a4f90,sign-off (full),-0.199,-9.38,-0.028,0,0,not read,"full sign-off of
 schedule_five_files,36aa85a,RTL (schedule check),not read,not read,not read,not read,not read,not read,"scripts/schedule_check.sh with the build run's file list cut back to the five build files (random_tiles.hex left out, scratch copy only): build run 4,179 of 11,652 shots over 14 cycles, longest 22, the figures listed before; with random_tiles.hex 6,484 of 13,968, longest 23, which schedule-listed now holds (commit 6645d2a)"
 bench_bounds,757308c,RTL (bench),not read,not read,not read,not read,not read,not read,"signoff --only lock,design,bench -j 3 with the bench's tile and build bounds recounted (no-stall P(2N + 543) + 11, worst P(6N + 535) + 11, builds N + 8 to N + 9 in writing order, at most 2N + 4): 15 of 15 items pass in 149 s; bad case with the writing-order build held to N + 8 fails on build_same_cell.hex (521 cycles)"
 ci_par,6645d2a+patch,CI trial,not read,not read,not read,not read,not read,not read,"make ci with its parts side by side (make -j 2, 4 threads in all) on a clean clone, empty HOME: exit 0 in 6,623 s; bench 446 s, coverage 459 s, mutants 1,349 s (-j 2), synthesis 4.4 min, floorplan 5.2 min, place 80.8 min (global placement 18.3, repair step 55.4 of which flow/place_repair.tcl 40.8, legalization 6.8), early 5.8 min, schedule-listed 7.9 min; on build p14's globally placed database the early run and scan shift pass and the floorplan check fails (5 cells in SRAM pin keep-outs); patch not landed"
+p15r1,80dc590,sign-off (timing classes),-0.130,-0.729,-0.014,0,not read,not read,"signoff --only parasitics,slack,clocks,electrical on round 1 of build p15 (0.3 ns gap bound, launch registers earlier, 98 leaves later, 3 nets split, hold repaired to 0.1 ns), -j 3, 1,685 s: setup 20 endpoints (18 from sb_select); hold 1 pin (sb1.rdata[41] to queue_word[2][41]); capacitance 0; clock slew 166.1 ps at typical on column_fy[13] CLK; own checks: reserve 1.055/1.119 ns pass, clock check fails on the means (0.269 ns), SRAM gaps pass (SB0 0.329, SB1 0.467)"
