@@ -16,6 +16,7 @@ export PEC_RTL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/orfs
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/base
+VARIANT_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 
@@ -108,32 +109,42 @@ $(FINISH_STAMP): $(ROUTE_STAMP)
 # adds its changes to the lists that the route session reads. The second
 # round starts from sign-off's extraction of the first round's result, since
 # the first round timed its own changes on estimates.
-postroute_repair = PEC_MODE=$(2) PEC_MODE_SDC=flow/pec_$(2).sdc PEC_POSTROUTE_IN=$(3) PEC_POSTROUTE_OUT=$(4) \
-  PEC_POSTROUTE_WORK=$(POSTROUTE_RESULTS) PEC_SPEF_DIR=$(BUILD)/postroute_parasitics_$(1)/parasitics \
-  $(ORFS) FLOW_VARIANT=postroute RUN_SCRIPT=flow/postroute_repair.tcl RUN_LOG_NAME_STEM=round$(1)_$(5) run
+#
+# The same rounds repair each ECO revision. The stage (postroute, or
+# eco_NAME below) names the flow variant and the folders, and
+# postroute_*_STAGE give its database, its sign-off run, the key of the
+# database that it starts from and its log.
+postroute_repair = PEC_POSTROUTE_ROUND=$(1) PEC_MODE=$(2) PEC_MODE_SDC=flow/pec_$(2).sdc PEC_POSTROUTE_IN=$(3) PEC_POSTROUTE_OUT=$(4) \
+  PEC_POSTROUTE_WORK=$(VARIANT_RESULTS)/$(6) PEC_SPEF_DIR=$(BUILD)/$(6)_parasitics_$(1)/parasitics \
+  $(ORFS) FLOW_VARIANT=$(6) RUN_SCRIPT=flow/postroute_repair.tcl RUN_LOG_NAME_STEM=round$(1)_$(5) run
+
+postroute_odb_postroute = $(BUILD)/postroute
+postroute_signoff_postroute = signoff/pec.toml -D build=$(BUILD) -D stage=postroute
+postroute_start_postroute = $(FINISH_KEY)
+postroute_log_postroute = $(LOGS)/postroute.log
 
 # The first round's extraction is of the final database itself, and is kept
 # while the finishing stage's key stays the same.
 define postroute_round
-	if [ $(1) != 1 ] || [ "$$(cat $(BUILD)/postroute_parasitics_1/final_key 2>/dev/null)" != $(FINISH_KEY) ]; then \
-	  signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --only parasitics \
-	    --out $(BUILD)/postroute_parasitics_$(1) > $(LOGS)/postroute_parasitics_$(1).log && \
-	  echo $(FINISH_KEY) > $(BUILD)/postroute_parasitics_$(1)/final_key; \
+	if [ $(1) != 1 ] || [ "$$(cat $(BUILD)/$(2)_parasitics_1/final_key 2>/dev/null)" != $(postroute_start_$(2)) ]; then \
+	  signoff run $(postroute_signoff_$(2)) -j $(SIGNOFF_JOBS) --only parasitics \
+	    --out $(BUILD)/$(2)_parasitics_$(1) > $(LOGS)/$(2)_parasitics_$(1).log && \
+	  echo $(postroute_start_$(2)) > $(BUILD)/$(2)_parasitics_$(1)/final_key; \
 	fi
-	rm -f $(POSTROUTE_RESULTS)/instances $(POSTROUTE_RESULTS)/nets
-	touch $(POSTROUTE_RESULTS)/instances
-	{ $(call postroute_repair,$(1),func,$(BUILD)/postroute.odb,$(POSTROUTE_RESULTS)/round$(1)_func.odb,func) && \
-	  $(call postroute_repair,$(1),shift,$(POSTROUTE_RESULTS)/round$(1)_func.odb,$(POSTROUTE_RESULTS)/round$(1)_shift.odb,shift) && \
-	  $(call postroute_repair,$(1),func,$(POSTROUTE_RESULTS)/round$(1)_shift.odb,$(POSTROUTE_RESULTS)/round$(1)_edit.odb,func_again); } \
-	  >> $(LOGS)/postroute.log 2>&1 || { tail -20 $(LOGS)/postroute.log; exit 1; }
-	if [ -s $(POSTROUTE_RESULTS)/instances ]; then \
-	  { PEC_POSTROUTE_IN=$(POSTROUTE_RESULTS)/round$(1)_edit.odb PEC_POSTROUTE_WORK=$(POSTROUTE_RESULTS) \
-	      $(ORFS) FLOW_VARIANT=postroute RUN_SCRIPT=flow/postroute_route.tcl RUN_LOG_NAME_STEM=round$(1)_route run && \
-	    $(ORFS) FLOW_VARIANT=postroute do-6_report do-gds; } >> $(LOGS)/postroute.log 2>&1 || { tail -20 $(LOGS)/postroute.log; exit 1; }; \
+	rm -f $(VARIANT_RESULTS)/$(2)/instances $(VARIANT_RESULTS)/$(2)/nets
+	touch $(VARIANT_RESULTS)/$(2)/instances
+	{ $(call postroute_repair,$(1),func,$(postroute_odb_$(2)).odb,$(VARIANT_RESULTS)/$(2)/round$(1)_func.odb,func,$(2)) && \
+	  $(call postroute_repair,$(1),shift,$(VARIANT_RESULTS)/$(2)/round$(1)_func.odb,$(VARIANT_RESULTS)/$(2)/round$(1)_shift.odb,shift,$(2)) && \
+	  $(call postroute_repair,$(1),func,$(VARIANT_RESULTS)/$(2)/round$(1)_shift.odb,$(VARIANT_RESULTS)/$(2)/round$(1)_edit.odb,func_again,$(2)); } \
+	  >> $(postroute_log_$(2)) 2>&1 || { tail -20 $(postroute_log_$(2)); exit 1; }
+	if [ -s $(VARIANT_RESULTS)/$(2)/instances ]; then \
+	  { PEC_POSTROUTE_IN=$(VARIANT_RESULTS)/$(2)/round$(1)_edit.odb PEC_POSTROUTE_WORK=$(VARIANT_RESULTS)/$(2) \
+	      $(ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/postroute_route.tcl RUN_LOG_NAME_STEM=round$(1)_route run && \
+	    $(ORFS) FLOW_VARIANT=$(2) do-6_report do-gds; } >> $(postroute_log_$(2)) 2>&1 || { tail -20 $(postroute_log_$(2)); exit 1; }; \
 	fi
-	if [ -s $(POSTROUTE_RESULTS)/instances ]; then \
-	  cp $(POSTROUTE_RESULTS)/6_final.odb $(BUILD)/postroute.odb; \
-	  cp $(POSTROUTE_RESULTS)/6_final.gds $(BUILD)/postroute.gds; \
+	if [ -s $(VARIANT_RESULTS)/$(2)/instances ]; then \
+	  cp $(VARIANT_RESULTS)/$(2)/6_final.odb $(postroute_odb_$(2)).odb; \
+	  cp $(VARIANT_RESULTS)/$(2)/6_final.gds $(postroute_odb_$(2)).gds; \
 	fi
 endef
 
@@ -145,8 +156,8 @@ $(POSTROUTE_STAMP): $(FINISH_STAMP)
 	cp $(RESULTS)/6_final.sdc $(POSTROUTE_RESULTS)/postroute_in.sdc
 	cp $(RESULTS)/6_final.odb $(BUILD)/postroute.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/postroute.gds
-	$(call postroute_round,1)
-	$(call postroute_round,2)
+	$(call postroute_round,1,postroute)
+	$(call postroute_round,2,postroute)
 	touch $@
 
 # constraints and taps on the placed database
@@ -282,18 +293,21 @@ $(ECO_RTL_STAMP):
 	touch $@
 
 # The base cells that an ECO changes, for the [frozen] table of its sign-off:
-# new flops (on base clock leaves) and removed cells, but not diodes, which
-# frozen does not count.
+# new flops (on base clock leaves), removed cells and, after the repair,
+# moved cells, but not diodes, which frozen does not count.
 eco_frozen = { echo '\# base cells changed by the ECO, from $(1)'; echo '[frozen]'; echo 'except = ['; \
-  awk '$$1 == "added" && $$3 ~ /sdf/ || $$1 == "removed" && $$2 !~ /^ANTENNA_/ { gsub(/\\/, "", $$2); print "  \"" $$2 "\"," }' $(1); \
+  awk '$$1 == "added" && $$3 ~ /sdf/ || $$1 == "removed" && $$2 !~ /^ANTENNA_/ || $$1 == "moved" { gsub(/\\/, "", $$2); print "  \"" $$2 "\"," }' $(1); \
   echo ']'; }
 
 define eco_revision
 ECO_SYNTH_KEY_$(1) := $$(shell { echo $$(ECO_RTL_KEY) $(1); $$(call section,design,floorplan); cat scripts/eco_design.py; } | sha256sum | cut -c1-16)
 ECO_SYNTH_STAMP_$(1) = $$(STAMPS)/eco_$(1)_synth-$$(ECO_SYNTH_KEY_$(1))
-ECO_KEY_$(1) = $$(shell { echo $$(ECO_SYNTH_KEY_$(1)) $$(notdir $$(ECO_BASE_STAMP)) $$(BASE_STAGE); \
+ECO_ROUTE_KEY_$(1) = $$(shell { echo $$(ECO_SYNTH_KEY_$(1)) $$(notdir $$(ECO_BASE_STAMP)) $$(BASE_STAGE); \
   cat flow/eco_patch.tcl flow/eco_shift.tcl flow/pec_func.sdc flow/pec_shift.sdc flow/eco_route.tcl flow/antenna_route.tcl \
     scripts/eco_cones.py; } | sha256sum | cut -c1-16)
+ECO_ROUTE_STAMP_$(1) = $$(STAMPS)/eco_$(1)_route-$$(ECO_ROUTE_KEY_$(1))
+ECO_KEY_$(1) = $$(shell { echo $$(ECO_ROUTE_KEY_$(1)); \
+  cat flow/postroute_repair.tcl flow/postroute_split.tcl flow/postroute_route.tcl flow/eco_count.tcl; } | sha256sum | cut -c1-16)
 ECO_STAMP_$(1) = $$(STAMPS)/eco_$(1)-$$(ECO_KEY_$(1))
 ECO_RESULTS_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/eco_$(1)
 
@@ -308,8 +322,8 @@ $$(ECO_SYNTH_STAMP_$(1)): $$(ECO_RTL_STAMP)
 	touch $$@
 
 # cones into the base, then placement, routing, antennas, fill and GDS
-$$(ECO_STAMP_$(1)): $$(ECO_SYNTH_STAMP_$(1)) $$(ECO_BASE_STAMP)
-	rm -f $$(STAMPS)/eco_$(1)-*
+$$(ECO_ROUTE_STAMP_$(1)): $$(ECO_SYNTH_STAMP_$(1)) $$(ECO_BASE_STAMP)
+	rm -f $$(STAMPS)/eco_$(1)_route-* $$(STAMPS)/eco_$(1)-*
 	rm -rf $$(ECO_RESULTS_$(1))/6_* $$(ECO_RESULTS_$(1))/eco_*
 	cp $$(BUILD)/$$(BASE_STAGE).odb $$(ECO_RESULTS_$(1))/eco_in.odb
 	cp $$(RESULTS)/6_final.sdc $$(ECO_RESULTS_$(1))/eco_in.sdc
@@ -320,9 +334,37 @@ $$(ECO_STAMP_$(1)): $$(ECO_SYNTH_STAMP_$(1)) $$(ECO_BASE_STAMP)
 	  $$(ORFS) FLOW_VARIANT=eco_$(1) RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift run && \
 	  $$(ORFS) FLOW_VARIANT=eco_$(1) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run && \
 	  $$(ORFS) FLOW_VARIANT=eco_$(1) do-gds; } > $$(LOGS)/eco_$(1).log 2>&1 || { tail -20 $$(LOGS)/eco_$(1).log; exit 1; }
-	cp $$(ECO_RESULTS_$(1))/6_final.odb $$(BUILD)/pec_$(1).odb
-	cp $$(ECO_RESULTS_$(1))/6_final.gds $$(BUILD)/pec_$(1).gds
+	cp $$(ECO_RESULTS_$(1))/6_final.odb $$(ECO_RESULTS_$(1))/eco_routed.odb
+	cp $$(ECO_RESULTS_$(1))/6_final.gds $$(ECO_RESULTS_$(1))/eco_routed.gds
 	$$(call eco_frozen,$$(ECO_RESULTS_$(1))/eco_instances.txt) > $$(BUILD)/pec_$(1)_frozen.toml
+	touch $$@
+
+# Repair after routing, in the rounds of the base's post-route stage, on the
+# revision's own extraction. The sessions keep the base's clock tree and
+# leave out the late-change reserve. The changes are then counted against
+# the base database, cells that the repair moved or removed join the
+# [frozen] exceptions, and the stage fails above 300 added or moved cells.
+postroute_odb_eco_$(1) = $$(BUILD)/pec_$(1)
+postroute_signoff_eco_$(1) = signoff/pec_$(1).toml -D build=$$(BUILD) -D base=$$(BASE_STAGE)
+postroute_start_eco_$(1) = $$(ECO_ROUTE_KEY_$(1))
+postroute_log_eco_$(1) = $$(LOGS)/eco_$(1)_postroute.log
+
+$$(ECO_STAMP_$(1)): private export PEC_POSTROUTE_REVISION = 1
+$$(ECO_STAMP_$(1)): $$(ECO_ROUTE_STAMP_$(1))
+	rm -f $$(STAMPS)/eco_$(1)-*
+	rm -rf $$(ECO_RESULTS_$(1))/round* $$(ECO_RESULTS_$(1))/6_* $$(ECO_RESULTS_$(1))/instances $$(ECO_RESULTS_$(1))/nets
+	rm -rf $$(BUILD)/orfs/logs/ihp-sg13g2/pec/eco_$(1)/round* $$(BUILD)/eco_$(1)_parasitics_2 $$(LOGS)/eco_$(1)_postroute.log
+	cp $$(ECO_RESULTS_$(1))/eco_in.sdc $$(ECO_RESULTS_$(1))/postroute_in.sdc
+	cp $$(ECO_RESULTS_$(1))/eco_routed.odb $$(BUILD)/pec_$(1).odb
+	cp $$(ECO_RESULTS_$(1))/eco_routed.gds $$(BUILD)/pec_$(1).gds
+	$$(call postroute_round,1,eco_$(1))
+	$$(call postroute_round,2,eco_$(1))
+	status=0; \
+	PEC_ECO_START=$$(ECO_RESULTS_$(1))/eco_in.odb PEC_ECO_FINAL=$$(BUILD)/pec_$(1).odb PEC_ECO_CHANGES=$$(ECO_RESULTS_$(1))/eco_changes.txt \
+	  openroad -no_init -exit -threads 1 flow/eco_count.tcl > $$(LOGS)/eco_$(1)_count.log 2>&1 || status=1; \
+	grep FLW $$(LOGS)/eco_$(1)_count.log || true; \
+	$$(call eco_frozen,$$(ECO_RESULTS_$(1))/eco_changes.txt) > $$(BUILD)/pec_$(1)_frozen.toml; \
+	exit $$$$status
 	touch $$@
 
 eco-$(1): $$(ECO_STAMP_$(1))

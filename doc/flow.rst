@@ -600,7 +600,16 @@ endpoints were never taken (run skew_trial_p11). With both moves after the
 read clock step, round 2's database read -0.193 ns (TNS -3.05 ns) before
 repair, with 48 leaves later and two registers earlier. Hold on the moved
 registers is left to the hold repair of the same session and of the shift
-session.
+session. A launch register's move is kept only while its clock pin's slew
+stays within 100 ps at the slow corner, since on build p15 the register
+``column_fy[13]`` read 166.1 ps at the typical corner after two levels
+(sign-off's bar is 150 ps, run p15r1).
+
+The read clock step and both skew moves run in the first round only
+(``PEC_POSTROUTE_ROUND``). A moved clock net is timed on its estimate until
+the next extraction, and round 1 of build p15 read 0.044 ns of setup and
+0.114 ns of hold better than sign-off did after the route. The second round
+therefore repairs data paths against extracted clocks.
 
 A net that still misses its capacitance or slew bar on the SPEF gets a
 ``sg13g2_buf_8`` halfway along its routed path to the farthest load, and
@@ -710,7 +719,8 @@ flop changed and one new).
 #. It removes every base cell that is left without loads, together with
    any antenna diodes on its net, and works back through their inputs.
 #. It places each new cell at the mean of the cells it connects to, in six
-   rounds.
+   rounds. Base cells that a new cell drives are left out of that mean, so
+   a gate stays beside its inputs.
 #. A base net that gains new loads more than 100 um from its driver gets a
    new ``sg13g2_buf_4`` beside that driver, and the new loads move behind
    it. The base net stays held in the repair below, since it has base
@@ -718,6 +728,12 @@ flop changed and one new).
    revision on route_6 hung its new clear logic on an address decode of
    the register file (a ``sg13g2_nor4_2``), which then drove 309 fF at
    4.0 ns slew, and a cfg_clk clock-gate enable missed setup by 1.832 ns.
+#. A base pin that a new gate drives from more than 100 um away moves
+   behind a new ``sg13g2_buf_8`` (a launch buffer) beside that gate, which
+   drives the long wire. The net into the base pin stays held in the
+   repair, and the resizer buffers a net with one load only for slew or
+   capacitance, never for delay, so without this a weak gate would drive the
+   whole distance (see the run record, run eco_repair_h20).
 #. A new flop takes the clock net and reset net of the nearest base flop
    whose pin traces back to the same root. It joins the scan chain just
    ahead of that flop, so the clock tree gets no new cell and every
@@ -729,28 +745,52 @@ flop changed and one new).
    is every net that has a base cell among its loads, since the resizer
    stops (RSZ-3006) when a buffer would take a dont_touch load. So only new
    cells are sized and only their own nets buffered, and the new cells are
-   legalized again. The step stops when more than 300 instances are added
-   or moved.
+   legalized again. Setup repair can string buffers of its own in series,
+   each the only load of the one before, so every such chain is cut back
+   to its first buffer and the setup repair runs once more, sizing only.
+   The step stops when more than 300 instances are added or moved.
 #. The nets of new cells and the nets that lost a pin lose their wires,
    the incremental global route ends, and the fillers go back in.
 
 ``flow/eco_route.tcl`` then runs the detailed router, the flow's own
-antenna rounds (``flow/antenna_route.tcl``) and writes the final database.
-The GDS comes from the flow's own ``do-gds``. The shift mode is timed
-between the patch and the route in a session of its own
-(``flow/eco_shift.tcl``), because its SDC cannot be read after the
-functional one in one OpenROAD session (the port-budget script refuses to
-replace an input delay with a reference pin). It reports setup and hold at
-both corners (FLW-9193) and stops the stage when shift hold through the new
-cells is below ``PEC_ECO_SHIFT_HOLD_MARGIN`` (0 unless set).
+antenna rounds (``flow/antenna_route.tcl``) and writes the routed database,
+which is kept as ``eco_routed.odb`` in the variant's results. The GDS comes
+from the flow's own ``do-gds``. The shift mode is timed between the patch
+and the route in a session of its own (``flow/eco_shift.tcl``), because its
+SDC cannot be read after the functional one in one OpenROAD session (the
+port-budget script refuses to replace an input delay with a reference
+pin). It reports setup and hold at both corners (FLW-9193) and stops the
+stage when shift hold through the new cells is below
+``PEC_ECO_SHIFT_HOLD_MARGIN`` (0 unless set).
 
 New gates within 0.5 ns of failing after the first placement are placed
-again with the driver of their worst input and their worst load counted
+again with the driver of their worst input and their worst new load counted
 four times, so that a gate is not drawn away from its critical path by its
 other pins. A new flop joins the scan chain through a buffer of its own,
 so that the base flop's scan pin does not hold the new Q net out of the
 repair, and a new flop on a reset tree takes a neighbour on the same reset
 root (runs/late_change_eco.rst, run eco_timing_h20).
+
+The routed revision is then repaired against its own extraction, in the
+two rounds of the base's post-route stage (``postroute_round`` in the
+``Makefile``, flow variant ``eco_NAME``). Each round extracts
+``pec_NAME.odb`` with ``signoff run signoff/pec_NAME.toml --only
+parasitics`` and runs the three sessions of ``flow/postroute_repair.tcl``
+and the route session, as described under Repair after routing. The
+sessions are started with ``PEC_POSTROUTE_REVISION=1``, which leaves out
+the late-change reserve and the read clock and useful-skew moves, so the
+clock tree stays as in the base. This part has a stamp of its own, keyed by
+the route's stamp and the post-route scripts, so a change to the repair
+starts again from ``eco_routed.odb`` without a new route. The repair works
+on the whole block. On a base that has had no post-route stage
+(``BASE_STAGE=final``) it therefore repairs the base's own misses as well,
+and those changes count against the revision.
+
+``flow/eco_count.tcl`` then compares the result with the base database
+cell by cell, fillers and diodes aside as in sign-off's frozen check. Every
+added, removed, moved and resized cell is listed in ``eco_changes.txt``,
+and the stage fails when more than 300 cells are added or moved (FLW-9199).
+A resized cell that kept its place is not counted, as in sign-off's goal.
 
 Each revision has its own sign-off configuration,
 ``signoff/pec_rounding.toml`` and ``signoff/pec_clamp.toml``, with the same
@@ -761,9 +801,11 @@ is the revision's netlist, so ``equiv`` proves the layout against the
 patched RTL as synthesized, and ``rtl`` against the patched RTL itself.
 The ``[frozen]`` table holds the pins, the pin order, the outline, the
 clock tree and the placement to the base database. Its exceptions are the
-new flops (the clock tree gains sinks) and the removed base cells, and
-``make`` writes them by name to ``pec_NAME_frozen.toml`` from the ECO's
-own list. A goal holds the added and moved cells to 300.
+new flops (the clock tree gains sinks), the removed base cells and the base
+cells that the repair moved, and ``make`` writes them by name to
+``pec_NAME_frozen.toml``, from the patch's own list after the route and
+from ``eco_changes.txt`` after the repair. A goal holds the added and
+moved cells to 300.
 ``make signoff-eco-rounding`` and ``make signoff-eco-clamp`` run that
 sign-off and the scan shift check on the revision. The run record
 ``runs/late_change_eco.rst`` gives the first results.

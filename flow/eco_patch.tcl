@@ -183,7 +183,9 @@ utl::info FLW 9183 "[llength $added] instances added, [llength $removed] removed
 
 # placement
 # Each new cell starts at the mean of the cells it connects to, in a few
-# rounds so that cells between new cells settle too.
+# rounds so that cells between new cells settle too. Base cells that a new
+# cell drives are left out, so that a gate stays beside its inputs and a
+# launch buffer (below) drives the wire to a far base load.
 set settled [dict create]
 proc neighbours {inst} {
   global settled
@@ -192,12 +194,15 @@ proc neighbours {inst} {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getMTerm] eq "NULL"} continue
     if {[[$term getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+    set output [$term isOutputSignal]
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
+      if {$output && ![dict exists $::fresh $neighbour]} continue
       if {$neighbour ne $inst && (![dict exists $::fresh $neighbour] || [dict exists $settled $neighbour])} {
         lappend points [$neighbour getLocation]
       }
     }
+    if {$output} continue
     foreach port [$net getBTerms] {
       set box [$port getBBox]
       lappend points [list [$box xMin] [$box yMin]]
@@ -246,7 +251,8 @@ estimate_parasitics -placement
 # so the path to handover_word[14] ran there and back, and its last two gates
 # drove 47 fF and 46 fF. The placement is therefore run again with the driver
 # of the worst input and the worst load of every new gate within
-# placement_slack of failing counted path_weight times. Placing such gates
+# placement_slack of failing counted path_weight times (the worst load only
+# if it is a new cell). Placing such gates
 # on the midpoint of those two alone was tried and was worse (-0.883 ns after
 # repair), since the gate then left its other loads, and the base nets that
 # feed it, far behind.
@@ -288,10 +294,12 @@ foreach inst $added {
   set driver [path_end [get_pins -quiet -of_objects $in_net -filter "direction == output"] \
     [get_ports -quiet -of_objects $in_net -filter "direction == input"]]
   set out_net [get_nets -of_objects $output]
-  set load [path_end [get_pins -quiet -of_objects $out_net -filter "direction == input"] \
-    [get_ports -quiet -of_objects $out_net -filter "direction == output"]]
-  if {$driver eq "" || $load eq ""} continue
-  dict set path_ends $inst [list $driver $load]
+  set new_loads [lmap pin [get_pins -quiet -of_objects $out_net -filter "direction == input"] {
+    expr {[dict exists $fresh [sta::sta_to_db_inst [get_cells -of_objects $pin]]] ? $pin : [continue]}
+  }]
+  set load [path_end $new_loads {}]
+  if {$driver eq ""} continue
+  dict set path_ends $inst [concat [list $driver] [expr {$load eq "" ? {} : [list $load]}]]
 }
 mean_placement
 utl::info FLW 9192 "[dict size $path_ends] new gates drawn to their worst path"
@@ -352,6 +360,55 @@ foreach net [$block getNets] {
 }
 set added [dict keys $fresh]
 utl::info FLW 9191 "$taps held nets tapped for their new loads"
+
+# launch buffers for far base loads
+# A new gate that drives a base pin keeps that net held, so the repair can
+# neither buffer the net nor, for the kit's nand3 and o21ai, size the gate
+# up. In the clamp revision on route_8 the mean placement stretched the
+# select of handover_word[14] over the 580 um from the compare to the flop:
+# eco_clamp_52 (sg13g2_nand3_1) drove 46 fF and the mux eco_clamp_51
+# (sg13g2_nand2_2, its largest size) 44 fF at 0.6 ns and 0.4 ns, and the path
+# missed setup by 0.709 ns. A buffer at the far load was tried too, but the
+# resizer buffers a single-load net only for slew or capacitance, never for
+# delay, and the path came out at -0.855 ns. So the gates stay beside their
+# inputs (placement above), and base loads more than tap_reach away move
+# behind a new sg13g2_buf_8 beside the gate, which drives the long wire.
+set launches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![dict exists $fresh $driver] || [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far_loads {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || [dict exists $fresh $inst]} continue
+    if {[[$term getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_reach} {
+      lappend far_loads $term
+    }
+  }
+  if {![llength $far_loads]} continue
+  set launch [new_inst sg13g2_buf_8 ${prefix}launch$launches]
+  set launch_net [odb::dbNet_create $block ${prefix}launch${launches}_net]
+  [$launch findITerm A] connect $net
+  [$launch findITerm X] connect $launch_net
+  foreach term $far_loads {
+    $term disconnect
+    $term connect $launch_net
+    utl::info FLW 9195 "[[$term getInst] getName]/[[$term getMTerm] getName] behind ${prefix}launch$launches"
+  }
+  $launch setLocation $driver_x $driver_y
+  incr launches
+}
+set added [dict keys $fresh]
+utl::info FLW 9196 "$launches launch buffers for far base loads"
 
 # clock, reset and scan of new flops
 # A new flop takes the clock leaf and reset net of the nearest base flop
@@ -512,8 +569,11 @@ proc report_mode {label} {
     }
     lappend slack $least
   }
-  # sta::max_fanout_violation_count crashes on this database, so the report is counted
   set file $::env(REPORTS_DIR)/eco_[string map {" " _} $label].rpt
+  report_checks -through $::through -path_delay max -fields {cap slew fanout} -digits 3 \
+    > [file rootname $file]_setup.rpt
+
+  # sta::max_fanout_violation_count crashes on this database, so the report is counted
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set count [dict create slew 0 capacitance 0 fanout 0]
   set section ""
@@ -540,7 +600,35 @@ set_dont_use [concat [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}] $delay_cell
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 # Pin swaps and clones reconnect inputs, which odb refuses on a dont_touch net
 # (ODB-0372), so both are left out.
+set before_setup [dict create]
+foreach inst [$block getInsts] {
+  dict set before_setup [$inst getName] 1
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+
+# buffer chains of the setup repair
+# Setup repair can string its own buffers in series, each the single load of
+# the one before. In the rounding revision on route_8 eleven sg13g2_buf_8
+# stood between _236969_ and eco_rounding_45 at 0.1 ns each, on a path that
+# then missed by 0.100 ns. Each chain is cut back to its first buffer, and
+# the repair runs once more, sizing only.
+proc repair_buffer {inst} {
+  return [expr {![dict exists $::before_setup [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+set chained [dict create]
+foreach inst [$block getInsts] {
+  if {![repair_buffer $inst]} continue
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [repair_buffer [$driver getInst]] && [$net getITermCount] == 2} {
+    dict set chained [$inst getName] 1
+  }
+}
+utl::info FLW 9197 "[dict size $chained] buffers of the setup repair removed from chains"
+if {[dict size $chained]} {
+  remove_buffers {*}[dict keys $chained]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 legalise_new_cells

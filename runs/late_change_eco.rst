@@ -631,3 +631,224 @@ steps. The hold figures "through new cells" now include paths from and to
 the new flops, so before and after are not measured on the same set. The
 routed results of this code, sign-off, equivalence and the scan shift of
 both revisions were not run to the end.
+
+Clamp setup through new cells, and repair after routing (run eco_repair_h20)
+-------------------------------------------------------------------------------
+
+This run took both revisions on build h20 (route_8's final database,
+``BASE_STAGE=final``) through the patch with the fix below, the route, and
+the new post-route repair of the ECO stage, two threads each::
+
+   make eco-clamp BUILD=build/h20 BASE_STAGE=final NUM_CORES=2 SIGNOFF_JOBS=2
+   make eco-rounding BUILD=build/h20 BASE_STAGE=final NUM_CORES=2 SIGNOFF_JOBS=2
+
+Cause
+~~~~~
+
+The clamp's worst path after the patch session of run eco_timing_h20
+(``eco_placed.odb``, slow corner, placement parasitics), with the places of
+its cells::
+
+   _243713_/Y      (sg13g2_nor2_1)   (1104,571)   9.746
+   eco_clamp_29/Y  (sg13g2_nand3_1)  (1110,533)  10.372   clamp select
+   fanout53554/X   (sg13g2_buf_4)    (1076,525)  10.620
+   eco_clamp_53/Y  (sg13g2_nand2_2)  (1074,522)  10.732
+   eco_clamp_52/Y  (sg13g2_nand3_1)  (1013,454)  11.333   46 fF, slew 0.644
+   eco_clamp_51/Y  (sg13g2_nand2_2)   (893,352)  11.731   44 fF
+   update_path.updater.handover_word[14]$_DFFE_PN0P_/D  (774,246)  slack -0.713
+
+The select and the data of bit 10 meet at ``eco_clamp_53``, 580 um from
+the flop, and the mean placement spread the last two gates along that
+distance, because each was drawn towards the base flop it drives. Both are
+at the kit's largest size, and the net into the flop has a base load, so
+the repair could neither buffer it nor size its driver up. These two gates
+take 1.0 ns of the 2.0 ns from the last base gate to the flop.
+
+Fix
+~~~
+
+A first try put a buffer beside the far base load, so that the long wire
+lay on a net open to the repair. The repair left it unbuffered, since it
+buffers a net with one load only for slew or capacitance, and the clamp
+came out at -0.855 ns. The patch now leaves base loads out of the mean
+placement of the gate that drives them, so a gate stays beside its inputs,
+and a base pin more than 100 um from its new driver moves behind a
+``sg13g2_buf_8`` beside that driver (11 launch buffers in each revision)::
+
+   [INFO FLW-9195] update_path.updater.handover_word\[14\]$_DFFE_PN0P_/D behind eco_clamp_launch8
+   [INFO FLW-9196] 11 launch buffers for far base loads
+
+With that alone, setup repair strung its own buffers in series on both
+revisions (nine ``sg13g2_buf_8`` after ``eco_clamp_36`` on the way to
+``clamp_event``, eleven before ``eco_rounding_45``, at 0.1 ns each). The
+clamp read -0.320 ns and the rounding fell to -0.100 ns. Each such chain
+is now cut back to its first buffer, and the setup repair runs once more,
+sizing only. Removing whole chains was worse (clamp -0.382 ns, rounding
+-0.006 ns). The patch session after the fix::
+
+   [INFO FLW-9197] 15 buffers of the setup repair removed from chains
+   [INFO FLW-9187] func after repair: setup -0.568 ns (slow), hold -0.003 ns (fast), through new cells -0.285 and 0.118 ns, slew 1, capacitance 0, fanout 24
+   [INFO FLW-9188] 186 instances added, 0 base instances moved or resized, 0 base pins moved to new nets
+
+The clamp's worst path now runs ``eco_clamp_29`` (0.409 ns), two fanout
+buffers (0.386 ns), ``eco_clamp_53``, ``52`` and ``51`` (0.428 ns) and
+``eco_clamp_launch8``, which drives 87 fF in 0.198 ns. The select is still
+a ``sg13g2_nand3_1`` that drives the whole fanout tree of 26 output bits.
+
+.. list-table:: Patch sessions on build h20, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - clamp, eco_timing_h20
+     - clamp, this run
+     - rounding, eco_timing_h20
+     - rounding, this run
+   * - setup through new cells
+     - -0.709 ns
+     - -0.285 ns
+     - +0.072 ns
+     - +0.052 ns
+   * - hold through new cells (fast)
+     - 0.118 ns
+     - 0.118 ns
+     - not recorded
+     - 0.489 ns
+   * - setup overall
+     - -0.709 ns
+     - -0.568 ns (the base's own)
+     - not recorded
+     - -0.568 ns (the base's own)
+   * - instances added or moved
+     - 181
+     - 186
+     - 194
+     - 203
+
+The rounding reads 0.020 ns less than before on a path that the launch
+buffers do not touch (the nine gates of its carry into ``level_16[13]``),
+which is within the spread that the starting placement gives the repair.
+
+Route
+~~~~~
+
+Both patches routed clean. Pin access took about 29 minutes of each
+detailed route, on two threads and a shared machine.
+
+.. list-table:: Route stage on build h20 (two threads a revision)
+   :header-rows: 1
+
+   * - Step
+     - clamp
+     - rounding
+   * - detailed route, violations by iteration
+     - 1,218, 495, 449, 3, 0 (46 min)
+     - 532, 411, 400, 3, 0 (45 min)
+   * - antenna rounds
+     - 3 nets, 4 diodes, routed again to 0 violations, then 0 antenna nets
+     - 0 antenna nets
+   * - incremental global route
+     - ended without a congestion error
+     - ended without a congestion error
+   * - whole route stage
+     - 09:39 to 12:35
+     - 09:39 to 11:27
+
+On sign-off's extraction of the routed revisions (``--only parasitics``,
+1,113 s and 1,057 s at two jobs), a session of our own read the timing
+through the new cells, before any post-route repair:
+
+.. list-table:: Routed revisions on sign-off's SPEF, before repair
+   :header-rows: 1
+
+   * - Figure
+     - clamp
+     - rounding
+   * - func setup, slow, through new cells
+     - -0.253 ns (``handover_word[9]``)
+     - -0.177 ns (``level_fine[15]``)
+   * - func setup, slow, overall (the base's own)
+     - -0.454 ns
+     - -0.458 ns
+   * - hold, fast, through new cells
+     - 0.176 ns (``clear_toggle[2]`` scan data)
+     - 0.492 ns
+   * - hold, fast, overall (the base's own)
+     - -0.029 ns
+     - -0.030 ns
+   * - shift setup and hold through new cells
+     - 2.083 ns (``clamp_event`` recovery) and 0.176 ns
+     - 31.490 ns and 0.492 ns
+
+For the clamp this is the first figure on sign-off's parasitics since the
+route_6 trial, which read -2.441 ns before the stage had any repair. The
+rounding's miss is the carry of the half LSB into bit 15, four new gates
+(a ``sg13g2_nand4_1`` and a ``sg13g2_xnor2_1`` among them) behind a base
+path that arrives at 10.10 ns.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+Round 1 of the new repair stage then ran on both revisions with
+``PEC_POSTROUTE_REVISION=1``. The session figures are the flow's own, on
+the SPEF with the changed nets estimated::
+
+   [INFO FLW-9141] func before slow: setup -0.454 ns, hold 0.127 ns
+   [INFO FLW-9141] func after slow: setup -0.466 ns, hold 0.263 ns
+   [INFO FLW-9142] func after: setup TNS -70.272 ns, slew 0, capacitance 0, fanout 3
+   [INFO FLW-9143] func: 1455 instances added or changed
+
+.. list-table:: Round 1 sessions (flow's figures, slow setup and fast hold)
+   :header-rows: 1
+
+   * - Session
+     - clamp
+     - rounding
+   * - func, before
+     - -0.454 ns, TNS -75.58 ns, hold -0.029 ns
+     - -0.458 ns, TNS -75.30 ns, hold -0.030 ns
+   * - func, after
+     - -0.466 ns, TNS -70.27 ns, hold 0.100 ns, 1,455 instances
+     - -0.466 ns, TNS -70.31 ns, hold 0.100 ns, 1,367 instances
+   * - shift
+     - 4 instances, hold 0.100 ns
+     - 6 instances, hold 0.100 ns
+   * - func again, before and after
+     - -0.367 -> -0.463 ns, 212 instances
+     - -0.372 -> -0.465 ns, 58 instances
+
+The repair works on the whole block, and on a final base (``BASE_STAGE=
+final``) nearly all of it goes to the base's own misses. Their worst runs
+from the shot buffer's read register ``sb1.rdata[60]`` to the
+interpolator's ``issue_index[4]`` (661 endpoints inside the 0.1 ns margin
+before, 248 after), and the base's post-route stage closes such paths with
+the read clock moves that a revision leaves out. Counted against the base by
+``flow/eco_count.tcl`` on ``round1_edit.odb``, round 1 alone takes both
+revisions far past the bound::
+
+   [INFO FLW-9198] 709 cells added, 58 removed, 230 moved, 215 resized
+   [ERROR FLW-9199] 939 cells added or moved, more than 300
+
+The rounding counted 724 added, 160 moved and 116 resized (884). Of the
+added cells, 186 and 203 are the patches' own. The second functional
+session read the same database 0.09 ns worse after its own repair than
+before it, on both revisions, which the base's round on p14 did not show
+(0.003 ns before and after). That was not read further.
+
+``flow/eco_count.tcl`` was seen to fail on a bad input (``placed.odb``
+against ``final.odb`` of h20, 61,424 cells added or moved), and on the
+routed clamp of the route_6-era trial it gave the patch's own list exactly
+(170 added, 58 removed, the same 62 names for ``[frozen]``).
+
+Not run
+~~~~~~~
+
+The clamp's route session was stopped as it started, and the rounding's
+during its first antenna round (11 nets, 12 diodes, after the detailed
+route of 3,116 changed nets went 4,926, 903, 773, 0 violations in 53
+minutes), since neither could reach its GDS and the second round before
+the end of this session. So neither revision has a repaired final
+database, the count at the end of the stage, a new ``[frozen]`` list or
+sign-off. Equivalence, the scan shift, DRC and LVS were not run on these
+databases. The next step is the revision on the post-route base
+(``BASE_STAGE=postroute``), where the repair would see only what the patch
+brings.

@@ -57,3 +57,5 @@ schedule_five_files,36aa85a,RTL (schedule check),not read,not read,not read,not 
 bench_bounds,757308c,RTL (bench),not read,not read,not read,not read,not read,not read,"signoff --only lock,design,bench -j 3 with the bench's tile and build bounds recounted (no-stall P(2N + 543) + 11, worst P(6N + 535) + 11, builds N + 8 to N + 9 in writing order, at most 2N + 4): 15 of 15 items pass in 149 s; bad case with the writing-order build held to N + 8 fails on build_same_cell.hex (521 cycles)"
 ci_par,6645d2a+patch,CI trial,not read,not read,not read,not read,not read,not read,"make ci with its parts side by side (make -j 2, 4 threads in all) on a clean clone, empty HOME: exit 0 in 6,623 s; bench 446 s, coverage 459 s, mutants 1,349 s (-j 2), synthesis 4.4 min, floorplan 5.2 min, place 80.8 min (global placement 18.3, repair step 55.4 of which flow/place_repair.tcl 40.8, legalization 6.8), early 5.8 min, schedule-listed 7.9 min; on build p14's globally placed database the early run and scan shift pass and the floorplan check fails (5 cells in SRAM pin keep-outs); patch not landed"
 p15r1,80dc590,sign-off (timing classes),-0.130,-0.729,-0.014,0,not read,not read,"signoff --only parasitics,slack,clocks,electrical on round 1 of build p15 (0.3 ns gap bound, launch registers earlier, 98 leaves later, 3 nets split, hold repaired to 0.1 ns), -j 3, 1,685 s: setup 20 endpoints (18 from sb_select); hold 1 pin (sb1.rdata[41] to queue_word[2][41]); capacitance 0; clock slew 166.1 ps at typical on column_fy[13] CLK; own checks: reserve 1.055/1.119 ns pass, clock check fails on the means (0.269 ns), SRAM gaps pass (SB0 0.329, SB1 0.467)"
+eco_repair_h20_clamp,80dc590+eco,ECO route and post-route round 1 sessions (stopped),-0.454,-75.58,-0.029,0,0,not read,"make eco-clamp BUILD=build/h20 BASE_STAGE=final, 2 threads: launch buffers for far base loads (11), repair buffer chains cut back (15 removed); patch session through new cells -0.709 -> -0.285 ns on placement parasitics, 186 instances; route 0 violations, 3 antenna nets, 4 diodes, then 0; on sign-off's SPEF before repair through new cells setup -0.253 ns (handover_word[9]), hold 0.176 ns, figures in the row are the base's own; round 1 sessions -0.454 -> -0.466 ns, 1,455 + 4 + 212 instances, eco_count 939 added or moved (FLW-9199); route session not run"
+eco_repair_h20_rounding,80dc590+eco,ECO route and post-route round 1 (stopped in antenna round),-0.458,-75.30,-0.030,0,0,not read,"make eco-rounding BUILD=build/h20 BASE_STAGE=final, 2 threads: patch session through new cells +0.052 ns (was +0.072), 203 instances, 11 launch buffers, 10 chained repair buffers removed; route 0 violations, 0 antenna nets; on sign-off's SPEF before repair through new cells setup -0.177 ns (level_fine[15]), hold 0.492 ns, row figures the base's own; round 1 sessions -0.458 -> -0.466 ns, 1,367 + 6 + 58 instances, eco_count 884 added or moved; route session 3,116 nets, 4,926 -> 0 violations in 53 min, 11 antenna nets; stopped before GDS"
