@@ -96,13 +96,14 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - The kit's extra DRC rules ran from the start of the session on round 2 of build p12 (run p12_extra_drc): four of
   the six decks have no marker; the 179-rule and 2-rule decks had not finished after about 5.8 hours, when the
   session landed (5.0 hours on route_8's final database before).
-- The late changes are not yet revisions of a routed base. The clamp's cones had grown to 639 instances on route_8's
-  final database because the two syntheses kept merged flops under other names; `scripts/eco_cones.py` now pairs
-  them by function (`make eco-cones`), and the clamp takes 170 instances, the rounding 203, both routed with no
-  violation (run eco_cones_h20). The clamp still misses setup through its new cells (-0.709 ns in the patch session
-  after the placement change of run eco_timing_h20, -0.584 ns before), from its compare and select placed far from
-  the output flops. The shift mode is now timed in the patch stage. The ECO stage has no post-route repair against
-  sign-off's parasitics yet, and neither revision has been signed off.
+- The late changes are not yet revisions of a routed base. The ECO stage now runs the post-route rounds on each
+  revision (without the reserve and the clock moves) and fails above 300 added or moved cells (`flow/eco_count.tcl`).
+  The clamp patch keeps new gates beside their inputs and drives far base loads through buffers, so its setup
+  through new cells reads -0.285 ns in the patch session (-0.709 ns before) and -0.253 ns on sign-off's SPEF of the
+  routed revision; the rounding reads +0.052 ns and -0.177 ns. On route_8's final database the repair rounds took
+  884 and 939 cells, mostly for the base's own misses, and were stopped (run eco_repair_h20). The repair still has
+  to be held to the cones of the new cells, or the revisions started from a post-route base. Neither revision has
+  been signed off.
 - The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
