@@ -51,12 +51,12 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p15r1 (round 1 at commit 80dc590, sign-off's SPEF): 1.055 ns interpolator, 1.119 ns updater, pass (p13r1 1.083 and 1.116 ns, p12r1 1.188 and 1.116 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/postroute_read_advance.rst |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p13r1 and p12r1 (11,679 registers, 9 chains) | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p15r1: insertion 3.595 ns, spread 0.808 ns, every SRAM within 0.467 ns (SB1) of its read registers; the clocks' means 0.269 ns apart (fail). p13r1: SB0 0.530 ns (fail), means 0.252 ns apart (fail). Sign-off's clock slew: 166.1 ps against 150 at the typical corner on one moved launch register (p15r1, fail) | `scripts/clock_check.tcl`, pending |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p15 (both rounds at commit 80dc590, sign-off's SPEF): 1.106 ns interpolator, 1.121 ns updater, pass (p15r1 1.055 and 1.119 ns, p13r1 1.083 and 1.116 ns, p12r1 1.188 and 1.116 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/postroute_read_advance.rst |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p15, p13r1 and p12r1 (11,679 registers, 9 chains) | `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p15: insertion 3.691 ns, spread 0.884 ns, every SRAM within 0.448 ns (SB1) of its read registers; the clocks' means 0.272 ns apart (fail; 0.269 after round 1). p13r1: SB0 0.530 ns (fail), means 0.252 ns apart (fail). Sign-off's clock slew: 165.8 ps against 150 at the typical corner on one moved launch register (p15 and p15r1, open) | `scripts/clock_check.tcl`, pending |
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | p15r1 (round 1 at commit 80dc590 with skew, split and a 0.1 ns hold margin; timing classes only): setup -0.130 ns on 20 endpoints (slow, func, TNS -0.729 ns), 18 from `sb_select`; hold -0.014 ns on one pin at the fast corner in both modes (sb1.rdata[41] to queue_word[2][41]); no capacitance or slew pin. p13r1: setup -0.199 ns on 158 (TNS -9.38 ns), hold -0.028 ns on 1, 1 capacitance pin. p12r1: setup -0.439 ns on 242 (TNS -71.33 ns) | runs p15r1, p13r1, p12r1, pending |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | p15 (both rounds of the stage at commit 80dc590 with skew, split and a 0.1 ns hold margin, full run): setup -0.105 ns on 7 endpoints (slow, func, TNS -0.353 ns), all from `sb_select`; hold -0.0008 ns on one pin at the fast corner in both modes (sb1.rdata[41] to queue_word[2][41]); no capacitance or slew pin. p15r1 (round 1): -0.130 ns on 20, hold -0.014 ns. p13r1: setup -0.199 ns on 158 (TNS -9.38 ns), hold -0.028 ns on 1, 1 capacitance pin. p12r1: setup -0.439 ns on 242 (TNS -71.33 ns) | runs p15, p15r1, p13r1, p12r1, pending |
 | DRC (sign-off) | no marker | p13r1 and p12r1, the kit's main rules: none; extra rules on round 2 of build p12 (run p12_extra_drc, from the session's start, -j 3): four of six decks none, the 179-rule and 2-rule decks not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p13r1, p12_extra_drc |
 | Sign-off | SIGNOFF PASS | p13r1 (route_8 after round 1 of the post-route stage with the read clock gates moved, full run, -j 4, 92 min): SIGNOFF OPEN, 27 checks pass; slack and electrical open, both on the pending list; IR drop 0.16% on VDD. p12r1 before: SIGNOFF FAIL on a stale pending row, 26 pass | runs p13r1 and p12r1, runs/signoff.csv |
 
@@ -79,20 +79,20 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 
 - The design is not signed off. Run route_8 routed the frozen RTL to GDS with zero overflow and no router violation
   (runs/route_frozen.rst). The post-route stage moves the shot buffers' read clock gates up their branch, clocks
-  launch registers earlier and leaves later, and splits long routed nets (runs/postroute_read_advance.rst). Round 1
-  of the stage at commit 80dc590 (build p15, sign-off of the timing classes in run p15r1) reads setup -0.130 ns on
-  20 endpoints (TNS -0.729 ns), hold -0.014 ns on one pin, no capacitance pin, and one clock pin at 166.1 ps of slew
-  after its move (-0.199 ns on 158 endpoints with 1 capacitance pin in p13r1). Commit 06d66e6 keeps the clock moves
-  to round 1 and bounds a moved register's clock slew; no build of it exists yet. Round 2 of p15 was still running
-  when this session landed, so no database is yet called the base.
+  launch registers earlier and leaves later, and splits long routed nets (runs/postroute_read_advance.rst). Both
+  rounds of the stage at commit 80dc590 (build p15, full sign-off run p15) read setup -0.105 ns on 7 endpoints
+  (TNS -0.353 ns), hold -0.0008 ns on one pin, no capacitance pin, and one clock pin at 165.8 ps of slew after its
+  move (-0.199 ns on 158 endpoints with 1 capacitance pin in p13r1). IR drop is 0.16% on VDD and 0.11% on VSS, and
+  the scan shift, floorplan and reserve checks pass on p15. Commit 06d66e6 keeps the clock moves to round 1 and
+  bounds a moved register's clock slew; no build of it exists yet, so no database is yet called the base.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on 6,484 of
   13,968 shots of the build run (up to 23 cycles), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
   2,305 miss (the five build files alone: 4,179 of 11,652, up to 22, measured again in this session). `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- The clock check fails on p15r1 on one item: the clocks' means are 0.269 ns apart (at most 0.25; 0.252 on p13r1),
-  since the later leaves and moved gates raise core_clk's mean while cfg_clk's stays. Every SRAM is now within
-  0.5 ns of its read registers (SB0 read 0.530 ns on p13r1 before the 0.3 ns bound).
+- The clock check fails on p15 on one item: the clocks' means are 0.272 ns apart (at most 0.25; 0.269 after round 1,
+  0.252 on p13r1), since the later leaves and moved gates raise core_clk's mean while cfg_clk's stays. Every SRAM is
+  now within 0.5 ns of its read registers (SB0 read 0.530 ns on p13r1 before the 0.3 ns bound).
 - The kit's extra DRC rules ran from the start of the session on round 2 of build p12 (run p12_extra_drc): four of
   the six decks have no marker; the 179-rule and 2-rule decks had not finished after about 5.8 hours, when the
   session landed (5.0 hours on route_8's final database before).
