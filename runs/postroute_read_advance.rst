@@ -244,3 +244,55 @@ and its first session read -0.130 -> -0.157 ns after repair. It was
 running when this session landed. The means of the two clocks are not yet
 addressed. Not run on p15r1: DRC, LVS, antenna, IR drop, equivalence and
 the scan shift; the whole sign-off waits for a build with these fixes.
+
+Both rounds of build p15 (run p15)
+----------------------------------
+
+Round 2 ended at 13:32 with the stage's stamp. Its sessions, on round 1's
+SPEF and estimates, read -0.130 -> -0.157 -> -0.134 ns (TNS -0.752 ns)
+after moving SB1's gate one more buffer, five launch registers and three
+leaves, and its route left no violation. The full sign-off of the result
+(``--record``, -j 12, started 13:32)::
+
+   OPEN  slack        36 of 39 items passed, 1225 s
+         fail setup/func/slow_1p08V_125C: -0.10502 ns (at least 0), sb_select$_DFF_PN0_/Q to update_path.interpolator.window_tag[25]$_DFFE_PN0P_/D; 7 of 24033 endpoints miss, by 0.3526 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.00084 ns (at least 0), sb1.rdata[41]$_DFF_P_/Q to update_path.interpolator.queue_word[2][41]$_DFFE_PP_/D; 1 of 24027 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 1637 s
+         fail slew/func/typ_1p20V_25C: 165.77 ps (at most 150), update_path.interpolator.column_fy[13]$_DFF_P_/CLK; 1 of 11679 pins over
+   PASS  electrical   19 of 19 items passed, 1211 s
+   PASS  ir           2 of 2 items passed, 1882 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p15r1 (round 1)
+     - p15 (rounds 1 and 2)
+   * - setup, func slow
+     - -0.130 ns, 20 endpoints, TNS -0.729 ns
+     - -0.105 ns, 7 endpoints, TNS -0.353 ns
+   * - hold, fast, both modes
+     - -0.014 ns on 1
+     - -0.0008 ns on 1
+   * - clock slew at typical
+     - 166.1 ps on 1 pin
+     - 165.8 ps on 1 pin
+   * - mean arrivals apart (own check)
+     - 0.269 ns
+     - 0.272 ns
+   * - SRAM gap SB0 / SB1 (own check)
+     - 0.329 / 0.467 ns
+     - 0.318 / 0.448 ns
+   * - reserve, interpolator / updater
+     - 1.055 / 1.119 ns
+     - 1.106 / 1.121 ns
+
+IR drop is 0.16% on VDD (1.88 mV) and 0.11% on VSS. The scan shift passes
+through all nine chains and the floorplan check passes. Every other class
+that had finished by 14:09 passed (lock, design, size, structure, bench,
+placement, coverage, crossings, antenna, equiv, mutants, gatesim, power,
+parasitics, corners, grid, rtl, exceptions, constrained, sdc, macros).
+Round 2 closed 13 of the 20 endpoints and nearly all of the hold miss,
+though its own clock moves were again timed on estimates. The next build
+keeps clock moves to round 1 and bounds the clock slew of a moved launch
+register (commit 06d66e6).
