@@ -288,10 +288,10 @@ leaves, and its route left no violation. The full sign-off of the result
      - 1.106 / 1.121 ns
 
 IR drop is 0.16% on VDD (1.88 mV) and 0.11% on VSS. The scan shift passes
-through all nine chains and the floorplan check passes. Every other class
-that had finished by 14:09 passed (lock, design, size, structure, bench,
-placement, coverage, crossings, antenna, equiv, mutants, gatesim, power,
-parasitics, corners, grid, rtl, exceptions, constrained, sdc, macros).
+through all nine chains and the floorplan check passes. The run ended in
+2,821 s with ``SIGNOFF OPEN pec (not signed off): 27 passed; open: slack,
+clocks``. Routing (6 of 6), LVS (12 of 12) and DRC of the kit's main rules
+(3 of 3) pass, as does every other class.
 Round 2 closed 13 of the 20 endpoints and nearly all of the hold miss,
 though its own clock moves were again timed on estimates. The next build
 keeps clock moves to round 1 and bounds the clock slew of a moved launch

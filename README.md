@@ -57,8 +57,8 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | p15 (both rounds of the stage at commit 80dc590 with skew, split and a 0.1 ns hold margin, full run): setup -0.105 ns on 7 endpoints (slow, func, TNS -0.353 ns), all from `sb_select`; hold -0.0008 ns on one pin at the fast corner in both modes (sb1.rdata[41] to queue_word[2][41]); no capacitance or slew pin. p15r1 (round 1): -0.130 ns on 20, hold -0.014 ns. p13r1: setup -0.199 ns on 158 (TNS -9.38 ns), hold -0.028 ns on 1, 1 capacitance pin. p12r1: setup -0.439 ns on 242 (TNS -71.33 ns) | runs p15, p15r1, p13r1, p12r1, pending |
-| DRC (sign-off) | no marker | p13r1 and p12r1, the kit's main rules: none; extra rules on round 2 of build p12 (run p12_extra_drc, from the session's start, -j 3): four of six decks none, the 179-rule and 2-rule decks not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p13r1, p12_extra_drc |
-| Sign-off | SIGNOFF PASS | p13r1 (route_8 after round 1 of the post-route stage with the read clock gates moved, full run, -j 4, 92 min): SIGNOFF OPEN, 27 checks pass; slack and electrical open, both on the pending list; IR drop 0.16% on VDD. p12r1 before: SIGNOFF FAIL on a stale pending row, 26 pass | runs p13r1 and p12r1, runs/signoff.csv |
+| DRC (sign-off) | no marker | p15, p13r1 and p12r1, the kit's main rules: none; extra rules on round 2 of build p12 (run p12_extra_drc, from the session's start, -j 3): four of six decks none, the 179-rule and 2-rule decks not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p15, p13r1, p12_extra_drc |
+| Sign-off | SIGNOFF PASS | p15 (route_8 after both rounds of the post-route stage at commit 80dc590, full run, -j 12, 47 min): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, antenna, equiv, IR 0.16% on VDD, electrical among them); slack and clocks open, both on the pending list. p13r1 before: SIGNOFF OPEN, 27 pass, slack and electrical open | runs p15 and p13r1, runs/signoff.csv |
 
 ## Closed and open
 
@@ -80,7 +80,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - The design is not signed off. Run route_8 routed the frozen RTL to GDS with zero overflow and no router violation
   (runs/route_frozen.rst). The post-route stage moves the shot buffers' read clock gates up their branch, clocks
   launch registers earlier and leaves later, and splits long routed nets (runs/postroute_read_advance.rst). Both
-  rounds of the stage at commit 80dc590 (build p15, full sign-off run p15) read setup -0.105 ns on 7 endpoints
+  rounds of the stage at commit 80dc590 (build p15, full sign-off run p15, SIGNOFF OPEN with 27 checks passing) read setup -0.105 ns on 7 endpoints
   (TNS -0.353 ns), hold -0.0008 ns on one pin, no capacitance pin, and one clock pin at 165.8 ps of slew after its
   move (-0.199 ns on 158 endpoints with 1 capacitance pin in p13r1). IR drop is 0.16% on VDD and 0.11% on VSS, and
   the scan shift, floorplan and reserve checks pass on p15. Commit 06d66e6 keeps the clock moves to round 1 and
