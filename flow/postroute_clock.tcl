@@ -215,3 +215,57 @@ proc advance_read_clocks {} {
   }
   return [lsort -unique $changed]
 }
+
+# The two trees' mean arrivals, on sign-off's extraction. Data crosses
+# between core_clk and cfg_clk on every second core edge, and the clock
+# check holds the two means within 0.25 ns. flow/clock.tcl brings them
+# within half a buffer delay in the flow's view after the tree (3.265 and
+# 3.297 ns, run closure_rebuild), but on sign-off's SPEF of build p15
+# cfg_clk's mean came 0.272 ns before core_clk's (clock check, run p15;
+# 0.269 ns after round 1). The earlier tree therefore gets buffers at its
+# root here, as in flow/clock.tcl, until the means at the slow corner are
+# within clock_mean_target ns or within half a buffer step. The new buffers
+# sit in front of the whole tree, so no path inside one clock changes.
+set clock_mean_target 0.05
+set clock_mean_buffers 6
+set clock_mean_master sg13g2_buf_2
+
+# Returns the names of the nets that it changed or added.
+proc balance_clock_means {} {
+  set changed {}
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_mean_master]
+  set step 0.0
+  set last_skew 0.0
+  for {set added 0} {$added <= $::clock_mean_buffers} {incr added} {
+    set core_mean [mean_clock_arrival core_clk slow]
+    set cfg_mean [mean_clock_arrival cfg_clk slow]
+    set skew [expr {$core_mean - $cfg_mean}]
+    if {$added} {
+      set step [expr {abs($skew - $last_skew)}]
+    }
+    utl::info FLW 9169 [format "mean clock arrival at slow, core_clk %.3f ns, cfg_clk %.3f ns, %d root buffers added" \
+      $core_mean $cfg_mean $added]
+    if {abs($skew) <= $::clock_mean_target || $added == $::clock_mean_buffers} break
+    if {$added && ($skew * $last_skew < 0 || abs($skew) < $step / 2)} break
+    set early [expr {$skew > 0 ? "cfg_clk" : "core_clk"}]
+    set net [[$block findBTerm $early] getNet]
+    set loads [$net getITerms]
+    set label ${early}_postroute_delay_$added
+    set buffer [odb::dbInst_create $block $master $label]
+    set output [odb::dbNet_create $block ${label}_net]
+    $output setSigType CLOCK
+    foreach term $loads {
+      $term disconnect
+      $term connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_nets [list $net $output]
+    lappend changed [$net getName] [$output getName]
+    set last_skew $skew
+  }
+  return [lsort -unique $changed]
+}

@@ -148,6 +148,7 @@ global_route -start_incremental
 set clock_nets {}
 if {$mode eq "func" && $clock_moves} {
   source [file dirname [info script]]/postroute_clock.tcl
+  lappend clock_nets {*}[balance_clock_means]
   lappend clock_nets {*}[balance_read_clocks]
   lappend clock_nets {*}[advance_read_clocks]
 
