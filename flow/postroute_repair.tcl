@@ -175,6 +175,12 @@ if {[llength $split_nets]} {
   load_parasitics [concat $changed_nets $clock_nets]
 }
 
+# A revision can bound the repair to its own cells, in a file of the ECO
+# stage's (PEC_REVISION_REPAIR_TCL).
+if {$revision && [env_var_exists_and_non_empty PEC_REVISION_REPAIR_TCL]} {
+  source $::env(PEC_REVISION_REPAIR_TCL)
+}
+
 # repair, each class only where it is open
 # The two smallest buffers stay out, because on the long routed nets of this
 # block they drove up to 200 fF in run eco_1. Without them the resizer takes
