@@ -223,10 +223,14 @@ proc advance_read_clocks {} {
 # 3.297 ns, run closure_rebuild), but on sign-off's SPEF of build p15
 # cfg_clk's mean came 0.272 ns before core_clk's (clock check, run p15;
 # 0.269 ns after round 1). The earlier tree therefore gets buffers at its
-# root here, as in flow/clock.tcl, until the means at the slow corner are
-# within clock_mean_target ns or within half a buffer step. The new buffers
-# sit in front of the whole tree, so no path inside one clock changes.
-set clock_mean_target 0.05
+# root here, as in flow/clock.tcl, while the means at the slow corner are
+# more than half a buffer step apart. One sg13g2_buf_2 at cfg_clk's root
+# moved its mean by 0.175 ns on route_8's final database (build p16). A
+# later session of the round sees the buffers of the earlier ones, and a
+# gap under half a step is left, since one more buffer would only turn it
+# round. The new buffers sit in front of the whole tree, so no path inside
+# one clock changes.
+set clock_mean_step 0.17
 set clock_mean_buffers 6
 set clock_mean_master sg13g2_buf_2
 
@@ -235,7 +239,7 @@ proc balance_clock_means {} {
   set changed {}
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_mean_master]
-  set step 0.0
+  set step $::clock_mean_step
   set last_skew 0.0
   for {set added 0} {$added <= $::clock_mean_buffers} {incr added} {
     set core_mean [mean_clock_arrival core_clk slow]
@@ -246,12 +250,16 @@ proc balance_clock_means {} {
     }
     utl::info FLW 9169 [format "mean clock arrival at slow, core_clk %.3f ns, cfg_clk %.3f ns, %d root buffers added" \
       $core_mean $cfg_mean $added]
-    if {abs($skew) <= $::clock_mean_target || $added == $::clock_mean_buffers} break
-    if {$added && ($skew * $last_skew < 0 || abs($skew) < $step / 2)} break
+    if {abs($skew) < $step / 2 || $added == $::clock_mean_buffers} break
+    if {$added && $skew * $last_skew < 0} break
     set early [expr {$skew > 0 ? "cfg_clk" : "core_clk"}]
     set net [[$block findBTerm $early] getNet]
     set loads [$net getITerms]
-    set label ${early}_postroute_delay_$added
+    set index 0
+    while {[$block findInst ${early}_postroute_delay_$index] ne "NULL"} {
+      incr index
+    }
+    set label ${early}_postroute_delay_$index
     set buffer [odb::dbInst_create $block $master $label]
     set output [odb::dbNet_create $block ${label}_net]
     $output setSigType CLOCK
