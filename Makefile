@@ -14,7 +14,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 PEC_RTL ?= $(RTL)
 export PEC_RTL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/orfs
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/orfs $(ORFS_JOBS)
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/base
 VARIANT_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec
 LOGS = $(BUILD)/logs
@@ -31,6 +31,7 @@ DESIGN_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.
 SYNTH_KEY := $(call key,design,floorplan,$(DESIGN_SOURCES),$(PEC_RTL))
 FLOORPLAN_KEY := $(call key,floorplan,placement,$(SYNTH_KEY),flow/pec_func.sdc flow/sdc_check.tcl flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl flow/rc.tcl)
 PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl flow/place_repair.tcl)
+CI_PLACE_KEY := $(call key,placement,clock tree,$(FLOORPLAN_KEY),flow/place.tcl)
 CTS_KEY := $(call key,clock tree,routing,$(PLACE_KEY),flow/macro_clocks.tcl flow/clock.tcl)
 ROUTE_KEY := $(call key,routing,finishing,$(CTS_KEY),flow/route.tcl flow/grt_repair.tcl flow/antenna.tcl flow/fill.tcl flow/antenna_route.tcl)
 FINISH_KEY := $(call key,finishing,end,$(ROUTE_KEY),)
@@ -39,17 +40,19 @@ POSTROUTE_KEY := $(shell { echo $(FINISH_KEY); cat flow/postroute_repair.tcl flo
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 PLACE_STAMP = $(STAMPS)/place-$(PLACE_KEY)
+CI_PLACE_STAMP = $(STAMPS)/ci_place-$(CI_PLACE_KEY)
 CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 POSTROUTE_STAMP = $(STAMPS)/postroute-$(POSTROUTE_KEY)
 POSTROUTE_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/postroute
 
-.PHONY: synth floorplan place cts route finish final postroute early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift xcheck schedule schedule-listed reserve-check bench tests ci signoff clean eco-rtl eco-bench eco-delay eco-cones
+.PHONY: synth floorplan place ci-place cts route finish final postroute early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift scan-shift-chains scan-shift-bad xcheck schedule schedule-listed reserve-check bench tests ci ci-parts signoff clean eco-rtl eco-bench eco-delay eco-cones
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+ci-place: $(CI_PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)
@@ -80,6 +83,25 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(ORFS) clean_place
 	$(ORFS) do-place > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	touch $@
+
+# Placement for CI, as the flow variant ci: global placement with
+# flow/place.tcl, then legalization of its result, without the repair that
+# the place stage runs between them. The legalizer clears the cells that
+# global placement leaves in the SRAM pin keep-outs. Metrics reports are
+# skipped, since no check reads them.
+CI_RESULTS = $(VARIANT_RESULTS)/ci
+
+$(CI_PLACE_STAMP): $(FLOORPLAN_STAMP)
+	rm -f $(STAMPS)/ci_place-*
+	rm -rf $(CI_RESULTS) $(BUILD)/orfs/logs/ihp-sg13g2/pec/ci $(BUILD)/orfs/reports/ihp-sg13g2/pec/ci
+	mkdir -p $(CI_RESULTS)
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CI_RESULTS)/
+	{ $(ORFS) FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  cp $(CI_RESULTS)/3_3_place_gp.odb $(CI_RESULTS)/3_4_place_resized.odb && \
+	  $(ORFS) FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 do-3_5_place_dp; } \
+	  > $(LOGS)/ci_place.log 2>&1 || { tail -20 $(LOGS)/ci_place.log; exit 1; }
+	cp $(CI_RESULTS)/3_5_place_dp.odb $(BUILD)/ci_placed.odb
 	touch $@
 
 $(CTS_STAMP): $(PLACE_STAMP)
@@ -160,14 +182,15 @@ $(POSTROUTE_STAMP): $(FINISH_STAMP)
 	$(call postroute_round,2,postroute)
 	touch $@
 
-# constraints and taps on the placed database
-early: $(PLACE_STAMP)
-	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/placed.odb --out build/ci/early
+# constraints and taps on the CI placement
+early: $(CI_PLACE_STAMP)
+	signoff run signoff/pec.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/ci_placed.odb --out build/ci/early
 
-# floorplan and scan targets, and the check's own bad-input case
-check-floorplan: $(PLACE_STAMP)
-	PEC_ODB=$(BUILD)/placed.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl
-	! PEC_ODB=$(BUILD)/placed.odb PEC_EDIT=tests/cases/floorplan_swapped.tcl \
+# floorplan and scan targets, and the check's own bad-input case, on
+# the CI placement
+check-floorplan: $(CI_PLACE_STAMP)
+	PEC_ODB=$(BUILD)/ci_placed.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl
+	! PEC_ODB=$(BUILD)/ci_placed.odb PEC_EDIT=tests/cases/floorplan_swapped.tcl \
 	    openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -q 'port shot_in_valid is on the south edge' $(LOGS)/check_floorplan_bad.log
 	grep -q 'is MX, planned R0' $(LOGS)/check_floorplan_bad.log
@@ -185,10 +208,15 @@ images: $(PLACE_STAMP)
 routed-image: $(FINISH_STAMP)
 	convert $(BUILD)/orfs/reports/ihp-sg13g2/pec/base/final_routing.webp.png -resize 900x -colors 64 runs/pec_routed.png
 
-# scan shift through every chain at 40 ns, with its bad-input case
-scan-shift: $(PLACE_STAMP)
-	PEC_ODB=$(BUILD)/placed.odb scripts/scan_shift.sh
-	! PEC_ODB=$(BUILD)/placed.odb PEC_EDIT=tests/cases/scan_tied_si.tcl PEC_SCAN_DIR=build/ver/scan_bad \
+# scan shift through every chain at 40 ns on the CI placement, with its
+# bad-input case beside it
+scan-shift: scan-shift-chains scan-shift-bad
+
+scan-shift-chains: $(CI_PLACE_STAMP)
+	PEC_ODB=$(BUILD)/ci_placed.odb scripts/scan_shift.sh
+
+scan-shift-bad: $(CI_PLACE_STAMP)
+	! PEC_ODB=$(BUILD)/ci_placed.odb PEC_EDIT=tests/cases/scan_tied_si.tcl PEC_SCAN_DIR=build/ver/scan_bad \
 	    scripts/scan_shift.sh > $(LOGS)/scan_shift_bad.log 2>&1
 	grep -q '^ *scan_out\[3\] .*FAIL$$' $(LOGS)/scan_shift_bad.log
 	grep -q '^SCAN FAIL' $(LOGS)/scan_shift_bad.log
@@ -472,7 +500,23 @@ bench:
 tests:
 	$(PYTHON) -m pytest -q tests
 
-ci: bench tests eco-cones early check-floorplan xcheck schedule-listed scan-shift
+# CI runs its parts side by side, and make prints each part's output when
+# the part ends. The counts keep CI within the machine's 15 threads: 6 for
+# the flow, 4 for each sign-off run and 2 for each script (the OpenROAD,
+# Slang and Verilator counts that the scripts set). Counts given on the
+# command line replace these.
+CI_JOBS ?= 5
+ci: NUM_CORES = 6
+ci: SIGNOFF_JOBS = 4
+ci:
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target \
+	  NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) ci-parts
+
+ci-parts: ci-place bench schedule-listed xcheck tests eco-cones early check-floorplan scan-shift
+
+# A stage gives the flow's make several goals, which must run in order, so
+# it runs them in one job of its own under make -j.
+$(SYNTH_STAMP) $(FLOORPLAN_STAMP) $(CI_PLACE_STAMP): ORFS_JOBS = -j 1
 
 # full sign-off of the routed block, then the checks that sign-off does not make
 # the kit's extra DRC rules, which the full run leaves out as at a release

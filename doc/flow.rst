@@ -605,8 +605,19 @@ stays within 100 ps at the slow corner, since on build p15 the register
 ``column_fy[13]`` read 166.1 ps at the typical corner after two levels
 (sign-off's bar is 150 ps, run p15r1).
 
-The read clock step and both skew moves run in the first round only
-(``PEC_POSTROUTE_ROUND``). A moved clock net is timed on its estimate until
+Before those moves, each functional session of the first round puts the
+two clocks' means back together. Data crosses between core_clk and cfg_clk
+on every second core edge, and the clock check holds their mean arrivals
+within 0.25 ns. The tree step had them within 0.1 ns in the flow's view,
+but on sign-off's SPEF of build p15 cfg_clk's mean came 0.272 ns early.
+While the means at the slow corner are more than half a buffer step apart
+(0.085 ns), an ``sg13g2_buf_2`` goes in at the root of the earlier clock.
+On route_8's final database one buffer at cfg_clk's root moved its mean by
+0.175 ns and left the two 0.056 ns apart (build p16). A buffer at the
+root is in front of the whole tree, so no path inside one clock changes.
+
+The read clock step, both skew moves and the root buffers run in the first
+round only (``PEC_POSTROUTE_ROUND``). A moved clock net is timed on its estimate until
 the next extraction, and round 1 of build p15 read 0.044 ns of setup and
 0.114 ns of hold better than sign-off did after the route. The second round
 therefore repairs data paths against extracted clocks.
@@ -909,14 +920,20 @@ command. Every build goes to ``build/``.
    * - ``make signoff``
      - the flow to GDS, the full sign-off and the own checks on the final
        database
+   * - ``make ci-place``
+     - global placement and legalization without the repair,
+       ``build/pec/ci_placed.odb``
    * - ``make early``
-     - ``signoff run --early`` on the placed database
+     - ``signoff run --early`` on the CI placement
    * - ``make check-floorplan``
-     - the floorplan check, and its bad-input case, which must fail
+     - the floorplan check on the CI placement, and its bad-input case,
+       which must fail
    * - ``make ci``
-     - the bench through ``signoff`` (lock, design, bench, coverage and
-       mutants), the Python tests, then ``place``, ``early``,
-       ``check-floorplan``, ``xcheck``, ``schedule`` and ``scan-shift``
+     - side by side in five jobs: the bench through ``signoff`` (lock,
+       design, bench, coverage and mutants), the Python tests,
+       ``eco-cones``, ``xcheck``, ``schedule-listed``, and ``ci-place``
+       with ``early``, ``check-floorplan`` and ``scan-shift`` on its
+       database
    * - ``make signoff``
      - the whole flow to GDS, then ``signoff run signoff/pec.toml``
 

@@ -123,12 +123,10 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   reference one cycle off that fails) now that `tb/unit/update_ref.py` takes its cycles and coarse reads from the
   model's schedule. The model has no back-pressure, so the three runs with a stalling receiver are held only to the
   coarse reads that no prefetch can save and get no cycle check. The bench is not part of CI or sign-off.
-- CI takes about 105 minutes against its 20-minute aim, one part after another. In a trial with the parts side by
-  side at four threads (run ci_par, 110 minutes) the place stage took 81 minutes, 55 of them in its repair step
-  (`flow/place_repair.tcl` alone 41), and the bench, coverage and mutants 22. CI cannot stop at global placement as
-  the requirements state, because the floorplan check then fails on five cells in the SRAM pin keep-outs, which
-  only legalization clears. The side-by-side patch was not landed, since at four threads it gained nothing and it
-  was never run at the full width.
+- CI runs the flow through global placement and legalization, without the place stage's repair, and its parts side
+  by side (Test). Run ci_gp passed in 46 minutes on three cores. About 30 minutes are expected at the full width,
+  since synthesis, floorplan and global placement alone take 24 minutes one after another; that figure is reasoned
+  from the trial's part times, not measured, and the 20-minute aim is not met.
 
 ## Tools
 
@@ -140,9 +138,38 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
     make ci
 
-`.ci/run` installs what is missing and calls it: the bench, coverage and mutants through `signoff`, the model tests,
-the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the reset-state,
-schedule and scan shift checks, each with its bad-input case. The schedule check fails on its listed miss, so CI runs
-it through `make schedule-listed`, which fails as soon as the miss grows. `make signoff` builds the routed block and runs the
-full sign-off and the own checks on it; it runs outside CI. The sign-off alone took 60 minutes at `-j 10` in run
-signoff_4, in which the DRC check ran for 54 minutes, after about three and a half hours of flow on 8 threads (run route_6).
+`.ci/run` installs what is missing and calls it. CI runs the bench, coverage and mutants through `signoff`, the model
+tests, the ECO cone check, the reset-state and schedule checks, and the flow through global placement (`make
+ci-place`). That stage places the netlist with `flow/place.tcl` as the place stage does, then legalizes the result
+without the repair that the place stage runs in between, into `build/pec/ci_placed.odb`. `signoff run --early`, the
+floorplan check and the scan shift check judge this database. Each own check runs with its bad-input case. The schedule
+check fails on its listed miss, so CI runs it through `make schedule-listed`, which fails as soon as the miss grows.
+
+The parts run side by side in five make jobs, and each part's output is printed when it ends. Of the machine's 15
+threads the flow gets 6 (`NUM_CORES`), each sign-off run 4 (`SIGNOFF_JOBS`) and each script 2. Counts given on the
+command line replace these. Run ci_gp, a clean clone with an empty home folder, ran `.ci/run CI_JOBS=2 NUM_CORES=1
+SIGNOFF_JOBS=1` on three cores and passed in 46 minutes:
+
+| Part | Minutes |
+|---|---|
+| bench, coverage and mutants (`-j 1`) | 40.7 |
+| synthesis | 4.8 |
+| floorplan | 4.6 |
+| global placement | 14.4 |
+| legalization | 0.5 |
+| `signoff run --early` (`-j 1`) | 5.5 |
+| floorplan check with its bad-input case | 1.4 |
+| scan shift, and its bad-input case beside it | 5.1 and 5.4 |
+| schedule-listed | 7.0 |
+| reset-state check with its bad-input case | 1.1 |
+| model tests and ECO cones | 0.1 |
+
+With two jobs the floorplan waited 8 minutes after synthesis for the RTL checks. In five jobs it starts at once, so
+CI takes as long as the flow and the longest check on its database, about 30 minutes at the times above. The bench
+runs beside them (22 minutes at `-j 2` in run ci_par). Global placement took 14.4 minutes on one thread here and
+18.3 on two in run ci_par, so on a shared machine more threads for the flow gain little.
+
+`make signoff` builds the routed block and runs the full sign-off and the own checks on it, among them the floorplan
+check on the repaired `build/pec/placed.odb`. It runs outside CI. The sign-off alone took 60 minutes at `-j 10` in run
+signoff_4, in which the DRC check ran for 54 minutes, after about three and a half hours of flow on 8 threads (run
+route_6).
