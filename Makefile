@@ -416,7 +416,9 @@ signoff-eco: $(addprefix signoff-eco-,$(ECO_NAMES))
 # that corner alone loaded, from the functional constraints without
 # set_driving_cell, because write_timing_model adds an input's driving cell
 # to every arc from it. The mode SDC views are written as read, at the slow
-# corner.
+# corner, and each is read back on the written netlist, which must give the
+# database's worst slack. scripts/views_check.py then holds the views against
+# each other.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 view_session = PEC_VIEW_ODB=$(2) PEC_VIEW_CORNER=$(3) PEC_VIEW_MODE=$(4) PEC_VIEW_SDC=$(5) PEC_VIEWS="$(6)" \
@@ -427,7 +429,7 @@ view_session = PEC_VIEW_ODB=$(2) PEC_VIEW_CORNER=$(3) PEC_VIEW_MODE=$(4) PEC_VIE
 define views_of
 VIEWS_PARASITICS_KEY_$(1) = $$(shell echo $$(notdir $(4)) | sha256sum | cut -c1-16)
 VIEWS_PARASITICS_STAMP_$(1) = $$(STAMPS)/views_$(1)_parasitics-$$(VIEWS_PARASITICS_KEY_$(1))
-VIEWS_KEY_$(1) = $$(call key,corners and macro views,synthesis,$$(VIEWS_PARASITICS_KEY_$(1)),flow/views.tcl flow/pec_func.sdc flow/pec_shift.sdc scripts/lef_check.py)
+VIEWS_KEY_$(1) = $$(call key,corners and macro views,synthesis,$$(VIEWS_PARASITICS_KEY_$(1)),flow/views.tcl flow/pec_func.sdc flow/pec_shift.sdc scripts/lef_check.py scripts/views_check.py)
 VIEWS_STAMP_$(1) = $$(STAMPS)/views_$(1)-$$(VIEWS_KEY_$(1))
 VIEWS_WORK_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/views_$(1)
 
@@ -457,13 +459,21 @@ $$(VIEWS_STAMP_$(1)): $$(VIEWS_PARASITICS_STAMP_$(1))
 	  > $$(LOGS)/views_$(1)_lef.log || { tail -20 $$(LOGS)/views_$(1)_lef.log; exit 1; }
 	$$(call view_session,$(1),$(2),slow_1p08V_125C,shift,flow/pec_shift.sdc,sdc,shift) \
 	  > $$(LOGS)/views_$(1)_shift.log 2>&1 || { tail -20 $$(LOGS)/views_$(1)_shift.log; exit 1; }
+	for mode in func shift; do \
+	  $$(call view_session,$(1),$(2),slow_1p08V_125C,$$$$mode,$$(BUILD)/views/$(1)/pec_$$$$mode.sdc,readback,readback_$$$$mode) \
+	    > $$(LOGS)/views_$(1)_readback_$$$$mode.log 2>&1 || { tail -20 $$(LOGS)/views_$(1)_readback_$$$$mode.log; exit 1; }; \
+	  if grep -v STA-1062 $$(LOGS)/views_$(1)_readback_$$$$mode.log | grep -E '\[(WARNING|ERROR)'; then exit 1; fi; \
+	  diff <(grep '^worst slack' $$(LOGS)/views_$(1)_$$$$mode.log) <(grep '^worst slack' $$(LOGS)/views_$(1)_readback_$$$$mode.log); \
+	done
+	$$(PYTHON) scripts/views_check.py $$(BUILD)/views/$(1) --corners $$(VIEW_CORNERS) --modes func shift \
+	  > $$(LOGS)/views_$(1)_check.log || { tail -20 $$(LOGS)/views_$(1)_check.log; exit 1; }
 	ls -l $$(BUILD)/views/$(1)
 	touch $$@
 endef
 $(eval $(call views_of,base,$(BUILD)/postroute.odb,$(BUILD)/postroute.gds,$(POSTROUTE_STAMP),signoff/pec.toml,-D stage=postroute))
 $(foreach name,$(ECO_NAMES),$(eval $(call views_of,$(name),$(BUILD)/pec_$(name).odb,$(BUILD)/pec_$(name).gds,$(ECO_STAMP_$(name)),signoff/pec_$(name).toml,-D base=$(BASE_STAGE))))
 
-.PHONY: views $(addprefix views-,$(ECO_NAMES)) lef-check
+.PHONY: views $(addprefix views-,$(ECO_NAMES)) lef-check views-check
 views: $(VIEWS_STAMP_base)
 $(foreach name,$(ECO_NAMES),$(eval views-$(name): $(VIEWS_STAMP_$(name))))
 
@@ -479,6 +489,29 @@ lef-check:
 	grep -q '^VDD: supply pin shape TopMetal2 31.68 ' $(LEF_CHECK_DIR)/strap_cover.log
 	grep -q '^LEF FAIL$$' $(LEF_CHECK_DIR)/strap_cover.log
 	tail -1 $(LEF_CHECK_DIR)/strap_cover.log
+
+# views check
+# Two bad cases, which the check must fail on their delays: the fast model
+# copied over the slow one, and a fast model that carries the slow corner's
+# cell, as one written with several corners loaded would.
+VIEWS_CHECK_DIR = $(BUILD)/views_check
+views_check = $(PYTHON) scripts/views_check.py $(1) --corners $(VIEW_CORNERS) --modes func shift
+views-check:
+	@rm -rf $(VIEWS_CHECK_DIR)
+	@mkdir -p $(VIEWS_CHECK_DIR)/fast_copy $(VIEWS_CHECK_DIR)/slow_cell
+	$(call views_check,$(BUILD)/views/base)
+	ln -s $(abspath $(BUILD)/views/base)/* $(VIEWS_CHECK_DIR)/fast_copy/
+	ln -s $(abspath $(BUILD)/views/base)/* $(VIEWS_CHECK_DIR)/slow_cell/
+	rm $(VIEWS_CHECK_DIR)/fast_copy/pec_slow_1p08V_125C.lib $(VIEWS_CHECK_DIR)/slow_cell/pec_fast_1p32V_m40C.lib
+	cp $(BUILD)/views/base/pec_fast_1p32V_m40C.lib $(VIEWS_CHECK_DIR)/fast_copy/pec_slow_1p08V_125C.lib
+	{ sed '/^  cell (/,$$d' $(BUILD)/views/base/pec_fast_1p32V_m40C.lib; \
+	  sed -n '/^  cell (/,$$p' $(BUILD)/views/base/pec_slow_1p08V_125C.lib; } > $(VIEWS_CHECK_DIR)/slow_cell/pec_fast_1p32V_m40C.lib
+	! $(call views_check,$(VIEWS_CHECK_DIR)/fast_copy) > $(VIEWS_CHECK_DIR)/fast_copy.log
+	grep -q ' at typ_1p20V_25C, not below .* at slow_1p08V_125C$$' $(VIEWS_CHECK_DIR)/fast_copy.log
+	! $(call views_check,$(VIEWS_CHECK_DIR)/slow_cell) > $(VIEWS_CHECK_DIR)/slow_cell.log
+	grep -q ' at fast_1p32V_m40C, not below .* at typ_1p20V_25C$$' $(VIEWS_CHECK_DIR)/slow_cell.log
+	grep -c 'not below' $(VIEWS_CHECK_DIR)/fast_copy.log $(VIEWS_CHECK_DIR)/slow_cell.log
+	tail -qn 1 $(VIEWS_CHECK_DIR)/fast_copy.log $(VIEWS_CHECK_DIR)/slow_cell.log
 
 # The update path still misses its bound on some shots, so make schedule
 # fails (README, Closed and open). CI holds that miss to its listed figures

@@ -472,10 +472,11 @@ Views
 ``build/pec/views/base/``, from the post-route database that sign-off
 judges. ``make views-rounding`` and ``make views-clamp`` write those of the
 two revisions to ``views/rounding/`` and ``views/clamp/`` in the same build
-folder. The views are built and never committed. Each target first has
-sign-off extract its database at every corner, which takes about a quarter
-of an hour, and the views then take about ten minutes. So far they have
-been made only as a trial, on route_6's post-route database.
+folder. The views are built and never committed.
+
+The figures in this section come from build h61, a copy of build p15's
+post-route database (commit 80dc590), which stands in for the base until
+one is declared. The views of the two revisions were not made on it.
 
 .. list-table::
    :header-rows: 1
@@ -483,60 +484,230 @@ been made only as a trial, on route_6's post-route database.
    * - File
      - Contents
      - Corner or mode
+     - Size in build h61
    * - ``pec.gds``
      - layout, a copy of the routed GDS
      - all
+     - 181 MB
    * - ``pec.lef``
      - abstract with every pin, Metal1 to TopMetal1 obstructed over the
        block except at the signal pins
      - all
+     - 54 KB
    * - ``pec.v``
      - netlist, with antenna diodes but without fillers
      - all
+     - 16 MB
    * - ``pec_slow_1p08V_125C.lib``
      - timing model
      - slow, 1.08 V, 125 C
+     - 180 KB
    * - ``pec_typ_1p20V_25C.lib``
      - timing model
      - typical, 1.20 V, 25 C
+     - 180 KB
    * - ``pec_fast_1p32V_m40C.lib``
      - timing model
      - fast, 1.32 V, -40 C (SRAM models at -55 C, as the kit ships them)
+     - 180 KB
    * - ``pec_slow_1p08V_125C.spef``
      - sign-off's extraction
      - slow, maximum RC
+     - 145 MB
    * - ``pec_typ_1p20V_25C.spef``
      - sign-off's extraction
      - typical RC
+     - 145 MB
    * - ``pec_fast_1p32V_m40C.spef``
      - sign-off's extraction
      - fast, minimum RC
+     - 145 MB
    * - ``pec_func.sdc``
      - constraints
      - ``func``
+     - 116 KB
    * - ``pec_shift.sdc``
      - constraints
      - ``shift``
+     - 117 KB
+
+Sign-off first extracts the database at every corner, which took 930 s on
+build h61 at two jobs. The views are then written and read back in seven
+OpenROAD sessions at two threads, which took 13 minutes in all.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a tool session of its own, with only its
 corner's libraries and SPEF loaded, because with several corners in one
 session the fast model takes the slow corner's clock-to-output delays. The
 models describe the functional mode. The model writer sets port delays,
-loads and derates aside, so every arc holds only the block's own delay from
-pin to register or from register to pin, including the clock tree inside
-the block. It would also add the driving cell of the block's constraints
-to every arc, so the models are written without it and the chip counts its
-own driver once.
+loads and derates aside, and clock uncertainty is not in the arcs either,
+so every arc holds only the block's own delay from pin to register or from
+register to pin, including the clock tree inside the block. The chip
+applies its own derates and uncertainty. We checked this on
+``shot_in_data[0]``, whose setup value in the slow model (-0.721 ns, data
+falling) equals its data delay less the clock latency plus the register's
+setup time, to the picosecond. The writer would also add the driving cell
+of the block's constraints to every arc. Written with it, the slow model
+read 0.26 to 0.28 ns more on every clock tree and clock-to-output arc of
+``core_clk`` (0.10 to 0.12 ns on ``cfg_clk``), so the models are written
+without it and the chip counts its own driver once.
+
+The model writer lists the supply ports ``VDD`` and ``VSS`` as signal
+inputs, which neither the netlist nor the chip's instance has.
+``flow/views.tcl`` therefore turns them into ``pg_pin`` groups with a
+``voltage_map`` at the corner's supply, as the kit's SRAM models have them.
+The signal pins of every model are then exactly the netlist's 264 ports.
+
+Every input has a setup and a hold arc to its clock, and every output an
+arc from its clock, except for the ports below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arcs
+     - Reason
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0 in ``func``
+   * - ``axil_araddr[1:0]``, ``axil_awaddr[1:0]``, ``axil_wdata[31:16]``,
+       ``axil_wstrb[3:2]``
+     - none
+     - no load, since the registers are 16 bits wide and word aligned
+   * - ``axil_bresp[0]``, ``axil_rresp[0]``, ``axil_rdata[31:16]``
+     - none
+     - driven by tie cells
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - setup to both clocks, no hold
+     - the 8.0 ns maximum delay, and no hold requirement
+   * - ``core_clk``, ``cfg_clk``
+     - shortest and longest clock tree path
+     - clock pins
+
+The clock tree paths give the chip the insertion delay to balance against.
+Setup and hold count from the clock edge at the block's pin, and the
+block's registers are clocked about 3 ns after it at the slow corner. A
+hold value of 1.52 ns therefore asks the chip to keep ``shot_in_data[0]``
+for 1.52 ns after the edge at ``core_clk``, which a chip tree balanced to
+the longest path meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (ns, rising)
+     - slow
+     - typical
+     - fast
+   * - ``core_clk`` tree, shortest and longest
+     - 2.41, 3.24
+     - 1.59, 2.09
+     - 1.12, 1.48
+   * - ``cfg_clk`` tree, shortest and longest
+     - 2.66, 3.08
+     - 1.72, 1.95
+     - 1.20, 1.36
+   * - ``core_clk`` to ``shot_out_data[0]``, 1 fF load
+     - 3.48
+     - 2.23
+     - 1.56
+   * - ``shot_in_data[0]`` setup, hold
+     - -0.81, 1.52
+     - -0.69, 1.09
+     - -0.60, 0.83
+
+Most inputs present about 5 fF. The first cells on 75 of the signal ports,
+mostly those of AXI4-Lite, sit more than 100 um from their pins and up to
+1.8 mm away, so these pins present up to 0.41 pF at the slow corner
+(``axil_wdata[10]``), and ``core_clk`` presents 0.17 pF. The chip's drivers
+must be sized for that load, which the constraints' ``sg13g2_buf_4`` drives
+within the port budgets.
+
+The models, like sign-off, are built on the standard-cell Liberty that the
+flow ships (revision 0.1.3). The kit's own copy (revision 0.1.4) is slower.
+With it, the netlist, SPEF and constraints below read setup at -0.341 ns
+at the slow corner, against -0.105 ns, so the chip must time the block with
+the flow's revision or expect that difference.
+
+Constraints and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SDC files are the block's constraints of each mode as sign-off reads
-them, written back by the timing tool with every value resolved. Their port
-delays count from the register nearest the mean clock arrival
-(``-reference_pin``), so they serve to time the block from its netlist and
-SPEF. At the chip level the timing models take their place.
+them, written back by the timing tool at the slow corner with every value
+resolved. Their port delays count from the register nearest the mean clock
+arrival (``-reference_pin``), so they serve to time the block from its
+netlist and SPEF. That register is the one of the slow corner, where
+sign-off picks it again at each corner. At the chip level the timing models
+take their place.
 
-The abstract is written in the functional session, and ``make views``
-runs ``scripts/lef_check.py`` on it and the netlist before it goes on.
-``make lef-check`` runs the same check on the base views and then on a
+Each SDC is read back in a session of its own on the written netlist, with
+the slow SPEF and every timing model loaded. The session must give no
+warning but the one that says ``cfg_clk`` has no path from its master,
+whose divider is outside the block, and it must read the same worst slack
+as the session on the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+   * - ``func``
+     - -0.105
+     - 0.249
+   * - ``shift``
+     - 0.551
+     - 0.249
+
+The three SPEF files hold one extraction, written for each corner with its
+capacitance scale in the header (``*C_UNIT`` of 1.12, 1.00 and 0.88 PF) and
+the same resistance. OpenROAD and OpenSTA apply the scale. A reader that
+ignores it takes the typical capacitance at every corner, and at the slow
+corner it then reads setup at +0.132 ns instead of -0.105 ns.
+
+The netlist joins each of the nine scan outputs to the net of its chain's
+last register with an ``assign``, and the SPEF names that net rather than
+the port. OpenSTA reads the two as one net and annotates it.
+
+Checks
+~~~~~~
+
+The abstract is written in the functional session, and ``make views`` runs
+``scripts/lef_check.py`` on it and the netlist before it goes on. It ends
+with ``scripts/views_check.py``, which holds the views against each other
+and fails on any of the following:
+
+* a missing or empty file, or a GDS without its header record,
+* a timing model whose name, nominal voltage or temperature is not its
+  corner's,
+* a clock-to-output or clock tree arc that is not faster at the faster
+  corner, or setup and hold values equal at two corners,
+* a port that one of the netlist, abstract, models, SPEF files and SDC files
+  has and another has not, or has with another direction,
+* a signal pin off the die edge, or a supply pin of the abstract that is no
+  ``pg_pin`` of the models at the corner's voltage,
+* an input or output without arcs that is neither held constant, unloaded
+  nor tied, and an input without a hold arc that the SDC does not free from
+  hold,
+* a port without a delay in an SDC file.
+
+On build h61 it read 11 files, 264 ports and 345 arcs at the slow corner in
+about 20 s, and found nothing.
+
+``make lef-check`` runs the abstract check on the base views and then on a
 copy of their abstract with a TopMetal2 cover put back over the straps,
-which the check must fail. From build p13's database the abstract took
-about 20 s to write and is 54 KB.
+which it must fail. ``make views-check`` runs the views check on the base
+views and on two bad copies, which it must fail on their delays: one with
+the fast model in place of the slow one (106 findings, 103 of them on
+delays), and one whose fast model carries the slow corner's cell, as a
+model written with several corners loaded would (103 findings, all on
+delays).
+
+The following was not checked. No chip has used the views, so the models
+have not been compared with flat timing at a top. There is no timing model
+of the ``shift`` mode, and the SDC files have only been read at the slow
+corner. The GDS is a copy that was not streamed again, and the abstract has
+no antenna figures. The netlist has no supply ports, as the models and the
+chip's instance have none, so a power-aware netlist for the chip's LVS is
+not written.

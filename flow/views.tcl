@@ -15,7 +15,25 @@ if {[lsearch -glob $libraries */sg13g2_stdcell_$corner.lib] < 0} {
 foreach library $libraries {
   read_liberty $library
 }
-read_db $::env(PEC_VIEW_ODB)
+
+# design, or the written views read back
+# The timing models are read only to show that they load. They have no LEF
+# master in this session, so the warning that says so is suppressed.
+if {"readback" in $views} {
+  suppress_message ORD 2056
+  foreach model [lsort [glob $out/pec_*.lib]] {
+    read_liberty $model
+  }
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $out/pec.v
+  link_design pec
+} else {
+  read_db $::env(PEC_VIEW_ODB)
+}
 read_spef $::env(PEC_VIEW_SPEF)
 
 # constraints as sign-off reads them
@@ -27,7 +45,37 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 if {"liberty" in $views} {
-  write_timing_model -library_name pec_$corner -cell_name pec $out/pec_$corner.lib
+  set model $out/pec_$corner.lib
+  write_timing_model -library_name pec_$corner -cell_name pec $model
+
+  # supply pins
+  # The model writer lists the supply ports as signal inputs, which the netlist
+  # and the chip's instance do not have. Each becomes a pg_pin at the voltage of
+  # this corner, as in the kit's SRAM models.
+  set channel [open $model]
+  set library [read $channel]
+  close $channel
+  if {![regexp {\n *nom_voltage *: *([0-9.]+) *;\n} $library - voltage]} {
+    utl::error FLW 9173 "no nominal voltage in $model"
+  }
+  set voltage_maps ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    set level [expr {$type eq "POWER" ? $voltage : 0.0}]
+    set role [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    append voltage_maps "  voltage_map ($name, $level);\n"
+    set pattern [format {\n( *)pin\("%s"\) \{[^{}]*\}} $name]
+    set group "\n\\1pg_pin(\"$name\") \{\n\\1  voltage_name : $name;\n\\1  pg_type : $role;\n\\1\}"
+    if {![regsub $pattern $library $group library]} {
+      utl::error FLW 9174 "no pin $name in $model"
+    }
+  }
+  regsub {\n *nom_voltage *: *[0-9.]+ *;\n} $library "&$voltage_maps" library
+  set channel [open $model w]
+  puts -nonewline $channel $library
+  close $channel
 }
 
 if {"sdc" in $views} {
