@@ -62,3 +62,4 @@ eco_repair_h20_rounding,80dc590+eco,ECO route and post-route round 1 (stopped in
 postroute_p15,80dc590,post-route stage (two rounds),-0.134,-0.752,0.100,not read,0,not read,"build p15 = route_8 to finishing, make postroute, 8 threads, from 08:59: round 1 sessions -0.458 -> -0.224 -> -0.086 ns (TNS -0.306, 1,661 + 52 + 127 instances, hold repaired to 0.100 ns), route 0 violations and 0 antenna nets; round 2 on round 1's SPEF -0.130 ns, after its clock moves (SB1 gate one buffer, 5 launch registers, 3 leaves) and repair -0.157 then -0.134 ns (TNS -0.752) on estimates, route 0 violations; session figures; round 2's result not signed off when the session landed"
 p15,80dc590,sign-off (full),-0.105,-0.353,-0.0008,0,0,not read,"full sign-off of build p15 (both rounds of the post-route stage), -j 12, --record, 2,821 s: SIGNOFF OPEN, 27 pass (DRC, LVS, routing among them), slack and clocks open on the pending list; setup 7 endpoints from sb_select, hold 1 pin (sb1.rdata[41] to queue_word[2][41]) in both modes, clock slew 165.8 ps at typical on column_fy[13] CLK, electrical pass, IR 0.16% VDD / 0.11% VSS; own checks: scan shift and floorplan pass, reserve 1.106/1.121 ns pass, clock check fails on the means (0.272 ns)"
 ci_gp,169fd98+patch,CI trial,not read,not read,not read,not read,not read,not read,"make -k ci through global placement and legalization (make ci-place, no place repair), parts side by side: .ci/run CI_JOBS=2 NUM_CORES=1 SIGNOFF_JOBS=1 under taskset on 3 cores, clean clone, empty HOME: exit 0 in 2,769 s; bench, coverage and mutants 40.7 min, synthesis 4.8, floorplan 4.6, global placement 14.4, legalization 0.5, early 5.5, floorplan check 1.4 (utilization 46.1%, 0 cells in pin keep-outs), scan shift 5.1 and 5.4, schedule-listed 7.0; full width (5 jobs, 15 threads) estimated at 30 min, not measured"
+ci_land,0745103,CI trial,not read,not read,not read,not read,not read,not read,"make -k ci on a clean clone, empty HOME: .ci/run CI_JOBS=5 NUM_CORES=2 SIGNOFF_JOBS=2 under taskset on 4 cores beside build p16: exit 0 in 1,533 s; bench 319 s, coverage 322 s, mutants 1,091 s; FLOORPLAN PASS, SCAN PASS, XCHECK PASS, schedule miss as listed, early 3 classes pass; lock N/A (no lock beside the clone)"

@@ -124,9 +124,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   model's schedule. The model has no back-pressure, so the three runs with a stalling receiver are held only to the
   coarse reads that no prefetch can save and get no cycle check. The bench is not part of CI or sign-off.
 - CI runs the flow through global placement and legalization, without the place stage's repair, and its parts side
-  by side (Test). Run ci_gp passed in 46 minutes on three cores. About 30 minutes are expected at the full width,
-  since synthesis, floorplan and global placement alone take 24 minutes one after another; that figure is reasoned
-  from the trial's part times, not measured, and the 20-minute aim is not met.
+  by side (Test). Run ci_land passed in 26 minutes on four cores with five jobs (ci_gp 46 minutes on three cores
+  with two). Synthesis, floorplan and global placement alone take 24 minutes one after another, so the 20-minute
+  aim is not met.
 
 ## Tools
 
@@ -165,9 +165,11 @@ SIGNOFF_JOBS=1` on three cores and passed in 46 minutes:
 | model tests and ECO cones | 0.1 |
 
 With two jobs the floorplan waited 8 minutes after synthesis for the RTL checks. In five jobs it starts at once, so
-CI takes as long as the flow and the longest check on its database, about 30 minutes at the times above. The bench
-runs beside them (22 minutes at `-j 2` in run ci_par). Global placement took 14.4 minutes on one thread here and
-18.3 on two in run ci_par, so on a shared machine more threads for the flow gain little.
+CI takes about as long as the flow and the longest check on its database. Run ci_land, a clean clone of commit
+0745103 with an empty home folder, ran `.ci/run CI_JOBS=5 NUM_CORES=2 SIGNOFF_JOBS=2` on four cores, beside a
+place-and-route run, and passed in 1,533 s (26 minutes). The default counts were not run on an idle machine.
+Global placement took 14.4 minutes on one thread in ci_gp and 18.3 on two in run ci_par, so more threads for the
+flow gain little.
 
 `make signoff` builds the routed block and runs the full sign-off and the own checks on it, among them the floorplan
 check on the repaired `build/pec/placed.odb`. It runs outside CI. The sign-off alone took 60 minutes at `-j 10` in run
