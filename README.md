@@ -38,6 +38,15 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | die | 4,263.84 | 1,421.28 | 6.060 |
 | core, origin (31.68, 11.34) | 4,200.48 | 1,398.60 | 5.875 |
 
+## Base database
+
+The base is build p16: the frozen RTL through the flow's stages to route_8's final database, then both rounds of the
+post-route stage at commit 0e2c93d, whose stage keys match main. Its full sign-off (run p16) leaves one class open,
+the setup miss from `sb_select` listed in signoff/pending after three attempts (runs/clock_means_p16.rst). Both late
+changes start from this database. Round 1 of p16 was resumed by hand from its shift session after the fix of commit
+0e2c93d, which gives the first two sessions the same steps (runs/clock_means_p16.rst). The base has not yet been
+rebuilt from an empty build folder, and the kit's extra DRC decks have not been run on it.
+
 ## Targets and results
 
 | Target | Goal | Result | Where |
@@ -51,14 +60,14 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p15 (both rounds at commit 80dc590, sign-off's SPEF): 1.106 ns interpolator, 1.121 ns updater, pass (p15r1 1.055 and 1.119 ns, p13r1 1.083 and 1.116 ns, p12r1 1.188 and 1.116 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/postroute_read_advance.rst |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p15, p13r1 and p12r1 (11,679 registers, 9 chains) | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p15: insertion 3.691 ns, spread 0.884 ns, every SRAM within 0.448 ns (SB1) of its read registers; the clocks' means 0.272 ns apart (fail; 0.269 after round 1). p13r1: SB0 0.530 ns (fail), means 0.252 ns apart (fail). Sign-off's clock slew: 165.8 ps against 150 at the typical corner on one moved launch register (p15 and p15r1, open) | `scripts/clock_check.tcl`, pending |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p16, the base (sign-off's SPEF of run p16): 1.160 ns interpolator, 1.118 ns updater, pass (p16r1 1.181 and 1.116 ns, p15 1.106 and 1.121 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/clock_means_p16.rst |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p16, p15 and p13r1 (11,679 registers, 9 chains), and on CI's placed database | `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p16: pass; core_clk insertion 3.286 ns mean (3.597 ns max), spread 0.814 ns, cfg_clk's mean 0.172 ns before core_clk's (0.272 ns on p15, fail), every SRAM within 0.427 ns (SB1) of its read registers. Sign-off's clock class passes on p16 (p15: 165.8 ps of clock slew on one moved launch register) | `scripts/clock_check.tcl`, runs p16 and p16_pending |
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | p15 (both rounds of the stage at commit 80dc590 with skew, split and a 0.1 ns hold margin, full run): setup -0.105 ns on 7 endpoints (slow, func, TNS -0.353 ns), all from `sb_select`; hold -0.0008 ns on one pin at the fast corner in both modes (sb1.rdata[41] to queue_word[2][41]); no capacitance or slew pin. p15r1 (round 1): -0.130 ns on 20, hold -0.014 ns. p13r1: setup -0.199 ns on 158 (TNS -9.38 ns), hold -0.028 ns on 1, 1 capacitance pin. p12r1: setup -0.439 ns on 242 (TNS -71.33 ns) | runs p15, p15r1, p13r1, p12r1, pending |
-| DRC (sign-off) | no marker | p15, p13r1 and p12r1, the kit's main rules: none; extra rules on round 2 of build p12 (run p12_extra_drc, from the session's start, -j 3): four of six decks none, the 179-rule and 2-rule decks not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p15, p13r1, p12_extra_drc |
-| Sign-off | SIGNOFF PASS | p15 (route_8 after both rounds of the post-route stage at commit 80dc590, full run, -j 12, 47 min): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, antenna, equiv, IR 0.16% on VDD, electrical among them); slack and clocks open, both on the pending list. p13r1 before: SIGNOFF OPEN, 27 pass, slack and electrical open | runs p15 and p13r1, runs/signoff.csv |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | p16, the base (both rounds of the stage at commit 0e2c93d, full run): setup -0.159 ns on 29 endpoints (slow, func, TNS -1.212 ns), all from `sb_select` to the interpolator's `window_tag`; hold met in both modes (worst 0.075 ns at fast); no capacitance or slew pin. Best setup: p15, -0.105 ns on 7 (with a hold miss of -0.0008 ns). p13r1: -0.199 ns on 158. p12r1: -0.439 ns on 242 | runs p16, p15, p13r1, p12r1, pending |
+| DRC (sign-off) | no marker | p16, p15 and p13r1, the kit's main rules: none. Extra rules not yet run on the base; on round 2 of build p12 (run p12_extra_drc, -j 3) four of six decks had none, and the 179-rule and 2-rule decks had not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p16, p15, p12_extra_drc |
+| Sign-off | SIGNOFF PASS | p16, the base (route_8 after both rounds of the post-route stage at commit 0e2c93d, full run, -j 12, 50 min, --record): 27 checks pass, among them DRC, LVS, routing, antenna, equiv, electrical, clocks' items and IR (0.16% on VDD, 0.11% on VSS); slack open on the pending list. The run said SIGNOFF FAIL only because the pending row on clocks no longer failed, and the row is removed (run p16_pending checks clocks and slack again). p15 before: SIGNOFF OPEN, slack and clocks open | runs p16, p16_pending and p15, runs/signoff.csv |
 
 ## Closed and open
 
@@ -68,34 +77,29 @@ testbench from the specification, passing every run bit-exact with the workload 
 tile of the case files taking exactly the model's cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
 parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.rst) and the planned Metal5 stripes in
 the core grid; the post-route stage against sign-off's extraction, with the late-change reserve held and the SRAM
-read clock branches set (runs/postroute_closure.rst); the full sign-off of route_8 after the stage's first round (run
-p12r1), where 26 checks pass, among them hold in both modes, port skew, DRC of the kit's main rules, LVS,
-equivalence, IR drop (0.157% on VDD) and size against the specification's 105,000
-cells; both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
+read clock branches set (runs/postroute_closure.rst); the base database (below), where every sign-off class but
+slack passes, among them hold in both modes, clocks, DRC of the kit's main rules, LVS, equivalence, IR drop (0.16%
+on VDD) and size against the specification's 105,000 cells, and the own clock, reserve, scan and floorplan checks
+pass; the hand-off views with their checks (`make views`, tried on p15's database); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- The design is not signed off. Run route_8 routed the frozen RTL to GDS with zero overflow and no router violation
-  (runs/route_frozen.rst). The post-route stage moves the shot buffers' read clock gates up their branch, clocks
-  launch registers earlier and leaves later, and splits long routed nets (runs/postroute_read_advance.rst). Both
-  rounds of the stage at commit 80dc590 (build p15, full sign-off run p15, SIGNOFF OPEN with 27 checks passing) read setup -0.105 ns on 7 endpoints
-  (TNS -0.353 ns), hold -0.0008 ns on one pin, no capacitance pin, and one clock pin at 165.8 ps of slew after its
-  move (-0.199 ns on 158 endpoints with 1 capacitance pin in p13r1). IR drop is 0.16% on VDD and 0.11% on VSS, and
-  the scan shift, floorplan and reserve checks pass on p15. Commit 06d66e6 keeps the clock moves to round 1 and
-  bounds a moved register's clock slew; no build of it exists yet, so no database is yet called the base.
+- The design is not signed off. The base (build p16, run p16) misses setup by 0.159 ns on 29 endpoints (TNS -1.212
+  ns), every one from `sb_select` to the interpolator's `window_tag` registers through about 45 cells. Hold, the
+  clock class, electrical, DRC, LVS, routing, antenna, equivalence and IR drop pass. The best setup figure, -0.105 ns
+  on 7 endpoints, came from p15, whose second round moved clocks on estimates and left a hold miss and one clock pin
+  over its slew bar. Neither build moved `sb_select` itself. The miss stays listed after three attempts (repair
+  against sign-off's extraction, read clock gates up their branch, useful skew).
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on 6,484 of
   13,968 shots of the build run (up to 23 cycles), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
   2,305 miss (the five build files alone: 4,179 of 11,652, up to 22, measured again in this session). `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- The clock check fails on p15 on one item: the clocks' means are 0.272 ns apart (at most 0.25; 0.269 after round 1,
-  0.252 on p13r1), since the later leaves and moved gates raise core_clk's mean while cfg_clk's stays. Every SRAM is
-  now within 0.5 ns of its read registers (SB0 read 0.530 ns on p13r1 before the 0.3 ns bound).
-- The kit's extra DRC rules ran from the start of the session on round 2 of build p12 (run p12_extra_drc): four of
-  the six decks have no marker; the 179-rule and 2-rule decks had not finished after about 5.8 hours, when the
-  session landed (5.0 hours on route_8's final database before).
+- The kit's extra DRC rules have not been run on the base. On round 2 of build p12 (run p12_extra_drc) four of the
+  six decks had no marker, and the 179-rule and 2-rule decks had not finished after about 5.8 hours (5.0 hours on
+  route_8's final database before). The run must start at the beginning of a session.
 - The late changes are not yet revisions of a routed base. The ECO stage now runs the post-route rounds on each
   revision (without the reserve and the clock moves) and fails above 300 added or moved cells (`flow/eco_count.tcl`).
   The clamp patch keeps new gates beside their inputs and drives far base loads through buffers, so its setup
