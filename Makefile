@@ -335,7 +335,8 @@ ECO_ROUTE_KEY_$(1) = $$(shell { echo $$(ECO_SYNTH_KEY_$(1)) $$(notdir $$(ECO_BAS
     scripts/eco_cones.py; } | sha256sum | cut -c1-16)
 ECO_ROUTE_STAMP_$(1) = $$(STAMPS)/eco_$(1)_route-$$(ECO_ROUTE_KEY_$(1))
 ECO_KEY_$(1) = $$(shell { echo $$(ECO_ROUTE_KEY_$(1)); \
-  cat flow/postroute_repair.tcl flow/postroute_split.tcl flow/postroute_route.tcl flow/eco_count.tcl; } | sha256sum | cut -c1-16)
+  cat flow/postroute_repair.tcl flow/postroute_split.tcl flow/postroute_route.tcl flow/eco_repair_bounds.tcl flow/eco_count.tcl; } \
+  | sha256sum | cut -c1-16)
 ECO_STAMP_$(1) = $$(STAMPS)/eco_$(1)-$$(ECO_KEY_$(1))
 ECO_RESULTS_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/eco_$(1)
 
@@ -369,18 +370,22 @@ $$(ECO_ROUTE_STAMP_$(1)): $$(ECO_SYNTH_STAMP_$(1)) $$(ECO_BASE_STAMP)
 
 # Repair after routing, in the rounds of the base's post-route stage, on the
 # revision's own extraction. The sessions keep the base's clock tree and
-# leave out the late-change reserve. The changes are then counted against
-# the base database, cells that the repair moved or removed join the
-# [frozen] exceptions, and the stage fails above 300 added or moved cells.
+# leave out the late-change reserve, and flow/eco_repair_bounds.tcl holds
+# every base cell, so that only the revision's cells are sized and buffered.
+# The changes are then counted against the base database, cells that the
+# repair moved or removed join the [frozen] exceptions, and the stage fails
+# above 300 added or moved cells.
 postroute_odb_eco_$(1) = $$(BUILD)/pec_$(1)
 postroute_signoff_eco_$(1) = signoff/pec_$(1).toml -D build=$$(BUILD) -D base=$$(BASE_STAGE)
 postroute_start_eco_$(1) = $$(ECO_ROUTE_KEY_$(1))
 postroute_log_eco_$(1) = $$(LOGS)/eco_$(1)_postroute.log
 
 $$(ECO_STAMP_$(1)): private export PEC_POSTROUTE_REVISION = 1
+$$(ECO_STAMP_$(1)): private export PEC_REVISION_REPAIR_TCL = flow/eco_repair_bounds.tcl
 $$(ECO_STAMP_$(1)): $$(ECO_ROUTE_STAMP_$(1))
 	rm -f $$(STAMPS)/eco_$(1)-*
 	rm -rf $$(ECO_RESULTS_$(1))/round* $$(ECO_RESULTS_$(1))/6_* $$(ECO_RESULTS_$(1))/instances $$(ECO_RESULTS_$(1))/nets
+	rm -f $$(ECO_RESULTS_$(1))/eco_base_instances.txt
 	rm -rf $$(BUILD)/orfs/logs/ihp-sg13g2/pec/eco_$(1)/round* $$(BUILD)/eco_$(1)_parasitics_2 $$(LOGS)/eco_$(1)_postroute.log
 	cp $$(ECO_RESULTS_$(1))/eco_in.sdc $$(ECO_RESULTS_$(1))/postroute_in.sdc
 	cp $$(ECO_RESULTS_$(1))/eco_routed.odb $$(BUILD)/pec_$(1).odb

@@ -732,6 +732,12 @@ flop changed and one new).
 #. It places each new cell at the mean of the cells it connects to, in six
    rounds. Base cells that a new cell drives are left out of that mean, so
    a gate stays beside its inputs.
+#. A new ``sg13g2_nand3_1`` or ``sg13g2_nand4_1`` with more than 8 loads
+   (the fanout limit) becomes an ``sg13g2_and3_2`` or ``sg13g2_and4_2``
+   that drives one ``sg13g2_inv_4`` for each group of at most 8 loads,
+   placed at the middle of its group. The kit has these two gates in one
+   size only, so the repair could otherwise only hang a buffer tree behind
+   the weak gate. The clamp select is such a gate (12 loads).
 #. A base net that gains new loads more than 100 um from its driver gets a
    new ``sg13g2_buf_4`` beside that driver, and the new loads move behind
    it. The base net stays held in the repair below, since it has base
@@ -739,6 +745,10 @@ flop changed and one new).
    revision on route_6 hung its new clear logic on an address decode of
    the register file (a ``sg13g2_nor4_2``), which then drove 309 fF at
    4.0 ns slew, and a cfg_clk clock-gate enable missed setup by 1.832 ns.
+   A base net that the new loads take over 8 loads in all gets the same
+   buffer, and where the base net already has 8 loads, the buffer also
+   takes over the base loads of most setup slack that are needed to bring
+   it back to 8.
 #. A base pin that a new gate drives from more than 100 um away moves
    behind a new ``sg13g2_buf_8`` (a launch buffer) beside that gate, which
    drives the long wire. The net into the base pin stays held in the
@@ -746,9 +756,9 @@ flop changed and one new).
    capacitance, never for delay, so without this a weak gate would drive the
    whole distance (see the run record, run eco_repair_h20).
 #. A new flop takes the clock net and reset net of the nearest base flop
-   whose pin traces back to the same root. It joins the scan chain just
-   ahead of that flop, so the clock tree gets no new cell and every
-   register stays on a chain.
+   whose pin traces back to the same root and whose clock leaf drives
+   fewer than 8 sinks. It joins the scan chain just ahead of that flop, so
+   the clock tree gets no new cell and every register stays on a chain.
 #. Every base cell is locked, and ``detailed_placement`` legalizes the new
    cells alone.
 #. The new cells are repaired in the functional mode, timed as sign-off
@@ -791,11 +801,34 @@ and the route session, as described under Repair after routing. The
 sessions are started with ``PEC_POSTROUTE_REVISION=1``, which leaves out
 the late-change reserve and the read clock and useful-skew moves, so the
 clock tree stays as in the base. This part has a stamp of its own, keyed by
-the route's stamp and the post-route scripts, so a change to the repair
-starts again from ``eco_routed.odb`` without a new route. The repair works
-on the whole block. On a base that has had no post-route stage
-(``BASE_STAGE=final``) it therefore repairs the base's own misses as well,
-and those changes count against the revision.
+the route's stamp, the post-route scripts and
+``flow/eco_repair_bounds.tcl``, so a change to the repair starts again from
+``eco_routed.odb`` without a new route.
+
+The repair is bounded to the revision's own cells. Each session sources
+``flow/eco_repair_bounds.tcl`` (``PEC_REVISION_REPAIR_TCL``) just before
+it repairs. The file lists the instance names of the base database once a
+revision (``eco_base_instances.txt`` in the variant's results), and every
+cell whose name is not on that list belongs to the revision: the patch's
+cells, its repair buffers, and whatever an earlier session added. Every
+base cell is set dont_touch, and so is every net other than the nets of
+revision cells that have no base cell or port among their loads, as in the
+patch session. So the resizer sizes and buffers only the revision's logic,
+and the base's own misses stay as the base left them. They show up in the
+session's figures but cannot be repaired there, and they stay on the
+base's pending list. Setup repair runs without pin swaps and gate clones,
+which reconnect inputs and stopped on a held net (ODB-0373). The holds are
+taken off before the session writes its database, since the next session's
+route splits run ahead of the file. Those splits are the one step that
+still works on the whole block, on drivers that miss capacitance or slew
+on the extraction. On a post-route base they find nothing of the base's
+own. In the earlier trial on a final base without the bound, round 1 alone
+took 884 and 939 cells, most of them for the base's own misses (run
+eco_repair_h20). With the bound, the same session on the same clamp
+revision changed 18 instances. On the post-route base the rounding
+revision's two rounds resized 2 of its own cells, the stage counted 201
+added and 0 moved cells, and sign-off's slack and electrical checks read
+only the base's own misses (run eco_bound_h60).
 
 ``flow/eco_count.tcl`` then compares the result with the base database
 cell by cell, fillers and diodes aside as in sign-off's frozen check. Every

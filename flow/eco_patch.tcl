@@ -304,6 +304,73 @@ foreach inst $added {
 mean_placement
 utl::info FLW 9192 "[dict size $path_ends] new gates drawn to their worst path"
 
+# wide nets of one-size gates
+# The kit has its nand3 and nand4 in one size only. The clamp select, a
+# sg13g2_nand3_1, drives 12 gates of the output muxes, and in the patch session
+# of run eco_repair_h20 the repair hung a buf_4 and a buf_8 behind it: 0.795 ns
+# from the select's inputs to the muxes, on the path that missed setup by
+# 0.285 ns. Such a gate with more than fanout_limit loads is therefore
+# replaced by its non-inverting twin at size 2, which drives one inverter for
+# every group of at most fanout_limit loads, placed at the group's centre.
+# The repair can size all of them, since their nets reach new cells only.
+set fanout_limit 8
+set twins {sg13g2_nand3_1 sg13g2_and3_2 sg13g2_nand4_1 sg13g2_and4_2}
+set split_gates 0
+foreach inst [dict keys $fresh] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $twins $master]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [list {*}[[$term getInst] getLocation] $term]
+    }
+  }
+  if {[llength $loads] <= $fanout_limit || [llength [$net getBTerms]]} continue
+
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend inputs [[$term getMTerm] getName] [$term getNet]
+    }
+  }
+  dict unset fresh $inst
+  odb::dbInst_destroy $inst
+  set twin [new_inst [dict get $twins $master] $name]
+  $twin setLocation {*}$location
+  dict for {pin input} $inputs {
+    [$twin findITerm $pin] connect $input
+  }
+  [$twin findITerm X] connect $net
+
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set inverter [new_inst sg13g2_inv_4 ${name}_drive$group]
+    set drive_net [odb::dbNet_create $block ${name}_drive${group}_net]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $drive_net
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member member_x member_y term
+      set x [expr {$x + $member_x}]
+      set y [expr {$y + $member_y}]
+      $term disconnect
+      $term connect $drive_net
+    }
+    $inverter setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  }
+  utl::info FLW 9200 "$name: $master with [llength $loads] loads, now [dict get $twins $master] and $groups inverters"
+  incr split_gates
+}
+set added [dict keys $fresh]
+utl::info FLW 9201 "$split_gates one-size gates split by their loads"
+
 # taps on held nets
 # A base net that gains new loads far from its driver stays held in the
 # repair below, since it has base loads. In the clamp revision on route_6 the
@@ -313,20 +380,33 @@ utl::info FLW 9192 "[dict size $path_ends] new gates drawn to their worst path"
 # (run record late_change_eco). New loads more than tap_reach from the
 # driver move behind a new buffer beside it, whose net the repair can size
 # and buffer; the base net gains one pin beside its driver.
+#
+# The same is done where the new loads take a base net over fanout_limit,
+# because the held net cannot be repaired. On build h60 the clamp hung 12 new
+# loads on _238708_ (15 in all), and one each on three base nets that already
+# had 8. Where the base net is full, the tap also takes over the base loads
+# of most setup slack that are needed to bring it back to the limit.
+proc setup_slack {term} {
+  set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
 set tap_reach [expr {100 * [$block getDbUnitsPerMicron]}]
 set taps 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   set new_loads {}
-  set base_loads 0
+  set base_loads {}
+  set loads 0
   set driver ""
   foreach term [$net getITerms] {
     set inst [$term getInst]
     if {[$term isOutputSignal]} {
       set driver [expr {[dict exists $fresh $inst] ? "fresh" : [$inst getLocation]}]
     } elseif {[$term isInputSignal]} {
+      incr loads
       if {![dict exists $fresh $inst]} {
-        incr base_loads
+        lappend base_loads $term
       } elseif {[[$term getMTerm] getName] ni {CLK RESET_B SCE SCD}} {
         lappend new_loads $term
       }
@@ -336,7 +416,7 @@ foreach net [$block getNets] {
     set box [$port getBBox]
     set driver [list [$box xMin] [$box yMin]]
   }
-  if {![llength $new_loads] || !$base_loads || $driver in {"" fresh}} continue
+  if {![llength $new_loads] || ![llength $base_loads] || $driver in {"" fresh}} continue
   lassign $driver driver_x driver_y
   set far 0
   foreach term $new_loads {
@@ -345,7 +425,15 @@ foreach net [$block getNets] {
       set far 1
     }
   }
-  if {!$far} continue
+  if {!$far && $loads <= $fanout_limit} continue
+  set spare [expr {$loads - [llength $new_loads] + 1 - $fanout_limit}]
+  if {$spare > 0} {
+    set ranked [lsort -real -decreasing -index 0 [lmap term $base_loads {list [setup_slack $term] $term}]]
+    foreach entry [lrange $ranked 0 [expr {$spare - 1}]] {
+      lappend new_loads [lindex $entry 1]
+      lappend lost_pin [$net getName]
+    }
+  }
   set tap [new_inst sg13g2_buf_4 ${prefix}tap$taps]
   set tap_net [odb::dbNet_create $block ${prefix}tap${taps}_net]
   [$tap findITerm A] connect $net
@@ -422,6 +510,10 @@ utl::info FLW 9196 "$launches launch buffers for far base loads"
 # new flop's Q net in the repair. In the clamp revision on route_8 the hold
 # miss of -0.066 ns from regfile.clear_toggle[2] (cfg_clk) to
 # core_config.clear_seen[2] (core_clk) could then not be repaired.
+#
+# A leaf that already drives fanout_limit sinks is passed over: on build h60
+# three of the clamp's four new flops took leaves with 8 sinks, each a fanout
+# miss at sign-off.
 proc root {net} {
   while {1} {
     set driver NULL
@@ -435,6 +527,9 @@ proc root {net} {
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+proc sinks {net} {
+  return [expr {[$net getITermCount] - 1}]
 }
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -452,6 +547,7 @@ foreach flop $registers {
       if {$inst eq $flop || [lsearch -exact $registers $inst] >= 0} continue
       if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
       if {[root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
+      if {[sinks [[$inst findITerm CLK] getNet]] >= $fanout_limit} continue
       if {$same_reset} {
         set inst_reset [[$inst findITerm RESET_B] getNet]
         if {$reset_root eq "NULL" || $inst_reset eq "NULL" || [root $inst_reset] ne $reset_root} continue

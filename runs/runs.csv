@@ -63,5 +63,7 @@ postroute_p15,80dc590,post-route stage (two rounds),-0.134,-0.752,0.100,not read
 p15,80dc590,sign-off (full),-0.105,-0.353,-0.0008,0,0,not read,"full sign-off of build p15 (both rounds of the post-route stage), -j 12, --record, 2,821 s: SIGNOFF OPEN, 27 pass (DRC, LVS, routing among them), slack and clocks open on the pending list; setup 7 endpoints from sb_select, hold 1 pin (sb1.rdata[41] to queue_word[2][41]) in both modes, clock slew 165.8 ps at typical on column_fy[13] CLK, electrical pass, IR 0.16% VDD / 0.11% VSS; own checks: scan shift and floorplan pass, reserve 1.106/1.121 ns pass, clock check fails on the means (0.272 ns)"
 ci_gp,169fd98+patch,CI trial,not read,not read,not read,not read,not read,not read,"make -k ci through global placement and legalization (make ci-place, no place repair), parts side by side: .ci/run CI_JOBS=2 NUM_CORES=1 SIGNOFF_JOBS=1 under taskset on 3 cores, clean clone, empty HOME: exit 0 in 2,769 s; bench, coverage and mutants 40.7 min, synthesis 4.8, floorplan 4.6, global placement 14.4, legalization 0.5, early 5.5, floorplan check 1.4 (utilization 46.1%, 0 cells in pin keep-outs), scan shift 5.1 and 5.4, schedule-listed 7.0; full width (5 jobs, 15 threads) estimated at 30 min, not measured"
 ci_land,0745103,CI trial,not read,not read,not read,not read,not read,not read,"make -k ci on a clean clone, empty HOME: .ci/run CI_JOBS=5 NUM_CORES=2 SIGNOFF_JOBS=2 under taskset on 4 cores beside build p16: exit 0 in 1,533 s; bench 319 s, coverage 322 s, mutants 1,091 s; FLOORPLAN PASS, SCAN PASS, XCHECK PASS, schedule miss as listed, early 3 classes pass; lock N/A (no lock beside the clone)"
+eco_bound_h60_clamp,169fd98+eco,ECO route and post-route round 1 (stopped),-0.180,-0.996,-0.001,0,0,not read,"make eco-clamp BUILD=build/h60 BASE_STAGE=postroute, 2 threads; h60 is a copy of build p15, whose database stands in for the base; patch session with the clamp select split (sg13g2_nand3_1 with 12 loads -> sg13g2_and3_2 and 2 inverters) and fanout taps: through new cells -1.335 -> -0.675 ns before repair, -0.175 ns after (the stage as it was stopped with GRT-0703), fanout pins 7 -> 0, 193 instances; route 0 violations, two antenna rounds (5 and 1 diodes), then 0 antenna nets; round 1 func session on sign-off's SPEF -0.180 ns (handover_word[15], base's own -0.105 ns), bounded to 199 revision cells, stopped in setup repair with RSZ-0074 on eco_clamp_42_Y; no count, no sign-off"
+eco_bound_h60_rounding,169fd98+eco,ECO stage (both post-route rounds) and sign-off (not finished),-0.105,-0.353,-0.001,0,0,not read,"make eco-rounding BUILD=build/h60 BASE_STAGE=postroute, 2 threads; h60 is a copy of build p15, whose database stands in for the base; patch session +0.056 ns through new cells, 201 instances; route 0 violations, 0 antenna nets; repair bounded to the revision's 201 cells: round 1 2 instances resized, round 2 none, setup -0.105 ns (TNS -0.353) and hold -0.001 ns are the base's own; eco_count 201 added, 0 moved; make signoff-eco-rounding -j 3: lock, design, size, structure, equiv, placement, antenna, frozen pass; bench fails 10 of 16 (the patched bench's reference and the case files of the patched model differ, e.g. workload tile 0 shot 0 239d against 239f), power and ir error on the same workload; the signoff process was ended by the out-of-memory killer during DRC after 25 min, so the rest was not judged; --only parasitics,slack,electrical -j 3 then: setup -0.105 ns on 7 endpoints (TNS -0.353) and hold -0.0008 ns on 1, p15's own misses, electrical 19 of 19 pass; scan shift passes (11,679 registers on the chains)"
 p16r1,0e2c93d,post-route round 1,-0.167,-1.430,0.028,not read,0,not read,"build p16 = route_8's final database (stage keys of main), make postroute from 16:04 at 8 threads; round 1 sessions -0.458 -> -0.224 -> -0.086 ns on estimates (1,704 + 16 + 81 instances), one sg13g2_buf_2 at cfg_clk's root (means 0.231 -> 0.056 ns in the session), six launch registers earlier, 99 + 5 leaves later; the third session stopped on a buffer name clash at e80eabf and was resumed from round1_shift.odb at 0e2c93d; route 0 violations; figures from round 2's first session on sign-off's SPEF of round 1 (setup, TNS, hold at fast); own checks on that SPEF: clock PASS (means 0.166 ns apart), reserve 1.181/1.116 ns PASS"
 p16,0e2c93d,sign-off (full),-0.159,-1.212,0.075,0,0,1968480,"full sign-off of build p16 (both rounds of the post-route stage), -j 12, --record, 2,990 s: SIGNOFF FAIL only on the stale pending row of clocks (removed), 27 pass (DRC, LVS, routing, antenna, equiv, electrical, IR 0.16% VDD / 0.11% VSS), slack open: setup 29 endpoints, all from sb_select to window_tag; hold met in both modes; own checks: clock PASS (means 0.172 ns apart, SB1 gap 0.427 ns), reserve 1.160/1.118 ns PASS, scan shift PASS, floorplan PASS (routed fill 49.6%)"

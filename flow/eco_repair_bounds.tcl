@@ -1,0 +1,105 @@
+# Repair of a late-change revision bounded to its own cells (PEC_REVISION_REPAIR_TCL of flow/postroute_repair.tcl)
+
+# base instances
+# The base database's instance names are listed once a revision, in the
+# work folder, so that every session can tell the revision's cells (the
+# patch's, and whatever a repair added since) from the base's by name.
+set base_list $work/eco_base_instances.txt
+if {![file exists $base_list]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $work/eco_in.odb
+  set channel [open $base_list.part w]
+  foreach inst [[[$base_db getChip] getBlock] getInsts] {
+    puts $channel [$inst getName]
+  }
+  close $channel
+  odb::dbDatabase_destroy $base_db
+  file rename -force $base_list.part $base_list
+}
+set base_names [dict create]
+set channel [open $base_list]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set base_names $name 1
+}
+close $channel
+
+# revision cells and their nets
+# A net is open to the repair when it reaches a revision cell other than by
+# its clock, reset or scan enable and has no base cell among its loads and no
+# port, as in the patch session (flow/eco_patch.tcl), because the resizer
+# stops with RSZ-3006 when a buffer that it inserts would take a held load.
+set revision_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $base_names [$inst getName]]} {
+    dict set revision_cells $inst 1
+  }
+}
+set open_nets [dict create]
+dict for {inst unused} $revision_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$term getMTerm] getName] in {CLK RESET_B SCE}} continue
+    dict set open_nets $net 1
+  }
+}
+foreach net [dict keys $open_nets] {
+  if {[llength [$net getBTerms]]} {
+    dict unset open_nets $net
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![dict exists $revision_cells [$term getInst]]} {
+      dict unset open_nets $net
+      break
+    }
+  }
+}
+
+# hold the rest
+# Every base cell and every other net is dont_touch, so the base's own
+# misses stay as the base left them, and the repair sees them only as
+# endpoints that it cannot mend.
+set ::revision_held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $revision_cells $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend ::revision_held $inst
+  }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {![dict exists $open_nets $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend ::revision_held $net
+    incr held_nets
+  }
+}
+utl::info FLW 9202 "$mode: repair bounded to [dict size $revision_cells] revision cells and [dict size $open_nets]\
+ nets, [expr {[llength $::revision_held] - $held_nets}] base cells and $held_nets nets held"
+
+# Pin swaps and gate clones reconnect a cell's inputs, which odb refuses on
+# a held net (ODB-0373 in the setup repair of the clamp revision on build
+# h20), so the setup repair of a revision leaves both out, as the patch
+# session does. The repair command is wrapped here, since the post-route
+# script is shared with the base.
+if {[info commands revision_repair_timing] eq ""} {
+  rename repair_timing revision_repair_timing
+  proc repair_timing {args} {
+    if {"-setup" in $args} {
+      lappend args -skip_pin_swap -skip_gate_cloning
+    }
+    uplevel 1 [list revision_repair_timing {*}$args]
+  }
+}
+
+# The holds come off before the session writes its database, because the
+# next session's route splits (flow/postroute_split.tcl) run ahead of this
+# file, and odb refuses a connection to a held net (ODB-0373).
+proc release_revision_holds {args} {
+  foreach object $::revision_held {
+    $object setDoNotTouch 0
+  }
+  set ::revision_held {}
+}
+trace add execution write_db enter release_revision_holds
