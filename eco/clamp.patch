@@ -866,21 +866,6 @@
      end
      read_check(REG_STATUS, 32'd0);
    endtask
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -167,9 +167,9 @@
- outline and with the same pins. The rounding change moves the
- interpolator from truncation to round-half-up. The dose clamp limits the
- corrected dose to a fixed minimum and maximum and raises a sticky clamp
--flag. Register address 0x030 and ``STATUS`` bit 10 are reserved for the
--clamp. In the base block they read zero and ignore writes, with an OKAY
--response, so software must not rely on their value.
-+flag. This revision contains the clamp. ``STATUS`` bit 10 is the sticky
-+``CLAMP`` flag, and register address 0x030 stays reserved, reading zero
-+and ignoring writes with an OKAY response.
- 
- Views
- -----
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -211,10 +211,11 @@

@@ -337,18 +337,6 @@
      endfunction
  
      function pec_outcome run(logic [63:0] shot[$], pec_config_t settings);
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -165,7 +165,8 @@
- 
- Two changes will follow as revisions of the same block, in the same
- outline and with the same pins. The rounding change moves the
--interpolator from truncation to round-half-up. The dose clamp limits the
-+interpolator from truncation to round-half-up, which this revision
-+contains. The dose clamp limits the
- corrected dose to a fixed minimum and maximum and raises a sticky clamp
- flag. Register address 0x030 and ``STATUS`` bit 10 are reserved for the
- clamp. In the base block they read zero and ignore writes, with an OKAY
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -190,12 +190,15 @@

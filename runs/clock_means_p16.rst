@@ -89,7 +89,8 @@ The full sign-off of the result (``--record``, -j 12, 2,990 s)::
 
 The clock class failed only on its pending row, since the clock pin that
 missed its slew bar in p15 is gone, so the row was removed (run
-p16_pending checks clocks and slack again). Hold is met in both modes,
+p16_pending, ``--only clocks,slack`` at -j 8 after the row was removed,
+gave ``PASS clocks 16 of 16 items passed`` and slack open as above). Hold is met in both modes,
 with 0.075 ns at the fast corner. IR drop is 0.16% on VDD (1.89 mV) and
 0.11% on VSS. The own checks on the same SPEF::
 

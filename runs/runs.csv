@@ -67,3 +67,4 @@ eco_bound_h60_clamp,169fd98+eco,ECO route and post-route round 1 (stopped),-0.18
 eco_bound_h60_rounding,169fd98+eco,ECO stage (both post-route rounds) and sign-off (not finished),-0.105,-0.353,-0.001,0,0,not read,"make eco-rounding BUILD=build/h60 BASE_STAGE=postroute, 2 threads; h60 is a copy of build p15, whose database stands in for the base; patch session +0.056 ns through new cells, 201 instances; route 0 violations, 0 antenna nets; repair bounded to the revision's 201 cells: round 1 2 instances resized, round 2 none, setup -0.105 ns (TNS -0.353) and hold -0.001 ns are the base's own; eco_count 201 added, 0 moved; make signoff-eco-rounding -j 3: lock, design, size, structure, equiv, placement, antenna, frozen pass; bench fails 10 of 16 (the patched bench's reference and the case files of the patched model differ, e.g. workload tile 0 shot 0 239d against 239f), power and ir error on the same workload; the signoff process was ended by the out-of-memory killer during DRC after 25 min, so the rest was not judged; --only parasitics,slack,electrical -j 3 then: setup -0.105 ns on 7 endpoints (TNS -0.353) and hold -0.0008 ns on 1, p15's own misses, electrical 19 of 19 pass; scan shift passes (11,679 registers on the chains)"
 p16r1,0e2c93d,post-route round 1,-0.167,-1.430,0.028,not read,0,not read,"build p16 = route_8's final database (stage keys of main), make postroute from 16:04 at 8 threads; round 1 sessions -0.458 -> -0.224 -> -0.086 ns on estimates (1,704 + 16 + 81 instances), one sg13g2_buf_2 at cfg_clk's root (means 0.231 -> 0.056 ns in the session), six launch registers earlier, 99 + 5 leaves later; the third session stopped on a buffer name clash at e80eabf and was resumed from round1_shift.odb at 0e2c93d; route 0 violations; figures from round 2's first session on sign-off's SPEF of round 1 (setup, TNS, hold at fast); own checks on that SPEF: clock PASS (means 0.166 ns apart), reserve 1.181/1.116 ns PASS"
 p16,0e2c93d,sign-off (full),-0.159,-1.212,0.075,0,0,1968480,"full sign-off of build p16 (both rounds of the post-route stage), -j 12, --record, 2,990 s: SIGNOFF FAIL only on the stale pending row of clocks (removed), 27 pass (DRC, LVS, routing, antenna, equiv, electrical, IR 0.16% VDD / 0.11% VSS), slack open: setup 29 endpoints, all from sb_select to window_tag; hold met in both modes; own checks: clock PASS (means 0.172 ns apart, SB1 gap 0.427 ns), reserve 1.160/1.118 ns PASS, scan shift PASS, floorplan PASS (routed fill 49.6%)"
+p16_pending,0e2c93d,sign-off (clocks and slack),-0.159,-1.212,0.075,not read,not read,not read,"signoff --only clocks,slack on build p16 after the clocks pending row was removed, -j 8, 996 s: clocks PASS 16 of 16, slack open (setup -0.159 ns on 29 endpoints from sb_select, as run p16)"

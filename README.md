@@ -67,7 +67,7 @@ rebuilt from an empty build folder, and the kit's extra DRC decks have not been 
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | p16, the base (both rounds of the stage at commit 0e2c93d, full run): setup -0.159 ns on 29 endpoints (slow, func, TNS -1.212 ns), all from `sb_select` to the interpolator's `window_tag`; hold met in both modes (worst 0.075 ns at fast); no capacitance or slew pin. Best setup: p15, -0.105 ns on 7 (with a hold miss of -0.0008 ns). p13r1: -0.199 ns on 158. p12r1: -0.439 ns on 242 | runs p16, p15, p13r1, p12r1, pending |
 | DRC (sign-off) | no marker | p16, p15 and p13r1, the kit's main rules: none. Extra rules not yet run on the base; on round 2 of build p12 (run p12_extra_drc, -j 3) four of six decks had none, and the 179-rule and 2-rule decks had not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p16, p15, p12_extra_drc |
-| Sign-off | SIGNOFF PASS | p16, the base (route_8 after both rounds of the post-route stage at commit 0e2c93d, full run, -j 12, 50 min, --record): 27 checks pass, among them DRC, LVS, routing, antenna, equiv, electrical, clocks' items and IR (0.16% on VDD, 0.11% on VSS); slack open on the pending list. The run said SIGNOFF FAIL only because the pending row on clocks no longer failed, and the row is removed (run p16_pending checks clocks and slack again). p15 before: SIGNOFF OPEN, slack and clocks open | runs p16, p16_pending and p15, runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | p16, the base (route_8 after both rounds of the post-route stage at commit 0e2c93d, full run, -j 12, 50 min, --record): 27 checks pass, among them DRC, LVS, routing, antenna, equiv, electrical, clocks' items and IR (0.16% on VDD, 0.11% on VSS); slack open on the pending list. The run said SIGNOFF FAIL only because the pending row on clocks no longer failed, and the row is removed; run p16_pending then gave clocks PASS (16 of 16) and slack open. p15 before: SIGNOFF OPEN, slack and clocks open | runs p16, p16_pending and p15, runs/signoff.csv |
 
 ## Closed and open
 
@@ -100,14 +100,17 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - The kit's extra DRC rules have not been run on the base. On round 2 of build p12 (run p12_extra_drc) four of the
   six decks had no marker, and the 179-rule and 2-rule decks had not finished after about 5.8 hours (5.0 hours on
   route_8's final database before). The run must start at the beginning of a session.
-- The late changes are not yet revisions of a routed base. The ECO stage now runs the post-route rounds on each
-  revision (without the reserve and the clock moves) and fails above 300 added or moved cells (`flow/eco_count.tcl`).
-  The clamp patch keeps new gates beside their inputs and drives far base loads through buffers, so its setup
-  through new cells reads -0.285 ns in the patch session (-0.709 ns before) and -0.253 ns on sign-off's SPEF of the
-  routed revision; the rounding reads +0.052 ns and -0.177 ns. On route_8's final database the repair rounds took
-  884 and 939 cells, mostly for the base's own misses, and were stopped (run eco_repair_h20). The repair still has
-  to be held to the cones of the new cells, or the revisions started from a post-route base. Neither revision has
-  been signed off.
+- The late changes are not yet revisions of the base. The ECO stage runs the post-route rounds on each revision
+  with every base cell held (`flow/eco_repair_bounds.tcl`) and fails above 300 added or moved cells
+  (`flow/eco_count.tcl`). On p15's post-route database, standing in for the base (run eco_bound_h60), the rounding
+  revision added 201 cells and moved none, routed with zero overflow and no violation, and its slack and electrical
+  checks show only p15's own misses; its full sign-off was ended by the machine's out-of-memory killer during DRC,
+  beside the base's sign-off. The clamp reads -0.175 ns through its new cells in the patch session (-0.675 ns before
+  the repair) and routes clean, but its first repair session stopped with RSZ-0074 on a net whose route guides miss
+  one load. The repair's bound uses a renamed `repair_timing`, and the route splits of the post-route stage still run
+  on the whole block before the bound. Neither revision has been signed off. Both patches had stopped applying at commit f9792cb, whose Late
+  changes section of doc/integration.rst already covers all three revisions, so they no longer patch that file;
+  `make eco-rtl eco-bench` then passes (ECO BENCH PASS, both bad cases fail).
 - The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
