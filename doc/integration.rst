@@ -475,8 +475,12 @@ two revisions to ``views/rounding/`` and ``views/clamp/`` in the same build
 folder. The views are built and never committed.
 
 The figures in this section come from build h61, a copy of build p15's
-post-route database (commit 80dc590), which stands in for the base until
-one is declared. The views of the two revisions were not made on it.
+post-route database (commit 80dc590), which stood in for the base before
+one was declared. The same recipe then ran on the base, build p16 (commit
+c17b622): 11 files, 264 ports and 345 arcs, no finding, and the abstract
+check passes. Its functional readback gives -0.159 ns of setup at the
+slow corner, as sign-off does. The views of the two revisions were not
+made on either.
 
 .. list-table::
    :header-rows: 1

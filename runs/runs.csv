@@ -68,3 +68,5 @@ eco_bound_h60_rounding,169fd98+eco,ECO stage (both post-route rounds) and sign-o
 p16r1,0e2c93d,post-route round 1,-0.167,-1.430,0.028,not read,0,not read,"build p16 = route_8's final database (stage keys of main), make postroute from 16:04 at 8 threads; round 1 sessions -0.458 -> -0.224 -> -0.086 ns on estimates (1,704 + 16 + 81 instances), one sg13g2_buf_2 at cfg_clk's root (means 0.231 -> 0.056 ns in the session), six launch registers earlier, 99 + 5 leaves later; the third session stopped on a buffer name clash at e80eabf and was resumed from round1_shift.odb at 0e2c93d; route 0 violations; figures from round 2's first session on sign-off's SPEF of round 1 (setup, TNS, hold at fast); own checks on that SPEF: clock PASS (means 0.166 ns apart), reserve 1.181/1.116 ns PASS"
 p16,0e2c93d,sign-off (full),-0.159,-1.212,0.075,0,0,1968480,"full sign-off of build p16 (both rounds of the post-route stage), -j 12, --record, 2,990 s: SIGNOFF FAIL only on the stale pending row of clocks (removed), 27 pass (DRC, LVS, routing, antenna, equiv, electrical, IR 0.16% VDD / 0.11% VSS), slack open: setup 29 endpoints, all from sb_select to window_tag; hold met in both modes; own checks: clock PASS (means 0.172 ns apart, SB1 gap 0.427 ns), reserve 1.160/1.118 ns PASS, scan shift PASS, floorplan PASS (routed fill 49.6%)"
 p16_pending,0e2c93d,sign-off (clocks and slack),-0.159,-1.212,0.075,not read,not read,not read,"signoff --only clocks,slack on build p16 after the clocks pending row was removed, -j 8, 996 s: clocks PASS 16 of 16, slack open (setup -0.159 ns on 29 endpoints from sb_select, as run p16)"
+ci_head,c17b622,CI trial,not read,not read,not read,not read,not read,not read,"make -k ci on a clean clone, empty HOME, .ci/run with the default counts (5 jobs, flow 6 threads, sign-off 4) beside a 2-thread views run: exit 0 in 1,274 s; bench 190 s, coverage 269 s, mutants 626 s; early 3 classes pass; lock N/A (no lock beside the clone)"
+views_p16,c17b622,hand-off views,-0.159,not read,not read,not read,not read,not read,"make views BUILD=build/p16 SIGNOFF_JOBS=2 on the base: extraction, three Liberty sessions, func and shift SDC, readbacks (func setup -0.159 ns at slow, as sign-off), views_check 11 files 264 ports 345 arcs 0 findings VIEWS PASS; make lef-check LEF PASS, strap-cover bad case LEF FAIL"

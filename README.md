@@ -80,7 +80,7 @@ the core grid; the post-route stage against sign-off's extraction, with the late
 read clock branches set (runs/postroute_closure.rst); the base database (below), where every sign-off class but
 slack passes, among them hold in both modes, clocks, DRC of the kit's main rules, LVS, equivalence, IR drop (0.16%
 on VDD) and size against the specification's 105,000 cells, and the own clock, reserve, scan and floorplan checks
-pass; the hand-off views with their checks (`make views`, tried on p15's database); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
+pass; the base's hand-off views with their checks (`make views` on p16); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
 
@@ -115,10 +115,10 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
   the model with named streams, not proved on the RTL.
-- `make views` writes the hand-off views (doc/integration.rst, Views); tried on route_6's post-route database only.
-  The abstract written from p13r1 obstructs every layer up to TopMetal2 from the die's west edge, so the west ends
-  of the supply straps lie under the obstruction. The straps end at the core edges, 31.68 um inside the die, where
-  the specification's Power grid section has them run to the die edges.
+- `make views` wrote the base's hand-off views on build p16 (doc/integration.rst, Views): VIEWS PASS and LEF PASS,
+  with the SDC of each mode read back on the written netlist. The revisions have no views yet. The straps end at
+  the core edges, 31.68 um inside the die, where the specification's Power grid section has them run to the die
+  edges.
 - Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
   not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
   test them through the block's pins; no register tells software which revision it runs. The block's share of the
@@ -131,8 +131,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   model's schedule. The model has no back-pressure, so the three runs with a stalling receiver are held only to the
   coarse reads that no prefetch can save and get no cycle check. The bench is not part of CI or sign-off.
 - CI runs the flow through global placement and legalization, without the place stage's repair, and its parts side
-  by side (Test). Run ci_land passed in 26 minutes on four cores with five jobs (ci_gp 46 minutes on three cores
-  with two). Synthesis, floorplan and global placement alone take 24 minutes one after another, so the 20-minute
+  by side (Test). Run ci_head passed in 21 minutes with the default counts (ci_land 26 minutes on four cores). Synthesis, floorplan and global placement alone take 24 minutes one after another, so the 20-minute
   aim is not met.
 
 ## Tools
@@ -174,7 +173,8 @@ SIGNOFF_JOBS=1` on three cores and passed in 46 minutes:
 With two jobs the floorplan waited 8 minutes after synthesis for the RTL checks. In five jobs it starts at once, so
 CI takes about as long as the flow and the longest check on its database. Run ci_land, a clean clone of commit
 0745103 with an empty home folder, ran `.ci/run CI_JOBS=5 NUM_CORES=2 SIGNOFF_JOBS=2` on four cores, beside a
-place-and-route run, and passed in 1,533 s (26 minutes). The default counts were not run on an idle machine.
+place-and-route run, and passed in 1,533 s (26 minutes). Run ci_head, a clean clone of commit c17b622 with an empty
+home folder, ran `.ci/run` with the default counts beside a two-thread views run and passed in 1,274 s (21 minutes).
 Global placement took 14.4 minutes on one thread in ci_gp and 18.3 on two in run ci_par, so more threads for the
 flow gain little.
 
