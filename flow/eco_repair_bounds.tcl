@@ -83,13 +83,38 @@ utl::info FLW 9202 "$mode: repair bounded to [dict size $revision_cells] revisio
 # h20), so the setup repair of a revision leaves both out, as the patch
 # session does. The repair command is wrapped here, since the post-route
 # script is shared with the base.
+#
+# The resizer can stop with RSZ-0074 when it builds a buffer tree from the
+# routes of a revision net: in the clamp's first session on build h60 (run
+# eco_bound_h60), on eco_clamp_42_Y, whose driver shares a routing cell with
+# one of its two loads. The error names the net only in the log, so the
+# repair's messages are also kept in a string. That net is then held as the
+# base's are, and the repair starts again, up to five times; any other error,
+# or a sixth, stops the session.
 if {[info commands revision_repair_timing] eq ""} {
   rename repair_timing revision_repair_timing
   proc repair_timing {args} {
     if {"-setup" in $args} {
       lappend args -skip_pin_swap -skip_gate_cloning
     }
-    uplevel 1 [list revision_repair_timing {*}$args]
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {uplevel 1 [list revision_repair_timing {*}$args]} message options]
+      set text [utl::teeStringEnd]
+      if {!$failed} {
+        return
+      }
+      set net NULL
+      if {$attempt <= 5 && [regexp {RSZ-0074\] .* and net '([^']+)'} $text -> name]} {
+        set net [[ord::get_db_block] findNet $name]
+      }
+      if {$net eq "NULL" || [$net isDoNotTouch]} {
+        return -options $options $message
+      }
+      $net setDoNotTouch 1
+      lappend ::revision_held $net
+      utl::warn FLW 9203 "repair stopped on net $name (RSZ-0074), which is now held; repair again ($attempt of 5)"
+    }
   }
 }
 
