@@ -170,6 +170,27 @@ define postroute_round
 	fi
 endef
 
+# The closing round of the base (flow/postroute_repair.tcl,
+# PEC_POSTROUTE_LAUNCH): on sign-off's extraction of round 2's result, a
+# functional session that moves the clock pins of the registers that launch
+# the setup misses, then the shift session and the route.
+define postroute_launch
+	signoff run $(postroute_signoff_$(2)) -j $(SIGNOFF_JOBS) --only parasitics \
+	  --out $(BUILD)/$(2)_parasitics_$(1) > $(LOGS)/$(2)_parasitics_$(1).log
+	rm -f $(VARIANT_RESULTS)/$(2)/instances $(VARIANT_RESULTS)/$(2)/nets
+	touch $(VARIANT_RESULTS)/$(2)/instances
+	{ PEC_POSTROUTE_LAUNCH=1 $(call postroute_repair,$(1),func,$(postroute_odb_$(2)).odb,$(VARIANT_RESULTS)/$(2)/round$(1)_launch.odb,launch,$(2)) && \
+	  $(call postroute_repair,$(1),shift,$(VARIANT_RESULTS)/$(2)/round$(1)_launch.odb,$(VARIANT_RESULTS)/$(2)/round$(1)_edit.odb,shift,$(2)); } \
+	  >> $(postroute_log_$(2)) 2>&1 || { tail -20 $(postroute_log_$(2)); exit 1; }
+	if [ -s $(VARIANT_RESULTS)/$(2)/instances ]; then \
+	  { PEC_POSTROUTE_IN=$(VARIANT_RESULTS)/$(2)/round$(1)_edit.odb PEC_POSTROUTE_WORK=$(VARIANT_RESULTS)/$(2) \
+	      $(ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/postroute_route.tcl RUN_LOG_NAME_STEM=round$(1)_route run && \
+	    $(ORFS) FLOW_VARIANT=$(2) do-6_report do-gds; } >> $(postroute_log_$(2)) 2>&1 || { tail -20 $(postroute_log_$(2)); exit 1; }; \
+	  cp $(VARIANT_RESULTS)/$(2)/6_final.odb $(postroute_odb_$(2)).odb; \
+	  cp $(VARIANT_RESULTS)/$(2)/6_final.gds $(postroute_odb_$(2)).gds; \
+	fi
+endef
+
 $(POSTROUTE_STAMP): $(FINISH_STAMP)
 	rm -f $(STAMPS)/postroute-*
 	rm -rf $(POSTROUTE_RESULTS) $(BUILD)/orfs/logs/ihp-sg13g2/pec/postroute $(BUILD)/orfs/reports/ihp-sg13g2/pec/postroute
@@ -180,6 +201,8 @@ $(POSTROUTE_STAMP): $(FINISH_STAMP)
 	cp $(RESULTS)/6_final.gds $(BUILD)/postroute.gds
 	$(call postroute_round,1,postroute)
 	$(call postroute_round,2,postroute)
+	rm -rf $(BUILD)/postroute_parasitics_3
+	$(call postroute_launch,3,postroute)
 	touch $@
 
 # constraints and taps on the CI placement

@@ -20,6 +20,17 @@ set revision [expr {[env_var_exists_and_non_empty PEC_POSTROUTE_REVISION] && $::
 # extracted clocks only.
 set clock_moves [expr {!$revision && !([env_var_exists_and_non_empty PEC_POSTROUTE_ROUND] &&
   $::env(PEC_POSTROUTE_ROUND) > 1)}]
+
+# The closing round (PEC_POSTROUTE_LAUNCH) of the base, after round 2: on
+# build p16 every setup miss at sign-off started at sb_select, a single
+# register clocked 0.33 ns after the window registers that it feeds (run
+# p16). Its functional session only moves the clock pins of the registers
+# that launch the misses up their branch (flow/postroute_skew.tcl), on
+# sign-off's extraction of round 2's result, with hold kept on the paths
+# they launch, and repairs nothing. The shift session of the round then
+# repairs what the move takes from the scan paths.
+set launch_round [expr {!$revision && [env_var_exists_and_non_empty PEC_POSTROUTE_LAUNCH] &&
+  $::env(PEC_POSTROUTE_LAUNCH)}]
 remove_fillers
 
 # parasitics
@@ -166,6 +177,14 @@ if {$mode eq "func" && $clock_moves} {
   }
 }
 
+if {$mode eq "func" && $launch_round} {
+  source [file dirname [info script]]/postroute_clock.tcl
+  source [file dirname [info script]]/postroute_skew.tcl
+  set launch_levels 3
+  set launch_hold 0.1
+  lappend clock_nets {*}[advance_launch_registers]
+}
+
 # long routes round the macros (flow/postroute_split.tcl)
 source [file dirname [info script]]/postroute_split.tcl
 set split_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(PEC_POSTROUTE_OUT)]]_split.rpt
@@ -188,10 +207,10 @@ if {$revision && [env_var_exists_and_non_empty PEC_REVISION_REPAIR_TCL]} {
 # them on the reset tree), so those are kept for hold repair alone.
 set delay_cells [get_lib_cells {*/sg13g2_dlygate4sd*}]
 set_dont_use [concat [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}] $delay_cells]
-if {$electrical > 0} {
+if {$electrical > 0 && !($mode eq "func" && $launch_round)} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 }
-if {[worst_slack -max] < 0} {
+if {[worst_slack -max] < 0 && !($mode eq "func" && $launch_round)} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 }
 unset_dont_use $delay_cells
@@ -200,7 +219,7 @@ unset_dont_use $delay_cells
 # updater.exp_shot[4] at +0.046 ns at the fast corner, and sign-off's SPEF of
 # the routed result -0.028 ns (run p13r1).
 set hold_margin 0.1
-if {[worst_slack -min] < $hold_margin} {
+if {[worst_slack -min] < $hold_margin && !($mode eq "func" && $launch_round)} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 report_state after

@@ -27,6 +27,24 @@ set launch_paths 200
 # 100 ps.
 set launch_clock_slew 0.100
 
+# In the closing round (flow/postroute_repair.tcl, PEC_POSTROUTE_LAUNCH) no
+# hold repair follows in the functional mode, so a move there is kept only
+# while every path that the register launches keeps launch_hold ns of hold
+# at both corners. Empty in rounds 1 and 2, which leave hold to the repair.
+set launch_hold ""
+
+# worst hold slack of a pin set (ns)
+proc worst_pin_hold {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property [get_pins $pin] slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Returns the names of the nets that it changed.
 proc advance_launch_registers {} {
   set changed {}
@@ -59,7 +77,8 @@ proc advance_launch_registers {} {
       set into [worst_pin_slack $inputs]
       set slack [worst_pin_slack $launch]
       set slew [get_property [get_pins -of_objects [get_cells $register] -filter "name==CLK"] slew_max]
-      if {$into < $::launch_room || $slack <= $from || $slew > $::launch_clock_slew} {
+      set hold_short [expr {$::launch_hold ne "" && [worst_pin_hold $launch] < $::launch_hold}]
+      if {$into < $::launch_room || $slack <= $from || $slew > $::launch_clock_slew || $hold_short} {
         $clock disconnect
         $clock connect $net
         estimate_nets [list $net $upper]
