@@ -24,11 +24,16 @@ set clock_moves [expr {!$revision && !([env_var_exists_and_non_empty PEC_POSTROU
 # The closing round (PEC_POSTROUTE_LAUNCH) of the base, after round 2: on
 # build p16 every setup miss at sign-off started at sb_select, a single
 # register clocked 0.33 ns after the window registers that it feeds (run
-# p16). Its functional session only moves the clock pins of the registers
-# that launch the misses up their branch (flow/postroute_skew.tcl), on
-# sign-off's extraction of round 2's result, with hold kept on the paths
-# they launch, and repairs nothing. The shift session of the round then
-# repairs what the move takes from the scan paths.
+# p16). Its functional session, on sign-off's extraction of round 2's
+# result, moves the clock pins of the registers that launch the misses up
+# their branch with hold kept on the paths they launch, then clocks later
+# the leaves of the registers that still miss, sized for 0.05 ns of setup
+# (flow/postroute_skew.tcl), and repairs hold only. On build p17 the first
+# move alone took sb_select's paths from -0.159 to +0.311 ns and left SB1's
+# read registers to the same window registers at -0.063 ns, on read
+# registers behind SB1's read clock gate, which no move may pass. The
+# shift session of the round then repairs what the moves take from the scan
+# paths.
 set launch_round [expr {!$revision && [env_var_exists_and_non_empty PEC_POSTROUTE_LAUNCH] &&
   $::env(PEC_POSTROUTE_LAUNCH)}]
 remove_fillers
@@ -183,6 +188,11 @@ if {$mode eq "func" && $launch_round} {
   set launch_levels 3
   set launch_hold 0.1
   lappend clock_nets {*}[advance_launch_registers]
+  set skew_margin 0.05
+  lappend clock_nets {*}[skew_leaves]
+  if {[llength $clock_nets] || $clock_nets_touched} {
+    load_parasitics [concat $changed_nets $clock_nets]
+  }
 }
 
 # long routes round the macros (flow/postroute_split.tcl)
@@ -219,7 +229,7 @@ unset_dont_use $delay_cells
 # updater.exp_shot[4] at +0.046 ns at the fast corner, and sign-off's SPEF of
 # the routed result -0.028 ns (run p13r1).
 set hold_margin 0.1
-if {[worst_slack -min] < $hold_margin && !($mode eq "func" && $launch_round)} {
+if {[worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 report_state after

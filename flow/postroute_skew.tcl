@@ -99,6 +99,10 @@ set skew_keep 0.15
 set skew_buffers 4
 set skew_master sg13g2_buf_8
 set skew_step 0.11
+# setup that a leaf's chain is sized to leave its registers (ns): none in
+# rounds 1 and 2, which repair setup after it; the closing round repairs only
+# hold, and its moved clock nets are timed on their estimate
+set skew_margin 0
 
 # setup slack of a pin set (ns), Inf when nothing is timed
 proc pins_slack {pins} {
@@ -167,7 +171,7 @@ proc skew_leaves {} {
     while {[$block findInst ${label}_$existing] ne "NULL"} {
       incr existing
     }
-    set count [expr {min($::skew_buffers - $existing, int(ceil(-$into / $::skew_step)))}]
+    set count [expr {min($::skew_buffers - $existing, int(ceil(($::skew_margin - $into) / $::skew_step)))}]
     while {$count > 0 && $count * $::skew_step > $room} {
       incr count -1
     }
