@@ -189,6 +189,7 @@ if {$mode eq "func" && $launch_round} {
   set launch_hold 0.1
   lappend clock_nets {*}[advance_launch_registers]
   set skew_margin 0.05
+  set skew_dummy_loads 1
   lappend clock_nets {*}[skew_leaves]
   if {[llength $clock_nets] || $clock_nets_touched} {
     load_parasitics [concat $changed_nets $clock_nets]

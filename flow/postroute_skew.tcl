@@ -103,6 +103,11 @@ set skew_step 0.11
 # rounds 1 and 2, which repair setup after it; the closing round repairs only
 # hold, and its moved clock nets are timed on their estimate
 set skew_margin 0
+# The tree builder hangs dummy loads (clkload*, an inverter or buffer whose
+# output drives nothing) on some leaves, and rounds 1 and 2 pass those
+# leaves by. The closing round takes them, dummy load and all: on build p17
+# the leaves of window_tag[25], [50] and [115] each carry one.
+set skew_dummy_loads 0
 
 # setup slack of a pin set (ns), Inf when nothing is timed
 proc pins_slack {pins} {
@@ -114,6 +119,16 @@ proc pins_slack {pins} {
     }
   }
   return $worst
+}
+
+# true for a cell whose outputs drive nothing
+proc dummy_load {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Returns the names of the nets that it changed or added.
@@ -144,6 +159,7 @@ proc skew_leaves {} {
     foreach term [$output getITerms] {
       if {[$term getInst] eq $inst} continue
       set load [$term getInst]
+      if {$::skew_dummy_loads && [string match clkload* [$load getName]] && [dummy_load $load]} continue
       if {[[$term getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[$load getMaster] getName]]} {
         set registers {}
         break
