@@ -99,9 +99,11 @@ set skew_keep 0.15
 set skew_buffers 4
 set skew_master sg13g2_buf_8
 set skew_step 0.11
-# setup that a leaf's chain is sized to leave its registers (ns): none in
-# rounds 1 and 2, which repair setup after it; the closing round repairs only
-# hold, and its moved clock nets are timed on their estimate
+# setup under which a leaf's registers count as missing, and that its chain
+# is sized to leave them (ns): none in rounds 1 and 2, which repair setup
+# after it; the closing round repairs only hold, and its moved clock nets
+# are timed on their estimate (on build p17 a margin for the failing leaves
+# alone left the block at +0.027 ns in the session)
 set skew_margin 0
 # The tree builder hangs dummy loads (clkload*, an inverter or buffer whose
 # output drives nothing) on some leaves, and rounds 1 and 2 pass those
@@ -140,7 +142,7 @@ proc skew_leaves {} {
   # leaves of registers that miss setup: buffers whose output drives
   # register clock pins only
   set failing [dict create]
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::skew_margin -group_path_count 100000 -endpoint_path_count 1] {
     if {[catch {sta::sta_to_db_inst [[$path pin] instance]} inst]} continue
     if {$inst ne "NULL" && $inst ne ""} {
       dict set failing $inst 1
@@ -178,7 +180,7 @@ proc skew_leaves {} {
     set d_pins [lmap name $registers { get_pins $name/D }]
     set q_pins [lmap name $registers { get_pins $name/Q }]
     set into [pins_slack $d_pins]
-    if {$into eq "Inf" || $into >= 0} continue
+    if {$into eq "Inf" || $into >= $::skew_margin} continue
     set from [pins_slack $q_pins]
     set room [expr {$from eq "Inf" ? 1e9 : $from - $::skew_keep}]
     # an earlier session's chain counts against the bound
