@@ -576,8 +576,11 @@ ci:
 ci-parts: ci-place bench schedule-listed xcheck tests eco-cones early check-floorplan scan-shift
 
 # A stage gives the flow's make several goals, which must run in order, so
-# it runs them in one job of its own under make -j.
-$(SYNTH_STAMP) $(FLOORPLAN_STAMP) $(CI_PLACE_STAMP): ORFS_JOBS = -j 1
+# every call of the flow's make runs them in one job of its own under make -j.
+# Set for three stages only, the post-route rounds of both revisions under
+# make -j 2 on build p16 ran do-6_report beside do-gds, which stopped on the
+# missing 6_final.def.
+ORFS_JOBS = -j 1
 
 # full sign-off of the routed block, then the checks that sign-off does not make
 # the kit's extra DRC rules, which the full run leaves out as at a release

@@ -622,6 +622,35 @@ the next extraction, and round 1 of build p15 read 0.044 ns of setup and
 0.114 ns of hold better than sign-off did after the route. The second round
 therefore repairs data paths against extracted clocks.
 
+A closing round 3 follows for the base (``PEC_POSTROUTE_LAUNCH``). On
+build p16, after round 2, every setup miss at sign-off started at
+``sb_select`` (-0.159 ns on 29 endpoints, run p16), a single register
+clocked at 3.283 ns, 0.33 ns after the interpolator's ``window_tag``
+registers that it feeds. Round 1 had not moved it, because the SRAM read
+paths were then the 200 worst. The round extracts round 2's result and
+runs one functional session on that SPEF that repairs no setup:
+
+- The clock pin of each register that launches a miss moves up its branch,
+  up to three levels, while its inputs keep 0.3 ns of setup, its clock
+  pin stays within 100 ps of slew and every path that it launches keeps
+  0.1 ns of hold. ``sb_select`` moved three levels, and its paths went
+  from -0.159 to +0.311 ns in the session.
+- That left SB1's read registers to the same window registers at
+  -0.063 ns. Those hang behind SB1's read clock gate, which no move may
+  pass, so the leaves of the registers that read under 0.05 ns get
+  ``sg13g2_buf_8`` in front of their leaf buffer, sized to leave them
+  0.05 ns, while the paths that they launch keep 0.15 ns more than the
+  shift. Leaves with a dummy load of the tree builder (``clkload*``,
+  whose output drives nothing) count too, since the window registers'
+  leaves each carry one.
+- Hold is repaired to 0.1 ns, as in the other rounds.
+
+The session read -0.159 -> +0.047 ns with eight leaves clocked later and
+three hold buffers (build p17). The round's shift session then repairs
+what the moves take from the scan paths, and the route session routes the
+changed nets. A moved clock net is timed on its estimate until sign-off
+extracts the result.
+
 A net that still misses its capacitance or slew bar on the SPEF gets a
 ``sg13g2_buf_8`` halfway along its routed path to the farthest load, and
 the loads beyond that point move to the buffer (``flow/postroute_split.tcl``).
