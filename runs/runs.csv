@@ -70,3 +70,7 @@ p16,0e2c93d,sign-off (full),-0.159,-1.212,0.075,0,0,1968480,"full sign-off of bu
 p16_pending,0e2c93d,sign-off (clocks and slack),-0.159,-1.212,0.075,not read,not read,not read,"signoff --only clocks,slack on build p16 after the clocks pending row was removed, -j 8, 996 s: clocks PASS 16 of 16, slack open (setup -0.159 ns on 29 endpoints from sb_select, as run p16)"
 ci_head,c17b622,CI trial,not read,not read,not read,not read,not read,not read,"make -k ci on a clean clone, empty HOME, .ci/run with the default counts (5 jobs, flow 6 threads, sign-off 4) beside a 2-thread views run: exit 0 in 1,274 s; bench 190 s, coverage 269 s, mutants 626 s; early 3 classes pass; lock N/A (no lock beside the clone)"
 views_p16,c17b622,hand-off views,-0.159,not read,not read,not read,not read,not read,"make views BUILD=build/p16 SIGNOFF_JOBS=2 on the base: extraction, three Liberty sessions, func and shift SDC, readbacks (func setup -0.159 ns at slow, as sign-off), views_check 11 files 264 ports 345 arcs 0 findings VIEWS PASS; make lef-check LEF PASS, strap-cover bad case LEF FAIL"
+p16_extra_drc,980dcbb,sign-off (extra DRC),not read,not read,not read,not read,0 in 2 of 6 decks,not read,"make signoff-extra-drc BUILD=build/p16 SIGNOFF_JOBS=3 from 21:51, the session's first run: LU.a (extra1) 0 errors in 2,610 s, LU.d (extra2) 0 in 2,678 s; extra0 (179 rules) and extra4 (LU.c, LU.c1) not finished after 2 h 04 min, extra3 (LU.d1) after 36 min, extra5 (88 rules) not started; ended by hand at 00:08 to give memory and cores to build p17's sign-off, since p17 replaced p16 as the base"
+eco_p16,52d2c61,ECO route and post-route round 1 (stopped),-0.164,-1.766,0.075,0,0,not read,"make -j 2 eco-rounding eco-clamp BUILD=build/p16 BASE_STAGE=postroute NUM_CORES=4 SIGNOFF_JOBS=4 from 21:59; rounding: 190 cells added, route 337 -> 0 violations, no antenna net, round 1 func -0.159 ns (the base's sb_select miss) with 3 instances, route 7 nets 0 violations, then do-6_report ran beside do-gds under make -j 2 and do-gds stopped on the missing 6_final.def; clamp: 118 added and 58 removed in the patch session, 30 held nets tapped, route 146 -> 0, no antenna net; round 1 func -0.177 -> -0.164 ns (worst again sb_select, 5 ps later on its leaf), RSZ-0074 on eco_clamp_42_Y and eco_clamp_36_Y each held by FLW-9203 and the repair went on; ended by hand in round 1's route when p17 replaced the base; no count, no sign-off"
+p17_round3,dd19cbd,post-route closing round,0.047,0.000,0.100,0,0,not read,"build p17 = copy of build p16; round 3 by hand with the commands of make -n postroute at dd19cbd, 4 threads, on p16's postroute.odb and its extraction (postroute_parasitics_3, made at 298eb5d of the same database); func session on the SPEF: sb_select 3 levels earlier (its paths -0.159 -> +0.311 ns), 8 leaves later (9 sg13g2_buf_8), 3 hold buffers, setup -0.159 -> +0.047 ns; shift session hold 0.075 -> 0.100 ns, 0 instances; route 82 nets 298 -> 0 violations, 0 antenna nets; three earlier versions of the round (298eb5d, 3544bef, 387e0f9) stopped in their route sessions after their functional session read -0.063, -0.063 and +0.027 ns"
+p17,2cdd963,sign-off (full),0.045,0.000,0.075,0,0,1968830,"full sign-off of build p17, -j 6, --record, 4,000 s beside the revisions' ECO runs: SIGNOFF PASS, 29 pass (slack, clocks, DRC, LVS, routing, antenna, equiv, electrical, IR 0.157% VDD / 0.107% VSS); setup +0.045 ns func slow (sb1.rdata[62] to window_tag[89]), shift +0.542 ns, hold 0.075 ns fast both modes; own checks: CLOCK PASS (spread 0.905 ns, cfg_clk 0.172 ns early, SB1 0.428 ns), RESERVE PASS (1.159 / 1.128 ns), SCAN PASS, FLOORPLAN PASS (routed fill 49.6%); a first full run at -j 5 was stopped before DRC to remove the slack pending row"

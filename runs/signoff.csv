@@ -1,7 +1,7 @@
 name,figure,value
 pec,bench_build_cycles,1025
 pec,bench_tile_cycles,4870
-pec,cell_area_um2,1.96848e+06
+pec,cell_area_um2,1.96883e+06
 pec,core_area_um2,5.87479e+06
 pec,die_area_um2,6.06011e+06
 pec,die_aspect,3
@@ -10,8 +10,8 @@ pec,exceptions,6
 pec,hold_slack_ns,0.075463
 pec,max_delays_ns,8
 pec,period_ns,8.333
-pec,power_mw,139.758
-pec,setup_slack_ns,-0.158747
+pec,power_mw,139.857
+pec,setup_slack_ns,0.045424
 pec,synth_cells,216000
 pec,timed_endpoints,57241
-pec,wire_length_um,7.03442e+06
+pec,wire_length_um,7.03475e+06

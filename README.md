@@ -40,12 +40,15 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 ## Base database
 
-The base is build p16: the frozen RTL through the flow's stages to route_8's final database, then both rounds of the
-post-route stage at commit 0e2c93d, whose stage keys match main. Its full sign-off (run p16) leaves one class open,
-the setup miss from `sb_select` listed in signoff/pending after three attempts (runs/clock_means_p16.rst). Both late
-changes start from this database. Round 1 of p16 was resumed by hand from its shift session after the fix of commit
-0e2c93d, which gives the first two sessions the same steps (runs/clock_means_p16.rst). The base has not yet been
-rebuilt from an empty build folder, and the kit's extra DRC decks have not been run on it.
+The base is build p17: the frozen RTL through the flow's stages to route_8's final database, then all three rounds
+of the post-route stage. Rounds 1 and 2 ran at commit 0e2c93d (build p16, whose stage keys match main). Round 3, the
+closing round (doc/flow.rst, Repair after routing), ran on a copy of p16 at commit dd19cbd, by hand with the
+commands that `make -n postroute` lists, from the same database and the same extraction; rounds 1 and 2 give the
+same steps at that commit, since the new settings are empty there (runs/closing_round_p17.rst). It moved
+`sb_select`'s clock pin three levels up its branch and clocked eight register leaves later. Sign-off of p17 (run p17)
+is in the Targets table. Both late changes start from this database. The base has not yet been rebuilt from an
+empty build folder, and the kit's extra DRC decks have not been run on it (run p16_extra_drc covers two of six decks
+on p16).
 
 ## Targets and results
 
@@ -60,14 +63,14 @@ rebuilt from an empty build folder, and the kit's extra DRC decks have not been 
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p16, the base (sign-off's SPEF of run p16): 1.160 ns interpolator, 1.118 ns updater, pass (p16r1 1.181 and 1.116 ns, p15 1.106 and 1.121 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/clock_means_p16.rst |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p16, p15 and p13r1 (11,679 registers, 9 chains), and on CI's placed database | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p16: pass; core_clk insertion 3.286 ns mean (3.597 ns max), spread 0.814 ns, cfg_clk's mean 0.172 ns before core_clk's (0.272 ns on p15, fail), every SRAM within 0.427 ns (SB1) of its read registers. Sign-off's clock class passes on p16 (p15: 165.8 ps of clock slew on one moved launch register) | `scripts/clock_check.tcl`, runs p16 and p16_pending |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p17, the base (sign-off's SPEF of run p17): 1.159 ns interpolator, 1.128 ns updater, pass (p16 1.160 and 1.118 ns, p15 1.106 and 1.121 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/closing_round_p17.rst |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p17, p16, p15 and p13r1 (11,679 registers, 9 chains), and on CI's placed database | `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p17: pass; core_clk insertion 3.287 ns mean (3.689 ns max, a window register's leaf clocked later by the closing round), spread 0.905 ns (0.814 ns on p16), cfg_clk's mean 0.172 ns before core_clk's (0.272 ns on p15, fail), every SRAM within 0.428 ns (SB1) of its read registers | `scripts/clock_check.tcl`, runs/closing_round_p17.rst |
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | p16, the base (both rounds of the stage at commit 0e2c93d, full run): setup -0.159 ns on 29 endpoints (slow, func, TNS -1.212 ns), all from `sb_select` to the interpolator's `window_tag`; hold met in both modes (worst 0.075 ns at fast); no capacitance or slew pin. Best setup: p15, -0.105 ns on 7 (with a hold miss of -0.0008 ns). p13r1: -0.199 ns on 158. p12r1: -0.439 ns on 242 | runs p16, p15, p13r1, p12r1, pending |
-| DRC (sign-off) | no marker | p16, p15 and p13r1, the kit's main rules: none. Extra rules not yet run on the base; on round 2 of build p12 (run p12_extra_drc, -j 3) four of six decks had none, and the 179-rule and 2-rule decks had not finished after 5.8 h (5.0 h on route_8's final database, run p11_extra_drc) | runs p16, p15, p12_extra_drc |
-| Sign-off | SIGNOFF PASS | p16, the base (route_8 after both rounds of the post-route stage at commit 0e2c93d, full run, -j 12, 50 min, --record): 27 checks pass, among them DRC, LVS, routing, antenna, equiv, electrical, clocks' items and IR (0.16% on VDD, 0.11% on VSS); slack open on the pending list. The run said SIGNOFF FAIL only because the pending row on clocks no longer failed, and the row is removed; run p16_pending then gave clocks PASS (16 of 16) and slack open. p15 before: SIGNOFF OPEN, slack and clocks open | runs p16, p16_pending and p15, runs/signoff.csv |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | p17, the base (run p17): setup +0.045 ns (slow, func, `sb1.rdata[62]` to `window_tag[89]`), shift +0.542 ns; hold 0.075 ns at fast in both modes; no capacitance or slew pin. p16 before the closing round: -0.159 ns on 29 endpoints (TNS -1.212 ns), all from `sb_select`; p15 -0.105 ns on 7; p13r1 -0.199 ns on 158 | runs p17, p16, p15, p13r1; runs/closing_round_p17.rst |
+| DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules not run on p17; on p16 (run p16_extra_drc, -j 3, stopped after 2 h 17 min for p17's sign-off) LU.a and LU.d had none and the other four decks had not finished or not started; on round 2 of build p12 four of six decks had none, and the 179-rule and 2-rule decks had not finished after 5.8 h | runs p17, p16_extra_drc, p12_extra_drc |
+| Sign-off | SIGNOFF PASS | p17, the base (route_8, both rounds of the post-route stage at commit 0e2c93d, closing round at dd19cbd; full run, -j 6, 67 min, --record, commit 2cdd963): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, electrical and IR (0.157% on VDD, 0.107% on VSS); not applicable: frozen, rebuilt, levels, faults, record. p16 before: slack open | runs p17 and p16, runs/signoff.csv |
 
 ## Closed and open
 
@@ -77,21 +80,20 @@ testbench from the specification, passing every run bit-exact with the workload 
 tile of the case files taking exactly the model's cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
 parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.rst) and the planned Metal5 stripes in
 the core grid; the post-route stage against sign-off's extraction, with the late-change reserve held and the SRAM
-read clock branches set (runs/postroute_closure.rst); the base database (below), where every sign-off class but
-slack passes, among them hold in both modes, clocks, DRC of the kit's main rules, LVS, equivalence, IR drop (0.16%
-on VDD) and size against the specification's 105,000 cells, and the own clock, reserve, scan and floorplan checks
+read clock branches set (runs/postroute_closure.rst), and its closing round; the base block signed off: SIGNOFF PASS
+on build p17 (run p17), every class among them slack (setup +0.045 ns, hold 0.075 ns), clocks, DRC of the kit's main
+rules, LVS, equivalence, IR drop (0.157% on VDD) and size against the specification's 105,000 cells, and the own
+clock, reserve, scan and floorplan checks
 pass; the base's hand-off views with their checks (`make views` on p16); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- The design is not signed off. The base (build p16, run p16) misses setup by 0.159 ns on 29 endpoints (TNS -1.212
-  ns), every one from `sb_select` to the interpolator's `window_tag` registers through about 45 cells. Hold, the
-  clock class, electrical, DRC, LVS, routing, antenna, equivalence and IR drop pass. The best setup figure, -0.105 ns
-  on 7 endpoints, came from p15, whose second round moved clocks on estimates and left a hold miss and one clock pin
-  over its slew bar. Neither build moved `sb_select` itself. The miss stays listed after three attempts (repair
-  against sign-off's extraction, read clock gates up their branch, useful skew).
+- The base block (build p17) has SIGNOFF PASS, but it was made by hand from copies of earlier builds, each stage run
+  with the commands that make lists: rounds 1 and 2 at commit 0e2c93d on build p16, the closing round at dd19cbd.
+  `make signoff` from an empty build folder has not been run at main; from the stage times of builds p11 to p17 it would take about eight hours. The kit's
+  extra DRC decks have not been run on p17 (two of six, LU.a and LU.d, had no marker on p16).
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on 6,484 of
   13,968 shots of the build run (up to 23 cycles), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
