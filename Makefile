@@ -425,8 +425,17 @@ $$(ECO_STAMP_$(1)): $$(ECO_ROUTE_STAMP_$(1))
 
 eco-$(1): $$(ECO_STAMP_$(1))
 
+# The revision's design description for sign-off: every bench run reads the
+# copy's own case files (+cases, tb/pec_tb.sv), since sign-off runs the
+# bench from the project's root, where tests/cases holds the base's. Run
+# pec_rounding_p17 failed 10 of 16 bench items on the base's files.
+$$(BUILD)/pec_$(1)_signoff.json: $$(ECO_SYNTH_STAMP_$(1))
+	$$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["plusargs"] = [run + " +cases=" + sys.argv[2] for run in d["bench"]["plusargs"]]; \
+	  json.dump(d, sys.stdout, indent=2)' $$(BUILD)/pec_$(1).json $(1) > $$@
+
 # sign-off of the revision, then its scan shift through every chain
-signoff-eco-$(1): $$(ECO_STAMP_$(1))
+signoff-eco-$(1): $$(ECO_STAMP_$(1)) $$(BUILD)/pec_$(1)_signoff.json
 	status=0; \
 	signoff run signoff/pec_$(1).toml -D build=$$(BUILD) -D base=$$(BASE_STAGE) -j $$(SIGNOFF_JOBS) --out build/signoff/pec_$(1) || status=1; \
 	PEC_ODB=$$(BUILD)/pec_$(1).odb PEC_SCAN_DIR=build/ver/scan_$(1) scripts/scan_shift.sh || status=1; \

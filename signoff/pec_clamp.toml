@@ -1,6 +1,6 @@
 # Reutlingen-PEC, ECO revision clamp: dose clamp with the sticky CLAMP flag, on the routed base
 include = ["signoff/pec.limits.toml", "signoff/decks/$decks.toml", "$build/pec_clamp_frozen.toml"]
-design = "$build/pec_clamp.json"
+design = "$build/pec_clamp_signoff.json"
 patience = 3
 
 # build folder (make's BUILD) and the base stage that the ECO started from

@@ -1,6 +1,6 @@
 # Reutlingen-PEC, ECO revision rounding: round-half-up in the interpolator's output stage, on the routed base
 include = ["signoff/pec.limits.toml", "signoff/decks/$decks.toml", "$build/pec_rounding_frozen.toml"]
-design = "$build/pec_rounding.json"
+design = "$build/pec_rounding_signoff.json"
 patience = 3
 
 # build folder (make's BUILD) and the base stage that the ECO started from

@@ -2323,6 +2323,13 @@ module pec_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case_dir = "tests/cases";
+    // A late-change revision's copy (make eco-rtl, build/eco_rtl/NAME) has
+    // case files of its own, and sign-off runs every bench from the
+    // project's root, so +cases=NAME reads those of the copy.
+    begin
+      string cases;
+      if ($value$plusargs("cases=%s", cases)) case_dir = {"build/eco_rtl/", cases, "/tests/cases"};
+    end
     random_state = 64'h2545_f491_4f6c_dd1d;
     begin
       int seed;
