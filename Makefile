@@ -330,8 +330,11 @@ eco-cones:
 # ECO revisions on the routed base database. Each copy of eco-rtl is
 # synthesized with the flow's settings, flow/eco_patch.tcl copies the cones
 # of its changed registers into the base and routes them, and the revision
-# is judged by signoff/pec_NAME.toml. The base is the stage BASE_STAGE.
-BASE_STAGE ?= final
+# is judged by signoff/pec_NAME.toml. The base is the stage BASE_STAGE: the
+# post-route database that sign-off judges. With final as the default, a
+# views-rounding run on build p17 that left it out began to rebuild the
+# revision from the finishing stage.
+BASE_STAGE ?= postroute
 ECO_BASE_STAMP = $(if $(filter postroute,$(BASE_STAGE)),$(POSTROUTE_STAMP),$(FINISH_STAMP))
 ECO_RTL_KEY := $(shell { echo $(SYNTH_KEY); cat eco/*.patch; } | sha256sum | cut -c1-16)
 ECO_RTL_STAMP = $(STAMPS)/eco_rtl-$(ECO_RTL_KEY)

@@ -714,8 +714,9 @@ The frozen RTL and scripts stay as they are, so ``make`` still rebuilds
 the base. Each change is a patch in ``eco/``, which ``make eco-rtl``
 applies to a copy of the sources in ``build/eco_rtl/NAME``. ``make
 eco-rounding`` and ``make eco-clamp`` build a revision from that copy and
-the base stage named by ``BASE_STAGE`` (``final`` by default,
-``postroute`` once the post-route database is the one delivered). Each
+the base stage named by ``BASE_STAGE`` (``postroute`` by default, the
+database that sign-off judges; ``final`` for trials on the finishing
+stage). Each
 revision is keyed by content like the other stages, and writes
 ``pec_NAME.odb`` and ``pec_NAME.gds`` to the build folder.
 

@@ -476,11 +476,11 @@ folder. The views are built and never committed.
 
 The figures in this section come from build h61, a copy of build p15's
 post-route database (commit 80dc590), which stood in for the base before
-one was declared. The same recipe then ran on the base, build p16 (commit
-c17b622): 11 files, 264 ports and 345 arcs, no finding, and the abstract
-check passes. Its functional readback gives -0.159 ns of setup at the
-slow corner, as sign-off does. The views of the two revisions were not
-made on either.
+one was declared. The same recipe then ran on build p16 (commit c17b622)
+and on the base, build p17 (commit 2cdd963): 11 files, 264 ports and 345
+arcs, no finding, and the abstract check passes on both. On p17 the
+functional readback gives +0.045 ns of setup and 0.264 ns of hold at the
+slow corner, as sign-off does (run p17), and the shift mode +0.542 ns.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ patience = 3
 # build folder (make's BUILD) and the base stage that the ECO started from
 [vars]
 build = "build/pec"
-base = "final"
+base = "postroute"
 decks = "release"
 
 # the revision's own synthesis of its patched sources, and the ECO's layout
