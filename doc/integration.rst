@@ -459,11 +459,15 @@ been clamped), so the chip's own records must say which one is fitted.
 Address 0x030 stays reserved in all three, reading zero and ignoring writes
 with an OKAY response.
 
-Neither revision is signed off. Both were built on route_8's final
-database rather than on a declared base. The clamp took 170 instances and
-the rounding 203, and both routed without a violation (run eco_cones_h20).
-The clamp still misses setup through its new cells (-0.709 ns in the patch
-session of run eco_timing_h20).
+Both revisions were built on the base, build p17 (runs/late_change_eco.rst,
+Revisions on the base p17). The rounding added 203 cells and moved none,
+routed without a violation, and reads +0.007 ns of setup at the slow
+corner on its own extraction (the base +0.045 ns); its views were written
+and pass their check (``make views-rounding``). The clamp added 118 cells
+and removed 58 in its patch session and routed without a violation, but
+still misses setup through its new cells to ``handover_word`` (-0.090 ns
+after its first post-route round), so it is not ready to be chosen. Its
+sign-off and views were not made in this run.
 
 Views
 -----

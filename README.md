@@ -84,7 +84,8 @@ read clock branches set (runs/postroute_closure.rst), and its closing round; the
 on build p17 (run p17), every class among them slack (setup +0.045 ns, hold 0.075 ns), clocks, DRC of the kit's main
 rules, LVS, equivalence, IR drop (0.157% on VDD) and size against the specification's 105,000 cells, and the own
 clock, reserve, scan and floorplan checks
-pass; the base's hand-off views with their checks (`make views` on p16); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
+pass; the hand-off views of the base and the rounding revision with their checks (`make views` and `make
+views-rounding` on p17); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
 
@@ -102,25 +103,26 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - The kit's extra DRC rules have not been run on the base. On round 2 of build p12 (run p12_extra_drc) four of the
   six decks had no marker, and the 179-rule and 2-rule decks had not finished after about 5.8 hours (5.0 hours on
   route_8's final database before). The run must start at the beginning of a session.
-- The late changes are not yet revisions of the base. The ECO stage runs the post-route rounds on each revision
-  with every base cell held (`flow/eco_repair_bounds.tcl`) and fails above 300 added or moved cells
-  (`flow/eco_count.tcl`). On p15's post-route database, standing in for the base (run eco_bound_h60), the rounding
-  revision added 201 cells and moved none, routed with zero overflow and no violation, and its slack and electrical
-  checks show only p15's own misses; its full sign-off was ended by the machine's out-of-memory killer during DRC,
-  beside the base's sign-off. The clamp reads -0.175 ns through its new cells in the patch session (-0.675 ns before
-  the repair) and routes clean, but its first repair session stopped with RSZ-0074 on a net whose route guides miss
-  one load. The repair's bound uses a renamed `repair_timing`, and the route splits of the post-route stage still run
-  on the whole block before the bound. Neither revision has been signed off. Both patches had stopped applying at commit f9792cb, whose Late
-  changes section of doc/integration.rst already covers all three revisions, so they no longer patch that file;
-  `make eco-rtl eco-bench` then passes (ECO BENCH PASS, both bad cases fail).
+- The late changes are built on the base p17 but not both signed off (runs/late_change_eco.rst, Revisions on the
+  base p17). The rounding revision added 203 cells and moved none, routed with no violation, reads +0.007 ns of
+  setup on its own extraction, and its views pass their check; its full sign-off (run pec_rounding_p17) is in the
+  Targets table. The clamp routes clean but misses setup through its new cells to `handover_word` (-0.090 ns after
+  its first post-route round): 1.65 ns of new cells, among them a three-level buffer tree on the clamp select and a
+  launch buffer at each register. Its post-route rounds were still running at the session's end, so it has no count,
+  sign-off or views. The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`), holds a
+  net that stops it with RSZ-0074 and goes on (twice on the clamp), and the route splits of the post-route stage
+  still run on the whole block before the bound. A revision's sign-off first failed 10 of 16 bench items because
+  sign-off runs the bench from the project's root, where `tests/cases` holds the base's case files; the bench now
+  takes `+cases=NAME`. No release: the clamp is open.
 - The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
   the model with named streams, not proved on the RTL.
-- `make views` wrote the base's hand-off views on build p16 (doc/integration.rst, Views): VIEWS PASS and LEF PASS,
-  with the SDC of each mode read back on the written netlist. The revisions have no views yet. The straps end at
-  the core edges, 31.68 um inside the die, where the specification's Power grid section has them run to the die
-  edges.
+- `make views` wrote the base's hand-off views on build p17 and `make views-rounding` the rounding's (doc/integration.rst,
+  Views): VIEWS PASS on both (11 files, 264 ports, 345 arcs), LEF PASS on the base, and the SDC of each mode read
+  back on the written netlist gives sign-off's slack (+0.045 ns base, +0.007 ns rounding). The clamp has no views
+  yet. The straps end at the core edges, 31.68 um inside the die, where the specification's Power grid section has
+  them run to the die edges.
 - Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
   not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
   test them through the block's pins; no register tells software which revision it runs. The block's share of the
