@@ -64,7 +64,7 @@ on p16).
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
 | Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p17, the base (sign-off's SPEF of run p17): 1.159 ns interpolator, 1.128 ns updater, pass (p16 1.160 and 1.118 ns, p15 1.106 and 1.121 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/closing_round_p17.rst |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p17, p16, p15 and p13r1 (11,679 registers, 9 chains), and on CI's placed database | `scripts/scan_shift.sh` |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p17 and its rounding revision, p16, p15 and p13r1 (11,679 registers, 9 chains), and on CI's placed database | `scripts/scan_shift.sh` |
 | Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p17: pass; core_clk insertion 3.287 ns mean (3.689 ns max, a window register's leaf clocked later by the closing round), spread 0.905 ns (0.814 ns on p16), cfg_clk's mean 0.172 ns before core_clk's (0.272 ns on p15, fail), every SRAM within 0.428 ns (SB1) of its read registers | `scripts/clock_check.tcl`, runs/closing_round_p17.rst |
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
@@ -180,7 +180,8 @@ With two jobs the floorplan waited 8 minutes after synthesis for the RTL checks.
 CI takes about as long as the flow and the longest check on its database. Run ci_land, a clean clone of commit
 0745103 with an empty home folder, ran `.ci/run CI_JOBS=5 NUM_CORES=2 SIGNOFF_JOBS=2` on four cores, beside a
 place-and-route run, and passed in 1,533 s (26 minutes). Run ci_head, a clean clone of commit c17b622 with an empty
-home folder, ran `.ci/run` with the default counts beside a two-thread views run and passed in 1,274 s (21 minutes).
+home folder, ran `.ci/run` with the default counts beside a two-thread views run and passed in 1,274 s (21 minutes). Run ci_p17, a clean clone of commit de57346 with an empty home folder, ran `.ci/run` with the default counts
+beside a sign-off run and an ECO run and passed in 1,527 s (25 minutes).
 Global placement took 14.4 minutes on one thread in ci_gp and 18.3 on two in run ci_par, so more threads for the
 flow gain little.
 
