@@ -395,7 +395,9 @@ $$(ECO_ROUTE_STAMP_$(1)): $$(ECO_SYNTH_STAMP_$(1)) $$(ECO_BASE_STAMP)
 	touch $$@
 
 # Repair after routing, in the rounds of the base's post-route stage, on the
-# revision's own extraction. The sessions keep the base's clock tree and
+# revision's own extraction, which reads the revision's sign-off design file
+# (order only: a newer file does not redo the stage). Without it the clamp's
+# round 2 on build p17 stopped in its extraction. The sessions keep the base's clock tree and
 # leave out the late-change reserve, and flow/eco_repair_bounds.tcl holds
 # every base cell, so that only the revision's cells are sized and buffered.
 # The changes are then counted against the base database, cells that the
@@ -408,7 +410,7 @@ postroute_log_eco_$(1) = $$(LOGS)/eco_$(1)_postroute.log
 
 $$(ECO_STAMP_$(1)): private export PEC_POSTROUTE_REVISION = 1
 $$(ECO_STAMP_$(1)): private export PEC_REVISION_REPAIR_TCL = flow/eco_repair_bounds.tcl
-$$(ECO_STAMP_$(1)): $$(ECO_ROUTE_STAMP_$(1))
+$$(ECO_STAMP_$(1)): $$(ECO_ROUTE_STAMP_$(1)) | $$(BUILD)/pec_$(1)_signoff.json
 	rm -f $$(STAMPS)/eco_$(1)-*
 	rm -rf $$(ECO_RESULTS_$(1))/round* $$(ECO_RESULTS_$(1))/6_* $$(ECO_RESULTS_$(1))/instances $$(ECO_RESULTS_$(1))/nets
 	rm -f $$(ECO_RESULTS_$(1))/eco_base_instances.txt

@@ -466,8 +466,8 @@ corner on its own extraction (the base +0.045 ns); its views were written
 and pass their check (``make views-rounding``). The clamp added 118 cells
 and removed 58 in its patch session and routed without a violation, but
 still misses setup through its new cells to ``handover_word`` (-0.090 ns
-after its first post-route round), so it is not ready to be chosen. Its
-sign-off and views were not made in this run.
+after its first post-route round), so it is not ready to be chosen. It
+has no sign-off or views yet.
 
 Views
 -----

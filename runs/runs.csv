@@ -74,7 +74,7 @@ p16_extra_drc,980dcbb,sign-off (extra DRC),not read,not read,not read,not read,0
 eco_p16,52d2c61,ECO route and post-route round 1 (stopped),-0.164,-1.766,0.075,0,0,not read,"make -j 2 eco-rounding eco-clamp BUILD=build/p16 BASE_STAGE=postroute NUM_CORES=4 SIGNOFF_JOBS=4 from 21:59; rounding: 190 cells added, route 337 -> 0 violations, no antenna net, round 1 func -0.159 ns (the base's sb_select miss) with 3 instances, route 7 nets 0 violations, then do-6_report ran beside do-gds under make -j 2 and do-gds stopped on the missing 6_final.def; clamp: 118 added and 58 removed in the patch session, 30 held nets tapped, route 146 -> 0, no antenna net; round 1 func -0.177 -> -0.164 ns (worst again sb_select, 5 ps later on its leaf), RSZ-0074 on eco_clamp_42_Y and eco_clamp_36_Y each held by FLW-9203 and the repair went on; ended by hand in round 1's route when p17 replaced the base; no count, no sign-off"
 p17_round3,dd19cbd,post-route closing round,0.047,0.000,0.100,0,0,not read,"build p17 = copy of build p16; round 3 by hand with the commands of make -n postroute at dd19cbd, 4 threads, on p16's postroute.odb and its extraction (postroute_parasitics_3, made at 298eb5d of the same database); func session on the SPEF: sb_select 3 levels earlier (its paths -0.159 -> +0.311 ns), 8 leaves later (9 sg13g2_buf_8), 3 hold buffers, setup -0.159 -> +0.047 ns; shift session hold 0.075 -> 0.100 ns, 0 instances; route 82 nets 298 -> 0 violations, 0 antenna nets; three earlier versions of the round (298eb5d, 3544bef, 387e0f9) stopped in their route sessions after their functional session read -0.063, -0.063 and +0.027 ns"
 p17,2cdd963,sign-off (full),0.045,0.000,0.075,0,0,1968830,"full sign-off of build p17, -j 6, --record, 4,000 s beside the revisions' ECO runs: SIGNOFF PASS, 29 pass (slack, clocks, DRC, LVS, routing, antenna, equiv, electrical, IR 0.157% VDD / 0.107% VSS); setup +0.045 ns func slow (sb1.rdata[62] to window_tag[89]), shift +0.542 ns, hold 0.075 ns fast both modes; own checks: CLOCK PASS (spread 0.905 ns, cfg_clk 0.172 ns early, SB1 0.428 ns), RESERVE PASS (1.159 / 1.128 ns), SCAN PASS, FLOORPLAN PASS (routed fill 49.6%); a first full run at -j 5 was stopped before DRC to remove the slack pending row"
-eco_p17,85b1ca4,ECO stage on the base (rounding done; clamp in its rounds),0.007,0.000,0.075,0,0,not read,"make -j 2 eco-rounding eco-clamp BUILD=build/p17 BASE_STAGE=postroute NUM_CORES=4 SIGNOFF_JOBS=4 from 23:49; rounding: 190 cells in the patch session (through new cells -0.249 -> +0.081 ns on estimates), route 443 -> 0, no antenna net, rounds 1 and 2 +0.007 ns with no change, count 203 added 0 removed 0 moved; clamp: 118 added 58 removed, route 1,204 -> 0, 7 diodes, round 1 -0.135 -> -0.098 -> -0.090 ns with RSZ-0074 held twice (FLW-9203), round 2 still running when the session landed"
+eco_p17,85b1ca4,ECO stage on the base (rounding done; clamp stopped in round 2),0.007,0.000,0.075,0,0,not read,"make -j 2 eco-rounding eco-clamp BUILD=build/p17 BASE_STAGE=postroute NUM_CORES=4 SIGNOFF_JOBS=4 from 23:49; rounding: 190 cells in the patch session (through new cells -0.249 -> +0.081 ns on estimates), route 443 -> 0, no antenna net, rounds 1 and 2 +0.007 ns with no change, count 203 added 0 removed 0 moved; clamp: 118 added 58 removed, route 1,204 -> 0, 7 diodes, round 1 -0.135 -> -0.098 -> -0.090 ns with RSZ-0074 held twice (FLW-9203), round 1 route 0 violations; round 2 stopped at 02:24 in its extraction: no file build/p17/pec_clamp_signoff.json, which 63b58e6 made the configuration read and only signoff-eco made"
 pec_rounding_p17,63b58e6,sign-off (full),0.007,0.000,0.075,0,0,1970925,"signoff run signoff/pec_rounding.toml -D build=build/p17 -D base=postroute -j 5 --record, 4,417 s: SIGNOFF PASS, 30 pass (equiv, frozen 0 changes, goals eco_instances 203 of 300, slack, clocks, DRC, LVS, routing, IR 0.157%); scan shift of the revision SCAN PASS; a first run at 52d2c61's configuration failed bench 6 of 16 (base case files) and was stopped"
 views_p17,2cdd963,hand-off views (base and rounding),0.045,not read,0.264,not read,not read,not read,"make views BUILD=build/p17 SIGNOFF_JOBS=2: VIEWS PASS 11 files 264 ports 345 arcs, readback func +0.045 / 0.264 ns, shift +0.542 ns; views-check bad cases fail, LEF PASS and its bad case fails; make views-rounding BUILD=build/p17 BASE_STAGE=postroute at 63b58e6: VIEWS PASS, readback +0.007 ns"
 ci_p17,de57346,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of de57346, empty HOME, .ci/run with the default counts beside the rounding's sign-off (-j 5) and the clamp's ECO run (4 threads): exit 0 in 1,527 s"

@@ -72,7 +72,7 @@ on p16).
 | DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules not run on p17; on p16 (run p16_extra_drc, -j 3, stopped after 2 h 17 min for p17's sign-off) LU.a and LU.d had none and the other four decks had not finished or not started; on round 2 of build p12 four of six decks had none, and the 179-rule and 2-rule decks had not finished after 5.8 h | runs p17, p16_extra_drc, p12_extra_drc |
 | Sign-off | SIGNOFF PASS | p17, the base (route_8, both rounds of the post-route stage at commit 0e2c93d, closing round at dd19cbd; full run, -j 6, 67 min, --record, commit 2cdd963): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, electrical and IR (0.157% on VDD, 0.107% on VSS); not applicable: frozen, rebuilt, levels, faults, record. p16 before: slack open | runs p17 and p16, runs/signoff.csv |
 | Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p17's revision (run pec_rounding_p17, -j 5, --record, commit 63b58e6): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.007 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS and routing; 203 cells added, 0 moved; views pass | runs/late_change_eco.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | open: routes clean, -0.090 ns of setup to `handover_word` after its first post-route round; no count, sign-off or views | runs/late_change_eco.rst |
+| Clamp revision (pec_clamp) | as the rounding | open: routes clean, -0.090 ns of setup to `handover_word` after its first post-route round; round 2 stopped (missing design file, fixed since); no count, sign-off or views | runs/late_change_eco.rst |
 
 ## Closed and open
 
@@ -110,7 +110,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   setup on its own extraction, its views pass their check, and its full sign-off gives SIGNOFF PASS (run
   pec_rounding_p17). The clamp routes clean but misses setup through its new cells to `handover_word` (-0.090 ns after
   its first post-route round): 1.65 ns of new cells, among them a three-level buffer tree on the clamp select and a
-  launch buffer at each register. Its post-route rounds were still running at the session's end, so it has no count,
+  launch buffer at each register. Its round 2 stopped in its extraction, which reads the revision's
+  sign-off design file that commit 63b58e6 introduced and the stage did not yet make (fixed since); it has no count,
   sign-off or views. The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`), holds a
   net that stops it with RSZ-0074 and goes on (twice on the clamp), and the route splits of the post-route stage
   still run on the whole block before the bound. A revision's sign-off first failed 10 of 16 bench items because
