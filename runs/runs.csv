@@ -78,3 +78,4 @@ eco_p17,85b1ca4,ECO stage on the base (rounding done; clamp stopped in round 2),
 pec_rounding_p17,63b58e6,sign-off (full),0.007,0.000,0.075,0,0,1970925,"signoff run signoff/pec_rounding.toml -D build=build/p17 -D base=postroute -j 5 --record, 4,417 s: SIGNOFF PASS, 30 pass (equiv, frozen 0 changes, goals eco_instances 203 of 300, slack, clocks, DRC, LVS, routing, IR 0.157%); scan shift of the revision SCAN PASS; a first run at 52d2c61's configuration failed bench 6 of 16 (base case files) and was stopped"
 views_p17,2cdd963,hand-off views (base and rounding),0.045,not read,0.264,not read,not read,not read,"make views BUILD=build/p17 SIGNOFF_JOBS=2: VIEWS PASS 11 files 264 ports 345 arcs, readback func +0.045 / 0.264 ns, shift +0.542 ns; views-check bad cases fail, LEF PASS and its bad case fails; make views-rounding BUILD=build/p17 BASE_STAGE=postroute at 63b58e6: VIEWS PASS, readback +0.007 ns"
 ci_p17,de57346,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of de57346, empty HOME, .ci/run with the default counts beside the rounding's sign-off (-j 5) and the clamp's ECO run (4 threads): exit 0 in 1,527 s"
+ci_b170f30,b170f30,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of b170f30, empty HOME, .ci/run with the default counts on an otherwise idle machine: exit 0 in 1,190 s"

@@ -182,7 +182,8 @@ CI takes about as long as the flow and the longest check on its database. Run ci
 0745103 with an empty home folder, ran `.ci/run CI_JOBS=5 NUM_CORES=2 SIGNOFF_JOBS=2` on four cores, beside a
 place-and-route run, and passed in 1,533 s (26 minutes). Run ci_head, a clean clone of commit c17b622 with an empty
 home folder, ran `.ci/run` with the default counts beside a two-thread views run and passed in 1,274 s (21 minutes). Run ci_p17, a clean clone of commit de57346 with an empty home folder, ran `.ci/run` with the default counts
-beside a sign-off run and an ECO run and passed in 1,527 s (25 minutes).
+beside a sign-off run and an ECO run and passed in 1,527 s (25 minutes). Run ci_b170f30, a clean clone of commit b170f30, passed in 1,190 s (20
+minutes) on an otherwise idle machine.
 Global placement took 14.4 minutes on one thread in ci_gp and 18.3 on two in run ci_par, so more threads for the
 flow gain little.
 
