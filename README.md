@@ -138,8 +138,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   model's schedule. The model has no back-pressure, so the three runs with a stalling receiver are held only to the
   coarse reads that no prefetch can save and get no cycle check. The bench is not part of CI or sign-off.
 - CI runs the flow through global placement and legalization, without the place stage's repair, and its parts side
-  by side (Test). Run ci_head passed in 21 minutes with the default counts (ci_land 26 minutes on four cores). Synthesis, floorplan and global placement alone take 24 minutes one after another, so the 20-minute
-  aim is not met.
+  by side (Test). Run ci_b170f30 passed in 1,190 s with the default counts on an otherwise idle machine, 10 s
+  under the 20-minute aim; beside other runs CI took 21 to 26 minutes (ci_head, ci_p17, ci_land), so the aim holds
+  only on an idle machine.
 
 ## Tools
 
