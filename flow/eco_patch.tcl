@@ -304,6 +304,120 @@ foreach inst $added {
 mean_placement
 utl::info FLW 9192 "[dict size $path_ends] new gates drawn to their worst path"
 
+# New flops beside the new gate that drives their data input
+# The mean placement puts a new flop between its data input and the loads of
+# its output. In the clamp revision on p17 update_path.updater.clamp_event
+# stood between its compare and the sticky bit in core_config, 700 um away,
+# and its last gate eco_clamp_101 (sg13g2_a21oi_2) drove 75 fF at 0.45 ns,
+# the worst path of the patch session's estimate (-0.048 ns). Such a flop
+# moves beside the new gate that drives its D pin; its output then has the
+# whole cycle for the wire, on a net of new cells that the repair can buffer.
+set flops_moved 0
+foreach flop $registers {
+  set term [$flop findITerm D]
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  if {$net eq "NULL"} continue
+  set source [$net getFirstOutput]
+  if {$source eq "NULL" || ![dict exists $fresh [$source getInst]] || [lsearch -exact $registers [$source getInst]] >= 0} continue
+  $flop setLocation {*}[[$source getInst] getLocation]
+  incr flops_moved
+}
+utl::info FLW 9211 "$flops_moved new flops beside the gates that drive their data"
+
+set fanout_limit 8
+set one_size_limit 4
+set twins {sg13g2_nand3_1 sg13g2_and3_2 sg13g2_nand4_1 sg13g2_and4_2}
+# wide nets of new gates
+# A new gate of more than fanout_limit loads, all of them new cells, is
+# cloned once for every further group of at most fanout_limit loads
+# (one_size_limit for the kit's one-size gates below), each clone at its
+# group's centre, when every input net of the gate has a new driver and room
+# for the clones. In the clamp revision on p17 the resizer
+# buffered the select eco_clamp_38 (sg13g2_inv_2, 14 loads) as a chain of
+# three buffers, 0.37 ns on the path to handover_word[13] that missed setup
+# by 0.090 ns after the first post-route round (run eco_p17, late-change
+# record); cloned, the patch session's estimate through the new cells went
+# from -0.163 to -0.119 ns, and with the one-size select eco_clamp_29
+# (sg13g2_nand3_1, 12 loads) in three copies instead of the twin below, to
+# -0.072 ns.
+proc new_driver {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [dict exists $::fresh [$driver getInst]]}]
+}
+set cloned_gates 0
+foreach inst [dict keys $fresh] {
+  if {[lsearch -exact $registers $inst] >= 0 || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+  if {[llength $outputs] != 1} continue
+  set net [[lindex $outputs 0] getNet]
+  if {[llength [$net getBTerms]]} continue
+  set loads {}
+  set base_load 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {![dict exists $fresh [$term getInst]]} {
+      set base_load 1
+    }
+    lappend loads [list {*}[[$term getInst] getLocation] $term]
+  }
+  if {$base_load || [llength $loads] <= $fanout_limit} continue
+  set master [[$inst getMaster] getName]
+  set limit [expr {[dict exists $twins $master] ? $one_size_limit : $fanout_limit}]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set inputs {}
+  set room 1
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    set input [$term getNet]
+    set input_loads 0
+    foreach other [$input getITerms] {
+      if {[$other isInputSignal]} {
+        incr input_loads
+      }
+    }
+    if {![new_driver $input] || $input_loads + $groups - 1 > $fanout_limit} {
+      set room 0
+    }
+    lappend inputs [[$term getMTerm] getName] $input
+  }
+  if {!$room} continue
+
+  set name [$inst getName]
+  set output_pin [[[lindex $outputs 0] getMTerm] getName]
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$group == 0} {
+      set clone $inst
+      set clone_net $net
+    } else {
+      set clone [new_inst $master ${name}_clone$group]
+      set clone_net [odb::dbNet_create $block ${name}_clone${group}_net]
+      dict for {pin input} $inputs {
+        [$clone findITerm $pin] connect $input
+      }
+      [$clone findITerm $output_pin] connect $clone_net
+    }
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member member_x member_y term
+      set x [expr {$x + $member_x}]
+      set y [expr {$y + $member_y}]
+      if {$group} {
+        $term disconnect
+        $term connect $clone_net
+      }
+    }
+    $clone setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  }
+  utl::info FLW 9204 "$name: $master with [llength $loads] loads, now $groups copies"
+  incr cloned_gates
+}
+set added [dict keys $fresh]
+utl::info FLW 9205 "$cloned_gates new gates cloned by their loads"
+
 # wide nets of one-size gates
 # The kit has its nand3 and nand4 in one size only. The clamp select, a
 # sg13g2_nand3_1, drives 12 gates of the output muxes, and in the patch session
@@ -311,10 +425,9 @@ utl::info FLW 9192 "[dict size $path_ends] new gates drawn to their worst path"
 # from the select's inputs to the muxes, on the path that missed setup by
 # 0.285 ns. Such a gate with more than fanout_limit loads is therefore
 # replaced by its non-inverting twin at size 2, which drives one inverter for
-# every group of at most fanout_limit loads, placed at the group's centre.
+# every group of at most fanout_limit loads, placed at the group's centre,
+# where its inputs have no room for clones (above).
 # The repair can size all of them, since their nets reach new cells only.
-set fanout_limit 8
-set twins {sg13g2_nand3_1 sg13g2_and3_2 sg13g2_nand4_1 sg13g2_and4_2}
 set split_gates 0
 foreach inst [dict keys $fresh] {
   set master [[$inst getMaster] getName]
@@ -462,6 +575,18 @@ utl::info FLW 9191 "$taps held nets tapped for their new loads"
 # inputs (placement above), and base loads more than tap_reach away move
 # behind a new sg13g2_buf_8 beside the gate, which drives the long wire.
 set launches 0
+# a master of which the kit has no other drive strength
+proc one_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+    return 0
+  }
+  foreach other {1 2 4 8 16} {
+    if {$other != $size && [[ord::get_db] findMaster ${stem}_$other] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   set driver NULL
@@ -483,6 +608,35 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $far_loads]} continue
+  # The gate itself moves beside the new gate that drives its worst input,
+  # when the kit has that driver in one size only, so that the launch
+  # buffer, not that driver, drives the wire out to the far loads. In the
+  # clamp revision on p17 the mux eco_clamp_56 of handover_word[15], drawn
+  # west by the flop's own output, left its compare eco_clamp_57
+  # (sg13g2_nand3b_1, one size) 0.63 ns on a 50 fF wire, the worst path of
+  # the patch session's estimate (-0.072 ns, then -0.048 ns with the move).
+  # Moved beside drivers of any size, the rounding's gates read 0.022 ns
+  # worse at that estimate than without the move.
+  set input [least_slack [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"]]
+  if {$input ne ""} {
+    set source [path_end [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {}]
+    if {[llength $source] == 1 && [dict exists $fresh $source] && [one_size [[$source getMaster] getName]]} {
+      lassign [$source getLocation] driver_x driver_y
+      $driver setLocation $driver_x $driver_y
+      utl::info FLW 9212 "[$driver getName] beside [$source getName], the one-size driver of its worst input"
+      set far_loads {}
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || [dict exists $fresh $inst]} continue
+        if {[[$term getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_reach} {
+          lappend far_loads $term
+        }
+      }
+      if {![llength $far_loads]} continue
+    }
+  }
   set launch [new_inst sg13g2_buf_8 ${prefix}launch$launches]
   set launch_net [odb::dbNet_create $block ${prefix}launch${launches}_net]
   [$launch findITerm A] connect $net
@@ -513,7 +667,9 @@ utl::info FLW 9196 "$launches launch buffers for far base loads"
 #
 # A leaf that already drives fanout_limit sinks is passed over: on build h60
 # three of the clamp's four new flops took leaves with 8 sinks, each a fanout
-# miss at sign-off.
+# miss at sign-off. So is a flop whose scan-enable or reset net is full: on
+# p17, with clamp_event beside its compare (above), the flop chosen had a
+# scan enable of 8 loads, and the patch session read a fanout miss on it.
 proc root {net} {
   while {1} {
     set driver NULL
@@ -548,6 +704,10 @@ foreach flop $registers {
       if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
       if {[root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
       if {[sinks [[$inst findITerm CLK] getNet]] >= $fanout_limit} continue
+      set inst_enable [[$inst findITerm SCE] getNet]
+      if {$inst_enable eq "NULL" || [sinks $inst_enable] >= $fanout_limit} continue
+      set inst_reset [[$inst findITerm RESET_B] getNet]
+      if {$reset_root ne "NULL" && $inst_reset ne "NULL" && [sinks $inst_reset] >= $fanout_limit} continue
       if {$same_reset} {
         set inst_reset [[$inst findITerm RESET_B] getNet]
         if {$reset_root eq "NULL" || $inst_reset eq "NULL" || [root $inst_reset] ne $reset_root} continue
@@ -722,7 +882,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 9197 "[dict size $chained] buffers of the setup repair removed from chains"
 if {[dict size $chained]} {
+  # The incremental router stopped with GRT-0703 when remove_buffers took a
+  # chain of six such buffers on the clamp_event path (trial on p17 with the
+  # clones above), so the nets changed so far are routed first, and the
+  # incremental route starts again after the removal.
+  global_route -end_incremental
   remove_buffers {*}[dict keys $chained]
+  global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
 }
 unset_dont_use $delay_cells
