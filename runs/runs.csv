@@ -79,3 +79,6 @@ pec_rounding_p17,63b58e6,sign-off (full),0.007,0.000,0.075,0,0,1970925,"signoff 
 views_p17,2cdd963,hand-off views (base and rounding),0.045,not read,0.264,not read,not read,not read,"make views BUILD=build/p17 SIGNOFF_JOBS=2: VIEWS PASS 11 files 264 ports 345 arcs, readback func +0.045 / 0.264 ns, shift +0.542 ns; views-check bad cases fail, LEF PASS and its bad case fails; make views-rounding BUILD=build/p17 BASE_STAGE=postroute at 63b58e6: VIEWS PASS, readback +0.007 ns"
 ci_p17,de57346,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of de57346, empty HOME, .ci/run with the default counts beside the rounding's sign-off (-j 5) and the clamp's ECO run (4 threads): exit 0 in 1,527 s"
 ci_b170f30,b170f30,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of b170f30, empty HOME, .ci/run with the default counts on an otherwise idle machine: exit 0 in 1,190 s"
+eco_p17_round2,2480f9e,ECO post-route round 2 (clamp) and count,-0.100,-0.326,0.075,0,0,not read,"commands of make -n eco-clamp BUILD=build/p17 SIGNOFF_JOBS=4 from the round-2 extraction on, with PEC_POSTROUTE_REVISION=1 and PEC_REVISION_REPAIR_TCL set by hand (a first attempt without them put back the base's reserve, read -1.096 ns and stopped with RSZ-0074 unchanged); extraction of round 1's result -0.096 ns, round 2 -0.096 -> -0.100 ns with 2 instances, shift +0.508 ns, route 0 violations 0 antenna nets; count 200 added 58 removed 0 moved 0 resized; stamp eco_clamp-515df66a491283ff touched by the recipe's command"
+pec_clamp_p17,2480f9e,sign-off (killed),-0.100,-0.336,not read,0,not run,not read,"signoff run signoff/pec_clamp.toml -D build=build/p17 -D base=postroute -j 5 --record beside the extra DRC decks and patch trials: killed by the out-of-memory killer at about 1,610 s, no record; passed lock, design, size, structure, bench 16/16, equiv 6/6, crossings, placement, antenna, coverage, frozen 6/6, parasitics, electrical 19/19, corners 12/12; FAIL slack: setup func slow -0.10018 ns product_digits[4] to handover_word[13], 8 of 24041 endpoints, 0.3361 ns in all; DRC, LVS, IR and the rest not reached"
+clamp_patch_trials,2480f9e+trial,ECO patch session and closing-round trials (clamp on p17),-0.007,not read,not read,not read,not run,not read,"patch session alone on p17's base, 8 threads, estimate through new cells: -0.163 (2480f9e) -> -0.119 (select cloned) -> -0.072 (one-size select in 3 copies) -> -0.048 (launch gate beside its driver) -> -0.014 (new flops beside their D; a scan-enable fanout miss, then fixed) -> -0.007 ns (launch move only beside one-size drivers), landed as 04cebbf; rounding +0.081 -> +0.063 ns; closing-round trials on round 1's result: -0.100 (none), -0.092, -0.214, -0.053, -0.050 ns, not landed"
