@@ -612,6 +612,10 @@ reserve-check:
 	  openroad -no_init -exit -threads 2 scripts/reserve_check.tcl > $(LOGS)/reserve_check_bad.log 2>&1
 	grep -q '^RESERVE FAIL' $(LOGS)/reserve_check_bad.log
 
+# The sub-makes of this recipe go through SUBMAKE: GNU make runs a recipe line
+# that names $(MAKE) itself even under -n, and this line is one shell command,
+# so `make -n signoff` ran a full sign-off of build p17 (ended by hand).
+SUBMAKE = $(MAKE)
 signoff: $(POSTROUTE_STAMP)
 	status=0; \
 	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
@@ -620,8 +624,8 @@ signoff: $(POSTROUTE_STAMP)
 	PEC_ODB=$(BUILD)/placed.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
 	PEC_ODB=$(BUILD)/postroute.odb PEC_SPEF=build/signoff/pec/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit -threads 2 scripts/clock_check.tcl || status=1; \
-	$(MAKE) --no-print-directory clock-check reserve-check || status=1; \
-	$(MAKE) --no-print-directory xcheck schedule || status=1; \
+	$(SUBMAKE) --no-print-directory clock-check reserve-check || status=1; \
+	$(SUBMAKE) --no-print-directory xcheck schedule || status=1; \
 	exit $$status
 
 clean:
