@@ -82,3 +82,5 @@ ci_b170f30,b170f30,CI trial,not read,not read,not read,not read,not read,not rea
 eco_p17_round2,2480f9e,ECO post-route round 2 (clamp) and count,-0.100,-0.326,0.075,0,0,not read,"commands of make -n eco-clamp BUILD=build/p17 SIGNOFF_JOBS=4 from the round-2 extraction on, with PEC_POSTROUTE_REVISION=1 and PEC_REVISION_REPAIR_TCL set by hand (a first attempt without them put back the base's reserve, read -1.096 ns and stopped with RSZ-0074 unchanged); extraction of round 1's result -0.096 ns, round 2 -0.096 -> -0.100 ns with 2 instances, shift +0.508 ns, route 0 violations 0 antenna nets; count 200 added 58 removed 0 moved 0 resized; stamp eco_clamp-515df66a491283ff touched by the recipe's command"
 pec_clamp_p17,2480f9e,sign-off (killed),-0.100,-0.336,not read,0,not run,not read,"signoff run signoff/pec_clamp.toml -D build=build/p17 -D base=postroute -j 5 --record beside the extra DRC decks and patch trials: killed by the out-of-memory killer at about 1,610 s, no record; passed lock, design, size, structure, bench 16/16, equiv 6/6, crossings, placement, antenna, coverage, frozen 6/6, parasitics, electrical 19/19, corners 12/12; FAIL slack: setup func slow -0.10018 ns product_digits[4] to handover_word[13], 8 of 24041 endpoints, 0.3361 ns in all; DRC, LVS, IR and the rest not reached"
 clamp_patch_trials,2480f9e+trial,ECO patch session and closing-round trials (clamp on p17),-0.007,not read,not read,not read,not run,not read,"patch session alone on p17's base, 8 threads, estimate through new cells: -0.163 (2480f9e) -> -0.119 (select cloned) -> -0.072 (one-size select in 3 copies) -> -0.048 (launch gate beside its driver) -> -0.014 (new flops beside their D; a scan-enable fanout miss, then fixed) -> -0.007 ns (launch move only beside one-size drivers), landed as 04cebbf; rounding +0.081 -> +0.063 ns; closing-round trials on round 1's result: -0.100 (none), -0.092, -0.214, -0.053, -0.050 ns, not landed"
+p17_extra_drc,2480f9e,DRC extra decks (p17),not read,not read,not read,not read,0 in 6 finished decks,not read,"make signoff-extra-drc BUILD=build/p17 SIGNOFF_JOBS=3 from 03:42 at the start of the session: LU.a 0 markers (2,452 s), LU.d 0 (2,798 s), LU.d1 0 (2,456 s), the 88-rule deck 0 (1,377 s), the nwell and nbulay tables 0 (1,513 s); not finished when stopped at 07:01 to free memory for the revisions' extractions: the 179-rule deck and LU.c/LU.c1 after 3 h 05 min each, the front-end tables (activ to thickgateox) after 8 min; klayout ignored SIGTERM and was ended with SIGKILL by PID"
+pec_fresh,2480f9e,rebuild from an empty build folder (under way),not read,not read,not read,not read,not run,not read,"make postroute BUILD=build/pec in a work tree at 2480f9e, nice 10, 8 threads, from 05:00 beside the other runs: synth.v, floorplan.odb, placed.odb and cts.odb byte for byte (md5) those of build p17, under the same stage keys"
