@@ -46,9 +46,10 @@ closing round (doc/flow.rst, Repair after routing), ran on a copy of p16 at comm
 commands that `make -n postroute` lists, from the same database and the same extraction; rounds 1 and 2 give the
 same steps at that commit, since the new settings are empty there (runs/closing_round_p17.rst). It moved
 `sb_select`'s clock pin three levels up its branch and clocked eight register leaves later. Sign-off of p17 (run p17)
-is in the Targets table. Both late changes start from this database. The base has not yet been rebuilt from an
-empty build folder, and the kit's extra DRC decks have not been run on it (run p16_extra_drc covers two of six decks
-on p16).
+is in the Targets table. Both late changes start from this database. A rebuild from an empty build folder (`make postroute
+BUILD=build/pec` at commit 2480f9e, 8 threads) is under way: its synthesis netlist, floorplan and placed databases
+are byte for byte those of p17 (run pec_fresh). The kit's extra DRC decks on p17 (run p17_extra_drc) are in the
+Targets table.
 
 ## Targets and results
 
@@ -69,10 +70,10 @@ on p16).
 | Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
 | Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | p17, the base (run p17): setup +0.045 ns (slow, func, `sb1.rdata[62]` to `window_tag[89]`), shift +0.542 ns; hold 0.075 ns at fast in both modes; no capacitance or slew pin. p16 before the closing round: -0.159 ns on 29 endpoints (TNS -1.212 ns), all from `sb_select`; p15 -0.105 ns on 7; p13r1 -0.199 ns on 158 | runs p17, p16, p15, p13r1; runs/closing_round_p17.rst |
-| DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules not run on p17; on p16 (run p16_extra_drc, -j 3, stopped after 2 h 17 min for p17's sign-off) LU.a and LU.d had none and the other four decks had not finished or not started; on round 2 of build p12 four of six decks had none, and the 179-rule and 2-rule decks had not finished after 5.8 h | runs p17, p16_extra_drc, p12_extra_drc |
+| DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules on p17 (run p17_extra_drc, -j 3, from the start of the session): LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables have none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, and the front-end tables after 8 min, when the run was stopped to free memory for the revisions' runs. On round 2 of build p12 the 179-rule and 2-rule decks had not finished after 5.8 h either | runs p17, p17_extra_drc, p12_extra_drc |
 | Sign-off | SIGNOFF PASS | p17, the base (route_8, both rounds of the post-route stage at commit 0e2c93d, closing round at dd19cbd; full run, -j 6, 67 min, --record, commit 2cdd963): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, electrical and IR (0.157% on VDD, 0.107% on VSS); not applicable: frozen, rebuilt, levels, faults, record. p16 before: slack open | runs p17 and p16, runs/signoff.csv |
-| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p17's revision (run pec_rounding_p17, -j 5, --record, commit 63b58e6): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.007 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS and routing; 203 cells added, 0 moved; views pass | runs/late_change_eco.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | open: routes clean, -0.090 ns of setup to `handover_word` after its first post-route round; round 2 stopped (missing design file, fixed since); no count, sign-off or views | runs/late_change_eco.rst |
+| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p17's revision (run pec_rounding_p17, -j 5, --record, commit 63b58e6): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.007 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS and routing; 203 cells added, 0 moved; views pass. This stands for the ECO patch session up to commit 2480f9e; commit 04cebbf changed that session (for the clamp), so the rounding is being rebuilt on build p18 and is not signed off at main | runs/late_change_eco.rst, runs/signoff.csv |
+| Clamp revision (pec_clamp) | as the rounding | open. p17 (patch session up to 2480f9e): 200 cells added, 58 removed, 0 moved, route and antenna clean, sign-off's extraction after round 2 -0.100 ns on 8 endpoints to `handover_word` (run pec_clamp_p17, killed by the out-of-memory killer after slack; lock to corners, among them equiv, frozen, bench and electrical, pass; DRC, LVS and IR not reached). Commit 04cebbf: the patch session's estimate through the clamp's cells goes from -0.163 to -0.007 ns; the rebuild on p18 is under way | runs/late_change_eco.rst |
 
 ## Closed and open
 
@@ -95,28 +96,30 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 
 - The base block (build p17) has SIGNOFF PASS, but it was made by hand from copies of earlier builds, each stage run
   with the commands that make lists: rounds 1 and 2 at commit 0e2c93d on build p16, the closing round at dd19cbd.
-  `make signoff` from an empty build folder has not been run at main; from the stage times of builds p11 to p17 it would take about eight hours. The kit's
-  extra DRC decks have not been run on p17 (two of six, LU.a and LU.d, had no marker on p16).
+  `make signoff` from an empty build folder has not been run to its end; the rebuild started at commit 2480f9e
+  (run pec_fresh) matched p17 byte for byte through the clock tree, and its finished stages usually stay in
+  the build folder for the next session.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on 6,484 of
   13,968 shots of the build run (up to 23 cycles), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
   2,305 miss (the five build files alone: 4,179 of 11,652, up to 22, measured again in this session). `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- The kit's extra DRC rules have not been run on the base. On round 2 of build p12 (run p12_extra_drc) four of the
-  six decks had no marker, and the 179-rule and 2-rule decks had not finished after about 5.8 hours (5.0 hours on
-  route_8's final database before). The run must start at the beginning of a session.
-- The late changes are built on the base p17 but not both signed off (runs/late_change_eco.rst, Revisions on the
-  base p17). The rounding revision added 203 cells and moved none, routed with no violation, reads +0.007 ns of
-  setup on its own extraction, its views pass their check, and its full sign-off gives SIGNOFF PASS (run
-  pec_rounding_p17). The clamp routes clean but misses setup through its new cells to `handover_word` (-0.090 ns after
-  its first post-route round): 1.65 ns of new cells, among them a three-level buffer tree on the clamp select and a
-  launch buffer at each register. Its round 2 stopped in its extraction, which reads the revision's
-  sign-off design file that commit 63b58e6 introduced and the stage did not yet make (fixed since); it has no count,
-  sign-off or views. The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`), holds a
-  net that stops it with RSZ-0074 and goes on (twice on the clamp), and the route splits of the post-route stage
-  still run on the whole block before the bound. A revision's sign-off first failed 10 of 16 bench items because
-  sign-off runs the bench from the project's root, where `tests/cases` holds the base's case files; the bench now
-  takes `+cases=NAME`. No release: the clamp is open.
+- The kit's extra DRC rules on the base p17 (run p17_extra_drc): five decks have no marker, and the 179-rule deck
+  and LU.c/LU.c1 have never finished on this block (3 h 05 min on p17, 5.8 h on build p12), nor the front-end tables
+  (stopped after 8 min on p17). They need a session of their own with the machine's memory to spare.
+- The late changes are not both signed off (runs/late_change_eco.rst). On p17 the rounding revision added 203
+  cells and moved none and gives SIGNOFF PASS (run pec_rounding_p17), and the clamp added 200 and removed 58 but
+  misses setup by 0.100 ns on 8 endpoints of its own output stage to `handover_word` after both post-route rounds
+  (run pec_clamp_p17, whose sign-off was killed for memory after the slack class). The miss came from the patch
+  session: a chain of three buffers on the clamp select, a one-size select split into an `and3_2` and inverters, a
+  mux drawn 256 um from its one-size driver, and `clamp_event` far from its compare. Commit 04cebbf clones wide new
+  nets, moves a gate with a launch buffer beside its one-size driver and new flops beside their data; in the patch
+  session alone the clamp's estimate goes from -0.163 to -0.007 ns and the rounding's from +0.081 to +0.063 ns.
+  Both revisions are being rebuilt on build p18 (p17's base) at that commit; neither is signed off at main. A
+  closing round of the revisions' post-route stage (gate moves, chain flattening, buffer removal) was tried and
+  gained 0.05 ns at most, and was not landed. The repair of a revision is bounded to its own cells
+  (`flow/eco_repair_bounds.tcl`), holds a net that stops it with RSZ-0074 and goes on, and the route splits of the
+  post-route stage still run on the whole block before the bound. No release: the clamp is open.
 - The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
