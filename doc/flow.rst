@@ -762,12 +762,20 @@ flop changed and one new).
 #. It places each new cell at the mean of the cells it connects to, in six
    rounds. Base cells that a new cell drives are left out of that mean, so
    a gate stays beside its inputs.
-#. A new ``sg13g2_nand3_1`` or ``sg13g2_nand4_1`` with more than 8 loads
-   (the fanout limit) becomes an ``sg13g2_and3_2`` or ``sg13g2_and4_2``
-   that drives one ``sg13g2_inv_4`` for each group of at most 8 loads,
-   placed at the middle of its group. The kit has these two gates in one
-   size only, so the repair could otherwise only hang a buffer tree behind
-   the weak gate. The clamp select is such a gate (12 loads).
+#. A new flop moves beside the new gate that drives its data pin, so that
+   the long wire, if any, is on its output, which has the whole cycle and a
+   net of new cells that the repair can buffer (``clamp_event``).
+#. A new gate with more than 8 loads (the fanout limit), all of them new
+   cells, is cloned: one copy for each group of at most 8 loads (4 for the
+   kit's one-size ``sg13g2_nand3_1`` and ``sg13g2_nand4_1``), each at the
+   middle of its group, when every input net of the gate has a new driver
+   and room for the copies. Before commit 04cebbf the resizer buffered the
+   clamp select as a chain of three buffers (0.37 ns), and split the
+   one-size select into an ``and3_2`` and inverters behind repair buffers.
+#. Where the inputs have no room, a ``sg13g2_nand3_1`` or
+   ``sg13g2_nand4_1`` with more than 8 loads becomes an ``sg13g2_and3_2``
+   or ``sg13g2_and4_2`` that drives one ``sg13g2_inv_4`` for each group of
+   at most 8 loads, placed at the middle of its group.
 #. A base net that gains new loads more than 100 um from its driver gets a
    new ``sg13g2_buf_4`` beside that driver, and the new loads move behind
    it. The base net stays held in the repair below, since it has base
@@ -784,10 +792,14 @@ flop changed and one new).
    drives the long wire. The net into the base pin stays held in the
    repair, and the resizer buffers a net with one load only for slew or
    capacitance, never for delay, so without this a weak gate would drive the
-   whole distance (see the run record, run eco_repair_h20).
+   whole distance (see the run record, run eco_repair_h20). When the new
+   gate that drives the gate's worst input comes in one size only, the
+   gate and its launch buffer move beside that driver first, so that the
+   buffer, not the weak driver, drives the long wire (the clamp's mux
+   ``eco_clamp_56`` stood 256 um from its ``sg13g2_nand3b_1``).
 #. A new flop takes the clock net and reset net of the nearest base flop
-   whose pin traces back to the same root and whose clock leaf drives
-   fewer than 8 sinks. It joins the scan chain just ahead of that flop, so
+   whose pin traces back to the same root and whose clock leaf, scan enable
+   and reset net each drive fewer than 8 sinks. It joins the scan chain just ahead of that flop, so
    the clock tree gets no new cell and every register stays on a chain.
 #. Every base cell is locked, and ``detailed_placement`` legalizes the new
    cells alone.
@@ -799,6 +811,8 @@ flop changed and one new).
    legalized again. Setup repair can string buffers of its own in series,
    each the only load of the one before, so every such chain is cut back
    to its first buffer and the setup repair runs once more, sizing only.
+   The nets changed so far are globally routed before the cut, since the
+   incremental router stopped with GRT-0703 on a six-buffer chain.
    The step stops when more than 300 instances are added or moved.
 #. The nets of new cells and the nets that lost a pin lose their wires,
    the incremental global route ends, and the fillers go back in.
