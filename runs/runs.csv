@@ -87,3 +87,4 @@ pec_fresh,2480f9e,rebuild from an empty build folder (under way),not read,not re
 eco_p18,04cebbf,ECO stage on the base (both revisions),0.014,0.000,0.075,0,0,not read,"build p18 = p17's base under the same stamps (hard links, revision folders left out); make eco-clamp and make eco-rounding BUILD=build/p18 SIGNOFF_JOBS=4 at 04cebbf, 8 threads each, beside the rebuild and the extra DRC; rounding: patch +0.063 ns through new cells, route 0, rounds 1 and 2 +0.014 ns on sign-off's extraction with no change, count 203 added 0 removed 0 moved; clamp: patch -1.064 -> -0.007 ns, 184 added 58 removed, 10 gates beside one-size drivers, 2 selects cloned, 3 flops beside their data, route 0 violations 7 diodes, round 1 -0.038 -> +0.025 ns with 6 instances, route 0, round 2 extraction +0.016 ns (hold 0.075, shift +0.512) no change, count 184 added 58 removed 0 moved; the clamp's make held by SIGSTOP 08:21-08:35 for memory"
 pec_rounding_p18,cda53db,sign-off (full),0.014,0.000,0.075,0,0,1970928,"signoff run signoff/pec_rounding.toml -D build=build/p18 -D base=postroute -j 6 --record, 3,962 s: SIGNOFF PASS, 30 pass; setup +0.014 ns column_fy[14] to level_fine[14], hold 0.075 ns, frozen 0 changes, eco_instances 203 of 300, IR 0.157% VDD / 0.107% VSS, DRC 590 rules, LVS, routing; scan shift of the revision SCAN PASS (11,679 registers on 9 chains)"
 ci_cda53db,cda53db,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of cda53db, empty HOME, .ci/run with the default counts at nice 5 beside the revisions' ECO runs, the rounding's sign-off and the rebuild: exit 0 in 1,700 s"
+views_p18_rounding,cda53db,hand-off views (rounding on p18),0.014,not read,0.264,not read,not read,not read,"make views-rounding BUILD=build/p18 SIGNOFF_JOBS=2: VIEWS PASS 11 files 264 ports 345 arcs, LEF PASS (266 pins, 272 obstructions), SDC of each mode read back on the written netlist: func +0.014 / 0.264 ns, shift +0.542 / 0.264 ns"
