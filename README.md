@@ -72,8 +72,8 @@ Targets table.
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | p17, the base (run p17): setup +0.045 ns (slow, func, `sb1.rdata[62]` to `window_tag[89]`), shift +0.542 ns; hold 0.075 ns at fast in both modes; no capacitance or slew pin. p16 before the closing round: -0.159 ns on 29 endpoints (TNS -1.212 ns), all from `sb_select`; p15 -0.105 ns on 7; p13r1 -0.199 ns on 158 | runs p17, p16, p15, p13r1; runs/closing_round_p17.rst |
 | DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules on p17 (run p17_extra_drc, -j 3, from the start of the session): LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables have none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, and the front-end tables after 8 min, when the run was stopped to free memory for the revisions' runs. On round 2 of build p12 the 179-rule and 2-rule decks had not finished after 5.8 h either | runs p17, p17_extra_drc, p12_extra_drc |
 | Sign-off | SIGNOFF PASS | p17, the base (route_8, both rounds of the post-route stage at commit 0e2c93d, closing round at dd19cbd; full run, -j 6, 67 min, --record, commit 2cdd963): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, electrical and IR (0.157% on VDD, 0.107% on VSS); not applicable: frozen, rebuilt, levels, faults, record. p16 before: slack open | runs p17 and p16, runs/signoff.csv |
-| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p17's revision (run pec_rounding_p17, -j 5, --record, commit 63b58e6): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.007 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS and routing; 203 cells added, 0 moved; views pass. This stands for the ECO patch session up to commit 2480f9e; commit 04cebbf changed that session (for the clamp), so the rounding is being rebuilt on build p18 and is not signed off at main | runs/late_change_eco.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | open. p17 (patch session up to 2480f9e): 200 cells added, 58 removed, 0 moved, route and antenna clean, sign-off's extraction after round 2 -0.100 ns on 8 endpoints to `handover_word` (run pec_clamp_p17, killed by the out-of-memory killer after slack; lock to corners, among them equiv, frozen, bench and electrical, pass; DRC, LVS and IR not reached). Commit 04cebbf: the patch session's estimate through the clamp's cells goes from -0.163 to -0.007 ns; the rebuild on p18 is under way | runs/late_change_eco.rst |
+| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p18's revision, ECO stage at commit 04cebbf on p17's base (run pec_rounding_p18, -j 6, --record, commit cda53db): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.014 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS, routing and IR (0.157%); 203 cells added, 0 moved; scan shift passes. Before 04cebbf, on p17: SIGNOFF PASS at +0.007 ns (run pec_rounding_p17) | runs/late_change_eco.rst, runs/signoff.csv |
+| Clamp revision (pec_clamp) | as the rounding | open: no full sign-off yet. Build p18 at 04cebbf: 184 cells added, 58 removed, 0 moved; route and antenna clean; sign-off's extraction after its post-route rounds reads setup +0.016 ns, hold 0.075 ns, shift +0.512 ns (run eco_p18). On p17, before 04cebbf: -0.100 ns on 8 endpoints (run pec_clamp_p17) | runs/late_change_eco.rst |
 
 ## Closed and open
 
@@ -107,28 +107,27 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - The kit's extra DRC rules on the base p17 (run p17_extra_drc): five decks have no marker, and the 179-rule deck
   and LU.c/LU.c1 have never finished on this block (3 h 05 min on p17, 5.8 h on build p12), nor the front-end tables
   (stopped after 8 min on p17). They need a session of their own with the machine's memory to spare.
-- The late changes are not both signed off (runs/late_change_eco.rst). On p17 the rounding revision added 203
-  cells and moved none and gives SIGNOFF PASS (run pec_rounding_p17), and the clamp added 200 and removed 58 but
-  misses setup by 0.100 ns on 8 endpoints of its own output stage to `handover_word` after both post-route rounds
-  (run pec_clamp_p17, whose sign-off was killed for memory after the slack class). The miss came from the patch
-  session: a chain of three buffers on the clamp select, a one-size select split into an `and3_2` and inverters, a
-  mux drawn 256 um from its one-size driver, and `clamp_event` far from its compare. Commit 04cebbf clones wide new
-  nets, moves a gate with a launch buffer beside its one-size driver and new flops beside their data; in the patch
-  session alone the clamp's estimate goes from -0.163 to -0.007 ns and the rounding's from +0.081 to +0.063 ns.
-  Both revisions are being rebuilt on build p18 (p17's base) at that commit; neither is signed off at main. A
-  closing round of the revisions' post-route stage (gate moves, chain flattening, buffer removal) was tried and
-  gained 0.05 ns at most, and was not landed. The repair of a revision is bounded to its own cells
-  (`flow/eco_repair_bounds.tcl`), holds a net that stops it with RSZ-0074 and goes on, and the route splits of the
-  post-route stage still run on the whole block before the bound. No release: the clamp is open.
+- The clamp revision is not signed off (runs/late_change_eco.rst). On p17 it missed setup by 0.100 ns on 8 endpoints
+  of its own output stage to `handover_word` after both post-route rounds (run pec_clamp_p17, a sign-off killed for
+  memory after the slack class): a chain of three buffers on the clamp select, a one-size select split into an
+  `and3_2` and inverters, a mux drawn 256 um from its one-size driver, and `clamp_event` far from its compare. Commit
+  04cebbf clones wide new nets, moves a gate with a launch buffer beside its one-size driver and new flops beside their
+  data. Rebuilt at that commit on build p18 (p17's base), both revisions route clean: the rounding gives SIGNOFF PASS
+  (run pec_rounding_p18, +0.014 ns), and the clamp reads +0.016 ns on sign-off's extraction after its rounds, with 184
+  cells added, 58 removed and none moved, but its full sign-off and views have not run. A closing round of the
+  revisions' post-route stage (gate moves, chain flattening, buffer removal) was tried on p17 and gained 0.05 ns at
+  most, and was not landed. The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`), holds
+  a net that stops it with RSZ-0074 and goes on, and the route splits of the post-route stage still run on the whole
+  block before the bound. No release: the clamp is not signed off.
 - The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
   the model with named streams, not proved on the RTL.
-- `make views` wrote the base's hand-off views on build p17 and `make views-rounding` the rounding's (doc/integration.rst,
-  Views): VIEWS PASS on both (11 files, 264 ports, 345 arcs), LEF PASS on the base, and the SDC of each mode read
-  back on the written netlist gives sign-off's slack (+0.045 ns base, +0.007 ns rounding). The clamp has no views
-  yet. The straps end at the core edges, 31.68 um inside the die, where the specification's Power grid section has
-  them run to the die edges.
+- `make views` wrote the base's hand-off views on build p17 and `make views-rounding` the rounding's, on p17 and again
+  on the rebuilt rounding of p18 (doc/integration.rst, Views): VIEWS PASS on each (11 files, 264 ports, 345 arcs),
+  LEF PASS, and the SDC of each mode read back on the written netlist gives sign-off's slack (+0.045 ns base,
+  +0.014 ns rounding on p18). The clamp's views have not been written. The straps end at the core edges, 31.68 um
+  inside the die, where the specification's Power grid section has them run to the die edges.
 - Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
   not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
   test them through the block's pins; no register tells software which revision it runs. The block's share of the
