@@ -83,7 +83,7 @@ eco_p17_round2,2480f9e,ECO post-route round 2 (clamp) and count,-0.100,-0.326,0.
 pec_clamp_p17,2480f9e,sign-off (killed),-0.100,-0.336,not read,0,not run,not read,"signoff run signoff/pec_clamp.toml -D build=build/p17 -D base=postroute -j 5 --record beside the extra DRC decks and patch trials: killed by the out-of-memory killer at about 1,610 s, no record; passed lock, design, size, structure, bench 16/16, equiv 6/6, crossings, placement, antenna, coverage, frozen 6/6, parasitics, electrical 19/19, corners 12/12; FAIL slack: setup func slow -0.10018 ns product_digits[4] to handover_word[13], 8 of 24041 endpoints, 0.3361 ns in all; DRC, LVS, IR and the rest not reached"
 clamp_patch_trials,2480f9e+trial,ECO patch session and closing-round trials (clamp on p17),-0.007,not read,not read,not read,not run,not read,"patch session alone on p17's base, 8 threads, estimate through new cells: -0.163 (2480f9e) -> -0.119 (select cloned) -> -0.072 (one-size select in 3 copies) -> -0.048 (launch gate beside its driver) -> -0.014 (new flops beside their D; a scan-enable fanout miss, then fixed) -> -0.007 ns (launch move only beside one-size drivers), landed as 04cebbf; rounding +0.081 -> +0.063 ns; closing-round trials on round 1's result: -0.100 (none), -0.092, -0.214, -0.053, -0.050 ns, not landed"
 p17_extra_drc,2480f9e,DRC extra decks (p17),not read,not read,not read,not read,0 in 6 finished decks,not read,"make signoff-extra-drc BUILD=build/p17 SIGNOFF_JOBS=3 from 03:42 at the start of the session: LU.a 0 markers (2,452 s), LU.d 0 (2,798 s), LU.d1 0 (2,456 s), the 88-rule deck 0 (1,377 s), the nwell and nbulay tables 0 (1,513 s); not finished when stopped at 07:01 to free memory for the revisions' extractions: the 179-rule deck and LU.c/LU.c1 after 3 h 05 min each, the front-end tables (activ to thickgateox) after 8 min; klayout ignored SIGTERM and was ended with SIGKILL by PID"
-pec_fresh,2480f9e,rebuild from an empty build folder (under way),not read,not read,not read,not read,not run,not read,"make postroute BUILD=build/pec in a work tree at 2480f9e, nice 10, 8 threads, from 05:00 beside the other runs: synth.v, floorplan.odb, placed.odb and cts.odb byte for byte (md5) those of build p17, under the same stage keys"
+pec_fresh,2480f9e,rebuild from an empty build folder (stopped in finishing),not read,not read,not read,not read,not run,not read,"make postroute BUILD=build/pec in a work tree at 2480f9e, nice 10, 8 threads, from 05:00 beside the other runs; stopped by its process group at 09:23 in the finishing stage; synth.v, floorplan.odb, placed.odb, cts.odb and routed.odb byte for byte (md5) those of build p17, under the same stage keys (route stage 5_route done 09:22)"
 eco_p18,04cebbf,ECO stage on the base (both revisions),0.014,0.000,0.075,0,0,not read,"build p18 = p17's base under the same stamps (hard links, revision folders left out); make eco-clamp and make eco-rounding BUILD=build/p18 SIGNOFF_JOBS=4 at 04cebbf, 8 threads each, beside the rebuild and the extra DRC; rounding: patch +0.063 ns through new cells, route 0, rounds 1 and 2 +0.014 ns on sign-off's extraction with no change, count 203 added 0 removed 0 moved; clamp: patch -1.064 -> -0.007 ns, 184 added 58 removed, 10 gates beside one-size drivers, 2 selects cloned, 3 flops beside their data, route 0 violations 7 diodes, round 1 -0.038 -> +0.025 ns with 6 instances, route 0, round 2 extraction +0.016 ns (hold 0.075, shift +0.512) no change, count 184 added 58 removed 0 moved; the clamp's make held by SIGSTOP 08:21-08:35 for memory"
 pec_rounding_p18,cda53db,sign-off (full),0.014,0.000,0.075,0,0,1970928,"signoff run signoff/pec_rounding.toml -D build=build/p18 -D base=postroute -j 6 --record, 3,962 s: SIGNOFF PASS, 30 pass; setup +0.014 ns column_fy[14] to level_fine[14], hold 0.075 ns, frozen 0 changes, eco_instances 203 of 300, IR 0.157% VDD / 0.107% VSS, DRC 590 rules, LVS, routing; scan shift of the revision SCAN PASS (11,679 registers on 9 chains)"
 ci_cda53db,cda53db,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of cda53db, empty HOME, .ci/run with the default counts at nice 5 beside the revisions' ECO runs, the rounding's sign-off and the rebuild: exit 0 in 1,700 s"

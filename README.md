@@ -47,8 +47,9 @@ commands that `make -n postroute` lists, from the same database and the same ext
 same steps at that commit, since the new settings are empty there (runs/closing_round_p17.rst). It moved
 `sb_select`'s clock pin three levels up its branch and clocked eight register leaves later. Sign-off of p17 (run p17)
 is in the Targets table. Both late changes start from this database. A rebuild from an empty build folder (`make postroute
-BUILD=build/pec` at commit 2480f9e, 8 threads) is under way: its synthesis netlist, floorplan and placed databases
-are byte for byte those of p17 (run pec_fresh). The kit's extra DRC decks on p17 (run p17_extra_drc) are in the
+BUILD=build/pec` at commit 2480f9e, 8 threads) was stopped at the end of the session in its finishing stage: its
+synthesis netlist and its floorplan, placed, clock-tree and routed databases are byte for byte those of p17 (run
+pec_fresh). The kit's extra DRC decks on p17 (run p17_extra_drc) are in the
 Targets table.
 
 ## Targets and results
@@ -73,7 +74,7 @@ Targets table.
 | DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules on p17 (run p17_extra_drc, -j 3, from the start of the session): LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables have none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, and the front-end tables after 8 min, when the run was stopped to free memory for the revisions' runs. On round 2 of build p12 the 179-rule and 2-rule decks had not finished after 5.8 h either | runs p17, p17_extra_drc, p12_extra_drc |
 | Sign-off | SIGNOFF PASS | p17, the base (route_8, both rounds of the post-route stage at commit 0e2c93d, closing round at dd19cbd; full run, -j 6, 67 min, --record, commit 2cdd963): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, electrical and IR (0.157% on VDD, 0.107% on VSS); not applicable: frozen, rebuilt, levels, faults, record. p16 before: slack open | runs p17 and p16, runs/signoff.csv |
 | Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p18's revision, ECO stage at commit 04cebbf on p17's base (run pec_rounding_p18, -j 6, --record, commit cda53db): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.014 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS, routing and IR (0.157%); 203 cells added, 0 moved; scan shift passes. Before 04cebbf, on p17: SIGNOFF PASS at +0.007 ns (run pec_rounding_p17) | runs/late_change_eco.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | open: no full sign-off yet. Build p18 at 04cebbf: 184 cells added, 58 removed, 0 moved; route and antenna clean; sign-off's extraction after its post-route rounds reads setup +0.016 ns, hold 0.075 ns, shift +0.512 ns (run eco_p18). On p17, before 04cebbf: -0.100 ns on 8 endpoints (run pec_clamp_p17) | runs/late_change_eco.rst |
+| Clamp revision (pec_clamp) | as the rounding | open: no full sign-off yet. Build p18 at 04cebbf: 184 cells added, 58 removed, 0 moved; route and antenna clean; sign-off's extraction after its post-route rounds reads setup +0.016 ns, hold 0.075 ns, shift +0.512 ns (run eco_p18); a partial run (`--only timing,frozen,goals,equiv`, run pec_clamp_p18_part, commit 78f46fc) passes slack, clocks, electrical, frozen and equiv, and the scan shift passes; DRC, LVS, routing, IR and the bench were not run on it. On p17, before 04cebbf: -0.100 ns on 8 endpoints (run pec_clamp_p17) | runs/late_change_eco.rst |
 
 ## Closed and open
 
@@ -97,8 +98,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - The base block (build p17) has SIGNOFF PASS, but it was made by hand from copies of earlier builds, each stage run
   with the commands that make lists: rounds 1 and 2 at commit 0e2c93d on build p16, the closing round at dd19cbd.
   `make signoff` from an empty build folder has not been run to its end; the rebuild started at commit 2480f9e
-  (run pec_fresh) matched p17 byte for byte through the clock tree, and its finished stages usually stay in
-  the build folder for the next session.
+  (run pec_fresh) matched p17 byte for byte through the routed database and was stopped in its finishing stage;
+  its finished stages usually stay in the build folder for the next session.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on 6,484 of
   13,968 shots of the build run (up to 23 cycles), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
@@ -114,7 +115,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   04cebbf clones wide new nets, moves a gate with a launch buffer beside its one-size driver and new flops beside their
   data. Rebuilt at that commit on build p18 (p17's base), both revisions route clean: the rounding gives SIGNOFF PASS
   (run pec_rounding_p18, +0.014 ns), and the clamp reads +0.016 ns on sign-off's extraction after its rounds, with 184
-  cells added, 58 removed and none moved, but its full sign-off and views have not run. A closing round of the
+  cells added, 58 removed and none moved; a partial run passes slack, frozen and equiv, but its full sign-off and
+  views have not run. A closing round of the
   revisions' post-route stage (gate moves, chain flattening, buffer removal) was tried on p17 and gained 0.05 ns at
   most, and was not landed. The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`), holds
   a net that stops it with RSZ-0074 and goes on, and the route splits of the post-route stage still run on the whole
