@@ -89,3 +89,4 @@ pec_rounding_p18,cda53db,sign-off (full),0.014,0.000,0.075,0,0,1970928,"signoff 
 ci_cda53db,cda53db,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of cda53db, empty HOME, .ci/run with the default counts at nice 5 beside the revisions' ECO runs, the rounding's sign-off and the rebuild: exit 0 in 1,700 s"
 views_p18_rounding,cda53db,hand-off views (rounding on p18),0.014,not read,0.264,not read,not read,not read,"make views-rounding BUILD=build/p18 SIGNOFF_JOBS=2: VIEWS PASS 11 files 264 ports 345 arcs, LEF PASS (266 pins, 272 obstructions), SDC of each mode read back on the written netlist: func +0.014 / 0.264 ns, shift +0.542 / 0.264 ns"
 pec_clamp_p18_part,78f46fc,sign-off (partial: timing frozen goals equiv),0.016,0.000,0.075,0,not run,not read,"signoff run signoff/pec_clamp.toml -D build=build/p18 -D base=postroute -j 8 --only timing,frozen,goals,equiv, 996 s: PASS equiv 6/6, frozen 6/6, parasitics, electrical 19/19, slack 39/39 (setup +0.0157 ns product_digits[4] to handover_word[14], hold 0.0755 ns, shift +0.512 ns), corners, exceptions, constrained, clocks, sdc; goals ERROR on the figures that --only left unmeasured (eco_instances 184 of 300 passes); not a sign-off; scan shift SCAN PASS (11,683 registers)"
+views_p18_clamp,78f46fc,hand-off views (clamp on p18),0.016,not read,0.263,not read,not read,not read,"make views-clamp BUILD=build/p18 SIGNOFF_JOBS=2 from 09:09: VIEWS PASS 11 files 264 ports 345 arcs, LEF PASS (266 pins, 272 obstructions), SDC of each mode read back on the written netlist: func +0.016 / 0.263 ns, shift +0.512 / 0.263 ns"

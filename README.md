@@ -74,7 +74,7 @@ Targets table.
 | DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules on p17 (run p17_extra_drc, -j 3, from the start of the session): LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables have none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, and the front-end tables after 8 min, when the run was stopped to free memory for the revisions' runs. On round 2 of build p12 the 179-rule and 2-rule decks had not finished after 5.8 h either | runs p17, p17_extra_drc, p12_extra_drc |
 | Sign-off | SIGNOFF PASS | p17, the base (route_8, both rounds of the post-route stage at commit 0e2c93d, closing round at dd19cbd; full run, -j 6, 67 min, --record, commit 2cdd963): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, electrical and IR (0.157% on VDD, 0.107% on VSS); not applicable: frozen, rebuilt, levels, faults, record. p16 before: slack open | runs p17 and p16, runs/signoff.csv |
 | Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p18's revision, ECO stage at commit 04cebbf on p17's base (run pec_rounding_p18, -j 6, --record, commit cda53db): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.014 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS, routing and IR (0.157%); 203 cells added, 0 moved; scan shift passes. Before 04cebbf, on p17: SIGNOFF PASS at +0.007 ns (run pec_rounding_p17) | runs/late_change_eco.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | open: no full sign-off yet. Build p18 at 04cebbf: 184 cells added, 58 removed, 0 moved; route and antenna clean; sign-off's extraction after its post-route rounds reads setup +0.016 ns, hold 0.075 ns, shift +0.512 ns (run eco_p18); a partial run (`--only timing,frozen,goals,equiv`, run pec_clamp_p18_part, commit 78f46fc) passes slack, clocks, electrical, frozen and equiv, and the scan shift passes; DRC, LVS, routing, IR and the bench were not run on it. On p17, before 04cebbf: -0.100 ns on 8 endpoints (run pec_clamp_p17) | runs/late_change_eco.rst |
+| Clamp revision (pec_clamp) | as the rounding | open: no full sign-off yet. Build p18 at 04cebbf: 184 cells added, 58 removed, 0 moved; route and antenna clean; sign-off's extraction after its post-route rounds reads setup +0.016 ns, hold 0.075 ns, shift +0.512 ns (run eco_p18); a partial run (`--only timing,frozen,goals,equiv`, run pec_clamp_p18_part, commit 78f46fc) passes slack, clocks, electrical, frozen and equiv, and the scan shift passes; DRC, LVS, routing, IR and the bench were not run on it; its views pass (run views_p18_clamp). On p17, before 04cebbf: -0.100 ns on 8 endpoints (run pec_clamp_p17) | runs/late_change_eco.rst |
 
 ## Closed and open
 
@@ -115,8 +115,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   04cebbf clones wide new nets, moves a gate with a launch buffer beside its one-size driver and new flops beside their
   data. Rebuilt at that commit on build p18 (p17's base), both revisions route clean: the rounding gives SIGNOFF PASS
   (run pec_rounding_p18, +0.014 ns), and the clamp reads +0.016 ns on sign-off's extraction after its rounds, with 184
-  cells added, 58 removed and none moved; a partial run passes slack, frozen and equiv, but its full sign-off and
-  views have not run. A closing round of the
+  cells added, 58 removed and none moved; a partial run passes slack, frozen and equiv, and its views pass, but its
+  full sign-off has not run. A closing round of the
   revisions' post-route stage (gate moves, chain flattening, buffer removal) was tried on p17 and gained 0.05 ns at
   most, and was not landed. The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`), holds
   a net that stops it with RSZ-0074 and goes on, and the route splits of the post-route stage still run on the whole
@@ -126,9 +126,10 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
   the model with named streams, not proved on the RTL.
 - `make views` wrote the base's hand-off views on build p17 and `make views-rounding` the rounding's, on p17 and again
-  on the rebuilt rounding of p18 (doc/integration.rst, Views): VIEWS PASS on each (11 files, 264 ports, 345 arcs),
-  LEF PASS, and the SDC of each mode read back on the written netlist gives sign-off's slack (+0.045 ns base,
-  +0.014 ns rounding on p18). The clamp's views have not been written. The straps end at the core edges, 31.68 um
+  on the rebuilt rounding of p18, and `make views-clamp` the clamp's on p18 (doc/integration.rst, Views): VIEWS PASS
+  on each (11 files, 264 ports, 345 arcs), LEF PASS, and the SDC of each mode read back on the written netlist gives
+  the sign-off or extraction slack (+0.045 ns base, +0.014 ns rounding and +0.016 ns clamp on p18, runs
+  views_p18_rounding and views_p18_clamp). The straps end at the core edges, 31.68 um
   inside the die, where the specification's Power grid section has them run to the die edges.
 - Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
   not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
