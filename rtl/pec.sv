@@ -61,6 +61,7 @@ module pec (
   // configuration domain
   logic [159:0] committed;
   logic         pending;
+  logic         settling;
   logic [1:0]   clear_toggle;
   logic         load_toggle;
   logic [15:0]  status_core;
@@ -92,6 +93,7 @@ module pec (
     .axil_rresp        (axil_rresp),
     .committed         (committed),
     .pending           (pending),
+    .settling          (settling),
     .clear_toggle      (clear_toggle),
     .load_toggle       (load_toggle),
     .status_core       (status_core),
@@ -126,6 +128,7 @@ module pec (
     .scan_en           (scan_en),
     .committed         (committed),
     .pending           (pending),
+    .settling          (settling),
     .clear_toggle      (clear_toggle),
     .load_toggle       (load_toggle),
     .tile_start        (tile_start),

@@ -15,6 +15,7 @@ module pec_core_config (
 
   input  logic [159:0] committed,
   input  logic         pending,
+  input  logic         settling,
   input  logic [1:0]   clear_toggle,
   output logic         load_toggle,
 
@@ -62,10 +63,13 @@ module pec_core_config (
   assign cfg_in_reset = test_mode ? !cfg_rst_pin_n : !cfg_reset_sync[1];
 
   // load decision
+  // No copy is taken in the two core cycles after the committed set was
+  // captured. A configuration reset that reached the capture edge has set
+  // cfg_in_reset by then, so a set captured half reset is never copied.
   logic reload_due;
   logic load;
 
-  assign load = tile_start && !cfg_in_reset && (pending || reload_due);
+  assign load = tile_start && !cfg_in_reset && !settling && (pending || reload_due);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

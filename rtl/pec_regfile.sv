@@ -4,6 +4,13 @@
 // core samples have no asynchronous reset. A shift chain on the own reset pin
 // clears them four cycles into a reset, after the core has seen the reset
 // through its own synchroniser and stopped sampling them.
+//
+// A commit or a clear write is registered for one cycle before it reaches
+// the committed set or the toggles. A reset that arrives at the write edge
+// then only decides whether the request is kept, and the capture one cycle
+// later sees every live register in the same state. The capture edge is
+// flagged to the core (settling) for the next cycle, so that the core copies
+// a newly captured set only once its own reset flag would block the copy.
 
 module pec_regfile (
   input  logic         cfg_clk,
@@ -32,6 +39,7 @@ module pec_regfile (
 
   output logic [159:0] committed,
   output logic         pending,
+  output logic         settling,
   output logic [1:0]   clear_toggle,
   input  logic         load_toggle,
   input  logic [15:0]  status_core,
@@ -73,6 +81,7 @@ module pec_regfile (
   logic [VALUES*16-1:0]  values;
 
   logic commit;
+  logic capture;
   logic load_seen;
 
   // reset synchroniser and delayed clear
@@ -146,13 +155,13 @@ module pec_regfile (
     if (write_word > WORD_TILE_CYCLES) begin
       write_error = 1'b1;
     end else if (write_word == WORD_CTRL) begin
-      write_error = commit_request && pending;
+      write_error = commit_request && (pending || capture);
     end else if (write_word == WORD_PASSES) begin
       write_error = passes_invalid;
     end
   end
 
-  assign commit = write_strobe && (write_word == WORD_CTRL) && commit_request && !pending;
+  assign commit = write_strobe && (write_word == WORD_CTRL) && commit_request && !pending && !capture;
 
   // live registers, one gated byte each
   logic passes_write;
@@ -204,14 +213,19 @@ module pec_regfile (
     end
   end
 
-  // committed set
+  // committed set, captured the cycle after the commit
   logic                 committed_clk;
   logic [1:0]           committed_passes;
   logic [VALUES*16-1:0] committed_values;
 
+  always_ff @(posedge cfg_clk) begin
+    capture  <= !clear && commit;
+    settling <= !clear && capture;
+  end
+
   pec_clock_gate committed_gate (
     .clk         (cfg_clk),
-    .enable      (commit || clear),
+    .enable      (capture || clear),
     .test_enable (scan_en),
     .gated_clk   (committed_clk)
   );
@@ -233,20 +247,26 @@ module pec_regfile (
   always_ff @(posedge cfg_clk) begin
     if (clear) begin
       pending <= 1'b0;
-    end else if (commit) begin
+    end else if (capture) begin
       pending <= 1'b1;
     end else if (!core_in_reset && (load_toggle != load_seen)) begin
       pending <= 1'b0;
     end
   end
 
-  // sticky clear toggles
+  // sticky clear toggles, passed on a cycle after the write
+  logic [1:0] clear_request;
+
   always_ff @(posedge cfg_clk) begin
     if (clear) begin
-      clear_toggle <= 2'b00;
+      clear_request <= 2'b00;
     end else if (write_strobe && (write_word == WORD_STATUS) && write_strb[1]) begin
-      clear_toggle <= clear_toggle ^ write_data[9:8];
+      clear_request <= clear_request ^ write_data[9:8];
     end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    clear_toggle <= clear ? 2'b00 : clear_request;
   end
 
   // read mux
@@ -262,7 +282,7 @@ module pec_regfile (
     read_data  = 32'd0;
     read_error = 1'b0;
     case (read_word)
-      WORD_CTRL:         read_data = {31'd0, pending};
+      WORD_CTRL:         read_data = {31'd0, pending || capture};
       WORD_STATUS:       read_data = {16'd0, status_seen};
       WORD_PASSES:       read_data = {30'd0, passes};
       10'd3:             read_data = {16'd0, values[0 +: 16]};

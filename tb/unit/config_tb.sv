@@ -62,6 +62,7 @@ module config_tb;
   // Crossing
   logic [159:0] committed;
   logic         pending;
+  logic         settling;
   logic [1:0]   clear_toggle;
   logic         load_toggle;
   logic [15:0]  status_core;
@@ -123,6 +124,7 @@ module config_tb;
     .axil_rresp        (axil_rresp),
     .committed         (committed),
     .pending           (pending),
+    .settling          (settling),
     .clear_toggle      (clear_toggle),
     .load_toggle       (load_toggle),
     .status_core       (status_core),
@@ -139,6 +141,7 @@ module config_tb;
     .scan_en           (scan_en),
     .committed         (committed),
     .pending           (pending),
+    .settling          (settling),
     .clear_toggle      (clear_toggle),
     .load_toggle       (load_toggle),
     .tile_start        (tile_start),
