@@ -47,7 +47,7 @@ FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 POSTROUTE_STAMP = $(STAMPS)/postroute-$(POSTROUTE_KEY)
 POSTROUTE_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/postroute
 
-.PHONY: synth floorplan place ci-place cts route finish final postroute early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift scan-shift-chains scan-shift-bad xcheck schedule schedule-listed reserve-check bench tests ci ci-parts signoff clean eco-rtl eco-bench eco-delay eco-cones
+.PHONY: synth floorplan place ci-place cts route finish final postroute early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift scan-shift-chains scan-shift-bad xcheck schedule schedule-listed reserve-check bench tests ci ci-parts signoff clean eco-rtl eco-bench eco-delay eco-cones config-unit
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -575,6 +575,20 @@ bench:
 tests:
 	$(PYTHON) -m pytest -q tests
 
+# configuration unit bench, with the bad-input case of a load that ignores
+# settling, which the skewed reset test must catch
+CONFIG_BAD = build/config_bad
+
+config-unit:
+	CONFIG_SEEDS="1 2" tb/unit/run_config.sh
+	rm -rf $(CONFIG_BAD)
+	mkdir -p $(CONFIG_BAD)
+	cp -r rtl $(CONFIG_BAD)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(CONFIG_BAD) < tests/cases/config_no_settling.patch
+	! CONFIG_RTL=$(CONFIG_BAD)/rtl CONFIG_OUT=$(CONFIG_BAD) CONFIG_SEEDS=1 tb/unit/run_config.sh \
+	    > $(CONFIG_BAD)/run.log 2>&1
+	grep -q '^FAIL .*tile ran with a torn set' $(CONFIG_BAD)/run.log
+
 # CI runs its parts side by side, and make prints each part's output when
 # the part ends. The counts keep CI within the machine's 15 threads: 6 for
 # the flow, 4 for each sign-off run and 2 for each script (the OpenROAD,
@@ -587,7 +601,7 @@ ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target \
 	  NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) ci-parts
 
-ci-parts: ci-place bench schedule-listed xcheck tests eco-cones early check-floorplan scan-shift
+ci-parts: ci-place bench schedule-listed xcheck tests eco-cones early check-floorplan scan-shift config-unit
 
 # A stage gives the flow's make several goals, which must run in order, so
 # every call of the flow's make runs them in one job of its own under make -j.

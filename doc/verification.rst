@@ -975,3 +975,67 @@ failed with 30 errors a seed. ``run_update.sh`` is not part of ``make ci``
 or of sign-off. With the three default seeds it takes about 3 minutes, of
 which the Icarus run takes 2.5 minutes and the Verilator build 40 s, and
 each further seed adds about 2 s.
+
+Configuration unit bench
+------------------------
+
+``tb/unit/config_tb.sv`` tests ``pec_regfile`` and ``pec_core_config``
+together. The bench drives the AXI4-Lite port, and drives the tile start,
+the events and the counters as the sequencer and the units would.
+``tb/unit/run_config.sh`` builds it in Verilator and runs it from random
+start states for each seed in ``CONFIG_SEEDS`` (1 2 3 4 by default), then
+once in Icarus. ``CONFIG_RTL`` names another RTL folder and ``CONFIG_OUT``
+another output folder. ``make config-unit`` runs seeds 1 and 2 and the bad
+input below, and is part of ``make ci``.
+
+Besides the register map, the commit, the sticky bits and each reset
+alone, the bench has a test of a ``cfg_rst_n`` that the configuration
+domain sees only in part at one ``cfg_clk`` edge E (Resets in the
+specification). Zero-delay simulation resets every flop at once, so the
+bench models the skew. The pin falls 0.25 ns before the edge, and the early
+live bytes and ``PASSES`` are forced to their defaults at once. The
+register file's reset synchroniser is held for 1.25 ns, which keeps the
+AXI slave and the late bytes out of reset until 1 ns after the edge. The
+seed decides which bytes are late, except that the low byte of ``ETA`` is
+always early and its high byte always late. The core's synchroniser can
+also see the pin one core cycle late, through a copy of the pin that the
+bench connects to it. Icarus merges a module's input port with the net
+that drives it, so a force on ``regfile.axil.rst_n`` or on the core's pin
+input would hold the pin itself. The bench therefore forces only
+variables.
+
+Each trial commits a set that differs from the defaults in every byte
+(``PASSES`` = 1) while the core holds a third such set. The commit's
+handshake is at E, and the reset meets E or E + 2. One tile start pulse
+begins at E + 0 to E + 9, with the core's flag early or late, once through
+``pending`` and once as the first tile after a core reset, 80 trials in
+all. After the tile start the shadow registers must hold one whole set:
+the core's own, the new one or the defaults. A torn set is reported as
+such. After the reset every register must read its default, and the next
+tile start must load the defaults. In eight more trials a write of 1 to
+``NOLAST`` or ``SAT`` has its handshake at E. When the reset meets E the
+write's response is lost, and when it meets E + 2 the response completes
+and the bit must clear. The other sticky bit must stay set, and a later
+clear must work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - as it stands, Verilator seeds 1 to 4 and Icarus
+     - pass. Tiles ran with the core's own set 47 times and with the
+       defaults 33 times, and 40 trials captured a torn committed set that
+       no tile loaded. No clear with a lost response took effect.
+   * - commit 035f601, before the settling fix
+     - fail in both simulators, 6 torn sets. The reset met the handshake
+       edge, and the tile started at E + 0, or at E + 1 with the core's
+       flag late, through ``pending`` and after a core reset. All four
+       clears with a lost response took effect.
+   * - ``tests/cases/config_no_settling.patch``, the load without
+       ``!settling``
+     - fail, 6 torn sets with the reset at E + 2 and the tile start at
+       E + 2, or at E + 3 with the core's flag late
+
+The script takes about 35 s with four seeds, most of it in the Verilator
+build, and ``make config-unit`` 65 to 80 s.

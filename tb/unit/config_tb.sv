@@ -40,6 +40,12 @@ module config_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
 
+  // The core's synchroniser sees cfg_rst_n late while core_pin_late is set.
+  logic core_pin_late = 1'b0;
+  logic cfg_rst_core_n;
+
+  assign cfg_rst_core_n = cfg_rst_n || core_pin_late;
+
   // AXI4-Lite
   logic        axil_awvalid = 1'b0;
   logic        axil_awready;
@@ -136,7 +142,7 @@ module config_tb;
     .clk               (core_clk),
     .rst_n             (rst_n),
     .core_rst_pin_n    (core_rst_n),
-    .cfg_rst_pin_n     (cfg_rst_n),
+    .cfg_rst_pin_n     (cfg_rst_core_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .committed         (committed),
@@ -314,6 +320,9 @@ module config_tb;
   logic        awready_before = 1'b0;
   logic        arready_before = 1'b0;
 
+  // set while a skewed reset holds the AXI slave out of reset past the pin
+  logic        reset_skewed = 1'b0;
+
   always @(posedge cfg_clk) begin
     if (protocol_check && cfg_rst_n) begin
       if (axil_awready !== axil_wready) fail("awready and wready differ");
@@ -335,12 +344,12 @@ module config_tb;
   always @(negedge cfg_rst_n) begin
     #0.1;
     checks++;
-    if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)
+    if (!reset_skewed && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
       fail("AXI ready outputs high just after cfg_rst_n fell");
   end
 
   always @(posedge cfg_clk) begin
-    if (protocol_check && !cfg_rst_n && (axil_awready !== 1'b0 || axil_arready !== 1'b0 || axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+    if (protocol_check && !cfg_rst_n && !reset_skewed && (axil_awready !== 1'b0 || axil_arready !== 1'b0 || axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
       fail("AXI handshake outputs high during cfg_rst_n");
   end
 
@@ -538,6 +547,10 @@ module config_tb;
       join
       model_commit();
       core_cycles(4);
+
+      // handshake two core edges after awready rises, tile start at H + 2 + offset
+      checks++;
+      if (pending !== (offset < 2)) fail($sformatf("tile start at H + %0d: pending %b", offset + 2, pending));
       if (pending) begin
         check_shadows(previous_passes, previous, "commit just after a tile start");
         pulse_tile_start();
@@ -698,6 +711,10 @@ module config_tb;
     end
     write_ok(REG_CTRL, 32'd1);
     model_commit();
+
+    // The response can complete at H + 2, and the set goes only to a tile
+    // whose start pulse begins at H + 4 or later.
+    core_cycles(1);
     pulse_tile_start();
     wait_not_pending("before core reset");
     #1 busy = 1'b1;
@@ -769,6 +786,7 @@ module config_tb;
     end
     write_ok(REG_CTRL, 32'd1);
     model_commit();
+    core_cycles(1);
     pulse_tile_start();
     wait_not_pending("before cfg reset");
 
@@ -859,9 +877,7 @@ module config_tb;
       // a commit in the first cycle
       write_ok(REG_CTRL, 32'd1);
       model_commit();
-      if (kind != 0) begin
-        @(posedge core_clk);
-      end
+      core_cycles(1);
       pulse_tile_start();
       core_cycles(1);
       check_shadows(model_committed_passes, model_committed_values, "commit just after reset");
@@ -928,6 +944,281 @@ module config_tb;
     end
   endtask
 
+  // Configuration reset with a skewed tree, against a commit or a sticky clear
+
+  // Both differ from the defaults and from each other in every byte, so any mix shows.
+  localparam logic [1:0]   OLD_PASSES = 2'd2;
+  localparam logic [143:0] OLD_VALUES = {16'h0DDA, 16'h43C9, 16'h63B8, 16'h15A7, 16'h3796, 16'h5185,
+                                         16'h0C74, 16'h2763, 16'h4152};
+  localparam logic [1:0]   NEW_PASSES = 2'd1;
+  localparam logic [143:0] NEW_VALUES = {16'h0628, 16'h3A18, 16'h6C08, 16'h1130, 16'h3F20, 16'h5A10,
+                                         16'h0A48, 16'h1836, 16'h3124};
+
+  // Zero-delay simulation resets every flop at once. For a skewed reset the
+  // pin falls 0.25 ns before a cfg_clk edge. The early live bytes and PASSES
+  // are forced to their defaults at once, while the register file's reset
+  // synchroniser is held, which keeps the AXI slave and the late bytes out of
+  // reset until 1 ns after the edge, as a reset tree with 8.0 ns of spread
+  // can. The forces are released only once the flops have been reset by a
+  // clock edge, so the released value is the driver's in either simulator.
+  // Icarus merges an input port with the net that drives it, so no port is
+  // forced.
+  logic [17:0] late_bytes = '0;
+  event        skew_begin;
+  event        skew_end;
+
+  for (genvar v = 0; v < 9; v++) begin : skew_value
+    for (genvar b = 0; b < 2; b++) begin : skew_byte
+      always @(skew_begin) begin
+        if (!late_bytes[2 * v + b]) force regfile.gen_value[v].gen_byte[b].byte_q = DEFAULTS[16 * v + 8 * b +: 8];
+      end
+
+      always @(skew_end) begin
+        if (!late_bytes[2 * v + b]) release regfile.gen_value[v].gen_byte[b].byte_q;
+      end
+    end
+  end
+
+  // cfg_rst_n low for 16 core cycles, falling just before the given core edge
+  task automatic skewed_reset(int edge_count, bit core_late);
+    #(2 * CORE_HALF * edge_count - 0.25ns);
+    force regfile.reset_sync.stage = 2'b11;
+    force regfile.passes = 2'd3;
+    -> skew_begin;
+    core_pin_late = core_late;
+    reset_skewed = 1'b1;
+    cfg_rst_n = 1'b0;
+    #1.25ns;
+    force regfile.reset_sync.stage = 2'b00;
+    core_pin_late = 1'b0;
+    reset_skewed = 1'b0;
+    #(2 * CORE_HALF * 15);
+    release regfile.reset_sync.stage;
+    release regfile.passes;
+    -> skew_end;
+    #(2 * CORE_HALF - 1.25ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // A write started at a cfg_clk edge has its handshake at the fourth core
+  // edge after it. Its response is awaited for two cycles only, because the
+  // reset can drop it.
+  task automatic write_at_edge(logic [11:0] address, logic [31:0] data, output logic taken, output logic answered);
+    #1;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    axil_awaddr  = address;
+    axil_wdata   = data;
+    axil_wstrb   = 4'hF;
+    cfg_cycles(2);
+    taken = axil_awready && axil_wready;
+    #1;
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_bready  = 1'b1;
+    answered = 1'b0;
+    repeat (2) begin
+      @(posedge cfg_clk);
+      if (axil_bvalid) answered = 1'b1;
+    end
+    #1;
+    axil_bready = 1'b0;
+  endtask
+
+  task automatic write_set(logic [1:0] passes_value, logic [143:0] values);
+    write_ok(REG_PASSES, {30'd0, passes_value});
+    for (int i = 0; i < 9; i++) write_ok(REG_ETA + 12'(4 * i), {16'd0, values[16*i +: 16]});
+    model_passes = passes_value;
+    model_values = values;
+  endtask
+
+  // the new set in the late bytes, the defaults in the early ones and in PASSES
+  logic [143:0] torn_values;
+  logic         torn_watch = 1'b0;
+  logic         torn_captured;
+
+  always @(negedge core_clk) begin
+    if (torn_watch && committed === {torn_values, 14'd0, 2'd3}) torn_captured = 1'b1;
+  end
+
+  int ran_old;
+  int ran_new;
+  int ran_defaults;
+  int torn_commits;
+
+  task automatic check_whole_set(string what);
+    logic [143:0] seen;
+    seen = {tap16_2, tap16_1, tap16_0, tap32_2, tap32_1, tap32_0, target, k16, eta};
+    checks++;
+    if (passes === OLD_PASSES && seen === OLD_VALUES) ran_old++;
+    else if (passes === NEW_PASSES && seen === NEW_VALUES) ran_new++;
+    else if (passes === 2'd3 && seen === DEFAULTS) ran_defaults++;
+    else if (passes === 2'd3 && seen === torn_values) fail($sformatf("%s: tile ran with a torn set, values %h", what, seen));
+    else fail($sformatf("%s: tile ran with no whole set, passes %0d, values %h", what, passes, seen));
+  endtask
+
+  // Commit handshake at core edge E, the reset meeting E or E + 2, and one
+  // tile start pulse beginning at E + offset. With reload set, the core was
+  // reset before, so the tile start loads without a pending commit.
+  task automatic reset_commit_trial(bit reload, int delay, int offset, bit core_late);
+    logic  taken;
+    logic  answered;
+    string path = "pending";
+    string flag = "early";
+    string what;
+    if (reload) path = "reload";
+    if (core_late) flag = "late";
+    what = $sformatf("%s, reset at E+%0d, tile start at E+%0d, core flag %s", path, delay, offset, flag);
+
+    // the old set in the shadows and in the committed set
+    write_set(OLD_PASSES, OLD_VALUES);
+    write_ok(REG_CTRL, 32'd1);
+    model_commit();
+    core_cycles(2);
+    pulse_tile_start();
+    wait_not_pending(what);
+    if (reload) begin
+      reset_core();
+      wait (rst_n === 1'b1);
+    end
+
+    // the new set live, with the low byte of ETA early and its high byte late
+    write_set(NEW_PASSES, NEW_VALUES);
+    late_bytes = 18'($urandom);
+    late_bytes[0] = 1'b0;
+    late_bytes[1] = 1'b1;
+    for (int i = 0; i < 18; i++) torn_values[8*i +: 8] = late_bytes[i] ? NEW_VALUES[8*i +: 8] : DEFAULTS[8*i +: 8];
+    torn_captured = 1'b0;
+    torn_watch = 1'b1;
+
+    @(posedge cfg_clk);
+    fork
+      begin
+        write_at_edge(REG_CTRL, 32'd1, taken, answered);
+        checks++;
+        if (taken !== 1'b1) fail({what, ": commit not taken at E"});
+      end
+      skewed_reset(4 + delay, core_late);
+      begin
+        #(2 * CORE_HALF * (4 + delay) - 0.1ns);
+        checks++;
+        if ({regfile.values, regfile.passes} !== {torn_values, 2'd3}) fail({what, ": live registers not torn at the reset"});
+        #(4 * CORE_HALF);
+        checks++;
+        if ({regfile.values, regfile.passes} !== {DEFAULTS, 2'd3}) fail({what, ": live registers not reset a cycle later"});
+      end
+      begin
+        core_cycles(4 + offset);
+        #1 tile_request = 1'b1;
+        @(posedge core_clk);
+        #1 tile_request = 1'b0;
+        check_whole_set(what);
+      end
+    join
+    torn_watch = 1'b0;
+    if (torn_captured) torn_commits++;
+
+    // after the reset, the defaults everywhere
+    wait (regfile.rst_n === 1'b1);
+    settle();
+    model_reset();
+    check_all_registers(what);
+    pulse_tile_start();
+    core_cycles(1);
+    check_shadows(2'd3, DEFAULTS, {what, ", tile start after the reset"});
+  endtask
+
+  // A write of 1 to one sticky bit with its handshake at E, and the reset
+  // meeting E, which drops the response, or E + 2, where the response
+  // completes.
+  int cleared_answered;
+  int cleared_dropped;
+
+  task automatic reset_clear_trial(int delay, bit core_late, int bit_index);
+    logic        taken;
+    logic        answered;
+    logic [31:0] data;
+    logic [1:0]  response;
+    string       flag = "early";
+    string       what;
+    if (core_late) flag = "late";
+    what = $sformatf("clear of STATUS bit %0d, reset at E+%0d, core flag %s", bit_index, delay, flag);
+
+    // both sticky bits set
+    pulse_nolast();
+    @(posedge core_clk);
+    #1 sat_event = 1'b1;
+    @(posedge core_clk);
+    #1 sat_event = 1'b0;
+    cfg_cycles(2);
+    read_check(REG_STATUS, 32'h0000_0300);
+
+    late_bytes = '0;
+    @(posedge cfg_clk);
+    fork
+      write_at_edge(REG_STATUS, 32'(1) << bit_index, taken, answered);
+      skewed_reset(4 + delay, core_late);
+    join
+    checks++;
+    if (taken !== 1'b1) fail({what, ": clear not taken at E"});
+    if (answered !== (delay == 2)) fail($sformatf("%s: response completed %b", what, answered));
+
+    wait (regfile.rst_n === 1'b1);
+    settle();
+    model_reset();
+    read_check(REG_CTRL, 32'd0);
+    axi_read(REG_STATUS, data, response);
+    checks++;
+    if ((data & ~(32'(1) << bit_index)) !== (32'h0000_0300 & ~(32'(1) << bit_index)))
+      fail($sformatf("%s: STATUS reads %h, the other bit changed", what, data));
+    if (answered && data[bit_index] !== 1'b0) fail($sformatf("%s: bit kept though the response completed", what));
+    if (!data[bit_index] && answered) cleared_answered++;
+    if (!data[bit_index] && !answered) cleared_dropped++;
+
+    // a later clear works
+    write_ok(REG_STATUS, 32'h0000_0300);
+    cfg_cycles(2);
+    read_check(REG_STATUS, 32'd0);
+  endtask
+
+  task automatic test_reset_meets_commit();
+    int errors_before;
+    $display("test: skewed configuration reset against a commit and a sticky clear");
+    errors_before = errors;
+    ran_old = 0;
+    ran_new = 0;
+    ran_defaults = 0;
+    torn_commits = 0;
+    for (int reload = 0; reload < 2; reload++) begin
+      for (int delay = 0; delay <= 2; delay += 2) begin
+        for (int offset = 0; offset <= 9; offset++) begin
+          for (int core_late = 0; core_late < 2; core_late++) begin
+            reset_commit_trial(reload, delay, offset, core_late);
+          end
+        end
+      end
+    end
+    $display("  tiles ran with the old set %0d times, the new set %0d and the defaults %0d, and %0d trials captured a torn set",
+             ran_old, ran_new, ran_defaults, torn_commits);
+
+    // The reset must reach a torn committed set in some trials, or the forces did not work.
+    checks++;
+    if (torn_commits == 0) fail("no trial captured a torn committed set");
+
+    cleared_answered = 0;
+    cleared_dropped = 0;
+    for (int delay = 0; delay <= 2; delay += 2) begin
+      for (int core_late = 0; core_late < 2; core_late++) begin
+        for (int bit_index = 8; bit_index <= 9; bit_index++) begin
+          reset_clear_trial(delay, core_late, bit_index);
+        end
+      end
+    end
+    $display("  sticky clears met by the reset: %0d of 4 cleared with the response, %0d of 4 without",
+             cleared_answered, cleared_dropped);
+    if (errors != errors_before) $display("FAIL test_reset_meets_commit: %0d errors", errors - errors_before);
+  endtask
+
   // Watchdog
   initial begin
     #5ms;
@@ -961,6 +1252,7 @@ module config_tb;
     test_cfg_reset();
     test_first_access();
     test_reset_sweep();
+    test_reset_meets_commit();
 
     reset_both();
     settle();

@@ -3,12 +3,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/config
+rtl_dir=$(cd "${CONFIG_RTL:-$root/rtl}" && pwd)
+out=${CONFIG_OUT:-$root/build/config}
 seeds=${CONFIG_SEEDS:-"1 2 3 4"}
 mkdir -p "$out"
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl="$root/rtl/pec_clock_gate.sv $root/rtl/pec_reset_sync.sv $root/rtl/pec_axil.sv $root/rtl/pec_regfile.sv $root/rtl/pec_core_config.sv"
+rtl="$rtl_dir/pec_clock_gate.sv $rtl_dir/pec_reset_sync.sv $rtl_dir/pec_axil.sv $rtl_dir/pec_regfile.sv $rtl_dir/pec_core_config.sv"
 models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
