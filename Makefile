@@ -47,7 +47,7 @@ FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 POSTROUTE_STAMP = $(STAMPS)/postroute-$(POSTROUTE_KEY)
 POSTROUTE_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/postroute
 
-.PHONY: synth floorplan place ci-place cts route finish final postroute early check-floorplan clock-check images routed-image signoff-extra-drc scan-shift scan-shift-chains scan-shift-bad xcheck schedule schedule-listed reserve-check bench tests ci ci-parts signoff clean eco-rtl eco-bench eco-delay eco-cones config-unit
+.PHONY: synth floorplan place ci-place cts route finish final postroute early check-floorplan clock-check clock-window images routed-image signoff-extra-drc scan-shift scan-shift-chains scan-shift-bad xcheck schedule schedule-listed reserve-check bench tests ci ci-parts signoff clean eco-rtl eco-bench eco-delay eco-cones config-unit
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -439,11 +439,15 @@ $$(BUILD)/pec_$(1)_signoff.json: $$(ECO_SYNTH_STAMP_$(1))
 	  d["bench"]["plusargs"] = [run + " +cases=" + sys.argv[2] for run in d["bench"]["plusargs"]]; \
 	  json.dump(d, sys.stdout, indent=2)' $$(BUILD)/pec_$(1).json $(1) > $$@
 
-# sign-off of the revision, then its scan shift through every chain
+# sign-off of the revision, then the own checks of its database
 signoff-eco-$(1): $$(ECO_STAMP_$(1)) $$(BUILD)/pec_$(1)_signoff.json
 	status=0; \
 	signoff run signoff/pec_$(1).toml -D build=$$(BUILD) -D base=$$(BASE_STAGE) -j $$(SIGNOFF_JOBS) --out build/signoff/pec_$(1) || status=1; \
 	PEC_ODB=$$(BUILD)/pec_$(1).odb PEC_SCAN_DIR=build/ver/scan_$(1) scripts/scan_shift.sh || status=1; \
+	PEC_ODB=$$(BUILD)/pec_$(1).odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
+	PEC_ODB=$$(BUILD)/pec_$(1).odb PEC_SPEF=build/signoff/pec_$(1)/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -exit -threads 2 scripts/clock_check.tcl || status=1; \
+	$$(call clock_window,$$(BUILD)/pec_$(1).odb,build/signoff/pec_$(1)/parasitics,build/ver/window_$(1),$$(CLOCK_WINDOW)) || status=1; \
 	exit $$$$status
 endef
 $(foreach name,$(ECO_NAMES),$(eval $(call eco_revision,$(name))))
@@ -626,11 +630,29 @@ reserve-check:
 	  openroad -no_init -exit -threads 2 scripts/reserve_check.tcl > $(LOGS)/reserve_check_bad.log 2>&1
 	grep -q '^RESERVE FAIL' $(LOGS)/reserve_check_bad.log
 
-# The sub-makes of this recipe go through SUBMAKE: GNU make runs a recipe line
-# that names $(MAKE) itself even under -n, and this line is one shell command,
-# so `make -n signoff` ran a full sign-off of build p17 (ended by hand).
+# Phase window of cfg_clk against core_clk at the pins, from the crossing
+# paths of a signed-off database (scripts/clock_window.sh). The chip must
+# hold its divider's offset inside CLOCK_WINDOW (doc/integration.rst, Phase
+# at the boundary).
+CLOCK_WINDOW = -0.05 0.05
+clock_window = PEC_ODB=$(1) PEC_SPEF_DIR=$(2) PEC_WINDOW_DIR=$(3) PEC_WINDOW="$(4)" scripts/clock_window.sh
+
+# the base's window, with the bad-input case of a window no layout can give
+clock-window:
+	$(call clock_window,$(BUILD)/postroute.odb,build/signoff/pec/parasitics,build/ver/window_base,$(CLOCK_WINDOW))
+	! $(call clock_window,$(BUILD)/postroute.odb,build/signoff/pec/parasitics,build/ver/window_bad,-5 5) \
+	  > $(LOGS)/clock_window_bad.log 2>&1
+	grep -q '^window: .* required -5 to 5$$' $(LOGS)/clock_window_bad.log
+	grep -q '^WINDOW FAIL' $(LOGS)/clock_window_bad.log
+
+# Full sign-off of the base and of both revisions built on it, each with the
+# own checks of its database. The three sign-off runs go one after another,
+# since each needs about 15 GB. The sub-makes of this recipe go through
+# SUBMAKE: GNU make runs a recipe line that names $(MAKE) itself even under
+# -n, and this line is one shell command, so `make -n signoff` ran a full
+# sign-off of build p17 (ended by hand).
 SUBMAKE = $(MAKE)
-signoff: $(POSTROUTE_STAMP)
+signoff: $(POSTROUTE_STAMP) $(foreach name,$(ECO_NAMES),$(ECO_STAMP_$(name)) $(BUILD)/pec_$(name)_signoff.json)
 	status=0; \
 	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
 	PEC_ODB=$(BUILD)/postroute.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
@@ -638,8 +660,11 @@ signoff: $(POSTROUTE_STAMP)
 	PEC_ODB=$(BUILD)/placed.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
 	PEC_ODB=$(BUILD)/postroute.odb PEC_SPEF=build/signoff/pec/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit -threads 2 scripts/clock_check.tcl || status=1; \
-	$(SUBMAKE) --no-print-directory clock-check reserve-check || status=1; \
+	$(SUBMAKE) --no-print-directory clock-check reserve-check clock-window || status=1; \
 	$(SUBMAKE) --no-print-directory xcheck schedule || status=1; \
+	for name in $(ECO_NAMES); do \
+	  $(SUBMAKE) --no-print-directory signoff-eco-$$name || status=1; \
+	done; \
 	exit $$status
 
 clean:

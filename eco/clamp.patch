@@ -1,15 +1,15 @@
 --- a/rtl/pec.sv
 +++ b/rtl/pec.sv
-@@ -61,7 +61,7 @@
-   // configuration domain
+@@ -62,7 +62,7 @@
    logic [159:0] committed;
    logic         pending;
+   logic         settling;
 -  logic [1:0]   clear_toggle;
 +  logic [2:0]   clear_toggle;
    logic         load_toggle;
    logic [15:0]  status_core;
    logic [15:0]  build_cycles_core;
-@@ -104,6 +104,7 @@
+@@ -106,6 +106,7 @@
    logic        busy;
    logic        nolast_event;
    logic        sat_event;
@@ -17,7 +17,7 @@
    logic [15:0] build_cycles;
    logic [15:0] tile_cycles;
    logic [1:0]  passes;
-@@ -142,6 +143,7 @@
+@@ -145,6 +146,7 @@
      .busy              (busy),
      .nolast_event      (nolast_event),
      .sat_event         (sat_event),
@@ -25,7 +25,7 @@
      .build_cycles      (build_cycles),
      .tile_cycles       (tile_cycles),
      .status_core       (status_core),
-@@ -429,7 +431,8 @@
+@@ -433,7 +435,8 @@
      .shot_out_last  (shot_out_last),
      .shot_out_data  (shot_out_data),
      .shot_out_ready (shot_out_ready),
@@ -37,16 +37,16 @@
    // Shot buffers. The engine reads the buffer of its current tile and the
 --- a/rtl/pec_core_config.sv
 +++ b/rtl/pec_core_config.sv
-@@ -15,7 +15,7 @@
- 
+@@ -16,7 +16,7 @@
    input  logic [159:0] committed,
    input  logic         pending,
+   input  logic         settling,
 -  input  logic [1:0]   clear_toggle,
 +  input  logic [2:0]   clear_toggle,
    output logic         load_toggle,
  
    input  logic         tile_start,
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    input  logic         busy,
    input  logic         nolast_event,
    input  logic         sat_event,
@@ -54,7 +54,7 @@
    input  logic [15:0]  build_cycles,
    input  logic [15:0]  tile_cycles,
    output logic [15:0]  status_core,
-@@ -125,25 +126,28 @@
+@@ -129,25 +130,28 @@
  
    // Sticky bits. A clear toggle that moves while the configuration side is
    // in reset is dropped, and an event in the clearing cycle wins.
@@ -86,7 +86,7 @@
      end
    end
  
-@@ -160,6 +164,6 @@
+@@ -164,6 +168,6 @@
      end
    end
  
@@ -96,28 +96,39 @@
  endmodule
 --- a/rtl/pec_regfile.sv
 +++ b/rtl/pec_regfile.sv
-@@ -32,7 +32,7 @@
- 
+@@ -40,7 +40,7 @@
    output logic [159:0] committed,
    output logic         pending,
+   output logic         settling,
 -  output logic [1:0]   clear_toggle,
 +  output logic [2:0]   clear_toggle,
    input  logic         load_toggle,
    input  logic [15:0]  status_core,
    input  logic [15:0]  build_cycles_core,
-@@ -243,9 +243,9 @@
-   // sticky clear toggles
+@@ -255,18 +255,18 @@
+   end
+ 
+   // sticky clear toggles, passed on a cycle after the write
+-  logic [1:0] clear_request;
++  logic [2:0] clear_request;
+ 
    always_ff @(posedge cfg_clk) begin
      if (clear) begin
--      clear_toggle <= 2'b00;
-+      clear_toggle <= 3'b000;
+-      clear_request <= 2'b00;
++      clear_request <= 3'b000;
      end else if (write_strobe && (write_word == WORD_STATUS) && write_strb[1]) begin
--      clear_toggle <= clear_toggle ^ write_data[9:8];
-+      clear_toggle <= clear_toggle ^ write_data[10:8];
+-      clear_request <= clear_request ^ write_data[9:8];
++      clear_request <= clear_request ^ write_data[10:8];
      end
    end
  
-@@ -254,7 +254,7 @@
+   always_ff @(posedge cfg_clk) begin
+-    clear_toggle <= clear ? 2'b00 : clear_request;
++    clear_toggle <= clear ? 3'b000 : clear_request;
+   end
+ 
+   // read mux
+@@ -274,7 +274,7 @@
    logic [15:0] build_cycles_seen;
    logic [15:0] tile_cycles_seen;
  
@@ -128,7 +139,7 @@
  
 --- a/rtl/pec_update_path.sv
 +++ b/rtl/pec_update_path.sv
-@@ -26,8 +26,8 @@
+@@ -27,8 +27,8 @@
  //   11     newton       d = (base - s0 l) >> 15, the rest of the dose shift, and the shifted
  //                       dose times s0 in carry-save form
  //   12     product      q = (s0 d) >> 16 in Booth digits, and the s0 product resolved
@@ -139,7 +150,7 @@
  //   14     write        WD port A write request, or the word handed to the streamer
  //
  // A shot that waits at the head, for its own extra coarse reads or behind a shot that did,
-@@ -86,7 +86,8 @@
+@@ -89,7 +89,8 @@
    output logic [63:0]  shot_out_data,
    input  logic         shot_out_ready,
  
@@ -149,7 +160,7 @@
  );
  
    localparam int SkidWords = 16;
-@@ -201,7 +202,8 @@
+@@ -212,7 +213,8 @@
      .handover_valid (handover_valid),
      .handover_last  (handover_last),
      .handover_word  (handover_word),
@@ -239,7 +250,7 @@
  
 --- a/model/pec_model.py
 +++ b/model/pec_model.py
-@@ -7,6 +7,8 @@
+@@ -6,6 +6,8 @@
  
  GRID = 64
  MAX16 = 0xFFFF
@@ -248,7 +259,7 @@
  TILE_SHOTS = 512
  
  BUFFER_WORDS = 4
-@@ -24,6 +26,10 @@
+@@ -26,6 +28,10 @@
      return min(value, MAX16)
  
  
@@ -259,7 +270,7 @@
  @dataclass
  class Config:
      passes: int = 3
-@@ -176,7 +182,7 @@
+@@ -178,7 +184,7 @@
          record["B"].append(backscatter)
          record["E"].append(total)
          record["raw"].append(raw)
@@ -268,7 +279,7 @@
      return record
  
  
-@@ -201,8 +207,10 @@
+@@ -203,8 +209,10 @@
          doses = record["new_dose"]
  
      saturated = any(raw > MAX16 for record in records for raw in record["raw"])
@@ -377,7 +388,7 @@
    endfunction
  
    function automatic void on_cfg_reset();
-@@ -1271,6 +1297,7 @@
+@@ -1293,6 +1319,7 @@
      outcome = reference(tile.shot, settings);
      tile.result = outcome.word;
      tile.saturates = outcome.saturates;
@@ -385,7 +396,7 @@
      return tile;
    endfunction
  
-@@ -1371,6 +1398,7 @@
+@@ -1399,6 +1426,7 @@
          outcome = reference(tile.shot, tile.settings);
          tile.result = outcome.word;
          tile.saturates = outcome.saturates;
@@ -393,7 +404,7 @@
          tile.estimate = 0;
          measure_tile(tile, 1, 0, TILE_NO_STALL, overall);
        end
-@@ -1518,6 +1546,7 @@
+@@ -1546,6 +1574,7 @@
      outcome = reference(extra.shot, changed);
      extra.result = outcome.word;
      extra.saturates = outcome.saturates;
@@ -401,7 +412,7 @@
      run_list.push_back(extra);
      run_list.push_back(run_list[run_list.size() - 2]);
  
-@@ -1646,6 +1675,7 @@
+@@ -1674,6 +1703,7 @@
        outcome = reference(tile.shot, settings);
        tile.result = outcome.word;
        tile.saturates = outcome.saturates;
@@ -409,7 +420,7 @@
        saturated = saturated | outcome.saturates;
        run_list.push_back(tile);
      end
-@@ -1656,6 +1686,7 @@
+@@ -1684,6 +1714,7 @@
      outcome = reference(tile.shot, settings);
      tile.result = outcome.word;
      tile.saturates = outcome.saturates;
@@ -417,7 +428,7 @@
      saturated = saturated | outcome.saturates;
      run_list.push_back(tile);
      note($sformatf("%0d exposure and dose pairs with whole quotients", tile.count / 2));
-@@ -1669,6 +1700,224 @@
+@@ -1697,6 +1728,224 @@
      note($sformatf("%0d tiles finished", tiles_finished));
    endtask
  
@@ -642,7 +653,7 @@
    // Sticky bits: events on both cfg_clk phases, and a clear on every core edge around an event
  
    pec_tile     nolast_tile;
-@@ -1984,7 +2233,7 @@
+@@ -2012,7 +2261,7 @@
  
      // a core reset keeps a commit pending, a configuration reset keeps the sticky bits
      reg_expect(REG_CTRL, (core && !config_side) ? 32'h1 : 32'h0, {kind, " quiet reset, CTRL"});
@@ -651,7 +662,7 @@
      if (config_side) later = DEFAULT_CONFIG;
      tile = make_tile("short tile after a quiet reset", 12, 0, later);
      send_tile(tile, later, aborted);
-@@ -2283,6 +2532,8 @@
+@@ -2311,6 +2560,8 @@
      tiles_finished = 0;
      widen_config = 0;
      quiet_tiles = 0;
@@ -660,7 +671,7 @@
      ready_mode = 0;
      ready_pace = 1;
      background_run = 0;
-@@ -2311,7 +2562,7 @@
+@@ -2346,7 +2597,7 @@
      check_reset_values("after reset");
  
      case (test_name)
@@ -669,7 +680,7 @@
        "workload": case_file = "workload.hex";
        "sticky", "edges": case_file = "edges.hex";
        default: case_file = "random_tiles.hex";
-@@ -2330,6 +2581,7 @@
+@@ -2365,6 +2616,7 @@
        "reset_both": test_reset(1, 1, "both");
        "edges": test_edges();
        "reciprocal": test_reciprocal();
@@ -727,16 +738,16 @@
      foreach (tile.other_settings[i]) begin
 --- a/tb/unit/config_tb.sv
 +++ b/tb/unit/config_tb.sv
-@@ -62,7 +62,7 @@
-   // Crossing
+@@ -69,7 +69,7 @@
    logic [159:0] committed;
    logic         pending;
+   logic         settling;
 -  logic [1:0]   clear_toggle;
 +  logic [2:0]   clear_toggle;
    logic         load_toggle;
    logic [15:0]  status_core;
    logic [15:0]  build_cycles_core;
-@@ -75,6 +75,7 @@
+@@ -82,6 +82,7 @@
    logic        busy = 1'b0;
    logic        nolast_event = 1'b0;
    logic        sat_event = 1'b0;
@@ -744,7 +755,7 @@
    logic [15:0] build_cycles = '0;
    logic [15:0] tile_cycles = '0;
    logic [1:0]  passes;
-@@ -155,6 +156,7 @@
+@@ -164,6 +165,7 @@
      .busy              (busy),
      .nolast_event      (nolast_event),
      .sat_event         (sat_event),
@@ -752,7 +763,7 @@
      .build_cycles      (build_cycles),
      .tile_cycles       (tile_cycles),
      .status_core       (status_core),
-@@ -587,16 +589,18 @@
+@@ -603,16 +605,18 @@
      logic [31:0] data;
      $display("test: sticky bits on both phases of cfg_clk, and against their clear");
      for (int phase = 0; phase < 2; phase++) begin
@@ -773,7 +784,7 @@
          cfg_cycles(2);
          read_check(REG_STATUS, 32'(1) << bit_index);
          write_ok(REG_STATUS, 32'(1) << bit_index);
-@@ -624,44 +628,56 @@
+@@ -640,44 +644,56 @@
      read_check(REG_STATUS, 32'd0);
  
      // an event in any cycle around the clear: never lost if at or after the clear cycle
@@ -883,7 +894,7 @@
     * - 0x008
       - ``PASSES``
       - RW
-@@ -342,6 +343,10 @@
+@@ -356,6 +357,10 @@
         ``TILE_CYCLES`` grows by the wait.
     * - sticky event in the core cycle in which its bit is cleared
       - The event wins, and the bit stays set.
@@ -973,7 +984,7 @@
       - read zero, writes ignored with OKAY
     * - 512th shot of a tile without ``shot_in_last``
       - the tile ends all the same and ``NOLAST`` sets. The next shot
-@@ -491,8 +517,9 @@
+@@ -553,8 +579,9 @@
       - ``q = (s0 d) >> 16``, dose times ``s0`` resolved
     * - 13
       - output
@@ -987,7 +998,7 @@
       - WD port A write request, or the word handed to the output streamer
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -243,6 +243,19 @@
+@@ -249,6 +249,19 @@
         the reciprocal changes the new dose. In the last tile an error of
         one at bit 14 of the dose times ``s0`` changes the new dose.
       - exposure and new dose

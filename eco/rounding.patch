@@ -28,7 +28,7 @@
      level_last   <= column_shot.last;
 --- a/rtl/pec_update_path.sv
 +++ b/rtl/pec_update_path.sv
-@@ -17,7 +17,7 @@
+@@ -18,7 +18,7 @@
  //   5      pick         cells a, b, c, d from the read registers and windows, and the
  //                       differences b - a, c - a and d - c
  //   6      row          top = 64 a + fx (b - a) and step = 64 (c - a) + fx ((d - c) - (b - a))
@@ -39,7 +39,7 @@
  //   9      exposure     E = I_f + (eta B) >> 14
 --- a/model/pec_model.py
 +++ b/model/pec_model.py
-@@ -127,7 +127,7 @@
+@@ -129,7 +129,7 @@
      r0, c0, fy, fx = neighbourhood(k, xr, yr)
      top = cell_value(grid, r0, c0) * (64 - fx) + cell_value(grid, r0, c0 + 1) * fx
      bottom = cell_value(grid, r0 + 1, c0) * (64 - fx) + cell_value(grid, r0 + 1, c0 + 1) * fx
@@ -67,7 +67,7 @@
      if (index == 0) first_word_cycle.push_back(core_cycle + 1);
  
      // every field but the dose passes through
-@@ -1669,6 +1672,233 @@
+@@ -1697,6 +1700,233 @@
      note($sformatf("%0d tiles finished", tiles_finished));
    endtask
  
@@ -301,7 +301,7 @@
    // Sticky bits: events on both cfg_clk phases, and a clear on every core edge around an event
  
    pec_tile     nolast_tile;
-@@ -2283,6 +2513,7 @@
+@@ -2311,6 +2541,7 @@
      tiles_finished = 0;
      widen_config = 0;
      quiet_tiles = 0;
@@ -309,7 +309,7 @@
      ready_mode = 0;
      ready_pace = 1;
      background_run = 0;
-@@ -2311,7 +2542,7 @@
+@@ -2346,7 +2577,7 @@
      check_reset_values("after reset");
  
      case (test_name)
@@ -318,7 +318,7 @@
        "workload": case_file = "workload.hex";
        "sticky", "edges": case_file = "edges.hex";
        default: case_file = "random_tiles.hex";
-@@ -2330,6 +2561,7 @@
+@@ -2365,6 +2596,7 @@
        "reset_both": test_reset(1, 1, "both");
        "edges": test_edges();
        "reciprocal": test_reciprocal();
@@ -358,7 +358,7 @@
  
  Exposure and new dose
  ~~~~~~~~~~~~~~~~~~~~~
-@@ -470,8 +473,8 @@
+@@ -532,8 +535,8 @@
       - ``top = 64 a + fx (b - a)`` and ``step = 64 (c - a) + fx ((d - c) - (b - a))``
     * - 7
       - level
@@ -371,7 +371,7 @@
       - ``B = I_32 + (k16 I_16) >> 14``
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -243,6 +243,19 @@
+@@ -249,6 +249,19 @@
         the reciprocal changes the new dose. In the last tile an error of
         one at bit 14 of the dose times ``s0`` changes the new dose.
       - exposure and new dose
