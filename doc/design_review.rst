@@ -4,8 +4,9 @@ Design review
 Before design work the plan was worked through against the requirements
 by readers who had no part in it. Each row below is a fault shown with a
 concrete case. R1 to R11 were found in the architecture, S1 to S6 in
-the specification that followed it, and U1 to U7 in the update path's
-schedule after it was changed to meet the 14-cycle bound. The plan carries every fix, and no
+the specification that followed it, U1 to U7 in the update path's
+schedule after it was changed to meet the 14-cycle bound, and C1 in the
+configuration crossing after RTL freeze. The plan carries every fix, and no
 requirement was eased. Bench runs are named as in the verification plan.
 
 .. list-table::
@@ -222,6 +223,21 @@ requirement was eased. Bench runs are named as in the verification plan.
        takes ``2N + 547 + f + sb + si``, not ``2N + 537``.
      - Stated in the specification's cycle budget.
      - edges run (one-shot tiles), against the model's estimate
+   * - C1
+     - high
+     - ``cfg_rst_n`` falls just before the ``cfg_clk`` edge that takes a
+       commit. The reset reaches some live bytes before the edge and the
+       write handshake after it, so the committed set takes a mix of new
+       values and defaults. The core's flag of the reset rises one or two
+       core edges later, and a tile start in between copies the mix. A
+       sticky clear decided at that edge acts in the next core cycle.
+     - The commit and the sticky clears are registered for one ``cfg_clk``
+       cycle before they act, and the core takes no copy in the two core
+       cycles after a capture (``settling``), by which time its reset flag
+       is set. Stated in the specification (Configuration commit, Resets).
+     - configuration unit bench, reset meeting a commit with the skew
+       forced (``make config-unit``, with the fix taken out as its bad
+       input)
 
 The plan was also checked on points that held: the macro area (0.948 mm2)
 and total width (6.68 mm), a core near 3.3 x 1.1 mm that fits the macros

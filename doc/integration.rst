@@ -10,13 +10,13 @@ at its west edge. This page lists what the chip has to provide around it.
 The function, the register map and the behaviour at the ports are in the
 specification and the interface description.
 
-No routed database has been declared the base yet, and the block is not
+No routed database of the current RTL exists yet, and the block is not
 signed off. The layout figures below come from sign-off run p13r1, which
-judged build p13 (route_8 after the first round of the post-route stage,
-commit 94a4f90) and ended SIGNOFF OPEN, with setup, one hold path and one
-capacitance pin still open. Every figure names its run, and all of them
-will move when the base is declared. The rules that come from the
-constraints and the specification will not.
+judged build p13 of RTL 0ac3bcd (route_8 after the first round of the
+post-route stage, commit 94a4f90). Every figure names its run, and all of
+them will be measured again on the base of the current RTL and its two
+revisions. The rules that come from the constraints and the specification
+will not move.
 
 Pins
 ----
@@ -133,8 +133,14 @@ constraints. Hold at the fast corner binds, so ``cfg_clk`` may reach its
 pin at most 0.04 ns before the ``core_clk`` edge and at most 0.12 ns after
 it, at every corner. On the same run the clock check read the mean arrival
 of ``cfg_clk`` 0.252 ns before that of ``core_clk`` (a miss of 2 ps,
-listed as pending). Until the base is declared and this window measured
-again, the chip should aim at no offset at all.
+listed as pending). Until the window is measured on the delivered
+databases, the chip should aim at no offset at all.
+
+``make clock-window`` measures the window on a signed-off database from
+the worst crossing path of each kind at every corner, in both modes
+(``scripts/clock_window.sh``), and ``make signoff`` runs it on the base and
+on both revisions. It fails unless the window holds an offset of 0.05 ns
+either way, which is what the chip's divider and clock tree may use.
 
 Two things are assumed. Both pins are fed from one source, so their jitter
 is common and covered by the block's uncertainty. And the offset stays
@@ -276,8 +282,10 @@ every path from the pins is bounded by a maximum delay of 8.0 ns. In
 A core reset drops every tile that has not fully left the block, so the
 decompressor's and the sequencer's link logic should be reset with it. A
 configuration reset drops an AXI transfer in flight, so the AXI bridge
-should be reset with it. After either reset the core runs with the default
-configuration unless software commits a new one.
+should be reset with it. A configuration reset returns the committed set to
+the defaults, and the core loads them at its next tile start unless
+software commits a new set first. A core reset alone keeps the committed
+set, and the core loads it again at its first tile start.
 
 Supply
 ------

@@ -207,7 +207,7 @@ are ignored. Bits not listed read as zero and ignore writes. A byte whose
      - RW
      - [0] ``COMMIT``
      - 0
-     - write 1 to commit the live registers; reads 1 while the commit is pending
+     - write 1 to commit the live registers; reads 1 from the write's response until the core has loaded the set; a write of 0 does nothing and answers OKAY, also while a commit is pending
    * - 0x004
      - ``STATUS``
      - RO, W1C
@@ -303,6 +303,11 @@ valid and ready are both high. A tile is a run of words ending with the
 one whose ``last`` is high, or with its 512th word. The loader fills the
 two shot buffers in turn, and ``shot_in_ready`` is low while the buffer
 it would fill next still holds a tile that the engine has not released.
+Once a tile's first word is taken, ``shot_in_ready`` stays high until its
+last word is taken, unless ``core_rst_n`` falls. The engine releases a
+shot buffer in the cycle after the last pass's ``interp_done``, ten cycles
+before the tile's end cycle, so the next tile's first words can be taken
+while the last corrected shots are still on the update path.
 On the corrected link, once ``shot_out_valid`` is high it stays high,
 with ``shot_out_data`` and ``shot_out_last`` unchanged, until the receiver
 takes the word. Corrected words leave in arrival order, one tile after
@@ -327,10 +332,19 @@ Requests that meet
      - SLVERR, and nothing changes. ``COMMIT`` keeps reading 1.
    * - commit near a tile start
      - Every tile runs with one whole committed set, never a mix of two.
-       Whether the tile that starts next to the commit gets the new set
-       or the one before is free. ``COMMIT`` reads 1 until the core has
-       loaded the new set at a tile start and its answer has reached the
-       configuration domain.
+       With the commit write's handshake at ``core_clk`` edge H, a tile
+       whose start pulse begins at edge H + 4 or later gets the new set.
+       A tile that starts earlier keeps the set that the core holds, except
+       the first tile after a core reset, which loads the committed set
+       from before the commit when its pulse begins before H + 2, and runs
+       with the defaults when it begins at H + 2 or H + 3. ``COMMIT`` reads
+       1 until the core has loaded the new set at a tile start and its
+       answer has reached the configuration domain.
+   * - ``cfg_rst_n`` falling near a commit or a sticky clear
+     - Every tile runs with one whole set: the set from before the commit,
+       the new one, or the defaults. A sticky clear whose write the reset
+       meets clears its bit if the write's response completes, and may or
+       may not clear it otherwise.
    * - ``shot_in_ready`` low
      - No word is taken. The sender keeps its word until an edge with
        both high.
@@ -370,20 +384,28 @@ is low.
        every tile that has not fully left the block is dropped.
        ``shot_in_ready`` and ``shot_out_valid`` are low from the pin
        onwards. Status, sticky bits and the cycle counters clear 8 core
-       cycles after the pin falls, and while the pin is low AXI reads of
-       ``STATUS``, ``BUILD_CYCLES`` and ``TILE_CYCLES`` return their reset
-       values. The AXI port keeps working, and a commit taken meanwhile
-       stays pending. At the first tile start after the reset the core
-       loads the committed set, and a pending commit then completes.
+       cycles after the pin falls. AXI reads of ``STATUS``,
+       ``BUILD_CYCLES`` and ``TILE_CYCLES`` return their reset values from
+       two ``cfg_clk`` cycles after the pin falls until the configuration
+       side sees the release, and a read whose address is accepted in the
+       first two ``cfg_clk`` cycles after the pin falls returns the value
+       from before the reset. The AXI port keeps working, and a commit taken
+       meanwhile stays pending. At the first tile start after the reset the
+       core loads the committed set, and a pending commit then completes.
    * - ``cfg_rst_n`` alone
      - The AXI ready outputs are low from the pin onwards and a transfer
        in flight is dropped. The live registers return to their defaults
        at once. The committed set returns to the defaults and ``pending``
        clears 4 ``cfg_clk`` cycles after the pin falls. The core goes on
-       with its tiles on its shadow set, takes no shadow copy and ignores
-       the clear toggles while the pin is low, and keeps its status and
-       sticky bits. At the first tile start after the reset it loads the
-       committed set, so it runs with the defaults from then on.
+       with its tiles on its shadow set and keeps its status and sticky
+       bits. From the third ``core_clk`` edge after the pin falls (the
+       fourth when the pin falls inside the first synchroniser stage's
+       setup window) until two ``core_clk`` edges after it rises, it takes
+       no shadow copy and ignores the clear toggles. A tile that starts
+       before then runs with the set it had or with the committed set from
+       before the reset reached the configuration domain. At the first
+       tile start after the reset the core loads the committed set, so it
+       runs with the defaults from then on.
    * - both together
      - Both of the above. The first tile after the resets runs with the
        defaults unless a commit has been made in between.

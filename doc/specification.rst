@@ -345,6 +345,12 @@ A pass runs build, reduce, column filter and interpolate, strictly in
 that order. The two shot buffers let the loader fill the next tile while
 the engine works on the current one.
 
+A tile starts with a one-cycle start pulse. When the engine is idle, the
+pulse comes in the third cycle after the edge that takes the tile's last
+word (word taken at edge T, pulse from T + 2 to T + 3). Otherwise it comes
+two cycles after the end cycle of the tile before. ``TILE_CYCLES``,
+``BUSY`` and the shadow load of a pending commit count from this pulse.
+
 Build
 ~~~~~
 
@@ -761,11 +767,14 @@ that the deposit stages leave is dirty, and the write back made in that
 cycle frees an entry for it. The build therefore stalls at most once a
 shot. A word needs a read only after more than four words of its bank have
 been taken, so the first five shots never stall, and the build takes at
-most 2N + 4 cycles. A shot needs at most four words of each coarse bank,
-each bank gives one read a cycle, and the first shot's reads start at
-``interp_start``, so the interpolation takes at most 4N + 1 cycles. With
+most max(N + 9, 2N + 4) cycles (one shot builds in 10). A shot needs at
+most four words of each coarse bank, each bank gives one read a cycle, and
+the first shot's reads start at ``interp_start``, so the interpolation
+takes at most 4N + 1 cycles. With
 N = 512 and P = 3 these bounds give the tiles below. The reference model
-reaches each row exactly with the stream named in it.
+reaches each row exactly with the stream named in it. The first three rows
+are the figures of their named streams, and only the last row bounds every
+stream.
 
 .. list-table::
    :header-rows: 1
@@ -782,8 +791,9 @@ reaches each row exactly with the stream named in it.
      - 1,567
      - 4,712
      - 13.0
-   * - more than four written words of one fine bank in turn (five words
-       of FB00 along fine row 0)
+   * - more than four written words of one fine bank in turn (five
+       adjacent words of FB00, fine columns 0, 4, 8, 12 and 16 of fine
+       row 0)
      - 1,028
      - 516
      - 2,074
@@ -806,7 +816,9 @@ reaches each row exactly with the stream named in it.
 Each pass is the build and the interpolation plus 530 cycles (527 for the
 coarse phases and 3 for the hand-overs), and each tile three passes plus 11
 cycles. Only writing order keeps up with the column. The one-bank stream
-falls behind it by 89 cycles a tile.
+falls behind it by 89 cycles a tile. Five words of FB00 eight fine columns
+apart along fine row 0 build in the same 1,028 cycles but interpolate
+slower, and take 7,151 cycles a tile.
 
 The streams of the last two rows place shots at fine rows and columns of
 16, 32 and 48, with both coordinates changing from one shot to the next.
@@ -1012,32 +1024,41 @@ Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
 Software writes the live registers and then writes 1 to ``CTRL.COMMIT``.
-The commit copies all live registers into a committed set in the
-configuration domain and raises ``pending``. While ``pending`` is set, a
-further commit is refused with SLVERR and changes nothing, so the committed
-set is stable whenever the core may sample it. Live registers can be
-written at any time and never reach the core without a commit.
+The configuration domain registers the commit for one ``cfg_clk`` cycle
+(``capture``), then copies all live registers into a committed set and
+raises ``pending``. While a commit is registered or pending, a further
+commit is refused with SLVERR and changes nothing, so the committed set is
+stable whenever the core may sample it. Live registers can be written at
+any time and never reach the core without a commit.
 
 The core loads the committed set into its shadow registers at a tile start
 when ``pending`` is set or when the core has been reset since its last
-load, and never while the configuration domain is in reset. A tile start
-comes only after the previous tile's last shot has left the updater. The
-core answers a load of a pending commit with a toggle, and ``pending``
-clears when the toggle reaches the configuration domain.
+load. It takes no copy in the two core cycles after the committed set was
+captured, which the configuration domain flags with ``settling``, and none
+while its flag of the configuration reset is set. With the handshake of
+the commit write at core edge H, the set is captured at edge H + 2, and
+the first tile to get it is one whose start pulse begins at edge H + 4 or
+later. A tile start comes only after the previous tile's last shot has
+left the updater. The core answers a load of a pending commit with a
+toggle, and ``pending`` clears when the toggle reaches the configuration
+domain.
 
 Status and sticky bits
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Status bits live in the core domain and are read across as levels. A
-write of 1 to a sticky bit flips that bit's clear toggle in the
-configuration domain. The core clears the bit for one core cycle on each
-change of the toggle, and an event in that same cycle wins, so an event one
-core cycle long is never lost.
+write of 1 to a sticky bit is registered for one ``cfg_clk`` cycle and then
+flips that bit's clear toggle in the configuration domain. The core clears
+the bit for one core cycle on each change of the toggle, and an event in
+that same cycle wins, so an event one core cycle long is never lost. With
+the write's handshake at core edge H, the bit clears at edge H + 3.
 
 ``BUSY`` is set from a tile start until that tile's last shot has left the
-updater. The effect of a write-1-to-clear, and the clearing of ``pending``
-after a load, can be read back at the latest four ``cfg_clk`` cycles after
-the write response or the load.
+updater. A read returns the engine's state of one to two core cycles
+before the read's address is accepted. The core clears ``pending`` within
+two ``cfg_clk`` cycles of a load. A read whose address is accepted four
+``cfg_clk`` cycles or more after the write's response handshake, or after
+the load at the tile start, returns the new value.
 
 While the other domain is in reset, and for one cycle after its flag
 falls, each domain copies the other side's toggles into its own record of
@@ -1067,10 +1088,27 @@ after 8 ``core_clk`` cycles in the core, by which time the other domain has
 stopped sampling them. The rest of each domain is reset asynchronously from
 the pin through its synchroniser.
 
-While ``cfg_rst_n`` is low, the core takes no shadow copy and ignores the
-clear toggles. While ``core_rst_n`` is low, AXI reads of core status return
-the reset values, and ``shot_in_ready`` and ``shot_out_valid`` are low from
-the pin onwards. The AXI ready outputs are low from ``cfg_rst_n`` onwards.
+The core's flag of the configuration reset is set at the second
+``core_clk`` edge after ``cfg_rst_n`` falls, or at the third when the pin
+falls inside the setup window of the first synchroniser stage, and clears
+at the second edge after the pin rises. While it is set, the core takes no
+shadow copy and ignores the clear toggles. The reset reaches the
+configuration registers within 8.0 ns of the pin, so before the flag is
+set it can meet one ``cfg_clk`` edge (E) that sees it only in part. A
+commit or sticky clear decided at E is registered before it acts, so its
+capture or toggle comes one cycle later, when every live register is in
+reset and the core already ignores the toggles. A set captured at E itself
+is covered by ``settling`` for the two core cycles until the flag is set.
+Every tile therefore runs with one whole set: the one from before the
+commit, the new one, or the defaults after the reset.
+
+The masking flag of the core reset comes through the two-flop synchroniser
+on ``cfg_clk``. AXI reads of ``STATUS``, ``BUILD_CYCLES`` and
+``TILE_CYCLES`` return their reset values from two ``cfg_clk`` cycles after
+``core_rst_n`` falls until the configuration side sees the release, and a
+read whose address is accepted earlier returns the value from before the
+reset. ``shot_in_ready`` and ``shot_out_valid`` are low from the pin
+onwards. The AXI ready outputs are low from ``cfg_rst_n`` onwards.
 After either reset, the core reloads the committed set at the next tile
 start, so the core and the register readback agree again.
 

@@ -23,7 +23,12 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 0ac3bcd. It moved there from 2df0b7a for one reason, the update path's latency: the
+The RTL is frozen at commit 3144495. It moved there from 0ac3bcd for one reason, a configuration reset that meets a
+commit: a `cfg_rst_n` that reaches the configuration registers at different times could leave the committed set half
+reset at the commit's edge, and a tile starting in the next one or two core cycles ran with that mix (design review
+C1). The commit and the sticky clears are now registered for one `cfg_clk` cycle, and the core takes no copy in the two
+core cycles after a capture (specification, Configuration commit and Resets). Before that, the RTL moved from 2df0b7a
+to 0ac3bcd for one reason, the update path's latency: the
 requirement allows at most 14 cycles from a shot's buffer read to its new dose written back, and 92% of the workload's
 shots took 15. Commit f55524e changes the interpolator's schedule (specification, Interpolate and update), and
 0ac3bcd forms the shot count's compares in registers, since the new control missed setup by 0.229 ns after the clock
@@ -57,7 +62,7 @@ Targets table.
 | Target | Goal | Result | Where |
 |---|---|---|---|
 | Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items); each of the 36 tiles of the case files takes exactly the model's build and tile cycles, now that the model runs the schedule cycle by cycle with the update path's prefetch | RTL 0ac3bcd, `signoff run --only bench` (run model_exact_h31) |
-| Longest workload tile (bench_tile_cycles) | at most 5,000 | 4,870 cycles (4,864 before the schedule change) | RTL 0ac3bcd |
+| Tile at 4 lanes, any legal stream | at most 5,000 cycles (12 Mshot/s) | miss: the workload, in writing order, takes 4,870 cycles at most (bench_tile_cycles, 4,864 before the schedule change); other legal streams take longer, up to 10,832 cycles (5.7 Mshot/s) for the last stream of the specification's worst cases | RTL 0ac3bcd, specification (Worst cases and throughput); pending row `tile_limit` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd; survivors in doc/verification.rst, Mutants |
 | Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd |
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
