@@ -90,3 +90,7 @@ ci_cda53db,cda53db,CI trial,not read,not read,not read,not read,not read,not rea
 views_p18_rounding,cda53db,hand-off views (rounding on p18),0.014,not read,0.264,not read,not read,not read,"make views-rounding BUILD=build/p18 SIGNOFF_JOBS=2: VIEWS PASS 11 files 264 ports 345 arcs, LEF PASS (266 pins, 272 obstructions), SDC of each mode read back on the written netlist: func +0.014 / 0.264 ns, shift +0.542 / 0.264 ns"
 pec_clamp_p18_part,78f46fc,sign-off (partial: timing frozen goals equiv),0.016,0.000,0.075,0,not run,not read,"signoff run signoff/pec_clamp.toml -D build=build/p18 -D base=postroute -j 8 --only timing,frozen,goals,equiv, 996 s: PASS equiv 6/6, frozen 6/6, parasitics, electrical 19/19, slack 39/39 (setup +0.0157 ns product_digits[4] to handover_word[14], hold 0.0755 ns, shift +0.512 ns), corners, exceptions, constrained, clocks, sdc; goals ERROR on the figures that --only left unmeasured (eco_instances 184 of 300 passes); not a sign-off; scan shift SCAN PASS (11,683 registers)"
 views_p18_clamp,78f46fc,hand-off views (clamp on p18),0.016,not read,0.263,not read,not read,not read,"make views-clamp BUILD=build/p18 SIGNOFF_JOBS=2 from 09:09: VIEWS PASS 11 files 264 ports 345 arcs, LEF PASS (266 pins, 272 obstructions), SDC of each mode read back on the written netlist: func +0.016 / 0.263 ns, shift +0.512 / 0.263 ns"
+bench_mend,3144495,RTL bench,not run,not run,not run,not run,not run,not run,"signoff run --only bench on the RTL with the configuration reset fix, -j 11: 15 of 15 items pass in 84 s, bench_tile_cycles 4870, bench_build_cycles 1025"
+config_old,035f601,configuration unit bench (RTL before the fix),not run,not run,not run,not run,not run,not run,"tb/unit/config_tb.sv with the skewed-reset test on the RTL before 3144495 (settling connection left out of a local copy of the bench): Verilator seeds 1 and 2 and Icarus fail, 6 torn sets each (tile start at E + 0, or E + 1 with the core's flag late, through pending and after a core reset); all four clears with a lost response took effect"
+config_new,2929b08,configuration unit bench,not run,not run,not run,not run,not run,not run,"tb/unit/config_tb.sv on RTL 3144495, Verilator seeds 1 to 12 and Icarus seed 11: pass, 6,942 checks each; make config-unit: seeds 1 and 2 pass and the bad input config_no_settling.patch fails with torn sets"
+ci_eb5fd95,eb5fd95,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of eb5fd95, empty HOME, .ci/run with the default counts under nice 10 beside the rebuild's route stage (8 threads): exit 0 in 1,130 s; bench 15 of 15, mutants 2 of 2 (survivors 23, 94, 102, 103 as before), config-unit seeds 1 and 2 pass and its bad input fails, XCHECK, FLOORPLAN and SCAN PASS, schedule miss as listed"

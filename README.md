@@ -45,17 +45,15 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 ## Base database
 
-The base is build p17: the frozen RTL through the flow's stages to route_8's final database, then all three rounds
-of the post-route stage. Rounds 1 and 2 ran at commit 0e2c93d (build p16, whose stage keys match main). Round 3, the
-closing round (doc/flow.rst, Repair after routing), ran on a copy of p16 at commit dd19cbd, by hand with the
-commands that `make -n postroute` lists, from the same database and the same extraction; rounds 1 and 2 give the
-same steps at that commit, since the new settings are empty there (runs/closing_round_p17.rst). It moved
-`sb_select`'s clock pin three levels up its branch and clocked eight register leaves later. Sign-off of p17 (run p17)
-is in the Targets table. Both late changes start from this database. A rebuild from an empty build folder (`make postroute
-BUILD=build/pec` at commit 2480f9e, 8 threads) was stopped at the end of the session in its finishing stage: its
-synthesis netlist and its floorplan, placed, clock-tree and routed databases are byte for byte those of p17 (run
-pec_fresh). The kit's extra DRC decks on p17 (run p17_extra_drc) are in the
-Targets table.
+No routed database of RTL 3144495 has been signed off yet. `make signoff` builds the base from an empty build
+folder, both revisions on it, and judges all three (Test, below). Its first run (run pec_mend, `make postroute
+BUILD=build/pec` at 8 threads from 17:37, then `make signoff`) is recorded in runs/rebuild_3144495.rst with the stage
+it reached.
+
+The base of RTL 0ac3bcd was build p17 (route_8's final database and three rounds of the post-route stage, rounds 1
+and 2 at commit 0e2c93d and the closing round at dd19cbd, runs/closing_round_p17.rst), signed off in run p17, and both
+revisions were built on it as build p18. Those databases are no longer in the build folder. The figures of the
+Targets table that name p17 or p18 belong to RTL 0ac3bcd, and none of them has been measured on RTL 3144495.
 
 ## Targets and results
 
@@ -84,13 +82,16 @@ Targets table.
 ## Closed and open
 
 Closed: the specification with the tile schedule, the update path stage by stage, stated outcomes, floorplan and the
-size by unit; the bit-exact reference model and its case files; the full RTL at LANES = 4, frozen at 0ac3bcd; the
-testbench from the specification, passing every run bit-exact with the workload under the 5,000-cycle limit and every
-tile of the case files taking exactly the model's cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
+size by unit; the bit-exact reference model and its case files; the full RTL at LANES = 4, frozen at 3144495, with
+the configuration crossing's fix for a reset that meets a commit and its unit-bench test, which fails on the RTL
+before it (`make config-unit`, runs/config_reset_commit.rst); the testbench from the specification, passing every run
+bit-exact with the workload's tiles under 5,000 cycles and every tile of the case files taking exactly the model's
+cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
 parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.rst) and the planned Metal5 stripes in
 the core grid; the post-route stage against sign-off's extraction, with the late-change reserve held and the SRAM
-read clock branches set (runs/postroute_closure.rst), and its closing round; the base block signed off: SIGNOFF PASS
-on build p17 (run p17), every class among them slack (setup +0.045 ns, hold 0.075 ns), clocks, DRC of the kit's main
+read clock branches set (runs/postroute_closure.rst), and its closing round; `make signoff` rebuilding the base and
+both revisions and judging all three, with each database's own checks and its clock phase window (`make
+clock-window`); on RTL 0ac3bcd, the base block signed off: SIGNOFF PASS on build p17 (run p17), every class among them slack (setup +0.045 ns, hold 0.075 ns), clocks, DRC of the kit's main
 rules, LVS, equivalence, IR drop (0.157% on VDD) and size against the specification's 105,000 cells, and the own
 clock, reserve, scan and floorplan checks
 pass; the hand-off views of the base and the rounding revision with their checks (`make views` and `make
@@ -100,11 +101,17 @@ late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- The base block (build p17) has SIGNOFF PASS, but it was made by hand from copies of earlier builds, each stage run
-  with the commands that make lists: rounds 1 and 2 at commit 0e2c93d on build p16, the closing round at dd19cbd.
-  `make signoff` from an empty build folder has not been run to its end; the rebuild started at commit 2480f9e
-  (run pec_fresh) matched p17 byte for byte through the routed database and was stopped in its finishing stage;
-  its finished stages usually stay in the build folder for the next session.
+- Nothing of RTL 3144495 is signed off: the base and both revisions have to be laid out again, and `make signoff`
+  from an empty build folder has not run to its end (run pec_mend, runs/rebuild_3144495.rst). Every layout figure
+  below and in doc/integration.rst comes from databases of RTL 0ac3bcd, and the phase window of `cfg_clk` has not
+  been measured on any delivered database.
+- The requirements hold every tile at 4 lanes to 5,000 cycles. The workload, in writing order, takes 4,870 cycles at
+  most, but other legal streams take up to 10,832 cycles a tile (5.7 Mshot/s, specification, Worst cases and
+  throughput), a miss (pending row `tile_limit`). The limit's figure bench_tile_cycles is the workload's, so sign-off's
+  goal passes on it.
+- The top-level bench has no run with a reset seen in part: sign-off's bench may not reach inside the design, so the
+  skew is forced only in the configuration unit bench, which neither the netlist runs nor the mutants of sign-off
+  use.
 - The update path misses its 14-cycle bound on 1,431 of 12,288 workload shots (15 or 16 cycles) and on 6,484 of
   13,968 shots of the build run (up to 23 cycles), where a shot needs more than one new coarse word in a bank that the
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
@@ -113,7 +120,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
 - The kit's extra DRC rules on the base p17 (run p17_extra_drc): five decks have no marker, and the 179-rule deck
   and LU.c/LU.c1 have never finished on this block (3 h 05 min on p17, 5.8 h on build p12), nor the front-end tables
   (stopped after 8 min on p17). They need a session of their own with the machine's memory to spare.
-- The clamp revision is not signed off (runs/late_change_eco.rst). On p17 it missed setup by 0.100 ns on 8 endpoints
+- On RTL 0ac3bcd the clamp revision was not signed off (runs/late_change_eco.rst). On p17 it missed setup by 0.100 ns on 8 endpoints
   of its own output stage to `handover_word` after both post-route rounds (run pec_clamp_p17, a sign-off killed for
   memory after the slack class): a chain of three buffers on the clamp select, a one-size select split into an
   `and3_2` and inverters, a mux drawn 256 um from its one-size driver, and `clamp_event` far from its compare. Commit
@@ -130,7 +137,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
   the model with named streams, not proved on the RTL.
-- `make views` wrote the base's hand-off views on build p17 and `make views-rounding` the rounding's, on p17 and again
+- On RTL 0ac3bcd, `make views` wrote the base's hand-off views on build p17 and `make views-rounding` the rounding's, on p17 and again
   on the rebuilt rounding of p18, and `make views-clamp` the clamp's on p18 (doc/integration.rst, Views): VIEWS PASS
   on each (11 files, 264 ports, 345 arcs), LEF PASS, and the SDC of each mode read back on the written netlist gives
   the sign-off or extraction slack (+0.045 ns base, +0.014 ns rounding and +0.016 ns clamp on p18, runs
@@ -163,8 +170,8 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make ci
 
 `.ci/run` installs what is missing and calls it. CI runs the bench, coverage and mutants through `signoff`, the model
-tests, the ECO cone check, the reset-state and schedule checks, and the flow through global placement (`make
-ci-place`). That stage places the netlist with `flow/place.tcl` as the place stage does, then legalizes the result
+tests, the ECO cone check, the reset-state and schedule checks, the configuration unit bench with its bad input
+(`make config-unit`), and the flow through global placement (`make ci-place`). That stage places the netlist with `flow/place.tcl` as the place stage does, then legalizes the result
 without the repair that the place stage runs in between, into `build/pec/ci_placed.odb`. `signoff run --early`, the
 floorplan check and the scan shift check judge this database. Each own check runs with its bad-input case. The schedule
 check fails on its listed miss, so CI runs it through `make schedule-listed`, which fails as soon as the miss grows.
@@ -198,7 +205,9 @@ minutes) on an otherwise idle machine.
 Global placement took 14.4 minutes on one thread in ci_gp and 18.3 on two in run ci_par, so more threads for the
 flow gain little.
 
-`make signoff` builds the routed block and runs the full sign-off and the own checks on it, among them the floorplan
-check on the repaired `build/pec/placed.odb`. It runs outside CI. The sign-off alone took 60 minutes at `-j 10` in run
-signoff_4, in which the DRC check ran for 54 minutes, after about three and a half hours of flow on 8 threads (run
-route_6).
+`make signoff` builds the routed base, builds both revisions on it (`make eco-rounding eco-clamp`), and runs the full
+sign-off and the own checks on each of the three databases: scan shift, floorplan, clock trees and the clock phase
+window on each, and on the base also the late-change reserve, the reset-state and schedule checks and the floorplan
+check on the repaired `build/pec/placed.odb`. The three sign-off runs go one after another, since each needs about
+15 GB. It runs outside CI and takes hours: a sign-off alone took 66 minutes at `-j 6` in run pec_rounding_p18, after
+about five hours of flow and ECO stages on 8 threads.
