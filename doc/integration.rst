@@ -467,15 +467,11 @@ been clamped), so the chip's own records must say which one is fitted.
 Address 0x030 stays reserved in all three, reading zero and ignoring writes
 with an OKAY response.
 
-Both revisions were built on the base, build p17 (runs/late_change_eco.rst,
-Revisions on the base p17). The rounding added 203 cells and moved none,
-routed without a violation, and reads +0.007 ns of setup at the slow
-corner on its own extraction (the base +0.045 ns); its views were written
-and pass their check (``make views-rounding``). The clamp added 118 cells
-and removed 58 in its patch session and routed without a violation, but
-still misses setup through its new cells to ``handover_word`` (-0.090 ns
-after its first post-route round), so it is not ready to be chosen. It
-has no sign-off or views yet.
+No revision of RTL 3144495 has been built yet. On RTL 0ac3bcd both were
+built on the base p17 as build p18 (runs/late_change_eco.rst, Revisions on
+build p18). The rounding added 203 cells and moved none, and passed
+sign-off at +0.014 ns of setup. The clamp added 184 cells and removed 58,
+and read +0.016 ns on sign-off's extraction, but had no full sign-off.
 
 Views
 -----

@@ -59,10 +59,10 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd, and none of them has b
 
 | Target | Goal | Result | Where |
 |---|---|---|---|
-| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items); each of the 36 tiles of the case files takes exactly the model's build and tile cycles, now that the model runs the schedule cycle by cycle with the update path's prefetch | RTL 0ac3bcd, `signoff run --only bench` (run model_exact_h31) |
-| Tile at 4 lanes, any legal stream | at most 5,000 cycles (12 Mshot/s) | miss: the workload, in writing order, takes 4,870 cycles at most (bench_tile_cycles, 4,864 before the schedule change); other legal streams take longer, up to 10,832 cycles (5.7 Mshot/s) for the last stream of the specification's worst cases | RTL 0ac3bcd, specification (Worst cases and throughput); pending row `tile_limit` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd; survivors in doc/verification.rst, Mutants |
-| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd |
+| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items); each of the 36 tiles of the case files takes exactly the model's build and tile cycles, now that the model runs the schedule cycle by cycle with the update path's prefetch | RTL 0ac3bcd, `signoff run --only bench` (run model_exact_h31); on RTL 3144495 15 of 15 items again (runs bench_mend, ci_eb5fd95) |
+| Tile at 4 lanes, any legal stream | at most 5,000 cycles (12 Mshot/s) | miss: the workload, in writing order, takes 4,870 cycles at most (bench_tile_cycles, 4,864 before the schedule change); other legal streams take longer, up to 10,832 cycles (5.7 Mshot/s) for the last stream of the specification's worst cases | RTL 0ac3bcd and 3144495 (run bench_mend), specification (Worst cases and throughput); pending row `tile_limit` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd, and 3144495 with the same four survivors (run ci_eb5fd95); survivors in doc/verification.rst, Mutants |
+| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd, and 3144495 (1,585 of 1,590 lines, 531 of 533 branches, run ci_eb5fd95) |
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
 | Update path | at most 14 cycles from the shot buffer read | workload 10,857 of 12,288 shots in 14, 1,431 in 15 or 16 (all 12,288 took 15 to 19 before); build run 6,484 of 13,968 shots over, longest 23 (2,305 of them among the 2,316 shots of random_tiles.hex, which joined the build run at c9db105) | `make schedule` fails, a listed miss; CI holds it with `make schedule-listed` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
