@@ -94,3 +94,6 @@ bench_mend,3144495,RTL bench,not run,not run,not run,not run,not run,not run,"si
 config_old,035f601,configuration unit bench (RTL before the fix),not run,not run,not run,not run,not run,not run,"tb/unit/config_tb.sv with the skewed-reset test on the RTL before 3144495 (settling connection left out of a local copy of the bench): Verilator seeds 1 and 2 and Icarus fail, 6 torn sets each (tile start at E + 0, or E + 1 with the core's flag late, through pending and after a core reset); all four clears with a lost response took effect"
 config_new,2929b08,configuration unit bench,not run,not run,not run,not run,not run,not run,"tb/unit/config_tb.sv on RTL 3144495, Verilator seeds 1 to 12 and Icarus seed 11: pass, 6,942 checks each; make config-unit: seeds 1 and 2 pass and the bad input config_no_settling.patch fails with torn sets"
 ci_eb5fd95,eb5fd95,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of eb5fd95, empty HOME, .ci/run with the default counts under nice 10 beside the rebuild's route stage (8 threads): exit 0 in 1,130 s; bench 15 of 15, mutants 2 of 2 (survivors 23, 94, 102, 103 as before), config-unit seeds 1 and 2 pass and its bad input fails, XCHECK, FLOORPLAN and SCAN PASS, schedule miss as listed"
+pec_mend,1353ccd,post-route stage (three rounds),0.002,0.000,0.100,0,0,not read,"make postroute BUILD=build/pec from an empty build folder at 8 threads, RTL 3144495, from 17:37 to 22:19: route 0 violations, 0 antenna nets, 0 overflow; flow's final report +0.18 ns; round 1 on sign-off's SPEF -0.057 ns (TNS -0.276), round 2 -0.062 ns (TNS -0.573), round 3 -0.014 ns (TNS -0.038) -> +0.002 ns on estimates with 9 leaves later; figures of the last session (estimates), not signed off"
+pec_r2,1353ccd,sign-off (full) of round 2's result,-0.014,-0.038,0.051,0,0,1963653,"signoff run signoff/pec.toml on a copy of round 2's postroute database (build/pec_r2), -j 6, 2,650 s, not the delivered database: SIGNOFF FAIL, 28 pass (DRC, LVS, routing, antenna, equiv, gatesim 22/22, electrical, clocks, IR 0.153% VDD / 0.135% VSS); slack fails on 4 endpoints, sb_select to window_tag[57], -0.0145 ns; record fails against RTL 0ac3bcd's figures (excepted_endpoints 9492 vs 9464)"
+window_r2,1353ccd,clock window (round 2 result),not read,not read,0.104,not read,not read,not read,"scripts/clock_window.sh on build/pec_r2 with sign-off's SPEF of run pec_r2, 3 corners x 2 modes: window -0.104 to +0.264 ns of cfg_clk behind core_clk, WINDOW PASS against 0.05 ns either way; bound by hold at fast, committed_values[30] to k16[14] (cfg_clk to core_clk) and load_toggle to load_seen (core_clk to cfg_clk)"

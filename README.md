@@ -45,10 +45,14 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 ## Base database
 
-No routed database of RTL 3144495 has been signed off yet. `make signoff` builds the base from an empty build
-folder, both revisions on it, and judges all three (Test, below). Its first run (run pec_mend, `make postroute
-BUILD=build/pec` at 8 threads from 17:37, then `make signoff`) is recorded in runs/rebuild_3144495.rst with the stage
-it reached.
+The base of RTL 3144495 is `build/pec/postroute.odb` of run pec_mend: `make postroute BUILD=build/pec` from an empty
+build folder at commit 1353ccd, 8 threads, the flow's settings unchanged (runs/rebuild_3144495.rst). It routed with 0
+violations, 0 antenna nets and 0 overflow, and its three post-route rounds ended at +0.002 ns on the last session's
+estimates. It is not signed off: its full sign-off has not run. A full sign-off of round 2's result (run pec_r2, a
+copy of that database before the closing round) failed only slack, by 0.014 ns on 4 endpoints from `sb_select`, and
+the record of RTL 0ac3bcd's figures; DRC, LVS, routing, equivalence, gate-level simulation and IR drop (0.153%) passed.
+`make signoff` builds the base, both revisions on it, and judges all three (Test, below). Its first run has reached the
+base's post-route stage; both revisions' ECO stages were stopped in their patch sessions when the session landed.
 
 The base of RTL 0ac3bcd was build p17 (route_8's final database and three rounds of the post-route stage, rounds 1
 and 2 at commit 0e2c93d and the closing round at dd19cbd, runs/closing_round_p17.rst), signed off in run p17, and both
@@ -101,10 +105,11 @@ late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- Nothing of RTL 3144495 is signed off: the base and both revisions have to be laid out again, and `make signoff`
-  from an empty build folder has not run to its end (run pec_mend, runs/rebuild_3144495.rst). Every layout figure
-  below and in doc/integration.rst comes from databases of RTL 0ac3bcd, and the phase window of `cfg_clk` has not
-  been measured on any delivered database.
+- Nothing of RTL 3144495 is signed off. The base is laid out (run pec_mend) but has had no full sign-off, both
+  revisions still have to be built on it, and `make signoff` from an empty build folder has not run to its end
+  (runs/rebuild_3144495.rst). The layout figures of doc/integration.rst come from databases of RTL 0ac3bcd, and the
+  phase window of `cfg_clk` has not been measured on a delivered database (on round 2's result, run pec_r2, see the
+  run record).
 - The requirements hold every tile at 4 lanes to 5,000 cycles. The workload, in writing order, takes 4,870 cycles at
   most, but other legal streams take up to 10,832 cycles a tile (5.7 Mshot/s, specification, Worst cases and
   throughput), a miss (pending row `tile_limit`). The limit's figure bench_tile_cycles is the workload's, so sign-off's
