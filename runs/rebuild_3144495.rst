@@ -101,6 +101,26 @@ Hold at the fast corner bounds both sides, the same in both modes. Setup
 leaves more than 4 ns either way. On the clock-tree database, before the
 hold repair of the route stage, the check had failed at -0.043 ns.
 
-Both ECO stages started on the base at 22:19 (rounding) and 22:26
-(clamp) and were stopped when the session landed, before their patch
-sessions ended.
+Both ECO stages started on the new base, the rounding at 22:19 and the
+clamp at 22:26 (``make eco-rounding`` and ``make eco-clamp BUILD=build/pec
+SIGNOFF_JOBS=4``, 8 threads each).
+
+- Rounding: the patch session added 218 instances and moved or resized no
+  base cell, with +0.035 ns through its new cells on estimates. The route
+  had 0 violations and 0 antenna nets, and its stamp was written at 22:43.
+  Round 1 read -0.002 ns (TNS -0.002 ns) on sign-off's SPEF. The session
+  landed while its post-route rounds were running.
+- Clamp: the patch session added 244 instances and moved none, with
+  -0.075 ns through its new cells on estimates. Detailed routing ended
+  with 0 violations, and then OpenROAD crashed in the antenna repair of
+  ``flow/eco_route.tcl`` on 6 antenna nets::
+
+     [INFO GRT-0012] Found 6 antenna violations.
+     Signal 11 received
+      2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+      3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, int, bool, ...
+      4# grt::RepairAntennas::insertDiode(odb::dbNet*, odb::dbMTerm*, odb::dbITerm*, int, ...
+
+  The stage failed and wrote no stamp. The cause has not been looked at.
+  On build p18 of RTL 0ac3bcd the same session inserted 7 diodes without
+  a fault.

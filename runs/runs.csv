@@ -97,3 +97,5 @@ ci_eb5fd95,eb5fd95,CI trial,not read,not read,not read,not read,not read,not rea
 pec_mend,1353ccd,post-route stage (three rounds),0.002,0.000,0.100,0,0,not read,"make postroute BUILD=build/pec from an empty build folder at 8 threads, RTL 3144495, from 17:37 to 22:19: route 0 violations, 0 antenna nets, 0 overflow; flow's final report +0.18 ns; round 1 on sign-off's SPEF -0.057 ns (TNS -0.276), round 2 -0.062 ns (TNS -0.573), round 3 -0.014 ns (TNS -0.038) -> +0.002 ns on estimates with 9 leaves later; figures of the last session (estimates), not signed off"
 pec_r2,1353ccd,sign-off (full) of round 2's result,-0.014,-0.038,0.051,0,0,1963653,"signoff run signoff/pec.toml on a copy of round 2's postroute database (build/pec_r2), -j 6, 2,650 s, not the delivered database: SIGNOFF FAIL, 28 pass (DRC, LVS, routing, antenna, equiv, gatesim 22/22, electrical, clocks, IR 0.153% VDD / 0.135% VSS); slack fails on 4 endpoints, sb_select to window_tag[57], -0.0145 ns; record fails against RTL 0ac3bcd's figures (excepted_endpoints 9492 vs 9464)"
 window_r2,1353ccd,clock window (round 2 result),not read,not read,0.104,not read,not read,not read,"scripts/clock_window.sh on build/pec_r2 with sign-off's SPEF of run pec_r2, 3 corners x 2 modes: window -0.104 to +0.264 ns of cfg_clk behind core_clk, WINDOW PASS against 0.05 ns either way; bound by hold at fast, committed_values[30] to k16[14] (cfg_clk to core_clk) and load_toggle to load_seen (core_clk to cfg_clk)"
+eco_mend,c821977,ECO stages on the base (rounding in round 1; clamp failed),-0.002,-0.002,0.053,0,0,not read,"make eco-rounding and make eco-clamp BUILD=build/pec SIGNOFF_JOBS=4 on the base of RTL 3144495, 8 threads each, from 22:19 and 22:26; rounding: 218 instances added, 0 base cells moved, +0.035 ns through new cells on estimates, route 0 violations and 0 antenna nets, round 1 on sign-off's SPEF -0.002 ns, stopped at landing; clamp: 244 added, 0 moved, -0.075 ns through new cells, detailed route 0 violations, then OpenROAD signal 11 in repair_antennas (RepairAntennas::setDiodeLoc, dbInst::getBBox) on 6 antenna nets, stage failed"
+ci_c821977,c821977,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of c821977, empty HOME, .ci/run with the default counts under nice 10 beside both ECO stages: exit 0 in 1,123 s; bench 15 of 15, coverage, mutants 2 of 2, config-unit, XCHECK, FLOORPLAN and SCAN PASS, schedule miss as listed"

@@ -52,7 +52,9 @@ estimates. It is not signed off: its full sign-off has not run. A full sign-off 
 copy of that database before the closing round) failed only slack, by 0.014 ns on 4 endpoints from `sb_select`, and
 the record of RTL 0ac3bcd's figures; DRC, LVS, routing, equivalence, gate-level simulation and IR drop (0.153%) passed.
 `make signoff` builds the base, both revisions on it, and judges all three (Test, below). Its first run has reached the
-base's post-route stage; both revisions' ECO stages were stopped in their patch sessions when the session landed.
+base's post-route stage. The rounding's ECO stage routed clean (218 cells added, none moved) and was in its
+post-route rounds when the session landed. The clamp's stopped on an OpenROAD crash (signal 11) in the antenna repair
+of its route session, after detailed routing had ended with no violation.
 
 The base of RTL 0ac3bcd was build p17 (route_8's final database and three rounds of the post-route stage, rounds 1
 and 2 at commit 0e2c93d and the closing round at dd19cbd, runs/closing_round_p17.rst), signed off in run p17, and both
@@ -106,7 +108,8 @@ late-change reserve, each with a bad input.
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
 - Nothing of RTL 3144495 is signed off. The base is laid out (run pec_mend) but has had no full sign-off, both
-  revisions still have to be built on it, and `make signoff` from an empty build folder has not run to its end
+  revisions still have to be built on it (the clamp's route session crashed in `repair_antennas`), and `make
+  signoff` from an empty build folder has not run to its end
   (runs/rebuild_3144495.rst). The layout figures of doc/integration.rst come from databases of RTL 0ac3bcd, and the
   phase window of `cfg_clk` has not been measured on a delivered database (on round 2's result, run pec_r2, see the
   run record).
