@@ -45,6 +45,8 @@ CTS_STAMP = $(STAMPS)/cts-$(CTS_KEY)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_KEY)
 FINISH_STAMP = $(STAMPS)/finish-$(FINISH_KEY)
 POSTROUTE_STAMP = $(STAMPS)/postroute-$(POSTROUTE_KEY)
+CLOSE_KEY := $(shell { echo $(POSTROUTE_KEY); cat flow/postroute_close.tcl flow/postroute_route.tcl flow/pec_func.sdc; } | sha256sum | cut -c1-16)
+CLOSE_STAMP = $(STAMPS)/close-$(CLOSE_KEY)
 POSTROUTE_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/pec/postroute
 
 .PHONY: synth floorplan place ci-place cts route finish final postroute early check-floorplan clock-check clock-window images routed-image signoff-extra-drc scan-shift scan-shift-chains scan-shift-bad xcheck schedule schedule-listed reserve-check bench tests ci ci-parts signoff clean eco-rtl eco-bench eco-delay eco-cones config-unit
@@ -57,7 +59,7 @@ cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)
 final: $(FINISH_STAMP)
-postroute: $(POSTROUTE_STAMP)
+postroute: $(CLOSE_STAMP)
 
 $(SYNTH_STAMP):
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -144,6 +146,7 @@ postroute_odb_postroute = $(BUILD)/postroute
 postroute_signoff_postroute = signoff/pec.toml -D build=$(BUILD) -D stage=postroute
 postroute_start_postroute = $(FINISH_KEY)
 postroute_log_postroute = $(LOGS)/postroute.log
+postroute_route_postroute = flow/postroute_route.tcl
 
 # The first round's extraction is of the final database itself, and is kept
 # while the finishing stage's key stays the same.
@@ -161,7 +164,7 @@ define postroute_round
 	  >> $(postroute_log_$(2)) 2>&1 || { tail -20 $(postroute_log_$(2)); exit 1; }
 	if [ -s $(VARIANT_RESULTS)/$(2)/instances ]; then \
 	  { PEC_POSTROUTE_IN=$(VARIANT_RESULTS)/$(2)/round$(1)_edit.odb PEC_POSTROUTE_WORK=$(VARIANT_RESULTS)/$(2) \
-	      $(ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/postroute_route.tcl RUN_LOG_NAME_STEM=round$(1)_route run && \
+	      $(ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(postroute_route_$(2)) RUN_LOG_NAME_STEM=round$(1)_route run && \
 	    $(ORFS) FLOW_VARIANT=$(2) do-6_report do-gds; } >> $(postroute_log_$(2)) 2>&1 || { tail -20 $(postroute_log_$(2)); exit 1; }; \
 	fi
 	if [ -s $(VARIANT_RESULTS)/$(2)/instances ]; then \
@@ -203,6 +206,39 @@ $(POSTROUTE_STAMP): $(FINISH_STAMP)
 	$(call postroute_round,2,postroute)
 	rm -rf $(BUILD)/postroute_parasitics_3
 	$(call postroute_launch,3,postroute)
+	cp $(BUILD)/postroute.odb $(BUILD)/rounds.odb
+	cp $(BUILD)/postroute.gds $(BUILD)/rounds.gds
+	touch $@
+
+# Closing repair of the base (flow/postroute_close.tcl) on sign-off's
+# extraction of the rounds' result, kept as rounds.odb: cells on the paths
+# within 0.03 ns of a setup miss are sized up, and nothing else changes.
+# The rounds on RTL 3144495 ended at -0.0019 ns at sign-off, on one path
+# from sb_select (run pec_s28). Its result is the base, postroute.odb.
+CLOSE_RESULTS = $(VARIANT_RESULTS)/close
+
+$(CLOSE_STAMP): $(POSTROUTE_STAMP)
+	rm -f $(STAMPS)/close-*
+	rm -rf $(CLOSE_RESULTS) $(BUILD)/orfs/logs/ihp-sg13g2/pec/close $(BUILD)/orfs/reports/ihp-sg13g2/pec/close
+	rm -rf $(BUILD)/close_parasitics $(LOGS)/close.log
+	mkdir -p $(CLOSE_RESULTS)
+	cp $(POSTROUTE_RESULTS)/postroute_in.sdc $(CLOSE_RESULTS)/postroute_in.sdc
+	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=rounds -j $(SIGNOFF_JOBS) --only parasitics \
+	  --out $(BUILD)/close_parasitics > $(LOGS)/close_parasitics.log
+	{ PEC_MODE_SDC=flow/pec_func.sdc PEC_POSTROUTE_IN=$(BUILD)/rounds.odb PEC_POSTROUTE_OUT=$(CLOSE_RESULTS)/close_edit.odb \
+	    PEC_POSTROUTE_WORK=$(CLOSE_RESULTS) PEC_SPEF_DIR=$(BUILD)/close_parasitics/parasitics \
+	    $(ORFS) FLOW_VARIANT=close RUN_SCRIPT=flow/postroute_close.tcl RUN_LOG_NAME_STEM=close run; } \
+	  >> $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }
+	if [ -s $(CLOSE_RESULTS)/instances ]; then \
+	  { PEC_POSTROUTE_IN=$(CLOSE_RESULTS)/close_edit.odb PEC_POSTROUTE_WORK=$(CLOSE_RESULTS) \
+	      $(ORFS) FLOW_VARIANT=close RUN_SCRIPT=flow/postroute_route.tcl RUN_LOG_NAME_STEM=close_route run && \
+	    $(ORFS) FLOW_VARIANT=close do-6_report do-gds; } >> $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }; \
+	  cp $(CLOSE_RESULTS)/6_final.odb $(BUILD)/postroute.odb; \
+	  cp $(CLOSE_RESULTS)/6_final.gds $(BUILD)/postroute.gds; \
+	else \
+	  cp $(BUILD)/rounds.odb $(BUILD)/postroute.odb; \
+	  cp $(BUILD)/rounds.gds $(BUILD)/postroute.gds; \
+	fi
 	touch $@
 
 # constraints and taps on the CI placement
@@ -335,7 +371,7 @@ eco-cones:
 # views-rounding run on build p17 that left it out began to rebuild the
 # revision from the finishing stage.
 BASE_STAGE ?= postroute
-ECO_BASE_STAMP = $(if $(filter postroute,$(BASE_STAGE)),$(POSTROUTE_STAMP),$(FINISH_STAMP))
+ECO_BASE_STAMP = $(if $(filter postroute,$(BASE_STAGE)),$(CLOSE_STAMP),$(FINISH_STAMP))
 ECO_RTL_KEY := $(shell { echo $(SYNTH_KEY); cat eco/*.patch; } | sha256sum | cut -c1-16)
 ECO_RTL_STAMP = $(STAMPS)/eco_rtl-$(ECO_RTL_KEY)
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -357,11 +393,12 @@ define eco_revision
 ECO_SYNTH_KEY_$(1) := $$(shell { echo $$(ECO_RTL_KEY) $(1); $$(call section,design,floorplan); cat scripts/eco_design.py; } | sha256sum | cut -c1-16)
 ECO_SYNTH_STAMP_$(1) = $$(STAMPS)/eco_$(1)_synth-$$(ECO_SYNTH_KEY_$(1))
 ECO_ROUTE_KEY_$(1) = $$(shell { echo $$(ECO_SYNTH_KEY_$(1)) $$(notdir $$(ECO_BASE_STAMP)) $$(BASE_STAGE); \
-  cat flow/eco_patch.tcl flow/eco_shift.tcl flow/pec_func.sdc flow/pec_shift.sdc flow/eco_route.tcl flow/antenna_route.tcl \
+  cat flow/eco_patch.tcl flow/eco_shift.tcl flow/pec_func.sdc flow/pec_shift.sdc flow/eco_route.tcl flow/antenna_names.tcl flow/antenna_route.tcl \
     scripts/eco_cones.py; } | sha256sum | cut -c1-16)
 ECO_ROUTE_STAMP_$(1) = $$(STAMPS)/eco_$(1)_route-$$(ECO_ROUTE_KEY_$(1))
 ECO_KEY_$(1) = $$(shell { echo $$(ECO_ROUTE_KEY_$(1)); \
-  cat flow/postroute_repair.tcl flow/postroute_split.tcl flow/postroute_route.tcl flow/eco_repair_bounds.tcl flow/eco_count.tcl; } \
+  cat flow/postroute_repair.tcl flow/postroute_split.tcl flow/postroute_route.tcl flow/eco_postroute_route.tcl flow/eco_repair_bounds.tcl \
+    flow/eco_count.tcl; } \
   | sha256sum | cut -c1-16)
 ECO_STAMP_$(1) = $$(STAMPS)/eco_$(1)-$$(ECO_KEY_$(1))
 ECO_RESULTS_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/eco_$(1)
@@ -407,6 +444,7 @@ postroute_odb_eco_$(1) = $$(BUILD)/pec_$(1)
 postroute_signoff_eco_$(1) = signoff/pec_$(1).toml -D build=$$(BUILD) -D base=$$(BASE_STAGE)
 postroute_start_eco_$(1) = $$(ECO_ROUTE_KEY_$(1))
 postroute_log_eco_$(1) = $$(LOGS)/eco_$(1)_postroute.log
+postroute_route_eco_$(1) = flow/eco_postroute_route.tcl
 
 $$(ECO_STAMP_$(1)): private export PEC_POSTROUTE_REVISION = 1
 $$(ECO_STAMP_$(1)): private export PEC_REVISION_REPAIR_TCL = flow/eco_repair_bounds.tcl
@@ -516,7 +554,7 @@ $$(VIEWS_STAMP_$(1)): $$(VIEWS_PARASITICS_STAMP_$(1))
 	ls -l $$(BUILD)/views/$(1)
 	touch $$@
 endef
-$(eval $(call views_of,base,$(BUILD)/postroute.odb,$(BUILD)/postroute.gds,$(POSTROUTE_STAMP),signoff/pec.toml,-D stage=postroute))
+$(eval $(call views_of,base,$(BUILD)/postroute.odb,$(BUILD)/postroute.gds,$(CLOSE_STAMP),signoff/pec.toml,-D stage=postroute))
 $(foreach name,$(ECO_NAMES),$(eval $(call views_of,$(name),$(BUILD)/pec_$(name).odb,$(BUILD)/pec_$(name).gds,$(ECO_STAMP_$(name)),signoff/pec_$(name).toml,-D base=$(BASE_STAGE))))
 
 .PHONY: views $(addprefix views-,$(ECO_NAMES)) lef-check views-check
@@ -617,7 +655,7 @@ ORFS_JOBS = -j 1
 # full sign-off of the routed block, then the checks that sign-off does not make
 # the kit's extra DRC rules, which the full run leaves out as at a release
 # (over 10,000 cells); more than four hours on this block
-signoff-extra-drc: $(POSTROUTE_STAMP)
+signoff-extra-drc: $(CLOSE_STAMP)
 	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -D decks=extra -j $(SIGNOFF_JOBS) --only drc \
 	  --out build/signoff/pec_extra_drc
 
@@ -652,7 +690,7 @@ clock-window:
 # -n, and this line is one shell command, so `make -n signoff` ran a full
 # sign-off of build p17 (ended by hand).
 SUBMAKE = $(MAKE)
-signoff: $(POSTROUTE_STAMP) $(foreach name,$(ECO_NAMES),$(ECO_STAMP_$(name)) $(BUILD)/pec_$(name)_signoff.json)
+signoff: $(CLOSE_STAMP) $(foreach name,$(ECO_NAMES),$(ECO_STAMP_$(name)) $(BUILD)/pec_$(name)_signoff.json)
 	status=0; \
 	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
 	PEC_ODB=$(BUILD)/postroute.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \

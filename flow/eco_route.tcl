@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_placed.odb eco_in.sdc
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+source [file dirname [info script]]/antenna_names.tcl
 source [file dirname [info script]]/antenna_route.tcl
 check_antennas
 global_connect
