@@ -214,7 +214,7 @@ $(POSTROUTE_STAMP): $(FINISH_STAMP)
 # extraction of the rounds' result, kept as rounds.odb: cells on the paths
 # within 0.03 ns of a setup miss are sized up, and nothing else changes.
 # The rounds on RTL 3144495 ended at -0.0019 ns at sign-off, on one path
-# from sb_select (run pec_s28). Its result is the base, postroute.odb.
+# from sb_select (run pec_rounds). Its result is the base, postroute.odb.
 CLOSE_RESULTS = $(VARIANT_RESULTS)/close
 
 $(CLOSE_STAMP): $(POSTROUTE_STAMP)
@@ -263,9 +263,9 @@ images: $(PLACE_STAMP)
 	PEC_ODB=$(BUILD)/placed.odb PEC_IMAGES=$(BUILD)/images openroad -no_init -exit -threads 8 flow/images.tcl > $(LOGS)/images.log 2>&1
 	$(PYTHON) flow/images.py $(BUILD)/images runs/pec_placed.png runs/pec_congestion.png
 
-# routed layout picture for the README, from the flow's own final report
-routed-image: $(FINISH_STAMP)
-	convert $(BUILD)/orfs/reports/ihp-sg13g2/pec/base/final_routing.webp.png -resize 900x -colors 64 runs/pec_routed.png
+# routed layout picture of the base for the README, from the close stage's final report
+routed-image: $(CLOSE_STAMP)
+	convert $(BUILD)/orfs/reports/ihp-sg13g2/pec/close/final_routing.webp.png -resize 900x -colors 64 runs/pec_routed.png
 
 # scan shift through every chain at 40 ns on the CI placement, with its
 # bad-input case beside it

@@ -351,6 +351,10 @@ Flow
        the shift mode, then the changed nets routed again, in two rounds
        (``flow/postroute_repair.tcl``, ``flow/postroute_route.tcl``, see
        Repair after routing)
+   * - close
+     - cells on the last setup misses sized up against sign-off's
+       extraction of the rounds' result, and their nets routed again
+       (``flow/postroute_close.tcl``)
 
 All OpenROAD steps run with 8 threads (``NUM_CORES``) and see the slow and
 the fast corner (``CORNERS``). Their wire and via parasitics come from
@@ -703,7 +707,20 @@ test-mode bypass. The reset paths of the shift mode have only 0.61 ns
 that cell alone takes 1.26 ns, so 169 recovery checks missed by up to
 0.648 ns in the shift mode, which the functional session never timed (run
 record on the repair after routing).
-``make signoff`` judges the post-route database (``stage = "postroute"``).
+
+The stage keeps its result as ``rounds.odb``, and the close stage writes
+the base, ``postroute.odb``, which ``make signoff`` judges (``stage =
+"postroute"``). On RTL 3144495 the rounds ended 0.0019 ns short at
+sign-off, on one path from ``sb_select`` through a one-size
+``sg13g2_o21ai_1`` that drives 44 fF. A fourth round would have repaired
+setup, slew and hold across the block again, and round 2 had read its own
+result worse than it started. The close stage therefore extracts the
+rounds' result, sizes up cells on the paths within 0.03 ns of a setup miss
+(``repair_timing -sequence sizeup``, no new cell, the late-change reserve
+held), stops if hold at the fast corner falls by more than 2 ps, and
+routes the changed nets with the rounds' route session. On RTL 3144495 it
+sized one buffer and read +0.014 ns (run pec_close). Its key is the
+post-route stage's key and its two scripts.
 
 Late changes
 ~~~~~~~~~~~~
@@ -819,7 +836,15 @@ flop changed and one new).
 
 ``flow/eco_route.tcl`` then runs the detailed router, the flow's own
 antenna rounds (``flow/antenna_route.tcl``) and writes the routed database,
-which is kept as ``eco_routed.odb`` in the variant's results. The GDS comes
+which is kept as ``eco_routed.odb`` in the variant's results. Ahead of the
+antenna rounds, ``flow/antenna_names.tcl`` fills each gap in the base's
+``ANTENNA_<n>`` numbering with a placeholder for one call of
+``repair_antennas`` with no iterations, and removes the placeholders. The
+tool sets its diode counter once a session to the lowest free number and
+counts on without looking, so a gap gave the third new diode an existing
+name and the session crashed (signal 11 in ``RepairAntennas::setDiodeLoc``,
+the clamp on the base of RTL 3144495). The route sessions of the
+revisions' rounds do the same through ``flow/eco_postroute_route.tcl``. The GDS comes
 from the flow's own ``do-gds``. The shift mode is timed between the patch
 and the route in a session of its own (``flow/eco_shift.tcl``), because its
 SDC cannot be read after the functional one in one OpenROAD session (the
@@ -992,11 +1017,13 @@ command. Every build goes to ``build/``.
      - final database and GDS, ``build/pec/final.odb`` and
        ``build/pec/final.gds`` (``make final`` is the same)
    * - ``make postroute``
-     - the repair after routing, ``build/pec/postroute.odb`` and
-       ``build/pec/postroute.gds``
+     - the repair after routing (``build/pec/rounds.odb``) and the close
+       stage, ``build/pec/postroute.odb`` and ``build/pec/postroute.gds``
    * - ``make signoff``
-     - the flow to GDS, the full sign-off and the own checks on the final
-       database
+     - the flow to GDS and both revisions, then on each of the three
+       databases the full sign-off and its own checks (scan shift,
+       floorplan, clock tree, clock window, and on the base the reserve,
+       reset-state and schedule checks)
    * - ``make ci-place``
      - global placement and legalization without the repair,
        ``build/pec/ci_placed.odb``
@@ -1011,8 +1038,6 @@ command. Every build goes to ``build/``.
        ``eco-cones``, ``xcheck``, ``schedule-listed``, and ``ci-place``
        with ``early``, ``check-floorplan`` and ``scan-shift`` on its
        database
-   * - ``make signoff``
-     - the whole flow to GDS, then ``signoff run signoff/pec.toml``
 
 Each stage is keyed by a hash of the files that it reads and of the stage
 before it, so ``make`` repeats a stage only when one of them has changed in

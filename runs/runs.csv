@@ -99,3 +99,9 @@ pec_r2,1353ccd,sign-off (full) of round 2's result,-0.014,-0.038,0.051,0,0,19636
 window_r2,1353ccd,clock window (round 2 result),not read,not read,0.104,not read,not read,not read,"scripts/clock_window.sh on build/pec_r2 with sign-off's SPEF of run pec_r2, 3 corners x 2 modes: window -0.104 to +0.264 ns of cfg_clk behind core_clk, WINDOW PASS against 0.05 ns either way; bound by hold at fast, committed_values[30] to k16[14] (cfg_clk to core_clk) and load_toggle to load_seen (core_clk to cfg_clk)"
 eco_mend,c821977,ECO stages on the base (rounding in round 1; clamp failed),-0.002,-0.002,0.053,0,0,not read,"make eco-rounding and make eco-clamp BUILD=build/pec SIGNOFF_JOBS=4 on the base of RTL 3144495, 8 threads each, from 22:19 and 22:26; rounding: 218 instances added, 0 base cells moved, +0.035 ns through new cells on estimates, route 0 violations and 0 antenna nets, round 1 on sign-off's SPEF -0.002 ns, stopped at landing; clamp: 244 added, 0 moved, -0.075 ns through new cells, detailed route 0 violations, then OpenROAD signal 11 in repair_antennas (RepairAntennas::setDiodeLoc, dbInst::getBBox) on 6 antenna nets, stage failed"
 ci_c821977,c821977,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of c821977, empty HOME, .ci/run with the default counts under nice 10 beside both ECO stages: exit 0 in 1,123 s; bench 15 of 15, coverage, mutants 2 of 2, config-unit, XCHECK, FLOORPLAN and SCAN PASS, schedule miss as listed"
+eco_names,e1d272d,"ECO route (clamp, on the rounds' base, diode names held)",not read,not read,not read,0,0,not read,"make eco-clamp BUILD=build/pec SIGNOFF_JOBS=4 with flow/antenna_names.tcl, 8 threads, from 23:37: 393 diodes up to ANTENNA_395, 2 gaps held; 6 antenna nets, 7 diodes inserted, 0 antenna nets after; detailed route 0 violations; stopped after the route session, since the base changed"
+pec_rounds,d02dfad,sign-off (full) of the post-route stage's result,-0.002,-0.002,0.053,0,0,1963912,"signoff run signoff/pec.toml -D build=build/pec -D stage=postroute -j 6 --record, 23:29 to 00:16: SIGNOFF FAIL, 28 pass (DRC, LVS, routing, antenna, equiv, gatesim 22/22, electrical, clocks, IR 0.153%); slack fails on 1 endpoint, sb_select to window_tag[60], -0.0019 ns; hold 0.053 ns at fast, shift +0.383 ns"
+pec_close,e1d272d,close stage (sizing on sign-off's extraction),0.014,0.000,0.053,0,0,not read,"make postroute BUILD=build/pec SIGNOFF_JOBS=4 from the post-route stamp, 8 threads, 00:07 to 00:45: extraction of rounds.odb; -0.0019 ns read as sign-off; 1 cell sized up (rebuffer51888, sg13g2_buf_4) -> +0.014 ns on estimates, hold 0.0534 ns at fast unchanged; 2 nets routed again, 0 violations, 0 antenna nets"
+pec_base,e1d272d,sign-off (full) of the base,0.014,0.000,0.053,0,0,1963921,"signoff run signoff/pec.toml -D build=build/pec -D stage=postroute -j 4 --record, beside both ECO stages, 00:45 to 01:50: SIGNOFF PASS, 29 pass (slack: setup +0.0138 ns sb_select to window_tag[60], shift +0.383 ns, hold 0.0527 ns at fast; DRC, LVS, routing, antenna, equiv, gatesim 22/22, electrical, clocks, IR 0.15% VDD / 0.13% VSS); power 138.4 mW; utilization 49.6%"
+views_base,e1d272d,hand-off views (base),0.014,not read,0.255,not read,not read,not read,"make views BUILD=build/pec SIGNOFF_JOBS=2 under nice 10, 00:47 to 01:06: VIEWS PASS 11 files 264 ports 345 arcs, LEF PASS (266 pins, 272 obstructions); readback func +0.014 / 0.255 ns, shift +0.383 / 0.255 ns at slow; make lef-check views-check pass (bad copies 106 and 103 findings)"
+window_base,e1d272d,clock window and own checks (base),not read,not read,0.104,not read,not read,not read,"on the base with sign-off's SPEF of run pec_base: clock_window.sh -0.104 to +0.264 ns, WINDOW PASS (hold at fast bounds both sides: committed_values[30] to k16[14], load_toggle to load_seen); clock_check CLOCK PASS (core_clk mean 3.008 ns, spread 0.831 ns, cfg_clk 0.190 ns before); reserve 1.139 / 1.126 ns RESERVE PASS; scan shift SCAN PASS (11,683 registers); floorplan check PASS on postroute.odb and placed.odb"

@@ -1,20 +1,20 @@
 name,figure,value
 pec,bench_build_cycles,1025
 pec,bench_tile_cycles,4870
-pec,cell_area_um2,1.96883e+06
+pec,cell_area_um2,1.96392e+06
 pec,core_area_um2,5.87479e+06
 pec,die_area_um2,6.06011e+06
 pec,die_aspect,3
-pec,excepted_endpoints,9464
+pec,excepted_endpoints,9492
 pec,exceptions,6
-pec,hold_slack_ns,0.075463
+pec,hold_slack_ns,0.052676
 pec,max_delays_ns,8
 pec,period_ns,8.333
-pec,power_mw,139.857
-pec,setup_slack_ns,0.045424
-pec,synth_cells,216000
-pec,timed_endpoints,57241
-pec,wire_length_um,7.03475e+06
+pec,power_mw,138.43
+pec,setup_slack_ns,0.013849
+pec,synth_cells,216496
+pec,timed_endpoints,57267
+pec,wire_length_um,7.07365e+06
 pec_rounding,bench_build_cycles,1025
 pec_rounding,bench_tile_cycles,4870
 pec_rounding,cell_area_um2,1.97093e+06

@@ -9,11 +9,11 @@ nine SRAMs.
 
 ![Routed layout](runs/pec_routed.png)
 
-The picture is the routed block of run route_8 (build p11: the frozen RTL of commit 0ac3bcd, flow of commit
-9fe750c), the first block of the frozen RTL routed to GDS, in the 4263.84 x 1421.28 um die: the nine SRAMs in light
+The picture is the routed base of RTL 3144495 (run pec_close, the close stage at commit e1d272d on the post-route
+stage of run pec_mend), in the 4263.84 x 1421.28 um die: the nine SRAMs in light
 green, with the fine banks along the middle of both long edges, the coarse banks flat at the east end, and the shot
 buffers and WD upright at the west end. Shot link pins are at the north-west, the corrected link at the south-west
-and AXI4-Lite at the west end. It is `make routed-image`, a reduced copy of the flow's final routing picture. The
+and AXI4-Lite at the west end. It is `make routed-image`, a reduced copy of the close stage's final routing picture. The
 placed picture coloured by unit is in [runs/README.rst](runs/README.rst).
 
 The plan is in [doc/specification.rst](doc/specification.rst), the ports and registers in
@@ -45,16 +45,13 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 ## Base database
 
-The base of RTL 3144495 is `build/pec/postroute.odb` of run pec_mend: `make postroute BUILD=build/pec` from an empty
-build folder at commit 1353ccd, 8 threads, the flow's settings unchanged (runs/rebuild_3144495.rst). It routed with 0
-violations, 0 antenna nets and 0 overflow, and its three post-route rounds ended at +0.002 ns on the last session's
-estimates. It is not signed off: its full sign-off has not run. A full sign-off of round 2's result (run pec_r2, a
-copy of that database before the closing round) failed only slack, by 0.014 ns on 4 endpoints from `sb_select`, and
-the record of RTL 0ac3bcd's figures; DRC, LVS, routing, equivalence, gate-level simulation and IR drop (0.153%) passed.
-`make signoff` builds the base, both revisions on it, and judges all three (Test, below). Its first run has reached the
-base's post-route stage. The rounding's ECO stage routed clean (218 cells added, none moved) and was in its
-post-route rounds when the session landed. The clamp's stopped on an OpenROAD crash (signal 11) in the antenna repair
-of its route session, after detailed routing had ended with no violation.
+The base of RTL 3144495 is `build/pec/postroute.odb`, signed off in run pec_base (commit e1d272d, SIGNOFF PASS, 29
+checks pass, setup +0.014 ns and hold 0.053 ns). It is the post-route stage of run pec_mend (`make postroute
+BUILD=build/pec` from an empty build folder at commit 1353ccd, 8 threads) followed by the close stage of commit
+e1d272d (run pec_close, runs/base_close_3144495.rst). The post-route stage's own result, kept as `rounds.odb`, failed
+sign-off by 0.0019 ns on one endpoint from `sb_select` (run pec_rounds), and the close stage sized one buffer on that
+path. Routing has 0 violations, 0 antenna nets and 0 overflow. The own checks pass on it: scan shift, floorplan (on
+`placed.odb` too), clock trees, late-change reserve and the clock window (-0.104 to +0.264 ns).
 
 The base of RTL 0ac3bcd was build p17 (route_8's final database and three rounds of the post-route stage, rounds 1
 and 2 at commit 0e2c93d and the closing round at dd19cbd, runs/closing_round_p17.rst), signed off in run p17, and both
@@ -72,16 +69,16 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd, and none of them has b
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
 | Update path | at most 14 cycles from the shot buffer read | workload 10,857 of 12,288 shots in 14, 1,431 in 15 or 16 (all 12,288 took 15 to 19 before); build run 6,484 of 13,968 shots over, longest 23 (2,305 of them among the 2,316 shots of random_tiles.hex, which joined the build run at c9db105) | `make schedule` fails, a listed miss; CI holds it with `make schedule-listed` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
-| Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.4% in route_8 | `scripts/check_floorplan.tcl` |
+| Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.6% on the base of RTL 3144495 (run pec_base) | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | p17, the base (sign-off's SPEF of run p17): 1.159 ns interpolator, 1.128 ns updater, pass (p16 1.160 and 1.118 ns, p15 1.106 and 1.121 ns, 0.633 and 1.053 ns before the stage) | `scripts/reserve_check.tcl`, runs/closing_round_p17.rst |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on p17 and its rounding revision, p16, p15 and p13r1 (11,679 registers, 9 chains), and on CI's placed database | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | p17: pass; core_clk insertion 3.287 ns mean (3.689 ns max, a window register's leaf clocked later by the closing round), spread 0.905 ns (0.814 ns on p16), cfg_clk's mean 0.172 ns before core_clk's (0.272 ns on p15, fail), every SRAM within 0.428 ns (SB1) of its read registers | `scripts/clock_check.tcl`, runs/closing_round_p17.rst |
-| Global route overflow | 0 | route_8: 0 in the first route and after both repairs | runs/route_frozen.rst |
-| Detailed route | no violation | route_8: 0 violations (42 min), 0 antenna nets after two rounds | runs/route_frozen.rst |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | p17, the base (run p17): setup +0.045 ns (slow, func, `sb1.rdata[62]` to `window_tag[89]`), shift +0.542 ns; hold 0.075 ns at fast in both modes; no capacitance or slew pin. p16 before the closing round: -0.159 ns on 29 endpoints (TNS -1.212 ns), all from `sb_select`; p15 -0.105 ns on 7; p13r1 -0.199 ns on 158 | runs p17, p16, p15, p13r1; runs/closing_round_p17.rst |
-| DRC (sign-off) | no marker | p17, p16, p15 and p13r1, the kit's main rules: none. Extra rules on p17 (run p17_extra_drc, -j 3, from the start of the session): LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables have none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, and the front-end tables after 8 min, when the run was stopped to free memory for the revisions' runs. On round 2 of build p12 the 179-rule and 2-rule decks had not finished after 5.8 h either | runs p17, p17_extra_drc, p12_extra_drc |
-| Sign-off | SIGNOFF PASS | p17, the base (route_8, both rounds of the post-route stage at commit 0e2c93d, closing round at dd19cbd; full run, -j 6, 67 min, --record, commit 2cdd963): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, electrical and IR (0.157% on VDD, 0.107% on VSS); not applicable: frozen, rebuilt, levels, faults, record. p16 before: slack open | runs p17 and p16, runs/signoff.csv |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | base of RTL 3144495 (sign-off's SPEF of run pec_base): 1.139 ns interpolator, 1.126 ns updater, pass; p17 of RTL 0ac3bcd 1.159 and 1.128 ns | `scripts/reserve_check.tcl`, runs/base_close_3144495.rst |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on the base of RTL 3144495 (11,683 registers, 9 chains: 7 of 1,420, 1 of 1,413, the cfg chain 330), and on CI's placed database | `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | base of RTL 3144495 (SPEF of run pec_base): pass; core_clk insertion 3.008 ns mean (3.367 ns max), spread 0.831 ns, cfg_clk's mean 0.190 ns before core_clk's, every SRAM within 0.384 ns (SB0) of its read registers | `scripts/clock_check.tcl` |
+| Global route overflow | 0 | base of RTL 3144495 (run pec_mend): 0 in the first route and after both repairs; 0 in every ECO route | runs/rebuild_3144495.rst |
+| Detailed route | no violation | base of RTL 3144495: 0 violations and 0 antenna nets after the route stage, the post-route rounds and the close stage (runs pec_mend, pec_close) | runs/rebuild_3144495.rst, runs/base_close_3144495.rst |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | base of RTL 3144495 (run pec_base): setup +0.014 ns (slow, func, `sb_select` to `window_tag[60]`), shift +0.383 ns; hold 0.053 ns at fast in both modes; no capacitance or slew pin. Before the close stage -0.0019 ns on 1 endpoint (run pec_rounds) | runs pec_base and pec_rounds, runs/base_close_3144495.rst |
+| DRC (sign-off) | no marker | base of RTL 3144495 (run pec_base), the kit's main rules: none. The extra rules have not run on RTL 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base, p17_extra_drc |
+| Sign-off | SIGNOFF PASS | base of RTL 3144495 (run pec_base, -j 4 beside both ECO stages, 00:45 to 01:50, --record, commit e1d272d): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), electrical and IR (0.15% on VDD, 0.13% on VSS); not applicable: frozen, rebuilt, levels, faults, record | runs/base_close_3144495.rst, runs/signoff.csv |
 | Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p18's revision, ECO stage at commit 04cebbf on p17's base (run pec_rounding_p18, -j 6, --record, commit cda53db): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.014 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS, routing and IR (0.157%); 203 cells added, 0 moved; scan shift passes. Before 04cebbf, on p17: SIGNOFF PASS at +0.007 ns (run pec_rounding_p17) | runs/late_change_eco.rst, runs/signoff.csv |
 | Clamp revision (pec_clamp) | as the rounding | open: no full sign-off yet. Build p18 at 04cebbf: 184 cells added, 58 removed, 0 moved; route and antenna clean; sign-off's extraction after its post-route rounds reads setup +0.016 ns, hold 0.075 ns, shift +0.512 ns (run eco_p18); a partial run (`--only timing,frozen,goals,equiv`, run pec_clamp_p18_part, commit 78f46fc) passes slack, clocks, electrical, frozen and equiv, and the scan shift passes; DRC, LVS, routing, IR and the bench were not run on it; its views pass (run views_p18_clamp). On p17, before 04cebbf: -0.100 ns on 8 endpoints (run pec_clamp_p17) | runs/late_change_eco.rst |
 
