@@ -10,13 +10,12 @@ at its west edge. This page lists what the chip has to provide around it.
 The function, the register map and the behaviour at the ports are in the
 specification and the interface description.
 
-No routed database of the current RTL exists yet, and the block is not
-signed off. The layout figures below come from sign-off run p13r1, which
-judged build p13 of RTL 0ac3bcd (route_8 after the first round of the
-post-route stage, commit 94a4f90). Every figure names its run, and all of
-them will be measured again on the base of the current RTL and its two
-revisions. The rules that come from the constraints and the specification
-will not move.
+The layout figures below are those of the delivered databases of RTL
+3144495: the base, ``build/pec/postroute.odb`` of sign-off run pec_base,
+and the two revisions built on it (runs pec_rounding_s28 and
+pec_clamp_s28). Figures of the base were read with
+``scripts/integration_figures.sh`` on sign-off's extraction. Every figure
+names its run.
 
 Pins
 ----
@@ -58,7 +57,7 @@ Pins
      -
 
 Positions count from the die's lower left corner and were read from the
-layout of run p13r1. Every pin is a 0.2 x 0.8 um shape at the die edge.
+base database of run pec_base. Every pin is a 0.2 x 0.8 um shape at the die edge.
 Each group runs in the order of the table, from west to east on the north
 and south edges and from south to north on the west edge, with bus bits in
 ascending order (``shot_in_data[0]`` at x = 235.20 um, ``cfg_clk`` at
@@ -97,8 +96,9 @@ to each other, and ``scripts/clock_check.tcl`` holds their mean register
 arrivals within 0.25 ns. The chip must deliver the same relation at the
 pins. ``cfg_clk`` rises with every second rising edge of ``core_clk``, with
 a 50% duty cycle, and the chip balances the two pins against each other.
-The difference between the block's two trees (0.24 ns at the slow corner
-in run p13r1) is the block's own and needs nothing from the chip. The
+The difference between the block's two trees (``cfg_clk``'s mean register
+arrival 0.181 ns before ``core_clk``'s at the slow corner in run pec_base)
+is the block's own and needs nothing from the chip. The
 divider's own clock-to-output delay counts as offset, so the chip's tree
 has to balance it out.
 
@@ -113,40 +113,56 @@ block and the timing models have no path from one clock pin to the other.
 
    * - Crossing
      - Paths
-     - Setup slack, slow (ns)
-     - Hold slack, fast (ns)
      - Bounds
    * - ``cfg_clk`` to ``core_clk``
      - committed set into the shadow registers, clear toggles
-     - 4.41
-     - 0.047
-     - ``cfg_clk`` early
+     - ``cfg_clk`` early (hold), ``cfg_clk`` late (setup)
    * - ``core_clk`` to ``cfg_clk``
      - load toggle, status and counters read over AXI
-     - 5.38
-     - 0.121
-     - ``cfg_clk`` late
+     - ``cfg_clk`` late (hold), ``cfg_clk`` early (setup)
 
-The figures are the worst paths from one clock to the other on the
-database of run p13r1, timed with its extraction and the functional
-constraints. Hold at the fast corner binds, so ``cfg_clk`` may reach its
-pin at most 0.04 ns before the ``core_clk`` edge and at most 0.12 ns after
-it, at every corner. On the same run the clock check read the mean arrival
-of ``cfg_clk`` 0.252 ns before that of ``core_clk`` (a miss of 2 ps,
-listed as pending). Until the window is measured on the delivered
-databases, the chip should aim at no offset at all.
-
-``make clock-window`` measures the window on a signed-off database from
-the worst crossing path of each kind at every corner, in both modes
+``make clock-window`` measures the worst crossing path of each kind at
+every corner, in both modes, on sign-off's extraction
 (``scripts/clock_window.sh``), and ``make signoff`` runs it on the base and
 on both revisions. It fails unless the window holds an offset of 0.05 ns
 either way, which is what the chip's divider and clock tree may use.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``cfg_clk`` to ``core_clk``, setup slow, hold fast (ns)
+     - ``core_clk`` to ``cfg_clk``, setup slow, hold fast (ns)
+     - Window, ``cfg_clk`` behind ``core_clk`` (ns)
+   * - base (run window_base)
+     - 5.582, 0.104
+     - 4.044, 0.264
+     - -0.104 to +0.264
+   * - rounding (run window_rounding)
+     - 5.582, 0.104
+     - 4.044, 0.264
+     - -0.104 to +0.264
+   * - clamp (run window_clamp)
+     - 5.599, 0.108
+     - 4.023, 0.271
+     - -0.108 to +0.271
+
+Hold at the fast corner binds on every database, in both modes. The early
+side is set by ``regfile.committed_values[30]`` to ``core_config.k16[14]``
+and the late side by ``core_config.load_toggle`` to ``regfile.load_seen``.
+On all three databases the window holds -0.104 to +0.264 ns, so
+``cfg_clk`` may reach its pin up to 0.10 ns before the ``core_clk`` edge
+and 0.26 ns after it, at every corner. The chip should still aim at no
+offset and use no more than the 0.05 ns either way that ``make signoff``
+holds. The clock check, which counts insertion from the pin over every
+register, read the mean of ``cfg_clk`` 0.190 ns before that of
+``core_clk`` on the base (at most 0.25 ns).
+
 Two things are assumed. Both pins are fed from one source, so their jitter
 is common and covered by the block's uncertainty. And the offset stays
-inside the window at every corner. At the typical corner sign-off of run
-p13r1 read more hold slack on these paths (0.129 and 0.218 ns) than at the
-fast corner.
+inside the window at every corner. At the typical corner the base reads
+more hold slack on these paths (0.183 and 0.404 ns) than at the fast
+corner.
 
 Port budgets
 ------------
@@ -218,18 +234,20 @@ than the edge at the block's clock pin by the mean insertion delay below
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``core_clk``
-     - 3.112
-     - 1.989
-     - 1.377
+     - 2.865
+     - 1.841
+     - 1.285
    * - ``cfg_clk``
-     - 2.872
-     - 1.842
-     - 1.274
+     - 2.684
+     - 1.716
+     - 1.179
 
-These are sign-off's figures of run p13r1, where every port register lay
-within 0.434 ns of the mean on ``core_clk`` and 0.336 ns on ``cfg_clk`` at
+These are sign-off's figures of run pec_base, where every port register lay
+within 0.326 ns of the mean on ``core_clk`` and 0.229 ns on ``cfg_clk`` at
 the slow corner (at most 0.5 ns). The block met every port budget on that
-run, with the slack below left inside it in the functional mode.
+run, with the slack below left inside it in the functional mode. The test
+inputs ``scan_in`` and ``scan_cfg_in`` are timed in ``func`` too, at the
+scan data pins, while ``scan_en`` and ``test_mode`` are held at 0 there.
 
 .. list-table::
    :header-rows: 1
@@ -240,30 +258,30 @@ run, with the slack below left inside it in the functional mode.
      - Hold slack in, fast (ns)
      - Hold slack out, fast (ns)
    * - shot link
-     - 0.658
-     - 3.904
-     - 0.060
-     - 0.320
+     - 0.721
+     - 3.656
+     - 0.098
+     - 0.448
    * - corrected link
-     - 0.190
-     - 3.674
-     - 0.140
-     - 0.146
+     - 0.527
+     - 3.721
+     - 0.125
+     - 0.180
    * - AXI4-Lite
-     - 0.408
-     - 6.041
-     - 0.084
-     - 0.241
+     - 1.753
+     - 6.056
+     - 0.099
+     - 0.293
    * - core test pins
-     - 4.087
-     - 3.678
-     - 0.151
-     - 0.226
+     - 4.154
+     - 3.826
+     - 0.128
+     - 0.311
    * - configuration scan chain
-     - 10.098
-     - 10.678
-     - 0.516
-     - 0.441
+     - 10.515
+     - 10.758
+     - 0.268
+     - 0.442
 
 Resets
 ------
@@ -295,21 +313,21 @@ There are 18 of VDD, centred from y = 86.94 um to 1,372.14 um, and 19 of
 VSS, from y = 49.14 um to 1,409.94 um, all at a pitch of 75.6 um with VDD
 and VSS 37.8 um apart. Each strap runs from x = 31.68 um to 4,232.16 um,
 the core's west and east edges, so it ends 31.68 um inside the die edge at
-both ends (layout of run p13r1). TopMetal2 carries nothing else, and the
+both ends (base of run pec_base). TopMetal2 carries nothing else, and the
 chip connects to every strap at both ends with its own TopMetal2.
 
-Sign-off's static IR drop of run p13r1, at the 137.9 mW of the workload
-(typical corner, functional mode), is 0.16% (1.90 mV) on VDD and 0.11%
-(1.36 mV) on VSS, against the specification's 3% per rail. That run holds
+Sign-off's static IR drop of run pec_base, at the 138.4 mW of the workload
+(typical corner, functional mode), is 0.15% (1.84 mV) on VDD and 0.13%
+(1.62 mV) on VSS, against the specification's 3% per rail. That run holds
 each strap at the ideal supply along its whole length, so the drop along
 the straps themselves is not in it. We estimate that part from the kit's
 0.0145 ohm per square on TopMetal2. A strap of 4.0 x 4,200 um is 15.2 ohm,
-and with the workload's 115 mA (137.9 mW at 1.2 V) shared by 18 straps,
+and with the workload's 115 mA (138.4 mW at 1.2 V) shared by 18 straps,
 each fed at both ends, the drop at its middle is about 12 mV (1.0%). Fed at one end only it would
 be about 49 mV (4%), beyond the limit, which is why both ends are needed.
 
 The drops of the block and the chip add. We take 1.5% (18 mV) per rail for
-the block, counted from the strap ends, which covers the 1.90 mV measured
+the block, counted from the strap ends, which covers the 1.84 mV measured
 and the 12 mV estimated with room for the base to move. The chip keeps its
 own drop up to the strap ends within the other 1.5%.
 
@@ -338,9 +356,9 @@ edge, so that cover reached x = 0 and lay over all 264 signal pins and all
 therefore replaces it with the obstruction described above.
 ``scripts/lef_check.py`` fails an abstract in which an obstruction overlaps
 a pin shape on the same layer, or in which a port of the netlist has no pin
-shape. The figures in this section were read from the abstract written from
-build p13's post-route database (run p13r1), which passed that check with
-266 pins, 272 obstruction rectangles and no finding.
+shape. The figures in this section were read from the abstract of the base's
+views (``make views`` on the database of run pec_base), which passed that
+check with 266 pins, 272 obstruction rectangles and no finding.
 
 Shot links
 ----------
@@ -348,7 +366,7 @@ Shot links
 The block takes a tile's shots at up to one a cycle and, on a tile's last
 pass, sends the corrected shots at up to one a cycle. The longest tile of
 the workload, whose shots come in writing order, took 4,870 cycles in the
-bench of run p13r1, which is 12.6 Mshot/s against the 10 Mshot/s that one
+bench of run pec_base, which is 12.6 Mshot/s against the 10 Mshot/s that one
 column consumes. Streams in other orders take longer, up to the worst
 cases that the specification states. This rate needs the receiver to take
 the burst of each tile's last pass at up to one shot a cycle. The block
@@ -421,10 +439,10 @@ timed on its own. In functional use the chip ties ``test_mode`` and
      - 1,413
    * - ``scan_cfg_in`` to ``scan_cfg_out``
      - ``cfg_clk``
-     - 326
+     - 330
 
-The chains were traced on the database of run p13r1. All 11,679 registers
-are on a chain, none through an inversion, and the shift simulation passed
+The chains were traced on the base database of run pec_base. All 11,683
+registers are on a chain, none through an inversion, and the shift simulation passed
 on that database at 40 ns. The nine SRAMs are not on the chains, and their
 BIST ports are tied off inside the block, so the chip cannot test them
 through the block's pins.
@@ -467,11 +485,15 @@ been clamped), so the chip's own records must say which one is fitted.
 Address 0x030 stays reserved in all three, reading zero and ignoring writes
 with an OKAY response.
 
-No revision of RTL 3144495 has been built yet. On RTL 0ac3bcd both were
-built on the base p17 as build p18 (runs/late_change_eco.rst, Revisions on
-build p18). The rounding added 203 cells and moved none, and passed
-sign-off at +0.014 ns of setup. The clamp added 184 cells and removed 58,
-and read +0.016 ns on sign-off's extraction, but had no full sign-off.
+Both revisions of RTL 3144495 were built on the base of run pec_base
+(runs/base_close_3144495.rst). The rounding added 218 cells, removed 17
+and moved none, and passed sign-off at +0.014 ns of setup (run
+pec_rounding_s28). The clamp added 245 cells, removed 73 and moved none,
+and is not signed off (run pec_clamp_s28). Its patched netlist does not
+clear ``CLAMP`` on a write of 1, which the equivalence check and the
+netlist runs of the bench both show, and it misses setup by 0.097 ns on
+its own paths into ``handover_word``. Until it is mended, the clamp
+revision must not be fitted.
 
 Views
 -----
@@ -482,13 +504,12 @@ judges. ``make views-rounding`` and ``make views-clamp`` write those of the
 two revisions to ``views/rounding/`` and ``views/clamp/`` in the same build
 folder. The views are built and never committed.
 
-The figures in this section come from build h61, a copy of build p15's
-post-route database (commit 80dc590), which stood in for the base before
-one was declared. The same recipe then ran on build p16 (commit c17b622)
-and on the base, build p17 (commit 2cdd963): 11 files, 264 ports and 345
-arcs, no finding, and the abstract check passes on both. On p17 the
-functional readback gives +0.045 ns of setup and 0.264 ns of hold at the
-slow corner, as sign-off does (run p17), and the shift mode +0.542 ns.
+The figures in this section come from ``make views`` on the base of run
+pec_base (run views_base): 11 files, 264 ports and 345 arcs, no finding,
+and the abstract check passes. The functional readback gives +0.014 ns of
+setup and 0.255 ns of hold at the slow corner, as sign-off does, and the
+shift mode +0.383 ns. Where a figure below comes from an earlier build, it
+names it.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +517,7 @@ slow corner, as sign-off does (run p17), and the shift mode +0.542 ns.
    * - File
      - Contents
      - Corner or mode
-     - Size in build h61
+     - Size
    * - ``pec.gds``
      - layout, a copy of the routed GDS
      - all
@@ -537,15 +558,15 @@ slow corner, as sign-off does (run p17), and the shift mode +0.542 ns.
    * - ``pec_func.sdc``
      - constraints
      - ``func``
-     - 116 KB
+     - 119 KB
    * - ``pec_shift.sdc``
      - constraints
      - ``shift``
-     - 117 KB
+     - 119 KB
 
-Sign-off first extracts the database at every corner, which took 930 s on
-build h61 at two jobs. The views are then written and read back in seven
-OpenROAD sessions at two threads, which took 13 minutes in all.
+Sign-off first extracts the database at every corner, which took 10 minutes
+on the base at two jobs. The views are then written and read back in seven
+OpenROAD sessions at two threads, which took 9 minutes in all.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -557,12 +578,12 @@ models describe the functional mode. The model writer sets port delays,
 loads and derates aside, and clock uncertainty is not in the arcs either,
 so every arc holds only the block's own delay from pin to register or from
 register to pin, including the clock tree inside the block. The chip
-applies its own derates and uncertainty. We checked this on
+applies its own derates and uncertainty. On build h61 we checked this on
 ``shot_in_data[0]``, whose setup value in the slow model (-0.721 ns, data
-falling) equals its data delay less the clock latency plus the register's
+falling, -0.644 ns on the base) equals its data delay less the clock latency plus the register's
 setup time, to the picosecond. The writer would also add the driving cell
-of the block's constraints to every arc. Written with it, the slow model
-read 0.26 to 0.28 ns more on every clock tree and clock-to-output arc of
+of the block's constraints to every arc. Written with it on build h61, the
+slow model read 0.26 to 0.28 ns more on every clock tree and clock-to-output arc of
 ``core_clk`` (0.10 to 0.12 ns on ``cfg_clk``), so the models are written
 without it and the chip counts its own driver once.
 
@@ -600,9 +621,9 @@ arc from its clock, except for the ports below.
 
 The clock tree paths give the chip the insertion delay to balance against.
 Setup and hold count from the clock edge at the block's pin, and the
-block's registers are clocked about 3 ns after it at the slow corner. A
-hold value of 1.52 ns therefore asks the chip to keep ``shot_in_data[0]``
-for 1.52 ns after the edge at ``core_clk``, which a chip tree balanced to
+block's registers are clocked 2.1 to 2.9 ns after it at the slow corner. A
+hold value of 1.73 ns therefore asks the chip to keep ``shot_in_data[0]``
+for 1.73 ns after the edge at ``core_clk``, which a chip tree balanced to
 the longest path meets.
 
 .. list-table::
@@ -613,33 +634,33 @@ the longest path meets.
      - typical
      - fast
    * - ``core_clk`` tree, shortest and longest
-     - 2.41, 3.24
-     - 1.59, 2.09
-     - 1.12, 1.48
+     - 2.15, 2.94
+     - 1.42, 1.94
+     - 1.01, 1.40
    * - ``cfg_clk`` tree, shortest and longest
-     - 2.66, 3.08
-     - 1.72, 1.95
-     - 1.20, 1.36
+     - 2.52, 2.79
+     - 1.62, 1.77
+     - 1.13, 1.23
    * - ``core_clk`` to ``shot_out_data[0]``, 1 fF load
-     - 3.48
-     - 2.23
-     - 1.56
+     - 3.18
+     - 2.06
+     - 1.45
    * - ``shot_in_data[0]`` setup, hold
-     - -0.81, 1.52
-     - -0.69, 1.09
-     - -0.60, 0.83
+     - -0.71, 1.73
+     - -0.63, 1.21
+     - -0.56, 0.91
 
-Most inputs present about 5 fF. The first cells on 75 of the signal ports,
-mostly those of AXI4-Lite, sit more than 100 um from their pins and up to
-1.8 mm away, so these pins present up to 0.41 pF at the slow corner
-(``axil_wdata[10]``), and ``core_clk`` presents 0.17 pF. The chip's drivers
+Most inputs present about 6 fF. The first cells of some ports, mostly
+those of AXI4-Lite, sit far from their pins, so 37 inputs present more
+than 20 fF and 20 more than 100 fF at the slow corner, up to 0.31 pF
+(``axil_wdata[0]``), and ``core_clk`` presents 0.18 pF. The chip's drivers
 must be sized for that load, which the constraints' ``sg13g2_buf_4`` drives
 within the port budgets.
 
 The models, like sign-off, are built on the standard-cell Liberty that the
 flow ships (revision 0.1.3). The kit's own copy (revision 0.1.4) is slower.
-With it, the netlist, SPEF and constraints below read setup at -0.341 ns
-at the slow corner, against -0.105 ns, so the chip must time the block with
+With it, the netlist, SPEF and constraints of build h61 read setup at
+-0.341 ns at the slow corner, against -0.105 ns, so the chip must time the block with
 the flow's revision or expect that difference.
 
 Constraints and parasitics
@@ -666,17 +687,17 @@ as the session on the database.
      - Setup, slow (ns)
      - Hold, slow (ns)
    * - ``func``
-     - -0.105
-     - 0.249
+     - 0.014
+     - 0.255
    * - ``shift``
-     - 0.551
-     - 0.249
+     - 0.383
+     - 0.255
 
 The three SPEF files hold one extraction, written for each corner with its
 capacitance scale in the header (``*C_UNIT`` of 1.12, 1.00 and 0.88 PF) and
 the same resistance. OpenROAD and OpenSTA apply the scale. A reader that
-ignores it takes the typical capacitance at every corner, and at the slow
-corner it then reads setup at +0.132 ns instead of -0.105 ns.
+ignores it takes the typical capacitance at every corner, and on build h61
+it then read setup at +0.132 ns instead of -0.105 ns at the slow corner.
 
 The netlist joins each of the nine scan outputs to the net of its chain's
 last register with an ``assign``, and the SPEF names that net rather than
@@ -704,17 +725,17 @@ and fails on any of the following:
   hold,
 * a port without a delay in an SDC file.
 
-On build h61 it read 11 files, 264 ports and 345 arcs at the slow corner in
-about 20 s, and found nothing.
+On the base it read 11 files, 264 ports and 345 arcs at the slow corner,
+and found nothing.
 
 ``make lef-check`` runs the abstract check on the base views and then on a
 copy of their abstract with a TopMetal2 cover put back over the straps,
 which it must fail. ``make views-check`` runs the views check on the base
 views and on two bad copies, which it must fail on their delays: one with
-the fast model in place of the slow one (106 findings, 103 of them on
-delays), and one whose fast model carries the slow corner's cell, as a
-model written with several corners loaded would (103 findings, all on
-delays).
+the fast model in place of the slow one, and one whose fast model carries
+the slow corner's cell, as a model written with several corners loaded
+would. On the base (run views_base) the first gave 106 findings, 103 of
+them on delays, and the second 103, all on delays, as on build h61.
 
 The following was not checked. No chip has used the views, so the models
 have not been compared with flat timing at a top. There is no timing model

@@ -105,3 +105,10 @@ pec_close,e1d272d,close stage (sizing on sign-off's extraction),0.014,0.000,0.05
 pec_base,e1d272d,sign-off (full) of the base,0.014,0.000,0.053,0,0,1963921,"signoff run signoff/pec.toml -D build=build/pec -D stage=postroute -j 4 --record, beside both ECO stages, 00:45 to 01:50: SIGNOFF PASS, 29 pass (slack: setup +0.0138 ns sb_select to window_tag[60], shift +0.383 ns, hold 0.0527 ns at fast; DRC, LVS, routing, antenna, equiv, gatesim 22/22, electrical, clocks, IR 0.15% VDD / 0.13% VSS); power 138.4 mW; utilization 49.6%"
 views_base,e1d272d,hand-off views (base),0.014,not read,0.255,not read,not read,not read,"make views BUILD=build/pec SIGNOFF_JOBS=2 under nice 10, 00:47 to 01:06: VIEWS PASS 11 files 264 ports 345 arcs, LEF PASS (266 pins, 272 obstructions); readback func +0.014 / 0.255 ns, shift +0.383 / 0.255 ns at slow; make lef-check views-check pass (bad copies 106 and 103 findings)"
 window_base,e1d272d,clock window and own checks (base),not read,not read,0.104,not read,not read,not read,"on the base with sign-off's SPEF of run pec_base: clock_window.sh -0.104 to +0.264 ns, WINDOW PASS (hold at fast bounds both sides: committed_values[30] to k16[14], load_toggle to load_seen); clock_check CLOCK PASS (core_clk mean 3.008 ns, spread 0.831 ns, cfg_clk 0.190 ns before); reserve 1.139 / 1.126 ns RESERVE PASS; scan shift SCAN PASS (11,683 registers); floorplan check PASS on postroute.odb and placed.odb"
+ci_7d49dbe,7d49dbe,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of 7d49dbe, empty HOME, .ci/run with the default counts under nice 10 beside the rounding's sign-off (-j 6) and the clamp's ECO rounds (8 threads): exit 0 in 1,473 s"
+eco_s28,e1d272d,"ECO stages on the closed base (rounding, clamp)",0.014 / -0.097,not read,0.053,0,0,not read,"make eco-clamp (from 00:45) and make eco-rounding (from 00:47) BUILD=build/pec SIGNOFF_JOBS=4, 8 threads each, side by side: rounding 218 added, 0 moved in the patch, route 0 violations, rounds +0.014 ns with nothing to repair, 218 added / 17 removed / 0 moved, stamp 01:52; clamp 244 added, 0 moved in the patch, route 0 violations, 7 diodes (antenna names held), rounds -0.095 and -0.097 ns with 2 cells sized and no buffer (RSZ-0075, RSZ-0074), 245 added / 73 removed / 0 moved, stamp 02:34"
+pec_rounding_s28,e1d272d,sign-off (full) of the rounding revision,0.014,0.000,0.053,0,0,1966287,"signoff run signoff/pec_rounding.toml -D build=build/pec -D base=postroute -j 6 --record, 01:53 to 02:54: SIGNOFF PASS, 30 pass (equiv, frozen with 17 removed cells excepted, slack +0.0141 ns on the base's sb_select path, shift +0.383 ns, hold 0.0532 ns, DRC, LVS, routing, gatesim 24/24, IR 0.15% / 0.13%, goals with eco_instances 218); scan shift, floorplan and clock checks pass"
+window_rounding,e1d272d,clock window (rounding),not read,not read,0.104,not read,not read,not read,"scripts/clock_window.sh on build/pec/pec_rounding.odb with sign-off's SPEF of run pec_rounding_s28: -0.104 to +0.264 ns, WINDOW PASS, the same paths as the base"
+pec_clamp_s28,e1d272d,sign-off (full) of the clamp revision,-0.097,-0.279,0.053,0,0,1966828,"signoff run signoff/pec_clamp.toml -D build=build/pec -D base=postroute -j 6 --record, 02:34 to 03:40: SIGNOFF FAIL, 26 pass (DRC, LVS, routing, antenna, frozen, electrical, clocks, IR 0.15%); gatesim 16/24 (8 routed-netlist runs: write 1 to clear leaves CLAMP set), equiv (regfile.clear_request[2]), rtl (195 registers), slack -0.097 ns on 4 endpoints product_digits[6] to handover_word[6]; eco_instances 245; its record rows taken out of runs/signoff.csv; scan shift, floorplan and clock checks pass"
+window_clamp,e1d272d,clock window (clamp),not read,not read,0.108,not read,not read,not read,"scripts/clock_window.sh on build/pec/pec_clamp.odb with sign-off's SPEF of run pec_clamp_s28: -0.108 to +0.271 ns, WINDOW PASS, the base's paths"
+clamp_try,e1d272d,"trial repair session (clamp, no incremental global route)",-0.097,-0.279,not read,not read,not read,not read,"flow/postroute_repair.tcl's parasitics and bounds on build/pec/pec_clamp.odb with round 2's SPEF, repair_timing -setup without global_route -start_incremental: crashed (signal 11) in grt::GlobalRouter::getPinGridPositions from rsz::Resizer::makeBufferedNetGroute; nothing written"

@@ -74,13 +74,14 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd, and none of them has b
 | Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | base of RTL 3144495 (sign-off's SPEF of run pec_base): 1.139 ns interpolator, 1.126 ns updater, pass; p17 of RTL 0ac3bcd 1.159 and 1.128 ns | `scripts/reserve_check.tcl`, runs/base_close_3144495.rst |
 | Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on the base of RTL 3144495 (11,683 registers, 9 chains: 7 of 1,420, 1 of 1,413, the cfg chain 330), and on CI's placed database | `scripts/scan_shift.sh` |
 | Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | base of RTL 3144495 (SPEF of run pec_base): pass; core_clk insertion 3.008 ns mean (3.367 ns max), spread 0.831 ns, cfg_clk's mean 0.190 ns before core_clk's, every SRAM within 0.384 ns (SB0) of its read registers | `scripts/clock_check.tcl` |
+| Clock phase window at the boundary | `cfg_clk` may reach its pin 0.05 ns before or after `core_clk` | base and rounding of RTL 3144495: -0.104 to +0.264 ns, bound by hold at the fast corner on both sides (runs window_base, window_rounding); clamp -0.108 to +0.271 ns (run window_clamp) | `scripts/clock_window.sh`, doc/integration.rst (Phase at the boundary) |
 | Global route overflow | 0 | base of RTL 3144495 (run pec_mend): 0 in the first route and after both repairs; 0 in every ECO route | runs/rebuild_3144495.rst |
 | Detailed route | no violation | base of RTL 3144495: 0 violations and 0 antenna nets after the route stage, the post-route rounds and the close stage (runs pec_mend, pec_close) | runs/rebuild_3144495.rst, runs/base_close_3144495.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | base of RTL 3144495 (run pec_base): setup +0.014 ns (slow, func, `sb_select` to `window_tag[60]`), shift +0.383 ns; hold 0.053 ns at fast in both modes; no capacitance or slew pin. Before the close stage -0.0019 ns on 1 endpoint (run pec_rounds) | runs pec_base and pec_rounds, runs/base_close_3144495.rst |
 | DRC (sign-off) | no marker | base of RTL 3144495 (run pec_base), the kit's main rules: none. The extra rules have not run on RTL 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base, p17_extra_drc |
 | Sign-off | SIGNOFF PASS | base of RTL 3144495 (run pec_base, -j 4 beside both ECO stages, 00:45 to 01:50, --record, commit e1d272d): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), electrical and IR (0.15% on VDD, 0.13% on VSS); not applicable: frozen, rebuilt, levels, faults, record | runs/base_close_3144495.rst, runs/signoff.csv |
-| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | build p18's revision, ECO stage at commit 04cebbf on p17's base (run pec_rounding_p18, -j 6, --record, commit cda53db): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (0 changes to pins, pin order, outline, clock tree, placement), slack (setup +0.014 ns, `column_fy[14]` to `level_fine[14]`; hold 0.075 ns), DRC, LVS, routing and IR (0.157%); 203 cells added, 0 moved; scan shift passes. Before 04cebbf, on p17: SIGNOFF PASS at +0.007 ns (run pec_rounding_p17) | runs/late_change_eco.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | open: no full sign-off yet. Build p18 at 04cebbf: 184 cells added, 58 removed, 0 moved; route and antenna clean; sign-off's extraction after its post-route rounds reads setup +0.016 ns, hold 0.075 ns, shift +0.512 ns (run eco_p18); a partial run (`--only timing,frozen,goals,equiv`, run pec_clamp_p18_part, commit 78f46fc) passes slack, clocks, electrical, frozen and equiv, and the scan shift passes; DRC, LVS, routing, IR and the bench were not run on it; its views pass (run views_p18_clamp). On p17, before 04cebbf: -0.100 ns on 8 endpoints (run pec_clamp_p17) | runs/late_change_eco.rst |
+| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | on the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_rounding_s28, -j 6, --record, 01:53 to 02:54): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (17 removed cells excepted, no pin, outline or clock tree change), slack (setup +0.014 ns on the base's `sb_select` path; hold 0.053 ns; shift +0.383 ns), DRC, LVS, routing, gatesim (24 of 24) and IR (0.15%); 218 cells added, 17 removed, 0 moved; route 0 violations, 0 overflow; scan shift, floorplan and clock checks pass; clock window -0.104 to +0.264 ns, as on the base | runs/base_close_3144495.rst, runs/signoff.csv |
+| Clamp revision (pec_clamp) | as the rounding | miss, not signed off. On the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_clamp_s28, -j 6, --record): 245 cells added, 73 removed, 0 moved; route 0 violations and 0 antenna nets after 7 diodes. Equivalence fails on `regfile.clear_request[2]` and 8 of the 12 netlist runs of the bench fail on the routed netlist: the patch sets the CLAMP clear request and never toggles it back (`scripts/eco_cones.py` cut the cone at a base net whose random words matched). Setup misses by 0.097 ns on 4 endpoints through the new cells into `handover_word`. Scan shift, floorplan and clock checks pass; clock window -0.108 to +0.271 ns | runs/base_close_3144495.rst; pending rows `pec_clamp:equiv`, `pec_clamp:gatesim`, `pec_clamp:rtl`, `pec_clamp:slack` |
 
 ## Closed and open
 
@@ -92,24 +93,35 @@ bit-exact with the workload's tiles under 5,000 cycles and every tile of the cas
 cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
 parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.rst) and the planned Metal5 stripes in
 the core grid; the post-route stage against sign-off's extraction, with the late-change reserve held and the SRAM
-read clock branches set (runs/postroute_closure.rst), and its closing round; `make signoff` rebuilding the base and
-both revisions and judging all three, with each database's own checks and its clock phase window (`make
-clock-window`); on RTL 0ac3bcd, the base block signed off: SIGNOFF PASS on build p17 (run p17), every class among them slack (setup +0.045 ns, hold 0.075 ns), clocks, DRC of the kit's main
-rules, LVS, equivalence, IR drop (0.157% on VDD) and size against the specification's 105,000 cells, and the own
-clock, reserve, scan and floorplan checks
-pass; the hand-off views of the base and the rounding revision with their checks (`make views` and `make
-views-rounding` on p17); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
+read clock branches set (runs/postroute_closure.rst), its closing round, and the close stage that sizes cells on
+the last misses (`flow/postroute_close.tcl`); `make signoff` rebuilding the base and both revisions and judging all
+three, with each database's own checks and its clock phase window (`make clock-window`); the base of RTL 3144495
+signed off: SIGNOFF PASS in run pec_base, every class among them slack (setup +0.014 ns, hold 0.053 ns), clocks, DRC
+of the kit's main rules, LVS, equivalence, gate-level simulation, IR drop (0.15% on VDD) and size, and the own clock,
+reserve, scan, floorplan, reset-state and clock-window checks pass (the schedule check fails on its listed miss); the
+rounding revision of RTL 3144495 signed off (run pec_rounding_s28); the hand-off views of the base of RTL 3144495
+with their checks (`make views`, `make lef-check views-check`, run views_base); the ECO route sessions' antenna
+repair on a base whose diode numbers have gaps (`flow/antenna_names.tcl`); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- Nothing of RTL 3144495 is signed off. The base is laid out (run pec_mend) but has had no full sign-off, both
-  revisions still have to be built on it (the clamp's route session crashed in `repair_antennas`), and `make
-  signoff` from an empty build folder has not run to its end
-  (runs/rebuild_3144495.rst). The layout figures of doc/integration.rst come from databases of RTL 0ac3bcd, and the
-  phase window of `cfg_clk` has not been measured on a delivered database (on round 2's result, run pec_r2, see the
-  run record).
+- The clamp revision of RTL 3144495 is not signed off (run pec_clamp_s28, SIGNOFF FAIL on gatesim, equiv, rtl and
+  slack, 26 classes pass among them DRC, LVS, routing and IR; pending rows `pec_clamp:equiv`, `pec_clamp:gatesim`,
+  `pec_clamp:rtl` and `pec_clamp:slack`). Its patched database does not clear CLAMP on a write of 1:
+  `scripts/eco_cones.py` replaced the cone of the new `regfile.clear_request[2]` by a base net (the clear term) whose
+  simulated words matched only because the STATUS write decode beside it is 0 on every random word, so the register
+  is set and never toggles back. Equivalence and 8 of the 12 routed-netlist runs of the bench catch it, and the
+  synthesised netlist passes. A cut may not be taken at a net whose revision cone reads a register that the base
+  lacks; that rule, and a rerun of both revisions, are the next work. The clamp also misses setup by 0.097 ns on 4
+  endpoints (TNS -0.279 ns), from `product_digits[6]` through 1.65 ns of new cells and about 600 um of new wire into
+  `handover_word[6]`. Both post-route rounds sized 2 cells and could buffer nothing: the resizer builds its buffer
+  trees from the new nets' global routes, which stop it with RSZ-0075 and RSZ-0074 (a trial without the incremental
+  global router crashed in `grt::GlobalRouter::getPinGridPositions`). No release: the clamp is not signed off.
+- `make signoff` has not run as one command from an empty build folder on RTL 3144495. Its stages ran under make from
+  an empty folder across two sessions (runs pec_mend, pec_close, eco_s28), and its recipe's sign-off and check
+  commands ran one by one on the three databases (runs/base_close_3144495.rst).
 - The requirements hold every tile at 4 lanes to 5,000 cycles. The workload, in writing order, takes 4,870 cycles at
   most, but other legal streams take up to 10,832 cycles a tile (5.7 Mshot/s, specification, Worst cases and
   throughput), a miss (pending row `tile_limit`). The limit's figure bench_tile_cycles is the workload's, so sign-off's
@@ -122,32 +134,21 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
   2,305 miss (the five build files alone: 4,179 of 11,652, up to 22, measured again in this session). `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- The kit's extra DRC rules on the base p17 (run p17_extra_drc): five decks have no marker, and the 179-rule deck
+- The kit's extra DRC rules have not run on RTL 3144495. On the base p17 of RTL 0ac3bcd (run p17_extra_drc) five decks had no marker, and the 179-rule deck
   and LU.c/LU.c1 have never finished on this block (3 h 05 min on p17, 5.8 h on build p12), nor the front-end tables
   (stopped after 8 min on p17). They need a session of their own with the machine's memory to spare.
-- On RTL 0ac3bcd the clamp revision was not signed off (runs/late_change_eco.rst). On p17 it missed setup by 0.100 ns on 8 endpoints
-  of its own output stage to `handover_word` after both post-route rounds (run pec_clamp_p17, a sign-off killed for
-  memory after the slack class): a chain of three buffers on the clamp select, a one-size select split into an
-  `and3_2` and inverters, a mux drawn 256 um from its one-size driver, and `clamp_event` far from its compare. Commit
-  04cebbf clones wide new nets, moves a gate with a launch buffer beside its one-size driver and new flops beside their
-  data. Rebuilt at that commit on build p18 (p17's base), both revisions route clean: the rounding gives SIGNOFF PASS
-  (run pec_rounding_p18, +0.014 ns), and the clamp reads +0.016 ns on sign-off's extraction after its rounds, with 184
-  cells added, 58 removed and none moved; a partial run passes slack, frozen and equiv, and its views pass, but its
-  full sign-off has not run. A closing round of the
-  revisions' post-route stage (gate moves, chain flattening, buffer removal) was tried on p17 and gained 0.05 ns at
-  most, and was not landed. The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`), holds
-  a net that stops it with RSZ-0074 and goes on, and the route splits of the post-route stage still run on the whole
-  block before the bound. No release: the clamp is not signed off.
+- The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`) and holds a net that stops it
+  with RSZ-0074, and the route splits of the post-route stage still run on the whole block before the bound. The
+  clamp's history on RTL 0ac3bcd (builds p17 and p18) is in runs/late_change_eco.rst.
 - The specification's tile schedule is now counted from the RTL's build rule (N + 9 cycles in writing order, the
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
   the model with named streams, not proved on the RTL.
-- On RTL 0ac3bcd, `make views` wrote the base's hand-off views on build p17 and `make views-rounding` the rounding's, on p17 and again
-  on the rebuilt rounding of p18, and `make views-clamp` the clamp's on p18 (doc/integration.rst, Views): VIEWS PASS
-  on each (11 files, 264 ports, 345 arcs), LEF PASS, and the SDC of each mode read back on the written netlist gives
-  the sign-off or extraction slack (+0.045 ns base, +0.014 ns rounding and +0.016 ns clamp on p18, runs
-  views_p18_rounding and views_p18_clamp). The straps end at the core edges, 31.68 um
-  inside the die, where the specification's Power grid section has them run to the die edges.
+- `make views` wrote the hand-off views of the base of RTL 3144495 (run views_base, doc/integration.rst, Views): VIEWS
+  PASS (11 files, 264 ports, 345 arcs), LEF PASS, and the SDC of each mode read back on the written netlist gives
+  sign-off's slack (+0.014 ns). The revisions' views (`make views-rounding`, `make views-clamp`) have not been written
+  on RTL 3144495. The straps end at the core edges, 31.68 um inside the die, where the specification's Power grid
+  section has them run to the die edges.
 - Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
   not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
   test them through the block's pins; no register tells software which revision it runs. The block's share of the
@@ -210,9 +211,11 @@ minutes) on an otherwise idle machine.
 Global placement took 14.4 minutes on one thread in ci_gp and 18.3 on two in run ci_par, so more threads for the
 flow gain little.
 
-`make signoff` builds the routed base, builds both revisions on it (`make eco-rounding eco-clamp`), and runs the full
+`make signoff` builds the routed base with its close stage, builds both revisions on it (`make eco-rounding eco-clamp`), and runs the full
 sign-off and the own checks on each of the three databases: scan shift, floorplan, clock trees and the clock phase
 window on each, and on the base also the late-change reserve, the reset-state and schedule checks and the floorplan
 check on the repaired `build/pec/placed.odb`. The three sign-off runs go one after another, since each needs about
-15 GB. It runs outside CI and takes hours: a sign-off alone took 66 minutes at `-j 6` in run pec_rounding_p18, after
-about five hours of flow and ECO stages on 8 threads.
+15 GB. It runs outside CI and takes hours. On RTL 3144495 the base took 4 h 42 min to the end of the post-route
+stage (run pec_mend) and 38 minutes for the close stage; the ECO stages took 65 minutes (rounding) and 109 minutes
+(clamp) side by side, and each sign-off about an hour at `-j 4` to `-j 6`. Run ci_7d49dbe, a clean clone of commit 7d49dbe with an empty home folder, passed `.ci/run` in 1,473 s
+beside a sign-off and an ECO stage.
