@@ -362,6 +362,10 @@ eco-cones:
 	grep -q '^registers added: 2, removed: 1$$' $(LOGS)/eco_cones_changed.log
 	grep -q '^  - count_a' $(LOGS)/eco_cones_changed.log
 	grep -q '^  table_b.* = table_a' $(LOGS)/eco_cones_changed.log
+	$(PYTHON) scripts/eco_cones.py $(ECO_LIBERTY) tests/cases/eco_cones_toggle_base.v tests/cases/eco_cones_toggle.v \
+	  eco_ 2> $(LOGS)/eco_cones_toggle.log > $(LOGS)/eco_cones_toggle.tcl
+	grep -q '^  sg13g2_o21ai_1 *1$$' $(LOGS)/eco_cones_toggle.log
+	grep -q '^connect eco_[0-9]* B1 {net eco_' $(LOGS)/eco_cones_toggle.tcl
 
 # ECO revisions on the routed base database. Each copy of eco-rtl is
 # synthesized with the flow's settings, flow/eco_patch.tcl copies the cones

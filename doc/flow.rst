@@ -751,9 +751,14 @@ so that long carries occur). A register input whose pattern differs from
 the base's is changed. The patch is the revision's cone behind the
 changed inputs, cut wherever a net has the pattern of a base net or of
 its complement (then through an inverter). Nets with fewer than 64 ones or
-zeros are never used as a cut, since their pattern says too little. The
-cut points are probable matches only, and the revision's ``equiv`` check
-proves the result.
+zeros are never used as a cut, since their pattern says too little, and
+neither are nets whose cone reads a register that only the revision has.
+A rare term beside such a register hides it. In the clamp on RTL 3144495
+the new ``CLAMP`` clear request, the register's output XOR the STATUS
+write of bit 10, matched the base's clear term on every pattern, since the
+write decode was 0 on all of them, and the patch lost the XOR (run
+pec_clamp_s28). The cut points are probable matches only, and the
+revision's ``equiv`` check proves the result.
 
 Yosys merges equivalent flops and keeps one name of each group, and the
 two syntheses need not keep the same one. In the clamp revision the base's
@@ -765,7 +770,8 @@ type, and each class is split by the patterns of its members' inputs until
 nothing splits. A class with flops on both sides counts as one source
 under its base name. ``make eco-cones`` holds this on two small cases in
 ``tests/cases`` (a renamed merged flop and counter, and the same with one
-flop changed and one new).
+flop changed and one new), and on a third, where a new toggle request
+behind a 20-bit write decode must keep its own ``o21ai``.
 
 ``flow/eco_patch.tcl`` applies the patch to a copy of the base database:
 

@@ -253,3 +253,17 @@ RTL 3144495. Its stages ran under make from an empty folder across two
 sessions (pec_mend, pec_close, eco_s28), and the sign-off and check
 commands of its recipe ran one by one, as above. The revisions' views and
 the kit's extra DRC decks have not run on RTL 3144495.
+
+Cone rule
+---------
+
+``scripts/eco_cones.py`` now takes no cut at a net whose revision cone
+reads a register that only the revision has. On the real netlists the
+clamp's patch then builds the ``o21ai`` of ``clear_request[2]`` (B input
+from the base's ``_262362_``, 120 gates in place of 119), and the
+rounding's patch is unchanged line for line. ``make eco-cones`` holds the
+rule on a small case (``tests/cases/eco_cones_toggle_base.v`` and
+``eco_cones_toggle.v``: a second toggle request behind a 20-bit write
+decode), where the script before the rule cut the request's ``o21ai`` at
+the first request's and fails both assertions. Neither revision has been
+rebuilt with the rule.

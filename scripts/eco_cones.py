@@ -8,7 +8,10 @@
 # simulated on the same random words at those named sources. A register input whose word
 # differs is changed, and the patch is the revision's cone behind it, cut wherever a net has
 # the word of a base net (or of its complement, through an inverter). Nets that are almost
-# constant over the words are never taken as a cut, since their word tells too little.
+# constant over the words are never taken as a cut, since their word tells too little, and
+# neither are nets whose cone reads a register that only the revision has. A rare term beside
+# such a register can hide it: the clamp's CLAMP clear request, Q xor (STATUS write of bit 10),
+# read as the base's clear term on every word, since the write decode was 0 on all of them.
 #
 # Yosys merges equivalent flops and keeps one name of each group, and the two syntheses need
 # not keep the same one (table_seed[12] in the base is table_base[20] in the clamp revision).
@@ -346,7 +349,7 @@ def main():
         if ANCHOR.search(kind):
             return ("pin", alias.get(name, name), pin)
         value = revision_value(bit)
-        if not rare(value):
+        if not rare(value) and bit not in reads_new:
             if value in found:
                 return found[value]
             if MASK ^ value in found:
@@ -392,6 +395,29 @@ def main():
             raise SystemExit("output %s is not in the base" % bit)
         if revision_value(bit) != base_value(bit):
             changed.append(("port", bit, 0, 1, bit))
+
+    # nets whose cone reads a register that the base lacks are never cut at a base net
+    reads_new = set()
+    for index in added_registers:
+        for pin, bits in revision.cells[index][2].items():
+            if pin in OUTPUT_PINS:
+                reads_new.update(bit for bit in bits if isinstance(bit, str))
+    loads = {}
+    for kind, name, pins in revision.cells:
+        if ANCHOR.search(kind):
+            continue
+        outputs = [bit for pin, bits in pins.items() if pin in OUTPUT_PINS for bit in bits if isinstance(bit, str)]
+        for pin, bits in pins.items():
+            if pin not in OUTPUT_PINS:
+                for bit in bits:
+                    if isinstance(bit, str):
+                        loads.setdefault(bit, []).extend(outputs)
+    stack = list(reads_new)
+    while stack:
+        for bit in loads.get(stack.pop(), []):
+            if bit not in reads_new:
+                reads_new.add(bit)
+                stack.append(bit)
 
     # new registers first, since the changed cones may read them
     for index in added_registers:

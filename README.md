@@ -113,8 +113,11 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   `scripts/eco_cones.py` replaced the cone of the new `regfile.clear_request[2]` by a base net (the clear term) whose
   simulated words matched only because the STATUS write decode beside it is 0 on every random word, so the register
   is set and never toggles back. Equivalence and 8 of the 12 routed-netlist runs of the bench catch it, and the
-  synthesised netlist passes. A cut may not be taken at a net whose revision cone reads a register that the base
-  lacks; that rule, and a rerun of both revisions, are the next work. The clamp also misses setup by 0.097 ns on 4
+  synthesised netlist passes. `scripts/eco_cones.py` now takes no cut at a net whose revision cone reads a register
+  that the base lacks (`make eco-cones` holds it on a small case, which the script before failed). On the real
+  netlists the clamp's patch regains the `o21ai`, and the rounding's patch is the same line for line. Neither
+  revision has been rebuilt with it: the script is in both ECO keys, so make builds both again, and the rounding's
+  signed-off database (run pec_rounding_s28) is the one built with the ECO scripts of commit e1d272d. The clamp also misses setup by 0.097 ns on 4
   endpoints (TNS -0.279 ns), from `product_digits[6]` through 1.65 ns of new cells and about 600 um of new wire into
   `handover_word[6]`. Both post-route rounds sized 2 cells and could buffer nothing: the resizer builds its buffer
   trees from the new nets' global routes, which stop it with RSZ-0075 and RSZ-0074 (a trial without the incremental
