@@ -267,3 +267,10 @@ rule on a small case (``tests/cases/eco_cones_toggle_base.v`` and
 decode), where the script before the rule cut the request's ``o21ai`` at
 the first request's and fails both assertions. Neither revision has been
 rebuilt with the rule.
+
+Both ECO stages were started again at commit ac7060d (run eco_rule). The
+rounding's route stage wrote ``eco_routed.odb`` byte for byte equal to the
+database signed off in run pec_rounding_s28; its GDS differs only in the
+header's date. The clamp's stage and the rounding's post-route rounds were
+still running at landing, and the signed-off databases were kept in
+``build/pec_s28_kept``.

@@ -112,3 +112,5 @@ window_rounding,e1d272d,clock window (rounding),not read,not read,0.104,not read
 pec_clamp_s28,e1d272d,sign-off (full) of the clamp revision,-0.097,-0.279,0.053,0,0,1966828,"signoff run signoff/pec_clamp.toml -D build=build/pec -D base=postroute -j 6 --record, 02:34 to 03:40: SIGNOFF FAIL, 26 pass (DRC, LVS, routing, antenna, frozen, electrical, clocks, IR 0.15%); gatesim 16/24 (8 routed-netlist runs: write 1 to clear leaves CLAMP set), equiv (regfile.clear_request[2]), rtl (195 registers), slack -0.097 ns on 4 endpoints product_digits[6] to handover_word[6]; eco_instances 245; its record rows taken out of runs/signoff.csv; scan shift, floorplan and clock checks pass"
 window_clamp,e1d272d,clock window (clamp),not read,not read,0.108,not read,not read,not read,"scripts/clock_window.sh on build/pec/pec_clamp.odb with sign-off's SPEF of run pec_clamp_s28: -0.108 to +0.271 ns, WINDOW PASS, the base's paths"
 clamp_try,e1d272d,"trial repair session (clamp, no incremental global route)",-0.097,-0.279,not read,not read,not read,not read,"flow/postroute_repair.tcl's parasitics and bounds on build/pec/pec_clamp.odb with round 2's SPEF, repair_timing -setup without global_route -start_incremental: crashed (signal 11) in grt::GlobalRouter::getPinGridPositions from rsz::Resizer::makeBufferedNetGroute; nothing written"
+ci_ac7060d,ac7060d,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of ac7060d, empty HOME, .ci/run with the default counts under nice 10 beside both ECO stages (8 threads each): exit 0 in 1,683 s; eco-cones passes its new toggle-request case"
+eco_rule,ac7060d,ECO route stages with the cone rule (in progress at landing),not read,not read,not read,0,not read,not read,"make eco-clamp (from 03:57) and make eco-rounding (from 03:59) BUILD=build/pec SIGNOFF_JOBS=4, 8 threads each: the rounding's route stage wrote eco_routed.odb byte for byte equal to the database signed off in run pec_rounding_s28 (its GDS differs only in the header's date); both were still running at landing"

@@ -55,8 +55,8 @@ path. Routing has 0 violations, 0 antenna nets and 0 overflow. The own checks pa
 
 The base of RTL 0ac3bcd was build p17 (route_8's final database and three rounds of the post-route stage, rounds 1
 and 2 at commit 0e2c93d and the closing round at dd19cbd, runs/closing_round_p17.rst), signed off in run p17, and both
-revisions were built on it as build p18. Those databases are no longer in the build folder. The figures of the
-Targets table that name p17 or p18 belong to RTL 0ac3bcd, and none of them has been measured on RTL 3144495.
+revisions were built on it as build p18. Those databases are no longer in the build folder, and the figures of the
+Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 
 ## Targets and results
 
@@ -116,8 +116,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   synthesised netlist passes. `scripts/eco_cones.py` now takes no cut at a net whose revision cone reads a register
   that the base lacks (`make eco-cones` holds it on a small case, which the script before failed). On the real
   netlists the clamp's patch regains the `o21ai`, and the rounding's patch is the same line for line. Neither
-  revision has been rebuilt with it: the script is in both ECO keys, so make builds both again, and the rounding's
-  signed-off database (run pec_rounding_s28) is the one built with the ECO scripts of commit e1d272d. The clamp also misses setup by 0.097 ns on 4
+  revision has been signed off with it: the script is in both ECO keys, so make builds both again. The rounding's
+  route stage at commit ac7060d wrote a database byte for byte equal to the one signed off in run pec_rounding_s28
+  (run eco_rule); the clamp's was still running at landing. The clamp also misses setup by 0.097 ns on 4
   endpoints (TNS -0.279 ns), from `product_digits[6]` through 1.65 ns of new cells and about 600 um of new wire into
   `handover_word[6]`. Both post-route rounds sized 2 cells and could buffer nothing: the resizer builds its buffer
   trees from the new nets' global routes, which stop it with RSZ-0075 and RSZ-0074 (a trial without the incremental
