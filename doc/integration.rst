@@ -492,8 +492,9 @@ pec_rounding_s28). The clamp added 245 cells, removed 73 and moved none,
 and is not signed off (run pec_clamp_s28). Its patched netlist does not
 clear ``CLAMP`` on a write of 1, which the equivalence check and the
 netlist runs of the bench both show, and it misses setup by 0.097 ns on
-its own paths into ``handover_word``. Until it is mended, the clamp
-revision must not be fitted.
+its own paths into ``handover_word``. The ECO flow now keeps the clear, and
+a clamp rebuilt with it passes equivalence after routing, but it has not
+been signed off. Until it is, the clamp revision must not be fitted.
 
 Views
 -----

@@ -274,3 +274,15 @@ database signed off in run pec_rounding_s28; its GDS differs only in the
 header's date. The clamp's stage and the rounding's post-route rounds were
 still running at landing, and the signed-off databases were kept in
 ``build/pec_s28_kept``.
+
+The clamp's route stage at ac7060d (246 instances added, 120 gates in the
+patch) ended with 0 violations and 0 antenna nets. Its routed database,
+copied to a folder of its own with the stage's frozen table, passed
+equivalence (run clamp_rule_equiv, ``signoff run signoff/pec_clamp.toml -D
+build=build/clamp_rule -D base=postroute --only equiv``)::
+
+   FAIL  equiv        6 of 7 items passed, 72 s
+         fail pending/*: nothing fails under the pending row pec_clamp:equiv: remove the row
+
+so the row ``pec_clamp:equiv`` was removed. The netlist runs, the rtl
+class and the clamp's rounds and full sign-off have not run with the rule.

@@ -81,7 +81,7 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 | DRC (sign-off) | no marker | base of RTL 3144495 (run pec_base), the kit's main rules: none. The extra rules have not run on RTL 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base, p17_extra_drc |
 | Sign-off | SIGNOFF PASS | base of RTL 3144495 (run pec_base, -j 4 beside both ECO stages, 00:45 to 01:50, --record, commit e1d272d): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), electrical and IR (0.15% on VDD, 0.13% on VSS); not applicable: frozen, rebuilt, levels, faults, record | runs/base_close_3144495.rst, runs/signoff.csv |
 | Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | on the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_rounding_s28, -j 6, --record, 01:53 to 02:54): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (17 removed cells excepted, no pin, outline or clock tree change), slack (setup +0.014 ns on the base's `sb_select` path; hold 0.053 ns; shift +0.383 ns), DRC, LVS, routing, gatesim (24 of 24) and IR (0.15%); 218 cells added, 17 removed, 0 moved; route 0 violations, 0 overflow; scan shift, floorplan and clock checks pass; clock window -0.104 to +0.264 ns, as on the base | runs/base_close_3144495.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | miss, not signed off. On the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_clamp_s28, -j 6, --record): 245 cells added, 73 removed, 0 moved; route 0 violations and 0 antenna nets after 7 diodes. Equivalence fails on `regfile.clear_request[2]` and 8 of the 12 netlist runs of the bench fail on the routed netlist: the patch sets the CLAMP clear request and never toggles it back (`scripts/eco_cones.py` cut the cone at a base net whose random words matched). Setup misses by 0.097 ns on 4 endpoints through the new cells into `handover_word`. Scan shift, floorplan and clock checks pass; clock window -0.108 to +0.271 ns | runs/base_close_3144495.rst; pending rows `pec_clamp:equiv`, `pec_clamp:gatesim`, `pec_clamp:rtl`, `pec_clamp:slack` |
+| Clamp revision (pec_clamp) | as the rounding | miss, not signed off. On the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_clamp_s28, -j 6, --record): 245 cells added, 73 removed, 0 moved; route 0 violations and 0 antenna nets after 7 diodes. Equivalence fails on `regfile.clear_request[2]` and 8 of the 12 netlist runs of the bench fail on the routed netlist: the patch sets the CLAMP clear request and never toggles it back (`scripts/eco_cones.py` cut the cone at a base net whose random words matched). Setup misses by 0.097 ns on 4 endpoints through the new cells into `handover_word`. Scan shift, floorplan and clock checks pass; clock window -0.108 to +0.271 ns | runs/base_close_3144495.rst; pending rows `pec_clamp:gatesim`, `pec_clamp:rtl`, `pec_clamp:slack` (equivalence passes with the cone rule of ac7060d, run clamp_rule_equiv) |
 
 ## Closed and open
 
@@ -108,8 +108,8 @@ late-change reserve, each with a bad input.
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
 - The clamp revision of RTL 3144495 is not signed off (run pec_clamp_s28, SIGNOFF FAIL on gatesim, equiv, rtl and
-  slack, 26 classes pass among them DRC, LVS, routing and IR; pending rows `pec_clamp:equiv`, `pec_clamp:gatesim`,
-  `pec_clamp:rtl` and `pec_clamp:slack`). Its patched database does not clear CLAMP on a write of 1:
+  slack, 26 classes pass among them DRC, LVS, routing and IR; pending rows `pec_clamp:gatesim`, `pec_clamp:rtl` and
+  `pec_clamp:slack`). Its patched database does not clear CLAMP on a write of 1:
   `scripts/eco_cones.py` replaced the cone of the new `regfile.clear_request[2]` by a base net (the clear term) whose
   simulated words matched only because the STATUS write decode beside it is 0 on every random word, so the register
   is set and never toggles back. Equivalence and 8 of the 12 routed-netlist runs of the bench catch it, and the
@@ -117,8 +117,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   that the base lacks (`make eco-cones` holds it on a small case, which the script before failed). On the real
   netlists the clamp's patch regains the `o21ai`, and the rounding's patch is the same line for line. Neither
   revision has been signed off with it: the script is in both ECO keys, so make builds both again. The rounding's
-  route stage at commit ac7060d wrote a database byte for byte equal to the one signed off in run pec_rounding_s28
-  (run eco_rule); the clamp's was still running at landing. The clamp also misses setup by 0.097 ns on 4
+  route stage at commit ac7060d wrote a database byte for byte equal to the one signed off in run pec_rounding_s28,
+  and the clamp's routed database passes equivalence (`--only equiv`, run clamp_rule_equiv); the clamp's post-route
+  rounds, netlist runs and full sign-off have not run with the rule (run eco_rule). The clamp also misses setup by 0.097 ns on 4
   endpoints (TNS -0.279 ns), from `product_digits[6]` through 1.65 ns of new cells and about 600 um of new wire into
   `handover_word[6]`. Both post-route rounds sized 2 cells and could buffer nothing: the resizer builds its buffer
   trees from the new nets' global routes, which stop it with RSZ-0075 and RSZ-0074 (a trial without the incremental
