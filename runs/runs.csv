@@ -115,3 +115,4 @@ clamp_try,e1d272d,"trial repair session (clamp, no incremental global route)",-0
 ci_ac7060d,ac7060d,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of ac7060d, empty HOME, .ci/run with the default counts under nice 10 beside both ECO stages (8 threads each): exit 0 in 1,683 s; eco-cones passes its new toggle-request case"
 eco_rule,ac7060d,ECO route stages with the cone rule (in progress at landing),not read,not read,not read,0,not read,not read,"make eco-clamp (from 03:57) and make eco-rounding (from 03:59) BUILD=build/pec SIGNOFF_JOBS=4, 8 threads each: the rounding's route stage wrote eco_routed.odb byte for byte equal to the database signed off in run pec_rounding_s28 (its GDS differs only in the header's date); both were still running at landing"
 clamp_rule_equiv,ac7060d,equivalence of the clamp's routed database with the cone rule,not read,not read,not read,0,not read,not read,"signoff run signoff/pec_clamp.toml -D build=build/clamp_rule -D base=postroute -j 2 --only equiv on a copy of the clamp's eco_routed.odb from make eco-clamp at ac7060d (246 added, 120 patch gates): 6 of 6 equivalence items pass; the one failure is the pending row pec_clamp:equiv under which nothing fails, so the row was removed"
+ci_d88b7de,d88b7de,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of d88b7de, empty HOME, .ci/run with the default counts under nice 10 beside both ECO stages' rounds: exit 0 in 1,371 s"
