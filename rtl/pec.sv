@@ -103,6 +103,7 @@ module pec (
 
   // core side of the configuration
   logic        tile_start;
+  logic        load_wait;
   logic        busy;
   logic        nolast_event;
   logic        sat_event;
@@ -132,6 +133,7 @@ module pec (
     .clear_toggle      (clear_toggle),
     .load_toggle       (load_toggle),
     .tile_start        (tile_start),
+    .load_wait         (load_wait),
     .passes            (passes),
     .eta               (eta),
     .k16               (k16),
@@ -215,6 +217,7 @@ module pec (
     .last_pass      (last_pass),
     .passes         (passes),
     .tile_start     (tile_start),
+    .load_wait      (load_wait),
     .build_start    (build_start),
     .build_done     (build_done),
     .coarse_start   (coarse_start),

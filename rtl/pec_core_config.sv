@@ -1,6 +1,8 @@
 // Core side of the configuration crossing. The shadow registers take the
 // committed set at a tile start when a commit is pending (answered by a flip
 // of load_toggle) or when a reload is due after a reset of either domain.
+// A tile that owes a reload and starts while a new set settles waits in its
+// load cycle until the set can be copied.
 // Status, sticky bits, counters and the load toggle are read by cfg_clk
 // logic, so they have no asynchronous reset and are cleared eight cycles
 // into a core reset, once the configuration side has seen the reset.
@@ -20,6 +22,7 @@ module pec_core_config (
   output logic         load_toggle,
 
   input  logic         tile_start,
+  output logic         load_wait,
   output logic [1:0]   passes,
   output logic [15:0]  eta,
   output logic [15:0]  k16,
@@ -66,10 +69,24 @@ module pec_core_config (
   // No copy is taken in the two core cycles after the committed set was
   // captured. A configuration reset that reached the capture edge has set
   // cfg_in_reset by then, so a set captured half reset is never copied.
+  // A tile that owes a reload cannot run on the shadow registers as they
+  // stand, so it holds the sequencer in its load cycle until settling ends.
   logic reload_due;
+  logic load_request;
+  logic load_held;
   logic load;
 
-  assign load = tile_start && !cfg_in_reset && !settling && (pending || reload_due);
+  assign load_request = tile_start || load_held;
+  assign load_wait    = load_request && settling && reload_due && !cfg_in_reset;
+  assign load         = load_request && !cfg_in_reset && !settling && (pending || reload_due);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_held <= 1'b0;
+    end else begin
+      load_held <= load_wait;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -21,6 +21,7 @@ module pec_sequencer (
   input  logic [1:0]  passes,
 
   output logic        tile_start,
+  input  logic        load_wait,
   output logic        build_start,
   input  logic        build_done,
   output logic        coarse_start,
@@ -101,8 +102,10 @@ module pec_sequencer (
         end
 
         LOAD: begin
-          build_start <= 1'b1;
-          state       <= BUILD;
+          if (!load_wait) begin
+            build_start <= 1'b1;
+            state       <= BUILD;
+          end
         end
 
         BUILD: begin
