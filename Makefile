@@ -377,7 +377,14 @@ eco-cones:
 BASE_STAGE ?= postroute
 ECO_BASE_STAMP = $(if $(filter postroute,$(BASE_STAGE)),$(CLOSE_STAMP),$(FINISH_STAMP))
 ECO_RTL_KEY := $(shell { echo $(SYNTH_KEY); cat eco/*.patch; } | sha256sum | cut -c1-16)
-ECO_RTL_STAMP = $(STAMPS)/eco_rtl-$(ECO_RTL_KEY)
+
+# The copies also hold the bench, model, documents and case files, so their
+# stamp follows those too. The revisions' synthesis follows only the RTL and
+# the patches (ECO_RTL_KEY), and waits for the copies without being redone
+# by them.
+ECO_COPY_KEY := $(shell { echo $(ECO_RTL_KEY); cat design.json tests/test_model.py; \
+  find model tb doc tests/cases -type f | LC_ALL=C sort | xargs cat; } | sha256sum | cut -c1-16)
+ECO_RTL_STAMP = $(STAMPS)/eco_rtl-$(ECO_COPY_KEY)
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 $(ECO_RTL_STAMP):
@@ -407,14 +414,13 @@ ECO_KEY_$(1) = $$(shell { echo $$(ECO_ROUTE_KEY_$(1)); \
 ECO_STAMP_$(1) = $$(STAMPS)/eco_$(1)-$$(ECO_KEY_$(1))
 ECO_RESULTS_$(1) = $$(BUILD)/orfs/results/ihp-sg13g2/pec/eco_$(1)
 
-# patched copy through the flow's synthesis, and the revision's design description
-$$(ECO_SYNTH_STAMP_$(1)): $$(ECO_RTL_STAMP)
+# patched copy through the flow's synthesis
+$$(ECO_SYNTH_STAMP_$(1)): | $$(ECO_RTL_STAMP)
 	rm -f $$(STAMPS)/eco_$(1)_synth-*
 	$$(ORFS) FLOW_VARIANT=eco_$(1) clean_synth
 	PEC_RTL="$$(addprefix $$(ECO_RTL)/$(1)/,$$(RTL))" $$(ORFS) FLOW_VARIANT=eco_$(1) do-yosys-canonicalize do-yosys \
 	  > $$(LOGS)/eco_$(1)_synth.log 2>&1 || { tail -20 $$(LOGS)/eco_$(1)_synth.log; exit 1; }
 	cp $$(ECO_RESULTS_$(1))/1_2_yosys.v $$(BUILD)/pec_$(1)_synth.v
-	$$(PYTHON) scripts/eco_design.py $$(ECO_RTL)/$(1) +test=$(1) > $$(BUILD)/pec_$(1).json
 	touch $$@
 
 # cones into the base, then placement, routing, antennas, fill and GDS
@@ -476,7 +482,8 @@ eco-$(1): $$(ECO_STAMP_$(1))
 # copy's own case files (+cases, tb/pec_tb.sv), since sign-off runs the
 # bench from the project's root, where tests/cases holds the base's. Run
 # pec_rounding_p17 failed 10 of 16 bench items on the base's files.
-$$(BUILD)/pec_$(1)_signoff.json: $$(ECO_SYNTH_STAMP_$(1))
+$$(BUILD)/pec_$(1)_signoff.json: $$(ECO_RTL_STAMP)
+	$$(PYTHON) scripts/eco_design.py $$(ECO_RTL)/$(1) +test=$(1) > $$(BUILD)/pec_$(1).json
 	$$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["bench"]["plusargs"] = [run + " +cases=" + sys.argv[2] for run in d["bench"]["plusargs"]]; \
 	  json.dump(d, sys.stdout, indent=2)' $$(BUILD)/pec_$(1).json $(1) > $$@

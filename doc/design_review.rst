@@ -5,8 +5,8 @@ Before design work the plan was worked through against the requirements
 by readers who had no part in it. Each row below is a fault shown with a
 concrete case. R1 to R11 were found in the architecture, S1 to S6 in
 the specification that followed it, U1 to U7 in the update path's
-schedule after it was changed to meet the 14-cycle bound, and C1 in the
-configuration crossing after RTL freeze. The plan carries every fix, and no
+schedule after it was changed to meet the 14-cycle bound, and C1 and C2 in
+the configuration crossing after RTL freeze. The plan carries every fix, and no
 requirement was eased. Bench runs are named as in the verification plan.
 
 .. list-table::
@@ -238,6 +238,33 @@ requirement was eased. Bench runs are named as in the verification plan.
      - configuration unit bench, reset meeting a commit with the skew
        forced (``make config-unit``, with the fix taken out as its bad
        input)
+   * - C2
+     - high
+     - C1's fix drops every copy inside ``settling``, also the reload that
+       a reset leaves due. After ``core_rst_n`` alone, software commits a
+       new set with the handshake at core edge H, and the first tile's
+       start pulse begins at H + 2 or H + 3. The tile then runs on the
+       shadow registers' reset values, a set that is neither the committed
+       one nor the new one. After ``cfg_rst_n`` alone it runs on the set
+       from before the reset.
+     - A tile that owes a reload and starts inside ``settling`` waits in
+       its load cycle until ``settling`` falls and then loads the new set
+       (``load_wait``). A configuration reset that reached the capture has
+       set the core's flag by then, which ends the wait without a load.
+       Stated in the specification (Tile schedule, Configuration commit).
+     - bench run ``reset_both``, its reload sweep (commit swept around the
+       first tile's last word after each reset alone); configuration unit
+       bench for C1
+
+C2's fix was worked through the same way, against the requirements and the
+specification alone, with each reset followed by a commit swept from three
+edges before to four after the first tile's start, a reset of the other
+domain during the wait, and both resets together. The cases it raised were
+gaps of the text, not of the design: the specification now states that
+``capture`` and ``settling`` have no asynchronous reset, that only the
+clock gates of groups with an asynchronous reset open during reset, the
+shadow registers' reset value, the tile that starts while the flag of the
+configuration reset is set, and the ``TILE_CYCLES`` of a tile that waits.
 
 The plan was also checked on points that held: the macro area (0.948 mm2)
 and total width (6.68 mm), a core near 3.3 x 1.1 mm that fits the macros

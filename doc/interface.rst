@@ -333,13 +333,15 @@ Requests that meet
    * - commit near a tile start
      - Every tile runs with one whole committed set, never a mix of two.
        With the commit write's handshake at ``core_clk`` edge H, a tile
-       whose start pulse begins at edge H + 4 or later gets the new set.
-       A tile that starts earlier keeps the set that the core holds, except
-       the first tile after a core reset, which loads the committed set
-       from before the commit when its pulse begins before H + 2, and runs
-       with the defaults when it begins at H + 2 or H + 3. ``COMMIT`` reads
-       1 until the core has loaded the new set at a tile start and its
-       answer has reached the configuration domain.
+       whose start pulse begins at edge H + 4 or later gets the new set,
+       and one that starts earlier keeps the set that the core holds. The
+       first tile after a reset of either domain loads the committed set
+       from before the commit when its pulse begins before H + 2. When it
+       begins at H + 2 or H + 3, the tile waits until the new set can be
+       copied, loads it at edge H + 5 and starts its first build there, so
+       its ``TILE_CYCLES`` is two or one higher. ``COMMIT`` reads 1 until the
+       core has loaded the new set at a tile start and its answer has
+       reached the configuration domain.
    * - ``cfg_rst_n`` falling near a commit or a sticky clear
      - Every tile runs with one whole set: the set from before the commit,
        the new one, or the defaults. A sticky clear whose write the reset
@@ -442,6 +444,6 @@ is low.
      - 0
      - ``core_rst_n``
    * - the core's shadow set
-     - loaded from the committed set at the first tile start after
-       either reset
+     - the defaults after a core reset, then loaded from the committed set
+       at the first tile start after either reset
      - either

@@ -349,7 +349,10 @@ A tile starts with a one-cycle start pulse. When the engine is idle, the
 pulse comes in the third cycle after the edge that takes the tile's last
 word (word taken at edge T, pulse from T + 2 to T + 3). Otherwise it comes
 two cycles after the end cycle of the tile before. ``TILE_CYCLES``,
-``BUSY`` and the shadow load of a pending commit count from this pulse.
+``BUSY`` and the shadow load of a pending commit count from this pulse. The
+first build starts in the cycle after the pulse, except for the first tile
+after a reset whose pulse meets a newly captured set, which waits up to two
+cycles for it (Configuration commit).
 
 Build
 ~~~~~
@@ -1032,16 +1035,47 @@ stable whenever the core may sample it. Live registers can be written at
 any time and never reach the core without a commit.
 
 The core loads the committed set into its shadow registers at a tile start
-when ``pending`` is set or when the core has been reset since its last
-load. It takes no copy in the two core cycles after the committed set was
-captured, which the configuration domain flags with ``settling``, and none
-while its flag of the configuration reset is set. With the handshake of
-the commit write at core edge H, the set is captured at edge H + 2, and
-the first tile to get it is one whose start pulse begins at edge H + 4 or
-later. A tile start comes only after the previous tile's last shot has
-left the updater. The core answers a load of a pending commit with a
-toggle, and ``pending`` clears when the toggle reaches the configuration
-domain.
+when ``pending`` is set or when a reset of either domain has left a reload
+due. The core takes no copy in the two core cycles after the committed set
+was captured, which the configuration domain flags with ``settling``, and
+none while its flag of the configuration reset is set. A core reset returns
+the shadow registers to the defaults. A tile that owes a reload
+and starts inside ``settling`` cannot run on the shadow registers as they
+stand, so it waits in its load cycle (``load_wait`` holds the sequencer)
+until ``settling`` falls, and then loads. A tile start comes only after the
+previous tile's last shot has left the updater. The core answers a load of
+a pending commit with a toggle, and ``pending`` clears when the toggle
+reaches the configuration domain.
+
+With the handshake of the commit write at core edge H, the set is captured
+at edge H + 2 and ``settling`` is high in the core cycles from H + 2 to
+H + 4. The set that a tile gets depends on the edge at which its start
+pulse begins. A tile that owes a reload but starts while the flag of the
+configuration reset is set runs on the shadow registers as they stand and
+still owes the reload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start pulse
+     - Tile with a pending commit only
+     - Tile that owes a reload, flag clear
+   * - before H + 2
+     - the set that the core holds
+     - the committed set from before the commit (the defaults after a
+       configuration reset)
+   * - H + 2 or H + 3
+     - the set that the core holds
+     - the new set, loaded at edge H + 5 after two or one cycles of wait;
+       its first build starts at H + 5 and its ``TILE_CYCLES`` is two or
+       one higher
+   * - H + 4 or later
+     - the new set
+     - the new set
+
+A wait ends without a load as soon as the core's flag of the configuration
+reset is set. The build then starts in the next cycle on the shadow
+registers as they stand, and the reload stays due for the next tile.
 
 Status and sticky bits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1069,9 +1103,12 @@ of the load toggle at zero, the value the core's toggle returns to, so a
 load made just after a core reset still clears ``pending``.
 
 A delayed clear stops as soon as its domain's synchronised reset releases,
-so an access in the first cycle after a reset is kept. Every clock gate
-also opens while its domain's reset is asserted, so the gated flops see
-the reset even when the clock has not yet run.
+so an access in the first cycle after a reset is kept. The clock gate of
+every register group with an asynchronous reset also opens while its
+domain's reset is asserted, so the gated flops see the reset even when the
+clock has not yet run. The gates of the committed set and of the registers
+that the other domain samples open only for their own enables and the
+delayed clear.
 
 Resets
 ~~~~~~
@@ -1080,8 +1117,8 @@ Each domain has a two-flop synchroniser that samples the other domain's
 reset pin, giving an "other domain in reset" flag within two of its own
 cycles, which is at most four ``core_clk`` cycles on the configuration side.
 The registers that the other domain samples have no asynchronous reset
-(the committed set, ``pending`` and the clear toggles in the configuration
-domain; status, sticky bits, counters and the load toggle in the core). A
+(the committed set, ``capture``, ``settling``, ``pending`` and the clear
+toggles in the configuration domain; status, sticky bits, counters and the load toggle in the core). A
 shift chain that samples the domain's own reset pin clears them
 synchronously: after 4 ``cfg_clk`` cycles in the configuration domain and
 after 8 ``core_clk`` cycles in the core, by which time the other domain has

@@ -219,9 +219,20 @@ cycle count and prints a summary of what it saw.
        defaults.
      - R9, S3, S4
    * - ``test=reset_both,seed=5``
-     - The same for both pins together.
-     - As in the two runs above.
-     - R9, S3, S4
+     - The same for both pins together. Then the reload sweep: a set X
+       is committed and a probe tile runs with it, one reset alone
+       follows, and a new set Y is committed with its handshake at core
+       edge H while the probe's last shot is taken at an edge from H - 3
+       to H + 4. Eight points after ``core_rst_n`` alone and eight after
+       ``cfg_rst_n`` alone. The probe's four shots have a different dose
+       under each of the three sets.
+     - As in the two runs above. In the sweep the first tile runs with X
+       (core reset) or the defaults (configuration reset) when its last
+       shot is taken before H, and with Y from H on. Its
+       ``TILE_CYCLES`` is the probe's own figure for that set plus 2 at
+       H and plus 1 at H + 1, ``COMMIT`` reads 0 after it from H on, and
+       the next tile runs with Y.
+     - R9, S3, S4, C2
    * - ``test=edges``
      - The register cases below, then every tile of ``edges.hex`` one at
        a time with its own set. Last, with ``test_mode`` high and
@@ -338,6 +349,8 @@ Review findings
      - workload, build
    * - S6, clear strobe against an event
      - sticky
+   * - C2, the first tile after a reset meeting a commit
+     - reset_both (reload sweep)
 
 Results
 -------
@@ -396,11 +409,16 @@ and 5.6 s at commit ee5ec18 on a quieter one.
    * - reset_both
      - pass
      - 2.2
-     -
+     - 1.9 s with the reload sweep (``eco/bench.sh``, RTL b75f571)
    * - reciprocal
      - pass
      - 3.2
      -
+
+The reload sweep of reset_both fails on RTL 3144495 at H and H + 1 after
+each reset alone: after ``core_rst_n`` the first tile runs with the
+defaults, after ``cfg_rst_n`` with the set committed before the reset, and
+``COMMIT`` still reads 1 after it. The other runs pass on that RTL.
 
 The cycle counters read as follows against the figures they are held to.
 

@@ -9,7 +9,7 @@
    logic         load_toggle;
    logic [15:0]  status_core;
    logic [15:0]  build_cycles_core;
-@@ -106,6 +106,7 @@
+@@ -107,6 +107,7 @@
    logic        busy;
    logic        nolast_event;
    logic        sat_event;
@@ -17,7 +17,7 @@
    logic [15:0] build_cycles;
    logic [15:0] tile_cycles;
    logic [1:0]  passes;
-@@ -145,6 +146,7 @@
+@@ -147,6 +148,7 @@
      .busy              (busy),
      .nolast_event      (nolast_event),
      .sat_event         (sat_event),
@@ -25,7 +25,7 @@
      .build_cycles      (build_cycles),
      .tile_cycles       (tile_cycles),
      .status_core       (status_core),
-@@ -433,7 +435,8 @@
+@@ -436,7 +438,8 @@
      .shot_out_last  (shot_out_last),
      .shot_out_data  (shot_out_data),
      .shot_out_ready (shot_out_ready),
@@ -37,7 +37,7 @@
    // Shot buffers. The engine reads the buffer of its current tile and the
 --- a/rtl/pec_core_config.sv
 +++ b/rtl/pec_core_config.sv
-@@ -16,7 +16,7 @@
+@@ -18,7 +18,7 @@
    input  logic [159:0] committed,
    input  logic         pending,
    input  logic         settling,
@@ -46,7 +46,7 @@
    output logic         load_toggle,
  
    input  logic         tile_start,
-@@ -34,6 +34,7 @@
+@@ -37,6 +37,7 @@
    input  logic         busy,
    input  logic         nolast_event,
    input  logic         sat_event,
@@ -54,7 +54,7 @@
    input  logic [15:0]  build_cycles,
    input  logic [15:0]  tile_cycles,
    output logic [15:0]  status_core,
-@@ -129,25 +130,28 @@
+@@ -146,25 +147,28 @@
  
    // Sticky bits. A clear toggle that moves while the configuration side is
    // in reset is dropped, and an event in the clearing cycle wins.
@@ -86,7 +86,7 @@
      end
    end
  
-@@ -164,6 +168,6 @@
+@@ -181,6 +185,6 @@
      end
    end
  
@@ -353,7 +353,7 @@
    endtask
  
    // Scoreboard
-@@ -795,6 +807,8 @@
+@@ -796,6 +808,8 @@
      logic [63:0] shot;
      int          index;
      bit          any;
@@ -362,7 +362,7 @@
      string       text;
      if (board.size() == 0) begin
        fail($sformatf("output word with no tile outstanding: %s last %b", shot_text(data), last));
-@@ -841,6 +855,16 @@
+@@ -842,6 +856,16 @@
          fail($sformatf("tile %0d (%s) matches none of its %0d possible configurations:%s", entry.serial,
                         entry.tile.name, entry.candidates, text));
        end
@@ -379,7 +379,7 @@
        if (!quiet_tiles) begin
          note($sformatf("tile %0d (%s): %0d words out, %s", entry.serial, entry.tile.name, entry.tile.count,
                         any ? "bit-exact" : "MISMATCH"));
-@@ -1047,6 +1071,8 @@
+@@ -1049,6 +1073,8 @@
                       board[0].serial, board[0].words, board[0].tile.count));
      end
      board.delete();
@@ -388,7 +388,7 @@
    endfunction
  
    function automatic void on_cfg_reset();
-@@ -1293,6 +1319,7 @@
+@@ -1295,6 +1321,7 @@
      outcome = reference(tile.shot, settings);
      tile.result = outcome.word;
      tile.saturates = outcome.saturates;
@@ -396,7 +396,7 @@
      return tile;
    endfunction
  
-@@ -1399,6 +1426,7 @@
+@@ -1401,6 +1428,7 @@
          outcome = reference(tile.shot, tile.settings);
          tile.result = outcome.word;
          tile.saturates = outcome.saturates;
@@ -404,7 +404,7 @@
          tile.estimate = 0;
          measure_tile(tile, 1, 0, TILE_NO_STALL, overall);
        end
-@@ -1546,6 +1574,7 @@
+@@ -1548,6 +1576,7 @@
      outcome = reference(extra.shot, changed);
      extra.result = outcome.word;
      extra.saturates = outcome.saturates;
@@ -412,7 +412,7 @@
      run_list.push_back(extra);
      run_list.push_back(run_list[run_list.size() - 2]);
  
-@@ -1674,6 +1703,7 @@
+@@ -1676,6 +1705,7 @@
        outcome = reference(tile.shot, settings);
        tile.result = outcome.word;
        tile.saturates = outcome.saturates;
@@ -420,7 +420,7 @@
        saturated = saturated | outcome.saturates;
        run_list.push_back(tile);
      end
-@@ -1684,6 +1714,7 @@
+@@ -1686,6 +1716,7 @@
      outcome = reference(tile.shot, settings);
      tile.result = outcome.word;
      tile.saturates = outcome.saturates;
@@ -428,7 +428,7 @@
      saturated = saturated | outcome.saturates;
      run_list.push_back(tile);
      note($sformatf("%0d exposure and dose pairs with whole quotients", tile.count / 2));
-@@ -1697,6 +1728,224 @@
+@@ -1699,6 +1730,224 @@
      note($sformatf("%0d tiles finished", tiles_finished));
    endtask
  
@@ -653,7 +653,7 @@
    // Sticky bits: events on both cfg_clk phases, and a clear on every core edge around an event
  
    pec_tile     nolast_tile;
-@@ -2012,7 +2261,7 @@
+@@ -2014,7 +2263,7 @@
  
      // a core reset keeps a commit pending, a configuration reset keeps the sticky bits
      reg_expect(REG_CTRL, (core && !config_side) ? 32'h1 : 32'h0, {kind, " quiet reset, CTRL"});
@@ -662,7 +662,7 @@
      if (config_side) later = DEFAULT_CONFIG;
      tile = make_tile("short tile after a quiet reset", 12, 0, later);
      send_tile(tile, later, aborted);
-@@ -2311,6 +2560,8 @@
+@@ -2516,6 +2765,8 @@
      tiles_finished = 0;
      widen_config = 0;
      quiet_tiles = 0;
@@ -671,7 +671,7 @@
      ready_mode = 0;
      ready_pace = 1;
      background_run = 0;
-@@ -2346,7 +2597,7 @@
+@@ -2551,7 +2802,7 @@
      check_reset_values("after reset");
  
      case (test_name)
@@ -680,8 +680,8 @@
        "workload": case_file = "workload.hex";
        "sticky", "edges": case_file = "edges.hex";
        default: case_file = "random_tiles.hex";
-@@ -2365,6 +2616,7 @@
-       "reset_both": test_reset(1, 1, "both");
+@@ -2573,6 +2824,7 @@
+       end
        "edges": test_edges();
        "reciprocal": test_reciprocal();
 +      "clamp": test_clamp();
@@ -690,7 +690,7 @@
      core_wait(20);
 --- a/tb/pec_tb_pkg.sv
 +++ b/tb/pec_tb_pkg.sv
-@@ -75,6 +75,7 @@
+@@ -103,6 +103,7 @@
    class pec_outcome;
      logic [63:0] word[$];
      bit          saturates;
@@ -698,7 +698,7 @@
    endclass
  
    class pec_tile;
-@@ -82,6 +83,7 @@
+@@ -110,6 +111,7 @@
      int          count;
      bit          no_last;
      bit          saturates;
@@ -706,7 +706,7 @@
      pec_config_t settings;
      logic [63:0] estimate;
      logic [63:0] shot[$];
-@@ -121,6 +123,10 @@
+@@ -149,6 +151,10 @@
      return (seed * error_term) >> 16;
    endfunction
  
@@ -717,7 +717,7 @@
    // Bit-exact model of a tile. A class, so Verilator keeps one copy instead of inlining it at every call.
    class pec_reference;
      int unsigned fine_grid[64][64];
-@@ -266,6 +272,10 @@
+@@ -294,6 +300,10 @@
              outcome.saturates = 1;
              new_dose = 64'hffff;
            end
@@ -728,7 +728,7 @@
            next_dose.push_back(new_dose);
          end
          dose = next_dose;
-@@ -289,6 +299,7 @@
+@@ -317,6 +327,7 @@
        outcome = new();
        outcome.word = tile.result;
        outcome.saturates = tile.saturates;
@@ -894,7 +894,7 @@
     * - 0x008
       - ``PASSES``
       - RW
-@@ -356,6 +357,10 @@
+@@ -358,6 +359,10 @@
         ``TILE_CYCLES`` grows by the wait.
     * - sticky event in the core cycle in which its bit is cleared
       - The event wins, and the bit stays set.
@@ -984,7 +984,7 @@
       - read zero, writes ignored with OKAY
     * - 512th shot of a tile without ``shot_in_last``
       - the tile ends all the same and ``NOLAST`` sets. The next shot
-@@ -553,8 +579,9 @@
+@@ -556,8 +582,9 @@
       - ``q = (s0 d) >> 16``, dose times ``s0`` resolved
     * - 13
       - output
@@ -998,7 +998,7 @@
       - WD port A write request, or the word handed to the output streamer
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -249,6 +249,19 @@
+@@ -260,6 +260,19 @@
         the reciprocal changes the new dose. In the last tile an error of
         one at bit 14 of the dose times ``s0`` changes the new dose.
       - exposure and new dose

@@ -50,7 +50,7 @@
  def reciprocal(exposure):
 --- a/tb/pec_tb.sv
 +++ b/tb/pec_tb.sv
-@@ -755,6 +755,8 @@
+@@ -756,6 +756,8 @@
    bit          widen_config;
    pec_config_t alternatives[$];
    bit          quiet_tiles;
@@ -59,7 +59,7 @@
  
    function automatic void add_candidate(pec_entry entry, pec_config_t settings);
      for (int i = 0; i < entry.candidates; i++) if (entry.settings[i] == settings) return;
-@@ -803,6 +805,7 @@
+@@ -804,6 +806,7 @@
      entry = board[0];
      index = entry.words;
      shot = entry.tile.shot[index];
@@ -67,7 +67,7 @@
      if (index == 0) first_word_cycle.push_back(core_cycle + 1);
  
      // every field but the dose passes through
-@@ -1697,6 +1700,233 @@
+@@ -1699,6 +1702,233 @@
      note($sformatf("%0d tiles finished", tiles_finished));
    endtask
  
@@ -301,7 +301,7 @@
    // Sticky bits: events on both cfg_clk phases, and a clear on every core edge around an event
  
    pec_tile     nolast_tile;
-@@ -2311,6 +2541,7 @@
+@@ -2516,6 +2746,7 @@
      tiles_finished = 0;
      widen_config = 0;
      quiet_tiles = 0;
@@ -309,7 +309,7 @@
      ready_mode = 0;
      ready_pace = 1;
      background_run = 0;
-@@ -2346,7 +2577,7 @@
+@@ -2551,7 +2782,7 @@
      check_reset_values("after reset");
  
      case (test_name)
@@ -318,8 +318,8 @@
        "workload": case_file = "workload.hex";
        "sticky", "edges": case_file = "edges.hex";
        default: case_file = "random_tiles.hex";
-@@ -2365,6 +2596,7 @@
-       "reset_both": test_reset(1, 1, "both");
+@@ -2573,6 +2804,7 @@
+       end
        "edges": test_edges();
        "reciprocal": test_reciprocal();
 +      "rounding": test_rounding();
@@ -328,7 +328,7 @@
      core_wait(20);
 --- a/tb/pec_tb_pkg.sv
 +++ b/tb/pec_tb_pkg.sv
-@@ -211,7 +211,7 @@
+@@ -239,7 +239,7 @@
        fy = 64'((v >>> level) & 63);
        top = level_cell(level, r0, c0) * (64 - fx) + level_cell(level, r0, c0 + 1) * fx;
        bottom = level_cell(level, r0 + 1, c0) * (64 - fx) + level_cell(level, r0 + 1, c0 + 1) * fx;
@@ -358,7 +358,7 @@
  
  Exposure and new dose
  ~~~~~~~~~~~~~~~~~~~~~
-@@ -532,8 +535,8 @@
+@@ -535,8 +538,8 @@
       - ``top = 64 a + fx (b - a)`` and ``step = 64 (c - a) + fx ((d - c) - (b - a))``
     * - 7
       - level
@@ -371,7 +371,7 @@
       - ``B = I_32 + (k16 I_16) >> 14``
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -249,6 +249,19 @@
+@@ -260,6 +260,19 @@
         the reciprocal changes the new dose. In the last tile an error of
         one at bit 14 of the dose times ``s0`` changes the new dose.
       - exposure and new dose

@@ -748,6 +748,7 @@ module pec_tb;
   // Scoreboard
 
   pec_entry    board[$];
+  pec_entry    finished_entry;
   int          serial_count;
   int          tiles_finished;
   longint      finish_cycle[$];
@@ -852,6 +853,7 @@ module pec_tb;
         note($sformatf("tile %0d (%s) may run with %0d configurations and ran with %s", entry.serial,
                        entry.tile.name, entry.candidates, text));
       end
+      finished_entry = entry;
       board.pop_front();
       tiles_finished++;
       finish_cycle.push_back(core_cycle + 1);
@@ -2039,6 +2041,209 @@ module pec_tb;
     check_sticky(0, tile.saturates, "final tile");
   endtask
 
+  // Reload after a reset of one domain alone
+
+  pec_tile     probe_tile;
+  pec_config_t probe_settings[3];
+  int          probe_cycles[3];
+  longint      commit_latency;
+
+  function automatic int probe_index(pec_config_t settings);
+    foreach (probe_settings[i]) if (probe_settings[i] == settings) return i;
+    return -1;
+  endfunction
+
+  function automatic string edge_text(longint offset);
+    if (offset < 0) return $sformatf("H%0d", offset);
+    return $sformatf("H+%0d", offset);
+  endfunction
+
+  function automatic string dose_text(pec_tile tile, pec_config_t settings);
+    pec_outcome outcome;
+    string      text;
+    outcome = outcome_for(tile, settings);
+    text = "";
+    foreach (outcome.word[i]) text = {text, $sformatf(" %h", outcome.word[i][19:4])};
+    return text;
+  endfunction
+
+  // The probe tile alone with a ready receiver, and its TILE_CYCLES once BUSY has fallen
+  task automatic send_probe(pec_config_t settings, string what, output int cycles);
+    logic [31:0] data;
+    bit          aborted;
+    send_tile(probe_tile, settings, aborted);
+    wait_board_empty(20000, what);
+    check_sticky(0, 0, what);
+    reg_read(REG_TILE_CYCLES, data);
+    cycles = int'(data[15:0]);
+  endtask
+
+  task automatic run_probe(pec_config_t settings, string what, output int cycles);
+    wait_commit_taken(20000, what);
+    commit_config(settings);
+    core_wait(8);
+    send_probe(settings, what, cycles);
+  endtask
+
+  // Offered on a cfg_clk edge, so the handshake lies a fixed number of edges later
+  task automatic timed_commit(longint write_at, output longint handshake);
+    wait_until(write_at);
+    reg_write(REG_CTRL, 32'h1);
+    handshake = last_write_cycle;
+  endtask
+
+  task automatic check_probe_cycles(string what, int measured, int expected);
+    if (measured != expected) begin
+      fail($sformatf("%s: TILE_CYCLES %0d, expected %0d", what, measured, expected));
+    end
+  endtask
+
+  // One sweep point: the set before the reset runs, the reset, then a new set committed at core
+  // edge H while the first tile's last shot is taken at edge H + offset
+  task automatic reload_point(bit core, int offset);
+    pec_config_t earlier;
+    pec_config_t forbidden;
+    pec_config_t expected;
+    pec_entry    entry;
+    logic [31:0] data;
+    longint      write_at;
+    longint      handshake;
+    longint      taken;
+    int          cycles;
+    int          wait_cycles;
+    int          ran;
+    string       what;
+    string       earlier_name;
+    string       forbidden_name;
+    string       outcome_name;
+    if (core) begin
+      what = {"core reset, last shot at ", edge_text(offset)};
+      earlier = BEFORE_RESET_CONFIG;
+      earlier_name = "the set committed before the reset";
+      forbidden = DEFAULT_CONFIG;
+      forbidden_name = "the defaults";
+    end else begin
+      what = {"cfg reset, last shot at ", edge_text(offset)};
+      earlier = DEFAULT_CONFIG;
+      earlier_name = "the defaults";
+      forbidden = BEFORE_RESET_CONFIG;
+      forbidden_name = "the set committed before the reset";
+    end
+
+    run_probe(BEFORE_RESET_CONFIG, {what, ", tile before the reset"}, cycles);
+    check_probe_cycles({what, ", tile before the reset"}, cycles, probe_cycles[1]);
+
+    pulse_reset(core, !core, 16);
+
+    // new live set, engine idle
+    write_config(AFTER_RESET_CONFIG);
+    reg_read(REG_STATUS, data);
+    if (data[0]) fail($sformatf("%s: BUSY set before the first tile after the reset", what));
+
+    // The set that the reset must not leave is a candidate too, so that a tile running with it is
+    // named as such rather than reported as a mix.
+    alternatives.delete();
+    alternatives.push_back(AFTER_RESET_CONFIG);
+    alternatives.push_back(forbidden);
+    widen_config = 1;
+    write_at = core_cycle + 24;
+    write_at = write_at + (write_at % 2 == 0 ? 1 : 0);
+    fork
+      send_held(probe_tile, earlier, write_at + commit_latency + offset - 1);
+      timed_commit(write_at, handshake);
+    join
+    taken = last_accept_cycle;
+    widen_config = 0;
+    alternatives.delete();
+    wait_board_empty(20000, what);
+    entry = finished_entry;
+    check_sticky(0, 0, what);
+    reg_read(REG_TILE_CYCLES, data);
+    cycles = int'(data[15:0]);
+
+    // The start pulse begins two edges after the last shot. A pulse at H + 2 or H + 3 waits for the
+    // set captured at H + 2 and builds from H + 5, so TILE_CYCLES grows by two or one.
+    if (taken - handshake != offset) begin
+      fail($sformatf("%s: last shot taken at %s instead", what, edge_text(taken - handshake)));
+    end
+    expected = (taken < handshake) ? earlier : AFTER_RESET_CONFIG;
+    wait_cycles = (taken - handshake == 0 || taken - handshake == 1) ? int'(handshake + 2 - taken) : 0;
+    ran = -1;
+    for (int c = entry.candidates - 1; c >= 0; c--) if (entry.matching[c]) ran = c;
+    if (ran >= 0 && entry.settings[ran] == forbidden) begin
+      fail($sformatf("%s: the first tile ran with %s, doses%s, expected%s (%s) or%s (the new set)", what,
+                     forbidden_name, dose_text(probe_tile, forbidden), dose_text(probe_tile, earlier), earlier_name,
+                     dose_text(probe_tile, AFTER_RESET_CONFIG)));
+    end else if (ran >= 0 && entry.settings[ran] != expected) begin
+      fail($sformatf("%s: the first tile ran with %s, its start pulse gives %s", what,
+                     config_text(entry.settings[ran]), config_text(expected)));
+    end else if (ran >= 0) begin
+      check_probe_cycles({what, ", first tile"}, cycles, probe_cycles[probe_index(expected)] + wait_cycles);
+    end
+    if (ran < 0) outcome_name = "matched no set";
+    else outcome_name = {"ran with ", config_text(entry.settings[ran])};
+    note($sformatf("%s: commit handshake at %0d, last shot at %0d, first tile %s, TILE_CYCLES %0d", what,
+                   handshake, taken, outcome_name, cycles));
+    reg_expect(REG_CTRL, (taken < handshake) ? 32'h1 : 32'h0, {what, ", CTRL after the first tile"});
+
+    // the next tile gets the new set
+    send_probe(AFTER_RESET_CONFIG, {what, ", next tile"}, cycles);
+    check_probe_cycles({what, ", next tile"}, cycles, probe_cycles[2]);
+    reg_expect(REG_CTRL, 0, {what, ", CTRL after the next tile"});
+  endtask
+
+  task automatic test_reset_reload();
+    pec_outcome outcome[3];
+    bit         probe_found;
+    longint     write_at;
+    longint     handshake;
+    watchdog_cycles = core_cycle + 80000;
+    ready_mode = 0;
+    probe_settings[0] = DEFAULT_CONFIG;
+    probe_settings[1] = BEFORE_RESET_CONFIG;
+    probe_settings[2] = AFTER_RESET_CONFIG;
+
+    // Four shots whose doses tell the three sets apart on every shot. A random tile can miss that
+    // where a dose limit or saturation makes two sets agree, so a few tiles are drawn.
+    probe_found = 0;
+    for (int attempt = 0; attempt < 40 && !probe_found; attempt++) begin
+      probe_tile = make_tile("reload probe", 4, 0, DEFAULT_CONFIG);
+      probe_found = 1;
+      foreach (probe_settings[i]) begin
+        outcome[i] = outcome_for(probe_tile, probe_settings[i]);
+        if (outcome[i].saturates) probe_found = 0;
+      end
+      for (int i = 0; i < probe_tile.count; i++) begin
+        if (outcome[0].word[i] == outcome[1].word[i] || outcome[0].word[i] == outcome[2].word[i]
+            || outcome[1].word[i] == outcome[2].word[i]) begin
+          probe_found = 0;
+        end
+      end
+    end
+    if (!probe_found) fail("no probe tile of 40 tells the three sets apart on every shot");
+    note($sformatf("probe doses: defaults%s, before the reset%s, new set%s", dose_text(probe_tile, DEFAULT_CONFIG),
+                   dose_text(probe_tile, BEFORE_RESET_CONFIG), dose_text(probe_tile, AFTER_RESET_CONFIG)));
+
+    // TILE_CYCLES of each set without a wait, and the edges from offering a commit to its handshake
+    run_probe(DEFAULT_CONFIG, "probe with the defaults", probe_cycles[0]);
+    run_probe(BEFORE_RESET_CONFIG, "probe with the set before the reset", probe_cycles[1]);
+    wait_commit_taken(20000, "probe with the new set");
+    write_config(AFTER_RESET_CONFIG);
+    write_at = core_cycle + 24;
+    write_at = write_at + (write_at % 2 == 0 ? 1 : 0);
+    timed_commit(write_at, handshake);
+    commit_latency = handshake - write_at;
+    core_wait(8);
+    send_probe(AFTER_RESET_CONFIG, "probe with the new set", probe_cycles[2]);
+    note($sformatf("probe TILE_CYCLES %0d, %0d and %0d, commit handshake %0d edges after it is offered",
+                   probe_cycles[0], probe_cycles[1], probe_cycles[2], commit_latency));
+
+    // core reset alone, then configuration reset alone
+    for (int offset = -3; offset <= 4; offset++) reload_point(1, offset);
+    for (int offset = -3; offset <= 4; offset++) reload_point(0, offset);
+    note($sformatf("%0d tiles finished", tiles_finished));
+  endtask
+
   // Edges: corner cases of the case file and of the register port
 
   task automatic axi_cases();
@@ -2362,7 +2567,10 @@ module pec_tb;
       "sticky": test_sticky();
       "reset_core": test_reset(1, 0, "core");
       "reset_cfg": test_reset(0, 1, "cfg");
-      "reset_both": test_reset(1, 1, "both");
+      "reset_both": begin
+        test_reset(1, 1, "both");
+        test_reset_reload();
+      end
       "edges": test_edges();
       "reciprocal": test_reciprocal();
       default: fail($sformatf("unknown test %s", test_name));

@@ -44,6 +44,34 @@ package pec_tb_pkg;
     tap16_2: 16'h0400
   };
 
+  // Sets of the reload run, committed before and after a reset. They differ from each other and
+  // from the defaults in every field, and each has its own pass count.
+  localparam pec_config_t BEFORE_RESET_CONFIG = '{
+    passes:  2'd2,
+    eta:     16'h2800,
+    k16:     16'h1800,
+    target:  16'h04a4,
+    tap32_0: 16'h5800,
+    tap32_1: 16'h4200,
+    tap32_2: 16'h1200,
+    tap16_0: 16'h6800,
+    tap16_1: 16'h3c00,
+    tap16_2: 16'h0c00
+  };
+
+  localparam pec_config_t AFTER_RESET_CONFIG = '{
+    passes:  2'd1,
+    eta:     16'h1c00,
+    k16:     16'h2c00,
+    target:  16'h0610,
+    tap32_0: 16'h6400,
+    tap32_1: 16'h3e00,
+    tap32_2: 16'h0f00,
+    tap16_0: 16'h5c00,
+    tap16_1: 16'h4600,
+    tap16_2: 16'h1600
+  };
+
   // Register fields in address order from PASSES (0x008) on
   function automatic logic [15:0] config_field(pec_config_t settings, int index);
     case (index)

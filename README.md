@@ -23,11 +23,15 @@ table in [doc/design_review.rst](doc/design_review.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 3144495. It moved there from 0ac3bcd for one reason, a configuration reset that meets a
-commit: a `cfg_rst_n` that reaches the configuration registers at different times could leave the committed set half
-reset at the commit's edge, and a tile starting in the next one or two core cycles ran with that mix (design review
-C1). The commit and the sticky clears are now registered for one `cfg_clk` cycle, and the core takes no copy in the two
-core cycles after a capture (specification, Configuration commit and Resets). Before that, the RTL moved from 2df0b7a
+The RTL is frozen at commit b75f571. It moved there from 3144495 for one reason, the first tile after a reset:
+a tile that owed the reload after either reset and started in the two core cycles after a commit's capture ran on
+the shadow registers as they stood, their reset values after a core reset or the set from before a configuration
+reset (design review C2). Such a tile now waits in its load cycle for the new set (specification, Configuration
+commit). Before that, the RTL moved from 0ac3bcd to 3144495 for a configuration reset that meets a commit: a
+`cfg_rst_n` that reaches the configuration registers at different times could leave the committed set half reset at
+the commit's edge, and a tile starting in the next one or two core cycles ran with that mix (design review C1). The
+commit and the sticky clears are registered for one `cfg_clk` cycle, and the core takes no copy in the two core
+cycles after a capture. Before that, the RTL moved from 2df0b7a
 to 0ac3bcd for one reason, the update path's latency: the
 requirement allows at most 14 cycles from a shot's buffer read to its new dose written back, and 92% of the workload's
 shots took 15. Commit f55524e changes the interpolator's schedule (specification, Interpolate and update), and
