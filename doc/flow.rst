@@ -810,6 +810,11 @@ behind a 20-bit write decode must keep its own ``o21ai``.
    buffer, and where the base net already has 8 loads, the buffer also
    takes over the base loads of most setup slack that are needed to bring
    it back to 8.
+#. The cloning step runs once more, because a tap has given a new gate
+   that read a base net a new driver. In the clamp on the base of RTL
+   3144495 the select ``eco_clamp_33`` (14 loads) sat behind
+   ``eco_clamp_tap21`` and was left to the repair, which hung a
+   ``sg13g2_buf_8`` and a ``sg13g2_buf_16`` in series behind it.
 #. A base pin that a new gate drives from more than 100 um away moves
    behind a new ``sg13g2_buf_8`` (a launch buffer) beside that gate, which
    drives the long wire. The net into the base pin stays held in the
@@ -836,6 +841,14 @@ behind a 20-bit write decode must keep its own ``o21ai``.
    to its first buffer and the setup repair runs once more, sizing only.
    The nets changed so far are globally routed before the cut, since the
    incremental router stopped with GRT-0703 on a six-buffer chain.
+   The setup repair never buffers a net with one load, so a new gate at
+   its largest size, or of a kind that the kit has in one size, keeps a
+   long wire to a single load. Each such net that is longer than 100 um
+   and lies within 0.1 ns of failing gets a ``sg13g2_buf_8`` beside its
+   driver, and the repair sizes once more. In the clamp on the base of RTL
+   3144495 ``eco_clamp_71`` (``sg13g2_nor2_2``) drove 287 um and 54 fF to
+   ``eco_clamp_70`` alone, 0.64 ns with the slow slew it left there, on the
+   path that missed by 0.061 ns.
    The step stops when more than 300 instances are added or moved.
 #. The nets of new cells and the nets that lost a pin lose their wires,
    the incremental global route ends, and the fillers go back in.
@@ -904,6 +917,15 @@ revision changed 18 instances. On the post-route base the rounding
 revision's two rounds resized 2 of its own cells, the stage counted 201
 added and 0 moved cells, and sign-off's slack and electrical checks read
 only the base's own misses (run eco_bound_h60).
+
+The same rule for long one-load nets runs in each session of the rounds,
+after the bound is set, since a round's repair cannot buffer them either.
+On the clamp's routed database of RTL 3144495 (run clamp_study) round 1's
+functional session went from -0.061 to -0.063 ns without it and to
+-0.020 ns with two such buffers, and the next session read -0.031 ns. With
+the second cloning step and the wire buffers in the patch session as well,
+that session's estimate through the new cells was +0.016 ns, against
+-0.075 ns before. That result has not been routed or extracted.
 
 ``flow/eco_count.tcl`` then compares the result with the base database
 cell by cell, fillers and diodes aside as in sign-off's frozen check. Every

@@ -344,77 +344,83 @@ proc new_driver {net} {
   set driver [$net getFirstOutput]
   return [expr {$driver ne "NULL" && [dict exists $::fresh [$driver getInst]]}]
 }
-set cloned_gates 0
-foreach inst [dict keys $fresh] {
-  if {[lsearch -exact $registers $inst] >= 0 || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-  set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
-  if {[llength $outputs] != 1} continue
-  set net [[lindex $outputs 0] getNet]
-  if {[llength [$net getBTerms]]} continue
-  set loads {}
-  set base_load 0
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    if {![dict exists $fresh [$term getInst]]} {
-      set base_load 1
-    }
-    lappend loads [list {*}[[$term getInst] getLocation] $term]
-  }
-  if {$base_load || [llength $loads] <= $fanout_limit} continue
-  set master [[$inst getMaster] getName]
-  set limit [expr {[dict exists $twins $master] ? $one_size_limit : $fanout_limit}]
-  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-  set inputs {}
-  set room 1
-  foreach term [$inst getITerms] {
-    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-    set input [$term getNet]
-    set input_loads 0
-    foreach other [$input getITerms] {
-      if {[$other isInputSignal]} {
-        incr input_loads
+proc clone_wide_gates {} {
+  global fresh registers fanout_limit one_size_limit twins
+  set block [ord::get_db_block]
+  set cloned_gates 0
+  foreach inst [dict keys $fresh] {
+    if {[lsearch -exact $registers $inst] >= 0 || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+    if {[llength $outputs] != 1} continue
+    set net [[lindex $outputs 0] getNet]
+    if {[llength [$net getBTerms]]} continue
+    set loads {}
+    set base_load 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {![dict exists $fresh [$term getInst]]} {
+        set base_load 1
       }
+      lappend loads [list {*}[[$term getInst] getLocation] $term]
     }
-    if {![new_driver $input] || $input_loads + $groups - 1 > $fanout_limit} {
-      set room 0
+    if {$base_load || [llength $loads] <= $fanout_limit} continue
+    set master [[$inst getMaster] getName]
+    set limit [expr {[dict exists $twins $master] ? $one_size_limit : $fanout_limit}]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set inputs {}
+    set room 1
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set input [$term getNet]
+      set input_loads 0
+      foreach other [$input getITerms] {
+        if {[$other isInputSignal]} {
+          incr input_loads
+        }
+      }
+      if {![new_driver $input] || $input_loads + $groups - 1 > $fanout_limit} {
+        set room 0
+      }
+      lappend inputs [[$term getMTerm] getName] $input
     }
-    lappend inputs [[$term getMTerm] getName] $input
-  }
-  if {!$room} continue
+    if {!$room} continue
 
-  set name [$inst getName]
-  set output_pin [[[lindex $outputs 0] getMTerm] getName]
-  set loads [lsort -integer -index 0 $loads]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {$group == 0} {
-      set clone $inst
-      set clone_net $net
-    } else {
-      set clone [new_inst $master ${name}_clone$group]
-      set clone_net [odb::dbNet_create $block ${name}_clone${group}_net]
-      dict for {pin input} $inputs {
-        [$clone findITerm $pin] connect $input
+    set name [$inst getName]
+    set output_pin [[[lindex $outputs 0] getMTerm] getName]
+    set loads [lsort -integer -index 0 $loads]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {$group == 0} {
+        set clone $inst
+        set clone_net $net
+      } else {
+        set clone [new_inst $master ${name}_clone$group]
+        set clone_net [odb::dbNet_create $block ${name}_clone${group}_net]
+        dict for {pin input} $inputs {
+          [$clone findITerm $pin] connect $input
+        }
+        [$clone findITerm $output_pin] connect $clone_net
       }
-      [$clone findITerm $output_pin] connect $clone_net
-    }
-    set x 0
-    set y 0
-    foreach member $members {
-      lassign $member member_x member_y term
-      set x [expr {$x + $member_x}]
-      set y [expr {$y + $member_y}]
-      if {$group} {
-        $term disconnect
-        $term connect $clone_net
+      set x 0
+      set y 0
+      foreach member $members {
+        lassign $member member_x member_y term
+        set x [expr {$x + $member_x}]
+        set y [expr {$y + $member_y}]
+        if {$group} {
+          $term disconnect
+          $term connect $clone_net
+        }
       }
+      $clone setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
     }
-    $clone setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    utl::info FLW 9204 "$name: $master with [llength $loads] loads, now $groups copies"
+    incr cloned_gates
   }
-  utl::info FLW 9204 "$name: $master with [llength $loads] loads, now $groups copies"
-  incr cloned_gates
+  return $cloned_gates
 }
+set cloned_gates [clone_wide_gates]
 set added [dict keys $fresh]
 utl::info FLW 9205 "$cloned_gates new gates cloned by their loads"
 
@@ -561,6 +567,16 @@ foreach net [$block getNets] {
 }
 set added [dict keys $fresh]
 utl::info FLW 9191 "$taps held nets tapped for their new loads"
+
+# A new gate that read a base net had no room for clones above, and its tap
+# now gives it a new driver. In the clamp on the base of RTL 3144495 the
+# select eco_clamp_33 (14 loads) behind eco_clamp_tap21 was left to the
+# repair, which hung a sg13g2_buf_8 and a sg13g2_buf_16 in series behind it,
+# 0.32 ns on the path to handover_word[12], which round 1 read at
+# -0.045 ns. So the clone step runs again once the taps are in.
+set cloned_gates [clone_wide_gates]
+set added [dict keys $fresh]
+utl::info FLW 9205 "$cloned_gates new gates behind taps cloned by their loads"
 
 # launch buffers for far base loads
 # A new gate that drives a base pin keeps that net held, so the repair can
@@ -889,6 +905,49 @@ if {[dict size $chained]} {
   global_route -end_incremental
   remove_buffers {*}[dict keys $chained]
   global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+}
+# wire buffers on long one-load nets
+# The setup repair rebuffers only a driver of more than one load, so a new
+# gate that comes in one size or is at its largest keeps a long wire to a
+# single load (eco_clamp_71 to eco_clamp_70 in the clamp on the base of RTL
+# 3144495, 287 um). Each such net still within the margin after the repair
+# gets a sg13g2_buf_8 beside its driver, and the repair sizes once more.
+proc largest_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+    return 1
+  }
+  foreach other {2 4 8 16} {
+    if {$other > $size && [[ord::get_db] findMaster ${stem}_$other] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+set units [$block getDbUnitsPerMicron]
+set wire_margin 0.1
+set wire_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_status [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || ![largest_size $master]} continue
+  foreach driver [$inst getITerms] {
+    set net [$driver getNet]
+    if {![$driver isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] != 1} continue
+    lassign [$inst getLocation] x y
+    lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) <= $tap_reach} continue
+    set slack [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slack_max]
+    if {![string is double -strict $slack] || $slack >= $wire_margin} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name wire_buffer -net_name wire_buffer_net
+    incr wire_buffers
+  }
+}
+utl::info FLW 9206 "$wire_buffers long one-load nets of new gates buffered"
+if {$wire_buffers} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
 }
 unset_dont_use $delay_cells

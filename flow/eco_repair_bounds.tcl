@@ -78,6 +78,51 @@ foreach net [$block getNets] {
 utl::info FLW 9202 "$mode: repair bounded to [dict size $revision_cells] revision cells and [dict size $open_nets]\
  nets, [expr {[llength $::revision_held] - $held_nets}] base cells and $held_nets nets held"
 
+# wire buffers on long one-load nets
+# The setup repair rebuffers only a driver of more than one load, and a gate
+# that comes in one size or is at its largest cannot be sized up, so such a
+# revision gate keeps a long wire to a single load. In the clamp on the base
+# of RTL 3144495, eco_clamp_71 (sg13g2_nor2_2) drove 287 um and 54 fF to
+# eco_clamp_70 alone, 0.63 ns with the slew it left there, on the path that
+# missed by 0.061 ns, and round 1 could not change it. Each such net on a path
+# within the setup margin gets a sg13g2_buf_8 beside its driver, which the
+# repair can size.
+proc largest_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+    return 1
+  }
+  foreach other {2 4 8 16} {
+    if {$other > $size && [[ord::get_db] findMaster ${stem}_$other] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+set units [$block getDbUnitsPerMicron]
+set wire_reach [expr {100 * $units}]
+set wire_margin 0.1
+set wire_buffers 0
+foreach net [dict keys $open_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || ![largest_size $master]} continue
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] != 1} continue
+  lassign [$inst getLocation] x y
+  lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+  if {abs($x - $load_x) + abs($y - $load_y) <= $wire_reach} continue
+  set slack [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slack_max]
+  if {![string is double -strict $slack] || $slack >= $wire_margin} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name wire_buffer -net_name wire_buffer_net
+  utl::info FLW 9206 [format "%s: %s drives one load %.0f um away at %.3f ns, buffered" [$net getName] $master \
+    [expr {double(abs($x - $load_x) + abs($y - $load_y)) / $units}] $slack]
+  incr wire_buffers
+}
+utl::info FLW 9207 "$mode: $wire_buffers long one-load nets buffered"
+
 # Pin swaps and gate clones reconnect a cell's inputs, which odb refuses on
 # a held net (ODB-0373 in the setup repair of the clamp revision on build
 # h20), so the setup repair of a revision leaves both out, as the patch

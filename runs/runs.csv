@@ -116,3 +116,6 @@ ci_ac7060d,ac7060d,CI trial,not read,not read,not read,not read,not read,not rea
 eco_rule,ac7060d,ECO route stages with the cone rule (in progress at landing),not read,not read,not read,0,not read,not read,"make eco-clamp (from 03:57) and make eco-rounding (from 03:59) BUILD=build/pec SIGNOFF_JOBS=4, 8 threads each: the rounding's route stage wrote eco_routed.odb byte for byte equal to the database signed off in run pec_rounding_s28 (its GDS differs only in the header's date); both were still running at landing"
 clamp_rule_equiv,ac7060d,equivalence of the clamp's routed database with the cone rule,not read,not read,not read,0,not read,not read,"signoff run signoff/pec_clamp.toml -D build=build/clamp_rule -D base=postroute -j 2 --only equiv on a copy of the clamp's eco_routed.odb from make eco-clamp at ac7060d (246 added, 120 patch gates): 6 of 6 equivalence items pass; the one failure is the pending row pec_clamp:equiv under which nothing fails, so the row was removed"
 ci_d88b7de,d88b7de,CI trial,not read,not read,not read,not read,not read,not read,"clean clone of d88b7de, empty HOME, .ci/run with the default counts under nice 10 beside both ECO stages' rounds: exit 0 in 1,371 s"
+bench_reload,e62aa5d,bench reload sweep,not read,not read,not read,not read,not read,not read,"eco/bench.sh +test=reset_both +seed=5 with the reload sweep: pass on RTL b75f571 (16 points, 1.9 s CPU); fail on RTL 3144495 at H and H+1 after core_rst_n alone (first tile with the defaults) and after cfg_rst_n alone (with the set from before the reset), COMMIT still 1; patched copies pass reset_both and their own runs; the whole bench with the sweep as a run of its own passed 16 of 16 items on b75f571 and 15 of 16 on 3144495"
+headbench_b75f571,b75f571,bench coverage and mutants,not read,not read,not read,not read,not read,not read,"clean clone of b75f571, make bench SIGNOFF_JOBS=4 (without the reload sweep): bench 15 of 15 items, coverage 3 of 3, mutants 2 of 2 with survivors 23, 94, 102 and 103 as before"
+clamp_study,ac7060d,clamp ECO repair trials on RTL 3144495,-0.020,-0.031,0.053,not run,not run,not run,"round 1 functional session on the clamp's eco_routed.odb with sign-off's extraction: -0.061 -> -0.063 ns as built, -0.020 ns with wire buffers on long one-load nets (T1), next session -0.031 ns; patch session with a second clone step and the wire buffers (P2) +0.016 ns through the new cells on estimates, not routed (runs/clamp_study.rst)"
