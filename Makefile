@@ -695,13 +695,20 @@ clock-window:
 	grep -q '^WINDOW FAIL' $(LOGS)/clock_window_bad.log
 
 # Full sign-off of the base and of both revisions built on it, each with the
-# own checks of its database. The three sign-off runs go one after another,
-# since each needs about 15 GB. The sub-makes of this recipe go through
-# SUBMAKE: GNU make runs a recipe line that names $(MAKE) itself even under
-# -n, and this line is one shell command, so `make -n signoff` ran a full
-# sign-off of build p17 (ended by hand).
+# own checks of its database. Each part writes its exit status and succeeds,
+# so that under make -j 2 the base's sign-off runs beside a revision's ECO
+# stage and a failing part stops no other; `signoff` then fails if any part
+# failed. Two sign-off runs side by side need about 30 GB. The clamp's part
+# is named first because its ECO stage is the longest. The sub-makes go
+# through SUBMAKE: GNU make runs a recipe line that names $(MAKE) itself even
+# under -n, and these lines are one shell command each, so `make -n signoff`
+# ran a full sign-off of build p17 (ended by hand).
 SUBMAKE = $(MAKE)
-signoff: $(CLOSE_STAMP) $(foreach name,$(ECO_NAMES),$(ECO_STAMP_$(name)) $(BUILD)/pec_$(name)_signoff.json)
+SIGNOFF_STATUS = build/signoff/part_$(1).status
+
+signoff-part-base: $(CLOSE_STAMP)
+	@mkdir -p build/signoff
+	rm -f $(call SIGNOFF_STATUS,base)
 	status=0; \
 	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
 	PEC_ODB=$(BUILD)/postroute.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
@@ -711,8 +718,24 @@ signoff: $(CLOSE_STAMP) $(foreach name,$(ECO_NAMES),$(ECO_STAMP_$(name)) $(BUILD
 	  openroad -no_init -exit -threads 2 scripts/clock_check.tcl || status=1; \
 	$(SUBMAKE) --no-print-directory clock-check reserve-check clock-window || status=1; \
 	$(SUBMAKE) --no-print-directory xcheck schedule || status=1; \
-	for name in $(ECO_NAMES); do \
-	  $(SUBMAKE) --no-print-directory signoff-eco-$$name || status=1; \
+	echo $$status > $(call SIGNOFF_STATUS,base)
+
+define signoff_part
+signoff-part-$(1): $$(ECO_STAMP_$(1)) $$(BUILD)/pec_$(1)_signoff.json
+	@mkdir -p build/signoff
+	rm -f $$(call SIGNOFF_STATUS,$(1))
+	status=0; $$(SUBMAKE) --no-print-directory signoff-eco-$(1) || status=1; echo $$$$status > $$(call SIGNOFF_STATUS,$(1))
+endef
+$(foreach name,$(ECO_NAMES),$(eval $(call signoff_part,$(name))))
+
+.PHONY: signoff signoff-part-base $(addprefix signoff-part-,$(ECO_NAMES))
+signoff: $(addprefix signoff-part-,$(filter clamp,$(ECO_NAMES))) signoff-part-base \
+  $(addprefix signoff-part-,$(filter-out clamp,$(ECO_NAMES)))
+	status=0; \
+	for part in base $(ECO_NAMES); do \
+	  result=$$(cat $(call SIGNOFF_STATUS,$$part) 2>/dev/null || echo missing); \
+	  echo "signoff part $$part: exit $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
 	done; \
 	exit $$status
 

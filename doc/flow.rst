@@ -1051,7 +1051,10 @@ command. Every build goes to ``build/``.
      - the flow to GDS and both revisions, then on each of the three
        databases the full sign-off and its own checks (scan shift,
        floorplan, clock tree, clock window, and on the base the reserve,
-       reset-state and schedule checks)
+       reset-state and schedule checks); each of the three parts
+       (``signoff-part-base``, ``signoff-part-rounding``,
+       ``signoff-part-clamp``) records its exit status, so ``make -j 2``
+       runs them side by side and one failing part stops no other
    * - ``make ci-place``
      - global placement and legalization without the repair,
        ``build/pec/ci_placed.odb``

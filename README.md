@@ -223,8 +223,9 @@ flow gain little.
 `make signoff` builds the routed base with its close stage, builds both revisions on it (`make eco-rounding eco-clamp`), and runs the full
 sign-off and the own checks on each of the three databases: scan shift, floorplan, clock trees and the clock phase
 window on each, and on the base also the late-change reserve, the reset-state and schedule checks and the floorplan
-check on the repaired `build/pec/placed.odb`. The three sign-off runs go one after another, since each needs about
-15 GB. It runs outside CI and takes hours. On RTL 3144495 the base took 4 h 42 min to the end of the post-route
+check on the repaired `build/pec/placed.odb`. Each of the three parts records its exit status, and `make -j 2
+signoff` runs the base's sign-off beside a revision's ECO stage; each sign-off needs about 15 GB. It runs outside CI
+and takes hours. On RTL 3144495 the base took 4 h 42 min to the end of the post-route
 stage (run pec_mend) and 38 minutes for the close stage; the ECO stages took 65 minutes (rounding) and 109 minutes
 (clamp) side by side, and each sign-off about an hour at `-j 4` to `-j 6`. Run ci_7d49dbe, a clean clone of commit 7d49dbe with an empty home folder, passed `.ci/run` in 1,473 s
 beside a sign-off and an ECO stage.
