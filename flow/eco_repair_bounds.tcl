@@ -84,9 +84,11 @@ utl::info FLW 9202 "$mode: repair bounded to [dict size $revision_cells] revisio
 # revision gate keeps a long wire to a single load. In the clamp on the base
 # of RTL 3144495, eco_clamp_71 (sg13g2_nor2_2) drove 287 um and 54 fF to
 # eco_clamp_70 alone, 0.63 ns with the slew it left there, on the path that
-# missed by 0.061 ns, and round 1 could not change it. Each such net on a path
-# within the setup margin gets a sg13g2_buf_8 beside its driver, which the
-# repair can size.
+# missed by 0.061 ns, and round 1 could not change it. Each such net of a
+# revision gate on a path within the setup margin gets a sg13g2_buf_8 beside
+# its driver, which the repair can size. An open net can also hang on a held
+# base driver, where insert_buffer fails (RSZ-3003 on _163480_ in run
+# clamp_trial), so only revision drivers count.
 proc largest_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
     return 1
@@ -106,6 +108,7 @@ foreach net [dict keys $open_nets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
+  if {![dict exists $revision_cells $inst]} continue
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_buf_* $master] || ![largest_size $master]} continue
   set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
