@@ -194,17 +194,40 @@ define postroute_launch
 	fi
 endef
 
-$(POSTROUTE_STAMP): $(FINISH_STAMP)
-	rm -f $(STAMPS)/postroute-*
+# Each round keeps its result (postroute_r1.odb, postroute_r2.odb) under a
+# stamp of its own, so a run that is stopped starts again at the round that
+# did not end; the three rounds take about 2.5 hours.
+POSTROUTE_R1_STAMP = $(STAMPS)/postroute_r1-$(POSTROUTE_KEY)
+POSTROUTE_R2_STAMP = $(STAMPS)/postroute_r2-$(POSTROUTE_KEY)
+
+$(POSTROUTE_R1_STAMP): $(FINISH_STAMP)
+	rm -f $(STAMPS)/postroute-* $(STAMPS)/postroute_r1-* $(STAMPS)/postroute_r2-*
 	rm -rf $(POSTROUTE_RESULTS) $(BUILD)/orfs/logs/ihp-sg13g2/pec/postroute $(BUILD)/orfs/reports/ihp-sg13g2/pec/postroute
-	rm -rf $(BUILD)/postroute_parasitics_2 $(LOGS)/postroute.log
+	rm -rf $(BUILD)/postroute_parasitics_2 $(BUILD)/postroute_parasitics_3 $(LOGS)/postroute.log
 	mkdir -p $(POSTROUTE_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(POSTROUTE_RESULTS)/postroute_in.sdc
 	cp $(RESULTS)/6_final.odb $(BUILD)/postroute.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/postroute.gds
 	$(call postroute_round,1,postroute)
+	cp $(BUILD)/postroute.odb $(BUILD)/postroute_r1.odb
+	cp $(BUILD)/postroute.gds $(BUILD)/postroute_r1.gds
+	touch $@
+
+$(POSTROUTE_R2_STAMP): $(POSTROUTE_R1_STAMP)
+	rm -f $(STAMPS)/postroute-* $(STAMPS)/postroute_r2-*
+	rm -rf $(BUILD)/postroute_parasitics_2 $(BUILD)/postroute_parasitics_3
+	cp $(BUILD)/postroute_r1.odb $(BUILD)/postroute.odb
+	cp $(BUILD)/postroute_r1.gds $(BUILD)/postroute.gds
 	$(call postroute_round,2,postroute)
+	cp $(BUILD)/postroute.odb $(BUILD)/postroute_r2.odb
+	cp $(BUILD)/postroute.gds $(BUILD)/postroute_r2.gds
+	touch $@
+
+$(POSTROUTE_STAMP): $(POSTROUTE_R2_STAMP)
+	rm -f $(STAMPS)/postroute-*
 	rm -rf $(BUILD)/postroute_parasitics_3
+	cp $(BUILD)/postroute_r2.odb $(BUILD)/postroute.odb
+	cp $(BUILD)/postroute_r2.gds $(BUILD)/postroute.gds
 	$(call postroute_launch,3,postroute)
 	cp $(BUILD)/postroute.odb $(BUILD)/rounds.odb
 	cp $(BUILD)/postroute.gds $(BUILD)/rounds.gds
