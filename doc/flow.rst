@@ -516,7 +516,10 @@ judges with ``-D stage=postroute``. The stage is keyed by the finishing
 stage, its three scripts and ``flow/pec_shift.sdc``, which only it reads.
 The first round's extraction is of the final database itself, so it is
 kept in ``postroute_parasitics_1`` for as long as the finishing stage's key
-stays the same.
+stays the same. Rounds 1 and 2 keep their results (``postroute_r1.odb``,
+``postroute_r2.odb``) under stamps of their own with the stage's key, so a
+run that is stopped during the 2.5 hours of the rounds starts again at the
+round that did not end.
 
 A round starts with ``signoff run --only parasitics`` on ``postroute.odb``,
 which is a copy of the final database in the first round. One OpenROAD
