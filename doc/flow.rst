@@ -928,7 +928,9 @@ functional session went from -0.061 to -0.063 ns without it and to
 -0.020 ns with two such buffers, and the next session read -0.031 ns. With
 the second cloning step and the wire buffers in the patch session as well,
 that session's estimate through the new cells was +0.016 ns, against
--0.075 ns before. That result has not been routed or extracted.
+-0.075 ns before. The clamp built with both changes on that base (run
+clamp_trial) read +0.006 ns at sign-off, with 250 cells added, 73 removed
+and 0 moved.
 
 ``flow/eco_count.tcl`` then compares the result with the base database
 cell by cell, fillers and diodes aside as in sign-off's frozen check. Every

@@ -62,8 +62,44 @@ later.
      - 246 added, 0 base cells moved
 
 No session crashed, and hold at the fast corner stayed at 0.053 ns in T1.
-The flow now carries T1 and P2 together. P2 has not been routed, and T1
-and P2 have not run together, so the margin is not proven until the clamp
-is built on the base of RTL b75f571 and signed off. The shift session,
-the cell count against the base and the frozen check did not run on any
-trial.
+The shift session, the cell count against the base and the frozen check
+did not run on these four trials. The flow now carries T1 and P2
+together, and run clamp_trial below built and signed off the clamp with
+both.
+
+Trial on the old base
+---------------------
+
+Run clamp_trial built the clamp again on the base of RTL 3144495 with the
+flow as of commit 82c5bab (both changes, and the rounds' rule limited to
+revision drivers after the first attempt stopped with RSZ-3003 on
+``_163480_``, an open net with a held base driver), at 6 threads, from a
+worktree of the commit that built that base. It is not a delivered
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slow setup
+     - Cells
+   * - patch session (estimates)
+     - +0.016 ns through the new cells
+     - 4 wire buffers, ``eco_clamp_33`` in 2 copies
+   * - round 1, on sign-off's extraction of the routed revision
+     - -0.012 ns, then +0.007 ns
+     - 3 buffers, 5 sized
+   * - round 2, on sign-off's extraction of round 1
+     - +0.006 ns, no repair
+     - none
+   * - sign-off (``signoff run signoff/pec_clamp.toml -j 4``)
+     - +0.006 ns, hold 0.053 ns
+     - 250 added, 73 removed, 0 moved
+
+Sign-off passed 26 checks, among them equivalence, the bench's 16 items,
+frozen, LVS, DRC, antenna, routing, electrical, clocks, mutants and IR.
+The gate-level, RTL and slack checks failed only because nothing failed
+under their pending rows any more, and the record check because the clamp
+has no row in ``runs/signoff.csv``. The pending rows ``pec_clamp:gatesim``,
+``pec_clamp:rtl`` and ``pec_clamp:slack`` were removed. The +0.006 ns is
+thin, and the clamp on the base of RTL b75f571 has its own placement.
