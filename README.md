@@ -49,7 +49,17 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 ## Base database
 
-The base of RTL 3144495 is `build/pec/postroute.odb`, signed off in run pec_base (commit e1d272d, SIGNOFF PASS, 29
+The base of RTL b75f571 is not built yet. `make -j 2 signoff BUILD=build/pec` started from an empty build folder at
+commit b75f571 (run pec_s29) and went on at commit 93286d7 (run pec_s29b), whose post-route stage keeps each round's
+result under a stamp of its own. At landing rounds 1 and 2 of the post-route stage had ended, and the run was stopped
+before round 3, the closing round. It has 0 routing violations, 0 antenna nets and 0 overflow after the
+route stage, and the finishing stage's report reads -0.09 ns of setup (TNS -0.19 ns) with the late-change reserve
+held. Sign-off's extraction of that final database read -0.445 ns (TNS -46.3 ns) at the start of post-route round 1,
+most of it behind `sb1.rdata[49]`, a register that drove 181 fF. Sign-off's extraction of round 1's result read
++0.016 ns of setup and 0.053 ns of hold at the fast corner at the start of round 2.
+
+The last base signed off is that of RTL 3144495, which lacks the mend of design review C2. It was
+`build/pec/postroute.odb`, signed off in run pec_base (commit e1d272d, SIGNOFF PASS, 29
 checks pass, setup +0.014 ns and hold 0.053 ns). It is the post-route stage of run pec_mend (`make postroute
 BUILD=build/pec` from an empty build folder at commit 1353ccd, 8 threads) followed by the close stage of commit
 e1d272d (run pec_close, runs/base_close_3144495.rst). The post-route stage's own result, kept as `rounds.odb`, failed
@@ -66,10 +76,10 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 
 | Target | Goal | Result | Where |
 |---|---|---|---|
-| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items); each of the 36 tiles of the case files takes exactly the model's build and tile cycles, now that the model runs the schedule cycle by cycle with the update path's prefetch | RTL 0ac3bcd, `signoff run --only bench` (run model_exact_h31); on RTL 3144495 15 of 15 items again (runs bench_mend, ci_eb5fd95) |
+| Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items); each of the 36 tiles of the case files takes exactly the model's build and tile cycles, now that the model runs the schedule cycle by cycle with the update path's prefetch | RTL 0ac3bcd, `signoff run --only bench` (run model_exact_h31); on RTL 3144495 15 of 15 items again (runs bench_mend, ci_eb5fd95); on RTL b75f571 with the reload sweep in reset_both 15 of 15 items (run ci_5dfff0f), and the sweep fails on RTL 3144495 (run bench_reload) |
 | Tile at 4 lanes, any legal stream | at most 5,000 cycles (12 Mshot/s) | miss: the workload, in writing order, takes 4,870 cycles at most (bench_tile_cycles, 4,864 before the schedule change); other legal streams take longer, up to 10,832 cycles (5.7 Mshot/s) for the last stream of the specification's worst cases | RTL 0ac3bcd and 3144495 (run bench_mend), specification (Worst cases and throughput); pending row `tile_limit` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd, and 3144495 with the same four survivors (run ci_eb5fd95); survivors in doc/verification.rst, Mutants |
-| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd, and 3144495 (1,585 of 1,590 lines, 531 of 533 branches, run ci_eb5fd95) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd, and 3144495 with the same four survivors (run ci_eb5fd95); survivors in doc/verification.rst, Mutants; RTL b75f571 the same four (runs headbench_b75f571, ci_5dfff0f) |
+| Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd, and 3144495 (1,585 of 1,590 lines, 531 of 533 branches, run ci_eb5fd95); RTL b75f571 with the reload sweep 99.7% and 99.6% (run ci_5dfff0f) |
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
 | Update path | at most 14 cycles from the shot buffer read | workload 10,857 of 12,288 shots in 14, 1,431 in 15 or 16 (all 12,288 took 15 to 19 before); build run 6,484 of 13,968 shots over, longest 23 (2,305 of them among the 2,316 shots of random_tiles.hex, which joined the build run at c9db105) | `make schedule` fails, a listed miss; CI holds it with `make schedule-listed` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
@@ -83,16 +93,17 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 | Detailed route | no violation | base of RTL 3144495: 0 violations and 0 antenna nets after the route stage, the post-route rounds and the close stage (runs pec_mend, pec_close) | runs/rebuild_3144495.rst, runs/base_close_3144495.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | base of RTL 3144495 (run pec_base): setup +0.014 ns (slow, func, `sb_select` to `window_tag[60]`), shift +0.383 ns; hold 0.053 ns at fast in both modes; no capacitance or slew pin. Before the close stage -0.0019 ns on 1 endpoint (run pec_rounds) | runs pec_base and pec_rounds, runs/base_close_3144495.rst |
 | DRC (sign-off) | no marker | base of RTL 3144495 (run pec_base), the kit's main rules: none. The extra rules have not run on RTL 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base, p17_extra_drc |
-| Sign-off | SIGNOFF PASS | base of RTL 3144495 (run pec_base, -j 4 beside both ECO stages, 00:45 to 01:50, --record, commit e1d272d): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), electrical and IR (0.15% on VDD, 0.13% on VSS); not applicable: frozen, rebuilt, levels, faults, record | runs/base_close_3144495.rst, runs/signoff.csv |
-| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | on the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_rounding_s28, -j 6, --record, 01:53 to 02:54): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (17 removed cells excepted, no pin, outline or clock tree change), slack (setup +0.014 ns on the base's `sb_select` path; hold 0.053 ns; shift +0.383 ns), DRC, LVS, routing, gatesim (24 of 24) and IR (0.15%); 218 cells added, 17 removed, 0 moved; route 0 violations, 0 overflow; scan shift, floorplan and clock checks pass; clock window -0.104 to +0.264 ns, as on the base | runs/base_close_3144495.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | miss, not signed off. On the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_clamp_s28, -j 6, --record): 245 cells added, 73 removed, 0 moved; route 0 violations and 0 antenna nets after 7 diodes. Equivalence fails on `regfile.clear_request[2]` and 8 of the 12 netlist runs of the bench fail on the routed netlist: the patch sets the CLAMP clear request and never toggles it back (`scripts/eco_cones.py` cut the cone at a base net whose random words matched). Setup misses by 0.097 ns on 4 endpoints through the new cells into `handover_word`. Scan shift, floorplan and clock checks pass; clock window -0.108 to +0.271 ns | runs/base_close_3144495.rst; pending rows `pec_clamp:gatesim`, `pec_clamp:rtl`, `pec_clamp:slack` (equivalence passes with the cone rule of ac7060d, run clamp_rule_equiv) |
+| Sign-off | SIGNOFF PASS | RTL b75f571: not signed off, its layout is in the post-route stage (run pec_s29b). Base of RTL 3144495 (run pec_base, -j 4 beside both ECO stages, 00:45 to 01:50, --record, commit e1d272d): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), electrical and IR (0.15% on VDD, 0.13% on VSS); not applicable: frozen, rebuilt, levels, faults, record | runs/base_close_3144495.rst, runs/signoff.csv |
+| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | RTL b75f571: not built yet. On the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_rounding_s28, -j 6, --record, 01:53 to 02:54): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (17 removed cells excepted, no pin, outline or clock tree change), slack (setup +0.014 ns on the base's `sb_select` path; hold 0.053 ns; shift +0.383 ns), DRC, LVS, routing, gatesim (24 of 24) and IR (0.15%); 218 cells added, 17 removed, 0 moved; route 0 violations, 0 overflow; scan shift, floorplan and clock checks pass; clock window -0.104 to +0.264 ns, as on the base | runs/base_close_3144495.rst, runs/signoff.csv |
+| Clamp revision (pec_clamp) | as the rounding | RTL b75f571: not built yet. On the base of RTL 3144495, built with the ECO flow of commit 82c5bab from a worktree of that base's commit (run clamp_trial, not a delivered database): 26 sign-off checks pass, among them equiv, the bench (16 of 16), frozen, LVS, DRC, routing, electrical, clocks, mutants and IR; setup +0.006 ns, hold 0.053 ns; 250 cells added, 73 removed, 0 moved. gatesim, rtl and slack failed only on their pending rows, under which nothing failed any more, and record for want of a record row. As signed off in run pec_clamp_s28 it failed equivalence and 8 netlist runs (the cone cut mended at ac7060d) and setup by 0.097 ns | runs/clamp_study.rst, runs.csv |
 
 ## Closed and open
 
 Closed: the specification with the tile schedule, the update path stage by stage, stated outcomes, floorplan and the
-size by unit; the bit-exact reference model and its case files; the full RTL at LANES = 4, frozen at 3144495, with
+size by unit; the bit-exact reference model and its case files; the full RTL at LANES = 4, frozen at b75f571, with
 the configuration crossing's fix for a reset that meets a commit and its unit-bench test, which fails on the RTL
-before it (`make config-unit`, runs/config_reset_commit.rst); the testbench from the specification, passing every run
+before it (`make config-unit`, runs/config_reset_commit.rst), and the first tile's wait for a set captured just after
+a reset, with the reload sweep of the bench's reset_both run, which fails on RTL 3144495 (run bench_reload); the testbench from the specification, passing every run
 bit-exact with the workload's tiles under 5,000 cycles and every tile of the case files taking exactly the model's
 cycle estimate; the constraints by mode; the flow as hash-keyed make stages, with wire and via
 parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.rst) and the planned Metal5 stripes in
@@ -111,26 +122,23 @@ late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- The clamp revision of RTL 3144495 is not signed off (run pec_clamp_s28, SIGNOFF FAIL on gatesim, equiv, rtl and
-  slack, 26 classes pass among them DRC, LVS, routing and IR; pending rows `pec_clamp:gatesim`, `pec_clamp:rtl` and
-  `pec_clamp:slack`). Its patched database does not clear CLAMP on a write of 1:
-  `scripts/eco_cones.py` replaced the cone of the new `regfile.clear_request[2]` by a base net (the clear term) whose
-  simulated words matched only because the STATUS write decode beside it is 0 on every random word, so the register
-  is set and never toggles back. Equivalence and 8 of the 12 routed-netlist runs of the bench catch it, and the
-  synthesised netlist passes. `scripts/eco_cones.py` now takes no cut at a net whose revision cone reads a register
-  that the base lacks (`make eco-cones` holds it on a small case, which the script before failed). On the real
-  netlists the clamp's patch regains the `o21ai`, and the rounding's patch is the same line for line. Neither
-  revision has been signed off with it: the script is in both ECO keys, so make builds both again. The rounding's
-  route stage at commit ac7060d wrote a database byte for byte equal to the one signed off in run pec_rounding_s28,
-  and the clamp's routed database passes equivalence (`--only equiv`, run clamp_rule_equiv); the clamp's post-route
-  rounds, netlist runs and full sign-off have not run with the rule (run eco_rule). The clamp also misses setup by 0.097 ns on 4
-  endpoints (TNS -0.279 ns), from `product_digits[6]` through 1.65 ns of new cells and about 600 um of new wire into
-  `handover_word[6]`. Both post-route rounds sized 2 cells and could buffer nothing: the resizer builds its buffer
-  trees from the new nets' global routes, which stop it with RSZ-0075 and RSZ-0074 (a trial without the incremental
-  global router crashed in `grt::GlobalRouter::getPinGridPositions`). No release: the clamp is not signed off.
-- `make signoff` has not run as one command from an empty build folder on RTL 3144495. Its stages ran under make from
-  an empty folder across two sessions (runs pec_mend, pec_close, eco_s28), and its recipe's sign-off and check
-  commands ran one by one on the three databases (runs/base_close_3144495.rst).
+- No database of RTL b75f571 is signed off. Its layout (runs pec_s29 and pec_s29b, runs/rebuild_b75f571.rst) has
+  passed routing with 0 violations and 0 overflow, and rounds 1 and 2 of the post-route stage. Next come round 3, the
+  close stage, both ECO stages, the three sign-offs with their own checks, the clock phase window of each database,
+  the views, and the integration notes' layout figures and Late changes paragraph, which still give the databases of
+  RTL 3144495. Sign-off's extraction read -0.445 ns before round 1 (-0.057 ns on RTL 3144495) and +0.016 ns before
+  round 2.
+- The clamp revision has not been signed off on any base. On the base of RTL 3144495 it failed as signed off (run
+  pec_clamp_s28: a cone cut at a base net lost the CLAMP clear's XOR, mended in `scripts/eco_cones.py` at ac7060d,
+  and setup -0.097 ns). The bounded repair could not buffer nets with one load, and a 14-load select escaped the
+  clone step (runs/clamp_study.rst). With the patch session's second clone step and wire buffers on long one-load
+  nets, built again on that base in run clamp_trial, it read +0.006 ns at sign-off and passed every check but the
+  stale pending rows, which were then removed. That margin is thin, and the clamp on the new base has its own
+  placement.
+- `make signoff` has not run as one command from an empty build folder to its end: the layout of RTL b75f571 alone
+  takes about 6 hours to the end of the post-route stage, and a session stops before that. Its stages resume from
+  their stamps (each post-route round has its own), and its three parts now record their status so that the base's
+  sign-off runs beside an ECO stage under `make -j 2`.
 - The requirements hold every tile at 4 lanes to 5,000 cycles. The workload, in writing order, takes 4,870 cycles at
   most, but other legal streams take up to 10,832 cycles a tile (5.7 Mshot/s, specification, Worst cases and
   throughput), a miss (pending row `tile_limit`). The limit's figure bench_tile_cycles is the workload's, so sign-off's
