@@ -776,8 +776,11 @@ the first shot's reads start at ``interp_start``, so the interpolation
 takes at most 4N + 1 cycles. With
 N = 512 and P = 3 these bounds give the tiles below. The reference model
 reaches each row exactly with the stream named in it. The first three rows
-are the figures of their named streams, and only the last row bounds every
-stream.
+are the figures of their named streams, and the last row bounds every
+stream but for one tile: the first tile after a reset whose start pulse
+meets a newly captured set waits two or one cycles in its load cycle
+(Configuration commit), so that tile takes up to 10,834 cycles, two more
+than the last row.
 
 .. list-table::
    :header-rows: 1
@@ -818,8 +821,9 @@ stream.
 
 Each pass is the build and the interpolation plus 530 cycles (527 for the
 coarse phases and 3 for the hand-overs), and each tile three passes plus 11
-cycles. Only writing order keeps up with the column. The one-bank stream
-falls behind it by 89 cycles a tile. Five words of FB00 eight fine columns
+cycles (three passes plus 13 or 12 for the first tile after a reset that
+waits for a newly captured set). Only writing order keeps up with the
+column. The one-bank stream falls behind it by 89 cycles a tile. Five words of FB00 eight fine columns
 apart along fine row 0 build in the same 1,028 cycles but interpolate
 slower, and take 7,151 cycles a tile.
 

@@ -77,7 +77,7 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 | Target | Goal | Result | Where |
 |---|---|---|---|
 | Bench, bit-exact against the model | every run passes | 11 of 11 runs (15 of 15 items); each of the 36 tiles of the case files takes exactly the model's build and tile cycles, now that the model runs the schedule cycle by cycle with the update path's prefetch | RTL 0ac3bcd, `signoff run --only bench` (run model_exact_h31); on RTL 3144495 15 of 15 items again (runs bench_mend, ci_eb5fd95); on RTL b75f571 with the reload sweep in reset_both 15 of 15 items (run ci_5dfff0f), and the sweep fails on RTL 3144495 (run bench_reload) |
-| Tile at 4 lanes, any legal stream | at most 5,000 cycles (12 Mshot/s) | miss: the workload, in writing order, takes 4,870 cycles at most (bench_tile_cycles, 4,864 before the schedule change); other legal streams take longer, up to 10,832 cycles (5.7 Mshot/s) for the last stream of the specification's worst cases | RTL 0ac3bcd and 3144495 (run bench_mend), specification (Worst cases and throughput); pending row `tile_limit` |
+| Tile at 4 lanes, any legal stream | at most 5,000 cycles (12 Mshot/s) | miss: the workload, in writing order, takes 4,870 cycles at most (bench_tile_cycles, 4,864 before the schedule change); other legal streams take longer, up to 10,834 cycles (5.7 Mshot/s): 10,832 for the last stream of the specification's worst cases, and two more for the first tile after a reset whose start meets a newly captured set | RTL 0ac3bcd and 3144495 (run bench_mend), specification (Worst cases and throughput); pending row `tile_limit` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | RTL 0ac3bcd, and 3144495 with the same four survivors (run ci_eb5fd95); survivors in doc/verification.rst, Mutants; RTL b75f571 the same four (runs headbench_b75f571, ci_5dfff0f) |
 | Line and branch coverage | 90% | 99.7% of lines, 99.6% of branches | RTL 0ac3bcd, and 3144495 (1,585 of 1,590 lines, 531 of 533 branches, run ci_eb5fd95); RTL b75f571 with the reload sweep 99.7% and 99.6% (run ci_5dfff0f) |
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
@@ -140,8 +140,9 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   their stamps (each post-route round has its own), and its three parts now record their status so that the base's
   sign-off runs beside an ECO stage under `make -j 2`.
 - The requirements hold every tile at 4 lanes to 5,000 cycles. The workload, in writing order, takes 4,870 cycles at
-  most, but other legal streams take up to 10,832 cycles a tile (5.7 Mshot/s, specification, Worst cases and
-  throughput), a miss (pending row `tile_limit`). The limit's figure bench_tile_cycles is the workload's, so sign-off's
+  most, but other legal streams take up to 10,834 cycles a tile (5.7 Mshot/s, specification, Worst cases and
+  throughput: 10,832 for its last stream, and two more for the first tile after a reset whose start meets a newly
+  captured set), a miss (pending row `tile_limit`). The limit's figure bench_tile_cycles is the workload's, so sign-off's
   goal passes on it.
 - The top-level bench has no run with a reset seen in part: sign-off's bench may not reach inside the design, so the
   skew is forced only in the configuration unit bench, which neither the netlist runs nor the mutants of sign-off
