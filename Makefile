@@ -9,6 +9,11 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/pec
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_RECORD=--record makes the sign-off runs of make signoff write their
+# figures to runs/signoff.csv (the record check is then not compared); run
+# so by hand after a change that moves the figures, and commit the file. CI
+# leaves it empty, since CI can't record.
+SIGNOFF_RECORD ?=
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PEC_RTL ?= $(RTL)
@@ -514,7 +519,7 @@ $$(BUILD)/pec_$(1)_signoff.json: $$(ECO_RTL_STAMP)
 # sign-off of the revision, then the own checks of its database
 signoff-eco-$(1): $$(ECO_STAMP_$(1)) $$(BUILD)/pec_$(1)_signoff.json
 	status=0; \
-	signoff run signoff/pec_$(1).toml -D build=$$(BUILD) -D base=$$(BASE_STAGE) -j $$(SIGNOFF_JOBS) --out build/signoff/pec_$(1) || status=1; \
+	signoff run signoff/pec_$(1).toml -D build=$$(BUILD) -D base=$$(BASE_STAGE) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) --out build/signoff/pec_$(1) || status=1; \
 	PEC_ODB=$$(BUILD)/pec_$(1).odb PEC_SCAN_DIR=build/ver/scan_$(1) scripts/scan_shift.sh || status=1; \
 	PEC_ODB=$$(BUILD)/pec_$(1).odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
 	PEC_ODB=$$(BUILD)/pec_$(1).odb PEC_SPEF=build/signoff/pec_$(1)/parasitics/slow_1p08V_125C.spef \
@@ -733,7 +738,7 @@ signoff-part-base: $(CLOSE_STAMP)
 	@mkdir -p build/signoff
 	rm -f $(call SIGNOFF_STATUS,base)
 	status=0; \
-	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) --out build/signoff/pec || status=1; \
+	signoff run signoff/pec.toml -D build=$(BUILD) -D stage=postroute -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/pec || status=1; \
 	PEC_ODB=$(BUILD)/postroute.odb PEC_SCAN_DIR=build/ver/scan_final scripts/scan_shift.sh || status=1; \
 	PEC_ODB=$(BUILD)/postroute.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
 	PEC_ODB=$(BUILD)/placed.odb openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl || status=1; \
