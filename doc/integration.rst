@@ -10,12 +10,11 @@ at its west edge. This page lists what the chip has to provide around it.
 The function, the register map and the behaviour at the ports are in the
 specification and the interface description.
 
-The layout figures below are those of the delivered databases of RTL
-3144495: the base, ``build/pec/postroute.odb`` of sign-off run pec_base,
-and the two revisions built on it (runs pec_rounding_s28 and
-pec_clamp_s28). Figures of the base were read with
-``scripts/integration_figures.sh`` on sign-off's extraction. Every figure
-names its run.
+The layout figures below are those of the databases of RTL b75f571: the
+base, ``build/pec/postroute.odb`` of sign-off run pec_base_s30, and the two
+revisions built on it (runs pec_rounding_s30 and pec_clamp_s30). Figures
+of the base were read with ``scripts/integration_figures.sh`` on sign-off's
+extraction (run figures_base_s30). Every figure names its run.
 
 Pins
 ----
@@ -57,7 +56,7 @@ Pins
      -
 
 Positions count from the die's lower left corner and were read from the
-base database of run pec_base. Every pin is a 0.2 x 0.8 um shape at the die edge.
+base database of run pec_base_s30. Every pin is a 0.2 x 0.8 um shape at the die edge.
 Each group runs in the order of the table, from west to east on the north
 and south edges and from south to north on the west edge, with bus bits in
 ascending order (``shot_in_data[0]`` at x = 235.20 um, ``cfg_clk`` at
@@ -97,7 +96,8 @@ arrivals within 0.25 ns. The chip must deliver the same relation at the
 pins. ``cfg_clk`` rises with every second rising edge of ``core_clk``, with
 a 50% duty cycle, and the chip balances the two pins against each other.
 The difference between the block's two trees (``cfg_clk``'s mean register
-arrival 0.181 ns before ``core_clk``'s at the slow corner in run pec_base)
+arrival 0.055 ns before ``core_clk``'s at the slow corner in run
+pec_base_s30)
 is the block's own and needs nothing from the chip. The
 divider's own clock-to-output delay counts as offset, so the chip's tree
 has to balance it out.
@@ -234,17 +234,17 @@ than the edge at the block's clock pin by the mean insertion delay below
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``core_clk``
-     - 2.865
-     - 1.841
-     - 1.285
+     - 3.026
+     - 1.938
+     - 1.343
    * - ``cfg_clk``
-     - 2.684
-     - 1.716
-     - 1.179
+     - 2.971
+     - 1.909
+     - 1.324
 
-These are sign-off's figures of run pec_base, where every port register lay
-within 0.326 ns of the mean on ``core_clk`` and 0.229 ns on ``cfg_clk`` at
-the slow corner (at most 0.5 ns). The block met every port budget on that
+These are sign-off's figures of run pec_base_s30, where every port register
+lay within 0.341 ns of the mean on ``core_clk`` and 0.312 ns on ``cfg_clk``
+at the slow corner (at most 0.5 ns). The block met every port budget on that
 run, with the slack below left inside it in the functional mode. The test
 inputs ``scan_in`` and ``scan_cfg_in`` are timed in ``func`` too, at the
 scan data pins, while ``scan_en`` and ``test_mode`` are held at 0 there.
@@ -258,30 +258,30 @@ scan data pins, while ``scan_en`` and ``test_mode`` are held at 0 there.
      - Hold slack in, fast (ns)
      - Hold slack out, fast (ns)
    * - shot link
-     - 0.721
-     - 3.656
-     - 0.098
-     - 0.448
+     - 0.444
+     - 3.907
+     - 0.086
+     - 0.307
    * - corrected link
-     - 0.527
-     - 3.721
-     - 0.125
-     - 0.180
+     - 0.369
+     - 3.622
+     - 0.143
+     - 0.137
    * - AXI4-Lite
-     - 1.753
-     - 6.056
-     - 0.099
-     - 0.293
+     - 1.411
+     - 6.105
+     - 0.095
+     - 0.225
    * - core test pins
-     - 4.154
-     - 3.826
-     - 0.128
-     - 0.311
+     - 3.935
+     - 3.526
+     - 0.207
+     - 0.438
    * - configuration scan chain
-     - 10.515
-     - 10.758
-     - 0.268
-     - 0.442
+     - 10.344
+     - 10.673
+     - 0.420
+     - 0.437
 
 Resets
 ------
@@ -313,21 +313,21 @@ There are 18 of VDD, centred from y = 86.94 um to 1,372.14 um, and 19 of
 VSS, from y = 49.14 um to 1,409.94 um, all at a pitch of 75.6 um with VDD
 and VSS 37.8 um apart. Each strap runs from x = 31.68 um to 4,232.16 um,
 the core's west and east edges, so it ends 31.68 um inside the die edge at
-both ends (base of run pec_base). TopMetal2 carries nothing else, and the
+both ends (base of run pec_base_s30). TopMetal2 carries nothing else, and the
 chip connects to every strap at both ends with its own TopMetal2.
 
-Sign-off's static IR drop of run pec_base, at the 138.4 mW of the workload
-(typical corner, functional mode), is 0.15% (1.84 mV) on VDD and 0.13%
-(1.62 mV) on VSS, against the specification's 3% per rail. That run holds
+Sign-off's static IR drop of run pec_base_s30, at the 139.2 mW of the
+workload (typical corner, functional mode), is 0.17% (2.06 mV) on VDD and
+0.16% (1.88 mV) on VSS, against the specification's 3% per rail. That run holds
 each strap at the ideal supply along its whole length, so the drop along
 the straps themselves is not in it. We estimate that part from the kit's
 0.0145 ohm per square on TopMetal2. A strap of 4.0 x 4,200 um is 15.2 ohm,
-and with the workload's 115 mA (138.4 mW at 1.2 V) shared by 18 straps,
+and with the workload's 116 mA (139.2 mW at 1.2 V) shared by 18 straps,
 each fed at both ends, the drop at its middle is about 12 mV (1.0%). Fed at one end only it would
 be about 49 mV (4%), beyond the limit, which is why both ends are needed.
 
 The drops of the block and the chip add. We take 1.5% (18 mV) per rail for
-the block, counted from the strap ends, which covers the 1.84 mV measured
+the block, counted from the strap ends, which covers the 2.06 mV measured
 and the 12 mV estimated with room for the base to move. The chip keeps its
 own drop up to the strap ends within the other 1.5%.
 
@@ -357,8 +357,9 @@ therefore replaces it with the obstruction described above.
 ``scripts/lef_check.py`` fails an abstract in which an obstruction overlaps
 a pin shape on the same layer, or in which a port of the netlist has no pin
 shape. The figures in this section were read from the abstract of the base's
-views (``make views`` on the database of run pec_base), which passed that
-check with 266 pins, 272 obstruction rectangles and no finding.
+views (``make views`` on the database of run pec_base_s30, run
+views_base_s30), which passed that check with 266 pins, 272 obstruction
+rectangles and no finding.
 
 Shot links
 ----------
@@ -366,7 +367,7 @@ Shot links
 The block takes a tile's shots at up to one a cycle and, on a tile's last
 pass, sends the corrected shots at up to one a cycle. The longest tile of
 the workload, whose shots come in writing order, took 4,870 cycles in the
-bench of run pec_base, which is 12.6 Mshot/s against the 10 Mshot/s that one
+bench of run pec_base_s30, which is 12.6 Mshot/s against the 10 Mshot/s that one
 column consumes. Streams in other orders take longer, up to the worst
 cases that the specification states. This rate needs the receiver to take
 the burst of each tile's last pass at up to one shot a cycle. The block
@@ -436,13 +437,13 @@ timed on its own. In functional use the chip ties ``test_mode`` and
      - 1,420 each
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``core_clk``
-     - 1,413
+     - 1,415
    * - ``scan_cfg_in`` to ``scan_cfg_out``
      - ``cfg_clk``
      - 330
 
-The chains were traced on the base database of run pec_base. All 11,683
-registers are on a chain, none through an inversion, and the shift simulation passed
+The chains were traced on the base database of run pec_base_s30. All
+11,685 registers are on a chain, none through an inversion, and the shift simulation passed
 on that database at 40 ns. The nine SRAMs are not on the chains, and their
 BIST ports are tied off inside the block, so the chip cannot test them
 through the block's pins.
@@ -506,10 +507,10 @@ two revisions to ``views/rounding/`` and ``views/clamp/`` in the same build
 folder. The views are built and never committed.
 
 The figures in this section come from ``make views`` on the base of run
-pec_base (run views_base): 11 files, 264 ports and 345 arcs, no finding,
-and the abstract check passes. The functional readback gives +0.014 ns of
-setup and 0.255 ns of hold at the slow corner, as sign-off does, and the
-shift mode +0.383 ns. Where a figure below comes from an earlier build, it
+pec_base_s30 (run views_base_s30): 11 files, 264 ports and 345 arcs, no
+finding, and the abstract check passes. The functional readback gives
++0.044 ns of setup and 0.272 ns of hold at the slow corner, as sign-off
+does, and the shift mode +0.235 ns. Where a figure below comes from an earlier build, it
 names it.
 
 .. list-table::
@@ -565,9 +566,10 @@ names it.
      - ``shift``
      - 119 KB
 
-Sign-off first extracts the database at every corner, which took 10 minutes
-on the base at two jobs. The views are then written and read back in seven
-OpenROAD sessions at two threads, which took 9 minutes in all.
+Sign-off first extracts the database at every corner, which took 8 minutes
+on the base at four jobs. The views are then written and read back in seven
+OpenROAD sessions at two threads, which took 8 minutes in all (run
+views_base_s30).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -581,7 +583,7 @@ so every arc holds only the block's own delay from pin to register or from
 register to pin, including the clock tree inside the block. The chip
 applies its own derates and uncertainty. On build h61 we checked this on
 ``shot_in_data[0]``, whose setup value in the slow model (-0.721 ns, data
-falling, -0.644 ns on the base) equals its data delay less the clock latency plus the register's
+falling; -0.719 ns on the base of run pec_base_s30) equals its data delay less the clock latency plus the register's
 setup time, to the picosecond. The writer would also add the driving cell
 of the block's constraints to every arc. Written with it on build h61, the
 slow model read 0.26 to 0.28 ns more on every clock tree and clock-to-output arc of
@@ -622,9 +624,9 @@ arc from its clock, except for the ports below.
 
 The clock tree paths give the chip the insertion delay to balance against.
 Setup and hold count from the clock edge at the block's pin, and the
-block's registers are clocked 2.1 to 2.9 ns after it at the slow corner. A
-hold value of 1.73 ns therefore asks the chip to keep ``shot_in_data[0]``
-for 1.73 ns after the edge at ``core_clk``, which a chip tree balanced to
+block's registers are clocked 2.4 to 3.2 ns after it at the slow corner. A
+hold value of 1.56 ns therefore asks the chip to keep ``shot_in_data[0]``
+for 1.56 ns after the edge at ``core_clk``, which a chip tree balanced to
 the longest path meets.
 
 .. list-table::
@@ -635,26 +637,27 @@ the longest path meets.
      - typical
      - fast
    * - ``core_clk`` tree, shortest and longest
-     - 2.15, 2.94
-     - 1.42, 1.94
-     - 1.01, 1.40
+     - 2.35, 3.18
+     - 1.55, 2.05
+     - 1.10, 1.44
    * - ``cfg_clk`` tree, shortest and longest
-     - 2.52, 2.79
-     - 1.62, 1.77
-     - 1.13, 1.23
+     - 2.76, 3.18
+     - 1.79, 2.02
+     - 1.26, 1.40
    * - ``core_clk`` to ``shot_out_data[0]``, 1 fF load
      - 3.18
-     - 2.06
-     - 1.45
+     - 2.04
+     - 1.43
    * - ``shot_in_data[0]`` setup, hold
-     - -0.71, 1.73
-     - -0.63, 1.21
-     - -0.56, 0.91
+     - -0.57, 1.56
+     - -0.53, 1.09
+     - -0.52, 0.82
 
-Most inputs present about 6 fF. The first cells of some ports, mostly
-those of AXI4-Lite, sit far from their pins, so 37 inputs present more
-than 20 fF and 20 more than 100 fF at the slow corner, up to 0.31 pF
-(``axil_wdata[0]``), and ``core_clk`` presents 0.18 pF. The chip's drivers
+Most inputs present about 6 fF (the median is 5.5 fF). The first cells of
+some ports, mostly those of AXI4-Lite, sit far from their pins, so 41
+inputs present more than 20 fF and 23 more than 100 fF at the slow corner,
+up to 0.28 pF (``axil_wdata[0]``), and ``core_clk`` presents 0.15 pF (slow
+model of run views_base_s30). The chip's drivers
 must be sized for that load, which the constraints' ``sg13g2_buf_4`` drives
 within the port budgets.
 
@@ -688,11 +691,11 @@ as the session on the database.
      - Setup, slow (ns)
      - Hold, slow (ns)
    * - ``func``
-     - 0.014
-     - 0.255
+     - 0.044
+     - 0.272
    * - ``shift``
-     - 0.383
-     - 0.255
+     - 0.235
+     - 0.272
 
 The three SPEF files hold one extraction, written for each corner with its
 capacitance scale in the header (``*C_UNIT`` of 1.12, 1.00 and 0.88 PF) and
@@ -726,8 +729,8 @@ and fails on any of the following:
   hold,
 * a port without a delay in an SDC file.
 
-On the base it read 11 files, 264 ports and 345 arcs at the slow corner,
-and found nothing.
+On the base of run pec_base_s30 it read 11 files, 264 ports and 345 arcs
+at the slow corner, and found nothing.
 
 ``make lef-check`` runs the abstract check on the base views and then on a
 copy of their abstract with a TopMetal2 cover put back over the straps,
@@ -735,8 +738,9 @@ which it must fail. ``make views-check`` runs the views check on the base
 views and on two bad copies, which it must fail on their delays: one with
 the fast model in place of the slow one, and one whose fast model carries
 the slow corner's cell, as a model written with several corners loaded
-would. On the base (run views_base) the first gave 106 findings, 103 of
-them on delays, and the second 103, all on delays, as on build h61.
+would. On the base (run views_base_s30) the first gave 106 findings and
+the second 103, as on the base of RTL 3144495 (run views_base) and on
+build h61.
 
 The following was not checked. No chip has used the views, so the models
 have not been compared with flat timing at a top. There is no timing model

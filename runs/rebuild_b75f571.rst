@@ -1,7 +1,7 @@
 Layout of RTL b75f571 from an empty build folder
 ================================================
 
-Runs pec_s29 and pec_s29b, toward ``make signoff``.
+Runs pec_s29, pec_s29b, pec_s30 and pec_base_s30, toward ``make signoff``.
 
 The mend of design review C2 (the first tile after a reset waits out
 ``settling``) changes the netlist, so the base and both revisions are laid
@@ -64,10 +64,23 @@ post-route round 1.
        fast (shift +0.232 ns, 0.078 ns); 79 instances for hold, to
        0.100 ns on estimates; route 0 violations
      - -0.062 ns on sign-off's SPEF of round 1
+   * - post-route round 3 (closing round)
+     - 12:31
+     - sign-off's SPEF of round 2: setup +0.018 ns, hold 0.075 ns at
+       fast; three register leaves clocked later (0.018 -> 0.110 ns into
+       them), one hold buffer, 8 instances; +0.044 ns on estimates; route
+       0 violations, 0 antenna nets
+     -
+   * - close stage
+     - 13:26
+     - sign-off's SPEF of round 3: setup +0.044 ns, hold 0.076 ns at fast;
+       nothing sized. Its route session ran all the same (about 15
+       minutes), since its list of changed instances holds one empty line
+     - one buffer sized, -0.0019 -> +0.014 ns
 
 Round 1 took the block from -0.445 ns to +0.016 ns on sign-off's
 extraction, against -0.057 ns to -0.062 ns on RTL 3144495, so this layout
-starts round 3 with margin where the last one did not. Most of round 1's
+started round 3 with margin where the last one did not. Most of round 1's
 start was one net: ``sb1.rdata[49]``'s register drove 181 fF at 1.14 ns
 slew (3 slew, 2 capacitance and 21 fanout pins in all), which the
 session's electrical repair buffered::
@@ -75,7 +88,63 @@ session's electrical repair buffered::
    3    0.1807    1.1385    1.1040    4.3043 ^ sb1.rdata[49]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
 
 The make was stopped on purpose once round 2 had its stamp, to land
-between runs. Round 3 (the closing round), the close stage, both ECO
-stages and the three sign-offs have not run. ``make -j 2 signoff
-BUILD=build/pec SIGNOFF_JOBS=4`` goes on from round 3. The two ECO
-syntheses of RTL b75f571 ran at 09:01 and 09:04 beside round 1.
+between runs. The two ECO syntheses of RTL b75f571 ran at 09:01 and 09:04
+beside round 1.
+
+Round 3 and the close stage
+---------------------------
+
+Run pec_s30 is ``make postroute BUILD=build/pec SIGNOFF_JOBS=4`` at commit
+5a815b8, started at 12:03 with ``build/pec`` as the last session left it.
+The keys of every stage were those of the stamps, so it went on at round
+3. Its launch session read +0.018 ns of setup on sign-off's extraction of
+round 2 and clocked three register leaves later, which left +0.044 ns on
+estimates and hold at 0.100 ns. The close stage then read +0.044 ns on
+sign-off's extraction of that result and sized nothing.
+
+Sign-off of the base
+--------------------
+
+Run pec_base_s30 is the base's part of ``make -j 2 signoff BUILD=build/pec
+SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`` at commit 161a220, started at
+13:26 beside the clamp's ECO stage. ``signoff run signoff/pec.toml -D
+build=build/pec -D stage=postroute -j 4 --record`` ended at 14:38 with
+SIGNOFF PASS: 29 checks pass, and frozen, rebuilt, levels, faults and
+record do not apply (the record check wrote 16 figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL b75f571 (run pec_base_s30)
+     - RTL 3144495 (run pec_base)
+   * - setup, slow, func
+     - +0.0436 ns, ``sb1.rdata[49]`` to ``window_tag[18]``
+     - +0.0138 ns
+   * - hold, fast, both modes
+     - 0.0765 ns
+     - 0.0527 ns
+   * - shift, slow
+     - +0.235 ns (recovery from ``core_rst_n``)
+     - +0.383 ns
+   * - cells placed, cell area
+     - 134,514, 1,969,898 um2 (49.7%)
+     - 1,963,921 um2 (49.6%)
+   * - wire length, vias
+     - 7.084 m, 875,961
+     - 7.074 m
+   * - power at the workload (typical)
+     - 139.2 mW
+     - 138.4 mW
+   * - IR drop
+     - 0.17% on VDD, 0.16% on VSS
+     - 0.15%, 0.13%
+
+The base's own checks in the same part passed: scan shift (9 chains, 7 of
+1,420, one of 1,415, the cfg chain 330), floorplan on the routed and the
+placed database, clock trees (``core_clk`` mean insertion 3.178 ns, spread
+0.877 ns, ``cfg_clk`` 0.058 ns before it, every SRAM within 0.384 ns of
+its read registers), the late-change reserve (interpolator 1.147 ns,
+updater 1.057 ns, against 1.0 ns), the reset state, and the clock window
+(-0.213 to +0.186 ns, run window_base_s30). The schedule check failed on
+its listed miss, so the part wrote exit status 1.

@@ -1,20 +1,20 @@
 name,figure,value
 pec,bench_build_cycles,1025
 pec,bench_tile_cycles,4870
-pec,cell_area_um2,1.96392e+06
+pec,cell_area_um2,1.9699e+06
 pec,core_area_um2,5.87479e+06
 pec,die_area_um2,6.06011e+06
 pec,die_aspect,3
-pec,excepted_endpoints,9492
+pec,excepted_endpoints,9500
 pec,exceptions,6
-pec,hold_slack_ns,0.052676
+pec,hold_slack_ns,0.076521
 pec,max_delays_ns,8
 pec,period_ns,8.333
-pec,power_mw,138.43
-pec,setup_slack_ns,0.013849
-pec,synth_cells,216496
-pec,timed_endpoints,57267
-pec,wire_length_um,7.07365e+06
+pec,power_mw,139.195
+pec,setup_slack_ns,0.043597
+pec,synth_cells,215782
+pec,timed_endpoints,57277
+pec,wire_length_um,7.0844e+06
 pec_rounding,bench_build_cycles,1025
 pec_rounding,bench_tile_cycles,4870
 pec_rounding,cell_area_um2,1.96629e+06

@@ -9,8 +9,8 @@ nine SRAMs.
 
 ![Routed layout](runs/pec_routed.png)
 
-The picture is the routed base of RTL 3144495 (run pec_close, the close stage at commit e1d272d on the post-route
-stage of run pec_mend), in the 4263.84 x 1421.28 um die: the nine SRAMs in light
+The picture is the routed base of RTL b75f571 (run pec_s30, the close stage on the post-route stage of runs pec_s29,
+pec_s29b and pec_s30), in the 4263.84 x 1421.28 um die: the nine SRAMs in light
 green, with the fine banks along the middle of both long edges, the coarse banks flat at the east end, and the shot
 buffers and WD upright at the west end. Shot link pins are at the north-west, the corrected link at the south-west
 and AXI4-Lite at the west end. It is `make routed-image`, a reduced copy of the close stage's final routing picture. The
@@ -49,17 +49,21 @@ specification's goal on die area and the goal on aspect in `signoff/pec.toml`.
 
 ## Base database
 
-The base of RTL b75f571 is not built yet. `make -j 2 signoff BUILD=build/pec` started from an empty build folder at
-commit b75f571 (run pec_s29) and went on at commit 93286d7 (run pec_s29b), whose post-route stage keeps each round's
-result under a stamp of its own. At landing rounds 1 and 2 of the post-route stage had ended, and the run was stopped
-before round 3, the closing round. It has 0 routing violations, 0 antenna nets and 0 overflow after the
-route stage, and the finishing stage's report reads -0.09 ns of setup (TNS -0.19 ns) with the late-change reserve
-held. Sign-off's extraction of that final database read -0.445 ns (TNS -46.3 ns) at the start of post-route round 1,
-most of it behind `sb1.rdata[49]`, a register that drove 181 fF. Sign-off's extraction of round 1's result read
-+0.016 ns of setup and 0.053 ns of hold at the fast corner at the start of round 2.
+The base of RTL b75f571 is `build/pec/postroute.odb`, signed off in run pec_base_s30 (SIGNOFF PASS, 29 checks
+pass, setup +0.044 ns, hold 0.077 ns at the fast corner, commit 161a220). `make -j 2 signoff BUILD=build/pec` started
+from an empty build folder at commit b75f571 (run pec_s29) and went on at commit 93286d7 (run pec_s29b), whose
+post-route stage keeps each round's result under a stamp of its own; rounds 1 and 2 ended there. Run pec_s30 (`make
+postroute` at commit 5a815b8, 8 threads) went on from the stamp of round 2: round 3 read +0.018 ns on sign-off's
+extraction and ended at +0.044 ns, and the close stage sized nothing (+0.044 ns on sign-off's extraction of round
+3's result). Its route session ran all the same, because its list of changed instances holds one empty line, which
+the stage's test for an empty file does not see; that cost about 15 minutes and changed no timing figure. The base's sign-off and its
+own checks then ran inside `make -j 2 signoff BUILD=build/pec SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record` at commit
+161a220, beside the clamp's ECO stage (runs/rebuild_b75f571.rst). Routing has 0 violations, 0 antenna nets and 0
+overflow. The own checks pass on it: scan shift, floorplan (on `placed.odb` too), clock trees, late-change reserve,
+reset state and the clock window (-0.213 to +0.186 ns); the schedule check fails on its listed miss.
 
-The last base signed off is that of RTL 3144495, which lacks the mend of design review C2. It was
-`build/pec/postroute.odb`, signed off in run pec_base (commit e1d272d, SIGNOFF PASS, 29
+The base of RTL 3144495, which lacks the mend of design review C2, was `build/pec/postroute.odb` before this one,
+signed off in run pec_base (commit e1d272d, SIGNOFF PASS, 29
 checks pass, setup +0.014 ns and hold 0.053 ns). It is the post-route stage of run pec_mend (`make postroute
 BUILD=build/pec` from an empty build folder at commit 1353ccd, 8 threads) followed by the close stage of commit
 e1d272d (run pec_close, runs/base_close_3144495.rst). The post-route stage's own result, kept as `rounds.odb`, failed
@@ -83,17 +87,17 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 | Logic cells (buffers and ties aside) | planned 105,000 (size bar 157,500) | 104,725 at RTL 2df0b7a (size passes, run size_p8); 119,323 by unit with the hierarchy kept (specification, Size) | `scripts/synth_units.sh` |
 | Update path | at most 14 cycles from the shot buffer read | workload 10,857 of 12,288 shots in 14, 1,431 in 15 or 16 (all 12,288 took 15 to 19 before); build run 6,484 of 13,968 shots over, longest 23 (2,305 of them among the 2,316 shots of random_tiles.hex, which joined the build run at c9db105) | `make schedule` fails, a listed miss; CI holds it with `make schedule-listed` |
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
-| Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.6% on the base of RTL 3144495 (run pec_base) | `scripts/check_floorplan.tcl` |
+| Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.7% on the base of RTL b75f571 (run pec_base_s30; 49.6% on RTL 3144495) | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | base of RTL 3144495 (sign-off's SPEF of run pec_base): 1.139 ns interpolator, 1.126 ns updater, pass; p17 of RTL 0ac3bcd 1.159 and 1.128 ns | `scripts/reserve_check.tcl`, runs/base_close_3144495.rst |
-| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on the base of RTL 3144495 (11,683 registers, 9 chains: 7 of 1,420, 1 of 1,413, the cfg chain 330), and on CI's placed database | `scripts/scan_shift.sh` |
-| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | base of RTL 3144495 (SPEF of run pec_base): pass; core_clk insertion 3.008 ns mean (3.367 ns max), spread 0.831 ns, cfg_clk's mean 0.190 ns before core_clk's, every SRAM within 0.384 ns (SB0) of its read registers | `scripts/clock_check.tcl` |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | base of RTL b75f571 (sign-off's SPEF of run pec_base_s30): 1.147 ns interpolator, 1.057 ns updater, pass; RTL 3144495 1.139 and 1.126 ns. The clamp as laid out takes more than the updater's reserve on this base (Clamp revision row) | `scripts/reserve_check.tcl`, runs/base_close_3144495.rst |
+| Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on the base of RTL b75f571 (run pec_base_s30: 11,685 registers, 9 chains: 7 of 1,420, 1 of 1,415, the cfg chain 330), and on CI's placed database | `scripts/scan_shift.sh` |
+| Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | base of RTL b75f571 (SPEF of run pec_base_s30): pass; core_clk insertion 3.178 ns mean (3.614 ns max), spread 0.877 ns, cfg_clk's mean 0.058 ns before core_clk's, every SRAM within 0.384 ns (FB11) of its read registers | `scripts/clock_check.tcl` |
 | Clock phase window at the boundary | `cfg_clk` may reach its pin 0.05 ns before or after `core_clk` | base and rounding of RTL 3144495: -0.104 to +0.264 ns, bound by hold at the fast corner on both sides (runs window_base, window_rounding); clamp -0.108 to +0.271 ns (run window_clamp) | `scripts/clock_window.sh`, doc/integration.rst (Phase at the boundary) |
-| Global route overflow | 0 | base of RTL 3144495 (run pec_mend): 0 in the first route and after both repairs; 0 in every ECO route | runs/rebuild_3144495.rst |
-| Detailed route | no violation | base of RTL 3144495: 0 violations and 0 antenna nets after the route stage, the post-route rounds and the close stage (runs pec_mend, pec_close) | runs/rebuild_3144495.rst, runs/base_close_3144495.rst |
-| Routed setup and hold, both modes (sign-off) | met at slow and fast | base of RTL 3144495 (run pec_base): setup +0.014 ns (slow, func, `sb_select` to `window_tag[60]`), shift +0.383 ns; hold 0.053 ns at fast in both modes; no capacitance or slew pin. Before the close stage -0.0019 ns on 1 endpoint (run pec_rounds) | runs pec_base and pec_rounds, runs/base_close_3144495.rst |
-| DRC (sign-off) | no marker | base of RTL 3144495 (run pec_base), the kit's main rules: none. The extra rules have not run on RTL 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base, p17_extra_drc |
-| Sign-off | SIGNOFF PASS | RTL b75f571: not signed off, its layout is in the post-route stage (run pec_s29b). Base of RTL 3144495 (run pec_base, -j 4 beside both ECO stages, 00:45 to 01:50, --record, commit e1d272d): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), electrical and IR (0.15% on VDD, 0.13% on VSS); not applicable: frozen, rebuilt, levels, faults, record | runs/base_close_3144495.rst, runs/signoff.csv |
+| Global route overflow | 0 | base of RTL b75f571 (run pec_s29): 0 in the first route and after the repair (24.2% use); RTL 3144495 (run pec_mend) 0, and 0 in every ECO route | runs/rebuild_b75f571.rst, runs/rebuild_3144495.rst |
+| Detailed route | no violation | base of RTL b75f571: 0 violations and 0 antenna nets after the route stage, the post-route rounds and the close stage (runs pec_s29, pec_s29b, pec_s30); sign-off's routing and antenna checks pass (run pec_base_s30) | runs/rebuild_b75f571.rst |
+| Routed setup and hold, both modes (sign-off) | met at slow and fast | base of RTL b75f571 (run pec_base_s30): setup +0.044 ns (slow, func, `sb1.rdata[49]` to `window_tag[18]`), shift +0.235 ns (recovery from `core_rst_n`); hold 0.077 ns at fast in both modes; no capacitance or slew pin. RTL 3144495 (run pec_base): +0.014 ns and 0.053 ns | runs pec_base_s30 and pec_base, runs/rebuild_b75f571.rst |
+| DRC (sign-off) | no marker | base of RTL b75f571 (run pec_base_s30), the kit's main rules (590 rules): none. The extra rules have not run on RTL b75f571 or 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base_s30, p17_extra_drc |
+| Sign-off | SIGNOFF PASS | base of RTL b75f571 (run pec_base_s30, -j 4 inside `make -j 2 signoff` beside the clamp's ECO stage, 13:26 to 14:38, --record, commit 161a220): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), bench (15 of 15), coverage, mutants, electrical and IR (0.17% on VDD, 0.16% on VSS); not applicable: frozen, rebuilt, levels, faults, record. Base of RTL 3144495 (run pec_base, commit e1d272d): SIGNOFF PASS, 29 checks | runs/rebuild_b75f571.rst, runs/signoff.csv |
 | Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | RTL b75f571: not built yet. On the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_rounding_s28, -j 6, --record, 01:53 to 02:54): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (17 removed cells excepted, no pin, outline or clock tree change), slack (setup +0.014 ns on the base's `sb_select` path; hold 0.053 ns; shift +0.383 ns), DRC, LVS, routing, gatesim (24 of 24) and IR (0.15%); 218 cells added, 17 removed, 0 moved; route 0 violations, 0 overflow; scan shift, floorplan and clock checks pass; clock window -0.104 to +0.264 ns, as on the base | runs/base_close_3144495.rst, runs/signoff.csv |
 | Clamp revision (pec_clamp) | as the rounding | RTL b75f571: not built yet. On the base of RTL 3144495, built with the ECO flow of commit 82c5bab from a worktree of that base's commit (run clamp_trial, not a delivered database): 26 sign-off checks pass, among them equiv, the bench (16 of 16), frozen, LVS, DRC, routing, electrical, clocks, mutants and IR; setup +0.006 ns, hold 0.053 ns; 250 cells added, 73 removed, 0 moved. gatesim, rtl and slack failed only on their pending rows, under which nothing failed any more, and record for want of a record row. As signed off in run pec_clamp_s28 it failed equivalence and 8 netlist runs (the cone cut mended at ac7060d) and setup by 0.097 ns | runs/clamp_study.rst, runs.csv |
 
