@@ -15,6 +15,23 @@ pec,setup_slack_ns,0.043597
 pec,synth_cells,215782
 pec,timed_endpoints,57277
 pec,wire_length_um,7.0844e+06
+pec_clamp,bench_build_cycles,1025
+pec_clamp,bench_tile_cycles,4870
+pec_clamp,cell_area_um2,1.97267e+06
+pec_clamp,core_area_um2,5.87479e+06
+pec_clamp,die_area_um2,6.06011e+06
+pec_clamp,die_aspect,3
+pec_clamp,eco_instances,230
+pec_clamp,excepted_endpoints,9508
+pec_clamp,exceptions,6
+pec_clamp,hold_slack_ns,0.060495
+pec_clamp,max_delays_ns,8
+pec_clamp,period_ns,8.333
+pec_clamp,power_mw,139.298
+pec_clamp,setup_slack_ns,-0.261472
+pec_clamp,synth_cells,217385
+pec_clamp,timed_endpoints,57299
+pec_clamp,wire_length_um,7.12334e+06
 pec_rounding,bench_build_cycles,1025
 pec_rounding,bench_tile_cycles,4870
 pec_rounding,cell_area_um2,1.96629e+06

@@ -114,12 +114,12 @@ parasitics fitted to sign-off's extraction for each corner (runs/rc_calibration.
 the core grid; the post-route stage against sign-off's extraction, with the late-change reserve held and the SRAM
 read clock branches set (runs/postroute_closure.rst), its closing round, and the close stage that sizes cells on
 the last misses (`flow/postroute_close.tcl`); `make signoff` rebuilding the base and both revisions and judging all
-three, with each database's own checks and its clock phase window (`make clock-window`); the base of RTL 3144495
-signed off: SIGNOFF PASS in run pec_base, every class among them slack (setup +0.014 ns, hold 0.053 ns), clocks, DRC
-of the kit's main rules, LVS, equivalence, gate-level simulation, IR drop (0.15% on VDD) and size, and the own clock,
-reserve, scan, floorplan, reset-state and clock-window checks pass (the schedule check fails on its listed miss); the
-rounding revision of RTL 3144495 signed off (run pec_rounding_s28); the hand-off views of the base of RTL 3144495
-with their checks (`make views`, `make lef-check views-check`, run views_base); the ECO route sessions' antenna
+three, with each database's own checks and its clock phase window (`make clock-window`); the base of RTL b75f571
+signed off: SIGNOFF PASS in run pec_base_s30, every class among them slack (setup +0.044 ns, hold 0.077 ns), clocks,
+DRC of the kit's main rules, LVS, equivalence, gate-level simulation, IR drop (0.17% on VDD) and size, and the own
+clock, reserve, scan, floorplan, reset-state and clock-window checks pass (the schedule check fails on its listed
+miss); the hand-off views of the base of RTL b75f571 with their checks (`make views`, `make lef-check views-check`,
+run views_base_s30); the ECO route sessions' antenna
 repair on a base whose diode numbers have gaps (`flow/antenna_names.tcl`); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
