@@ -134,34 +134,34 @@ either way, which is what the chip's divider and clock tree may use.
      - ``cfg_clk`` to ``core_clk``, setup slow, hold fast (ns)
      - ``core_clk`` to ``cfg_clk``, setup slow, hold fast (ns)
      - Window, ``cfg_clk`` behind ``core_clk`` (ns)
-   * - base (run window_base)
-     - 5.582, 0.104
-     - 4.044, 0.264
-     - -0.104 to +0.264
-   * - rounding (run window_rounding)
-     - 5.582, 0.104
-     - 4.044, 0.264
-     - -0.104 to +0.264
-   * - clamp (run window_clamp)
-     - 5.599, 0.108
-     - 4.023, 0.271
-     - -0.108 to +0.271
+   * - base (run pec_base_s30)
+     - 5.028, 0.213
+     - 4.755, 0.186
+     - -0.213 to +0.186
+   * - rounding (run pec_rounding_s30)
+     - 5.029, 0.213
+     - 4.754, 0.187
+     - -0.213 to +0.187
+   * - clamp (run pec_clamp_s30)
+     - 4.989, 0.214
+     - 4.753, 0.190
+     - -0.214 to +0.190
 
 Hold at the fast corner binds on every database, in both modes. The early
-side is set by ``regfile.committed_values[30]`` to ``core_config.k16[14]``
-and the late side by ``core_config.load_toggle`` to ``regfile.load_seen``.
-On all three databases the window holds -0.104 to +0.264 ns, so
-``cfg_clk`` may reach its pin up to 0.10 ns before the ``core_clk`` edge
-and 0.26 ns after it, at every corner. The chip should still aim at no
+side is set by ``regfile.committed_values[33]`` to ``core_config.target[1]``
+and the late side by ``core_config.load_toggle`` to ``regfile.pending``.
+On all three databases the window holds at least -0.213 to +0.186 ns, so
+``cfg_clk`` may reach its pin up to 0.21 ns before the ``core_clk`` edge
+and 0.18 ns after it, at every corner. The chip should still aim at no
 offset and use no more than the 0.05 ns either way that ``make signoff``
 holds. The clock check, which counts insertion from the pin over every
-register, read the mean of ``cfg_clk`` 0.190 ns before that of
+register, read the mean of ``cfg_clk`` 0.058 ns before that of
 ``core_clk`` on the base (at most 0.25 ns).
 
 Two things are assumed. Both pins are fed from one source, so their jitter
 is common and covered by the block's uncertainty. And the offset stays
 inside the window at every corner. At the typical corner the base reads
-more hold slack on these paths (0.183 and 0.404 ns) than at the fast
+more hold slack on these paths (0.369 and 0.329 ns) than at the fast
 corner.
 
 Port budgets
@@ -486,16 +486,17 @@ been clamped), so the chip's own records must say which one is fitted.
 Address 0x030 stays reserved in all three, reading zero and ignoring writes
 with an OKAY response.
 
-Both revisions of RTL 3144495 were built on the base of run pec_base
-(runs/base_close_3144495.rst). The rounding added 218 cells, removed 17
-and moved none, and passed sign-off at +0.014 ns of setup (run
-pec_rounding_s28). The clamp added 245 cells, removed 73 and moved none,
-and is not signed off (run pec_clamp_s28). Its patched netlist does not
-clear ``CLAMP`` on a write of 1, which the equivalence check and the
-netlist runs of the bench both show, and it misses setup by 0.097 ns on
-its own paths into ``handover_word``. The ECO flow now keeps the clear, and
-a clamp rebuilt with it passes equivalence after routing, but it has not
-been signed off. Until it is, the clamp revision must not be fitted.
+Both revisions of RTL b75f571 were built on the base of run pec_base_s30
+(runs/revisions_b75f571.rst), and neither is signed off. The rounding
+added 205 cells, removed 3 and moved none, and misses setup by 0.367 ns
+into the interpolator's ``level_32`` (run pec_rounding_s30). The clamp
+added 230 cells, removed 65 and moved none, and misses setup by 0.261 ns
+into the updater's ``handover_word`` (run pec_clamp_s30). Every other
+check of sign-off passes on both, equivalence with the patched RTL, the
+netlist runs of the bench and the frozen base among them, and so do their
+own checks. Each change as laid out takes longer than the reserve that
+the base holds at its output stage. Until a revision is signed off, it
+must not be fitted; the base is the only revision to deliver.
 
 Views
 -----

@@ -34,18 +34,18 @@ pec_clamp,timed_endpoints,57299
 pec_clamp,wire_length_um,7.12334e+06
 pec_rounding,bench_build_cycles,1025
 pec_rounding,bench_tile_cycles,4870
-pec_rounding,cell_area_um2,1.96629e+06
+pec_rounding,cell_area_um2,1.97221e+06
 pec_rounding,core_area_um2,5.87479e+06
 pec_rounding,die_area_um2,6.06011e+06
 pec_rounding,die_aspect,3
-pec_rounding,eco_instances,218
-pec_rounding,excepted_endpoints,9492
+pec_rounding,eco_instances,205
+pec_rounding,excepted_endpoints,9500
 pec_rounding,exceptions,6
-pec_rounding,hold_slack_ns,0.053246
+pec_rounding,hold_slack_ns,0.07645
 pec_rounding,max_delays_ns,8
 pec_rounding,period_ns,8.333
-pec_rounding,power_mw,138.479
-pec_rounding,setup_slack_ns,0.014067
-pec_rounding,synth_cells,216952
-pec_rounding,timed_endpoints,57267
-pec_rounding,wire_length_um,7.081e+06
+pec_rounding,power_mw,139.24
+pec_rounding,setup_slack_ns,-0.367434
+pec_rounding,synth_cells,217608
+pec_rounding,timed_endpoints,57277
+pec_rounding,wire_length_um,7.09144e+06

@@ -92,14 +92,14 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 | Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | base of RTL b75f571 (sign-off's SPEF of run pec_base_s30): 1.147 ns interpolator, 1.057 ns updater, pass; RTL 3144495 1.139 and 1.126 ns. The clamp as laid out takes more than the updater's reserve on this base (Clamp revision row) | `scripts/reserve_check.tcl`, runs/base_close_3144495.rst |
 | Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on the base of RTL b75f571 (run pec_base_s30: 11,685 registers, 9 chains: 7 of 1,420, 1 of 1,415, the cfg chain 330), and on CI's placed database | `scripts/scan_shift.sh` |
 | Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | base of RTL b75f571 (SPEF of run pec_base_s30): pass; core_clk insertion 3.178 ns mean (3.614 ns max), spread 0.877 ns, cfg_clk's mean 0.058 ns before core_clk's, every SRAM within 0.384 ns (FB11) of its read registers | `scripts/clock_check.tcl` |
-| Clock phase window at the boundary | `cfg_clk` may reach its pin 0.05 ns before or after `core_clk` | base and rounding of RTL 3144495: -0.104 to +0.264 ns, bound by hold at the fast corner on both sides (runs window_base, window_rounding); clamp -0.108 to +0.271 ns (run window_clamp) | `scripts/clock_window.sh`, doc/integration.rst (Phase at the boundary) |
+| Clock phase window at the boundary | `cfg_clk` may reach its pin 0.05 ns before or after `core_clk` | base of RTL b75f571: -0.213 to +0.186 ns, bound by hold at the fast corner on both sides (run pec_base_s30); rounding -0.213 to +0.187 ns, clamp -0.214 to +0.190 ns (runs pec_rounding_s30, pec_clamp_s30); RTL 3144495 -0.104 to +0.264 ns | `scripts/clock_window.sh`, doc/integration.rst (Phase at the boundary) |
 | Global route overflow | 0 | base of RTL b75f571 (run pec_s29): 0 in the first route and after the repair (24.2% use); RTL 3144495 (run pec_mend) 0, and 0 in every ECO route | runs/rebuild_b75f571.rst, runs/rebuild_3144495.rst |
 | Detailed route | no violation | base of RTL b75f571: 0 violations and 0 antenna nets after the route stage, the post-route rounds and the close stage (runs pec_s29, pec_s29b, pec_s30); sign-off's routing and antenna checks pass (run pec_base_s30) | runs/rebuild_b75f571.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | base of RTL b75f571 (run pec_base_s30): setup +0.044 ns (slow, func, `sb1.rdata[49]` to `window_tag[18]`), shift +0.235 ns (recovery from `core_rst_n`); hold 0.077 ns at fast in both modes; no capacitance or slew pin. RTL 3144495 (run pec_base): +0.014 ns and 0.053 ns | runs pec_base_s30 and pec_base, runs/rebuild_b75f571.rst |
 | DRC (sign-off) | no marker | base of RTL b75f571 (run pec_base_s30), the kit's main rules (590 rules): none. The extra rules have not run on RTL b75f571 or 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base_s30, p17_extra_drc |
 | Sign-off | SIGNOFF PASS | base of RTL b75f571 (run pec_base_s30, -j 4 inside `make -j 2 signoff` beside the clamp's ECO stage, 13:26 to 14:38, --record, commit 161a220): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), bench (15 of 15), coverage, mutants, electrical and IR (0.17% on VDD, 0.16% on VSS); not applicable: frozen, rebuilt, levels, faults, record. Base of RTL 3144495 (run pec_base, commit e1d272d): SIGNOFF PASS, 29 checks | runs/rebuild_b75f571.rst, runs/signoff.csv |
-| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | RTL b75f571: not built yet. On the base of RTL 3144495 (ECO stage at commit e1d272d, run eco_s28; sign-off run pec_rounding_s28, -j 6, --record, 01:53 to 02:54): SIGNOFF PASS, 30 checks, among them equiv against the patched RTL, frozen (17 removed cells excepted, no pin, outline or clock tree change), slack (setup +0.014 ns on the base's `sb_select` path; hold 0.053 ns; shift +0.383 ns), DRC, LVS, routing, gatesim (24 of 24) and IR (0.15%); 218 cells added, 17 removed, 0 moved; route 0 violations, 0 overflow; scan shift, floorplan and clock checks pass; clock window -0.104 to +0.264 ns, as on the base | runs/base_close_3144495.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | RTL b75f571: not built yet. On the base of RTL 3144495, built with the ECO flow of commit 82c5bab from a worktree of that base's commit (run clamp_trial, not a delivered database): 26 sign-off checks pass, among them equiv, the bench (16 of 16), frozen, LVS, DRC, routing, electrical, clocks, mutants and IR; setup +0.006 ns, hold 0.053 ns; 250 cells added, 73 removed, 0 moved. gatesim, rtl and slack failed only on their pending rows, under which nothing failed any more, and record for want of a record row. As signed off in run pec_clamp_s28 it failed equivalence and 8 netlist runs (the cone cut mended at ac7060d) and setup by 0.097 ns | runs/clamp_study.rst, runs.csv |
+| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | RTL b75f571: SIGNOFF FAIL on slack alone (run pec_rounding_s30, -j 4 inside `make -j 2 signoff`, --record, commit 161a220): setup -0.367 ns (9 endpoints into `level_32`, TNS -1.859 ns), hold 0.076 ns; 29 checks pass, among them equiv, frozen, bench (16 of 16), gatesim (24 of 24), LVS, DRC, routing and IR (0.17%); 205 cells added, 3 removed, 0 moved; ECO route 0 violations; scan shift, floorplan, clock checks and clock window pass. Pending row `pec_rounding:slack`. On the base of RTL 3144495 it passed (run pec_rounding_s28, +0.014 ns) | runs/revisions_b75f571.rst, runs/signoff.csv |
+| Clamp revision (pec_clamp) | as the rounding | RTL b75f571: SIGNOFF FAIL on slack alone (run pec_clamp_s30, as the rounding): setup -0.261 ns (22 endpoints into `handover_word`, TNS -2.699 ns), hold 0.060 ns; 29 checks pass, among them equiv, frozen, bench (16 of 16), gatesim (24 of 24), LVS, DRC, routing and IR; 230 cells added, 65 removed, 0 moved; own checks pass. Pending row `pec_clamp:slack`. On the base of RTL 3144495, rebuilt with the ECO flow of 82c5bab (run clamp_trial, not a delivered database), it read +0.006 ns | runs/revisions_b75f571.rst, runs/clamp_study.rst, runs/signoff.csv |
 
 ## Closed and open
 
@@ -126,23 +126,23 @@ late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- No database of RTL b75f571 is signed off. Its layout (runs pec_s29 and pec_s29b, runs/rebuild_b75f571.rst) has
-  passed routing with 0 violations and 0 overflow, and rounds 1 and 2 of the post-route stage. Next come round 3, the
-  close stage, both ECO stages, the three sign-offs with their own checks, the clock phase window of each database,
-  the views, and the integration notes' layout figures and Late changes paragraph, which still give the databases of
-  RTL 3144495. Sign-off's extraction read -0.445 ns before round 1 (-0.057 ns on RTL 3144495) and +0.016 ns before
-  round 2.
-- The clamp revision has not been signed off on any base. On the base of RTL 3144495 it failed as signed off (run
-  pec_clamp_s28: a cone cut at a base net lost the CLAMP clear's XOR, mended in `scripts/eco_cones.py` at ac7060d,
-  and setup -0.097 ns). The bounded repair could not buffer nets with one load, and a 14-load select escaped the
-  clone step (runs/clamp_study.rst). With the patch session's second clone step and wire buffers on long one-load
-  nets, built again on that base in run clamp_trial, it read +0.006 ns at sign-off and passed every check but the
-  stale pending rows, which were then removed. That margin is thin, and the clamp on the new base has its own
-  placement.
+- Neither revision of RTL b75f571 is signed off; the base is (run pec_base_s30). Both fail sign-off on setup alone:
+  the rounding by 0.367 ns into `level_32` and the clamp by 0.261 ns into `handover_word` (runs pec_rounding_s30 and
+  pec_clamp_s30, pending rows `pec_rounding:slack` and `pec_clamp:slack`). As laid out, the rounding's six new gates
+  take 1.65 ns and the clamp's cells 1.90 ns after their taps, where the base holds 1.147 ns and 1.057 ns of reserve
+  at those output stages; the reserve rule (the synthesised delay plus 0.3 ns) is short of that. Every new gate on the
+  rounding's path is at its largest size or comes in one size, and the base path ahead of its tap holds a chain of ten
+  `sg13g2_buf_1` from the clock tree stage's repair (1.04 ns). The bounded rounds of the ECO stage recovered nothing
+  (rounding) and 0.058 ns (clamp). Wire buffers on long nets of any fanout gained 0.005 ns in a patch-session trial
+  (run clamp_wire_trial, not landed). runs/revisions_b75f571.rst lists what has not been tried: a larger reserve in
+  the base (a new layout), removing base buffer chains on the tapped paths, and a shallower clamp compare. The
+  revisions' views have not been written on RTL b75f571.
 - `make signoff` has not run as one command from an empty build folder to its end: the layout of RTL b75f571 alone
   takes about 6 hours to the end of the post-route stage, and a session stops before that. Its stages resume from
-  their stamps (each post-route round has its own), and its three parts now record their status so that the base's
-  sign-off runs beside an ECO stage under `make -j 2`.
+  their stamps (each post-route round has its own). On RTL b75f571 it ran from an empty folder to post-route round 2
+  in one session (runs pec_s29, pec_s29b) and from there to its end in the next (`make postroute`, then `make -j 2
+  signoff`, runs pec_s30 and signoff_s30, 12:03 to 17:12). Its three parts then all wrote exit status 1: the base for
+  the schedule check's listed miss alone, the revisions for their sign-offs' slack.
 - The requirements hold every tile at 4 lanes to 5,000 cycles. The workload, in writing order, takes 4,870 cycles at
   most, but other legal streams take up to 10,834 cycles a tile (5.7 Mshot/s, specification, Worst cases and
   throughput: 10,832 for its last stream, and two more for the first tile after a reset whose start meets a newly
@@ -156,7 +156,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   prefetch did not predict. Of the 2,316 shots of random_tiles.hex, which joined the build run at commit c9db105,
   2,305 miss (the five build files alone: 4,179 of 11,652, up to 22, measured again in this session). `make schedule` fails; CI holds the miss to its figures (`make schedule-listed`). Design
   review rows U1 to U7 (doc/design_review.rst) give the cases.
-- The kit's extra DRC rules have not run on RTL 3144495. On the base p17 of RTL 0ac3bcd (run p17_extra_drc) five decks had no marker, and the 179-rule deck
+- The kit's extra DRC rules have not run on RTL b75f571 or 3144495. On the base p17 of RTL 0ac3bcd (run p17_extra_drc) five decks had no marker, and the 179-rule deck
   and LU.c/LU.c1 have never finished on this block (3 h 05 min on p17, 5.8 h on build p12), nor the front-end tables
   (stopped after 8 min on p17). They need a session of their own with the machine's memory to spare.
 - The repair of a revision is bounded to its own cells (`flow/eco_repair_bounds.tcl`) and holds a net that stops it
@@ -166,11 +166,10 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   no-stall tile 4,712 cycles, the workload's column tiles 4,868 in the model, 132 under the limit), and the bench
   holds tiles and builds to the recounted bounds (commit 757308c). The 2N + 4 and 4N + 1 worst phases are reached in
   the model with named streams, not proved on the RTL.
-- `make views` wrote the hand-off views of the base of RTL 3144495 (run views_base, doc/integration.rst, Views): VIEWS
-  PASS (11 files, 264 ports, 345 arcs), LEF PASS, and the SDC of each mode read back on the written netlist gives
-  sign-off's slack (+0.014 ns). The revisions' views (`make views-rounding`, `make views-clamp`) have not been written
-  on RTL 3144495. The straps end at the core edges, 31.68 um inside the die, where the specification's Power grid
-  section has them run to the die edges.
+- `make views` wrote the hand-off views of the base of RTL b75f571 (run views_base_s30, doc/integration.rst, Views):
+  VIEWS PASS (11 files, 264 ports, 345 arcs), LEF PASS, and the SDC of each mode read back on the written netlist gives
+  sign-off's slack (+0.044 ns). The straps end at the core edges, 31.68 um inside the die, where the specification's
+  Power grid section has them run to the die edges.
 - Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
   not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
   test them through the block's pins; no register tells software which revision it runs. The block's share of the
