@@ -422,10 +422,10 @@ $(ECO_RTL_STAMP):
 	touch $@
 
 # The base cells that an ECO changes, for the [frozen] table of its sign-off:
-# new flops (on base clock leaves), removed cells and, after the repair,
-# moved cells, but not diodes, which frozen does not count.
+# new flops (on base clock leaves), removed cells, and moved or resized
+# cells, but not diodes, which frozen does not count.
 eco_frozen = { echo '\# base cells changed by the ECO, from $(1)'; echo '[frozen]'; echo 'except = ['; \
-  awk '$$1 == "added" && $$3 ~ /sdf/ || $$1 == "removed" && $$2 !~ /^ANTENNA_/ || $$1 == "moved" { gsub(/\\/, "", $$2); print "  \"" $$2 "\"," }' $(1); \
+  awk '$$1 == "added" && $$3 ~ /sdf/ || $$1 == "removed" && $$2 !~ /^ANTENNA_/ || $$1 == "moved" || $$1 == "resized" { gsub(/\\/, "", $$2); print "  \"" $$2 "\"," }' $(1) | sort -u; \
   echo ']'; }
 
 define eco_revision

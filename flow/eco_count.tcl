@@ -17,6 +17,7 @@ set revision [cells_of $::env(PEC_ECO_FINAL)]
 
 set report [open $::env(PEC_ECO_CHANGES) w]
 set count [dict create added 0 removed 0 moved 0 resized 0]
+set changed [dict create]
 dict for {name cell} $revision {
   if {![dict exists $base $name]} {
     puts $report "added $name [lindex $cell 0]"
@@ -33,17 +34,20 @@ dict for {name cell} $base {
   if {$location ne [lindex $cell 1] || $orient ne [lindex $cell 2]} {
     puts $report "moved $name"
     dict incr count moved
+    dict set changed $name 1
   }
   if {$master ne [lindex $cell 0]} {
     puts $report "resized $name [lindex $cell 0] $master"
     dict incr count resized
+    dict set changed $name 1
   }
 }
 close $report
 
+# A resized base cell counts against the budget as a moved one does.
 dict with count {
   utl::info FLW 9198 "$added cells added, $removed removed, $moved moved, $resized resized"
-  if {$added + $moved > 300} {
-    utl::error FLW 9199 "[expr {$added + $moved}] cells added or moved, more than 300"
+  if {$added + [dict size $changed] > 300} {
+    utl::error FLW 9199 "[expr {$added + [dict size $changed]}] cells added, moved or resized, more than 300"
   }
 }

@@ -756,11 +756,15 @@ foreach flop $registers {
 set added [dict keys $fresh]
 
 # legalise the new cells only
+# Base cells that the repair resized stay free to move, since a larger cell
+# can overlap its neighbours.
 proc legalise_new_cells {} {
-  global base_status
+  global base_status base_place
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[dict exists $base_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $base_status $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [[$inst getMaster] getName] eq [lindex [dict get $base_place $name] 0]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -775,6 +779,129 @@ proc legalise_new_cells {} {
 }
 legalise_new_cells
 
+# base buffers on the new paths
+# The base's repairs left buffers that now only add delay. On the base of
+# RTL b75f571 ten sg13g2_buf_1 in series, rebuffer50651 to rebuffer50660,
+# stood side by side ahead of the rounding's tap and took 1.04 ns of a path
+# that then missed by 0.367 ns at sign-off, and single sg13g2_buf_1 cells
+# with one or two loads a few microns away took 0.16 to 0.21 ns each on the
+# next worst. A base buffer on a path through new cells within buffer_margin
+# of failing is taken out, and its loads move to the net that fed it, when
+# they are at most buffer_loads pins within buffer_reach of that net's
+# driver. Along a chain each buffer is judged against the driver that is
+# left, so a last buffer that drives a long wire stays.
+proc path_drivers {end} {
+  set drivers {}
+  set pins [[$end path] pins]
+  if {[lindex $pins 0] eq [$end pin]} {
+    set pins [lreverse $pins]
+  }
+  foreach pin $pins {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    lappend drivers [sta::sta_to_db_inst [$pin instance]]
+  }
+  return $drivers
+}
+proc signal_loads {net} {
+  return [lmap term [$net getITerms] {
+    expr {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp" ? $term : [continue]}
+  }]
+}
+proc new_paths {margin} {
+  estimate_parasitics -placement
+  set outputs [get_pins -quiet -of_objects [get_cells $::prefix*] -filter "direction == output"]
+  return [find_timing_paths -through $outputs -path_delay max -group_path_count 20000 -endpoint_path_count 10 \
+    -unique_paths_to_endpoint -slack_max $margin]
+}
+set buffer_margin 0.3
+set buffer_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set buffer_loads 4
+set candidates {}
+foreach end [new_paths $buffer_margin] {
+  foreach inst [path_drivers $end] {
+    if {![dict exists $fresh $inst] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend candidates [$inst getName]
+    }
+  }
+}
+set base_buffers 0
+foreach name [lsort -unique $candidates] {
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} continue
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] in {POWER GROUND CLOCK} ||
+      [llength [$output getBTerms]] || [llength [$input getBTerms]]} continue
+  set source [$input getFirstOutput]
+  if {$source eq "NULL"} continue
+  set loads [signal_loads $output]
+  if {![llength $loads] || [llength $loads] > $buffer_loads} continue
+  lassign [[$source getInst] getLocation] source_x source_y
+  set reach 0
+  foreach term $loads {
+    lassign [[$term getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $source_x) + abs($y - $source_y))}]
+  }
+  if {$reach > $buffer_reach} continue
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  lappend removed $name
+  lappend lost_pin [$input getName]
+  incr base_buffers
+  utl::info FLW 9213 [format "%s removed, its %d loads %.0f um from %s" $name [llength $loads] \
+    [expr {double($reach) / [$block getDbUnitsPerMicron]}] [[$source getInst] getName]]
+}
+utl::info FLW 9214 "$base_buffers base buffers on new paths removed"
+
+# base gates on the new paths
+# Every base gate on a path through new cells within size_margin of failing
+# may be resized by the repair below, while its nets stay held. The paths
+# are the worst ones to each endpoint, and the worst one through each input
+# of a new cell that a base cell drives. On the base
+# of RTL b75f571 the clamp's worst path ran ahead of its tap through
+# place45857 and place45856, two sg13g2_buf_1 driving six and four loads at
+# 0.31 and 0.26 ns.
+set size_margin 0.3
+set sizable [dict create]
+proc size_candidates {ends} {
+  foreach end $ends {
+    foreach inst [path_drivers $end] {
+      if {[dict exists $::fresh $inst] || [[$inst getMaster] isBlock]} continue
+      if {[regexp {df|dl|lgcp|sighold|tie|antenna} [[$inst getMaster] getName]]} continue
+      set clocked 0
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {!$clocked} {
+        dict set ::sizable $inst 1
+      }
+    }
+  }
+}
+# Path ends of one search are freed by the next, so each is read at once.
+size_candidates [new_paths $size_margin]
+foreach inst [dict keys $fresh] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [dict exists $fresh [$source getInst]]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+    if {$pin eq ""} continue
+    size_candidates [find_timing_paths -through $pin -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1 -slack_max $size_margin]
+  }
+}
+utl::info FLW 9215 "[dict size $sizable] base gates on new paths open to sizing"
+
 # repair of the new cells
 # Every base cell is dont_touch, and so is every net that reaches no new cell
 # other than by its clock, reset or scan enable, so the resizer can size only
@@ -782,6 +909,37 @@ legalise_new_cells
 # stay as built. A net that also has a base cell among its loads is held too,
 # because the resizer stops with RSZ-3006 when a buffer it inserts would take
 # a dont_touch load.
+# Base antenna diodes on a net whose other loads are all new would hold it,
+# so they are removed, and the ECO route repairs antennas again. In a trial
+# of the clamp on the base of RTL b75f571, _243379_ (a sg13g2_nor2_1) kept
+# its diode and drove 98 fF at 1.02 ns to its one load, eco_clamp_55.
+set diodes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+  set new_load 0
+  set base_load 0
+  set net_diodes {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $fresh $inst]} {
+      lappend net_diodes $inst
+    } elseif {[dict exists $fresh $inst]} {
+      set new_load 1
+    } else {
+      set base_load 1
+    }
+  }
+  if {!$new_load || $base_load || ![llength $net_diodes]} continue
+  foreach inst $net_diodes {
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+  lappend lost_pin [$net getName]
+}
+utl::info FLW 9216 "$diodes base diodes removed from nets of new loads"
+
 set free_nets [dict create]
 foreach inst $added {
   foreach term [$inst getITerms] {
@@ -802,7 +960,7 @@ foreach net [dict keys $free_nets] {
 utl::info FLW 9188 "[dict size $free_nets] nets open to the repair"
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $fresh $inst] && ![$inst isDoNotTouch]} {
+  if {![dict exists $fresh $inst] && ![dict exists $sizable $inst] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -876,7 +1034,7 @@ set before_setup [dict create]
 foreach inst [$block getInsts] {
   dict set before_setup [$inst getName] 1
 }
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # buffer chains of the setup repair
 # Setup repair can string its own buffers in series, each the single load of
@@ -912,7 +1070,10 @@ if {[dict size $chained]} {
 # gate that comes in one size or is at its largest keeps a long wire to a
 # single load (eco_clamp_71 to eco_clamp_70 in the clamp on the base of RTL
 # 3144495, 287 um). Each such net still within the margin after the repair
-# gets a sg13g2_buf_8 beside its driver, and the repair sizes once more.
+# gets a sg13g2_buf_8 beside its driver, and the repair sizes once more. So
+# does a base gate open to sizing whose only load is now a far new cell
+# (_243379_, a sg13g2_nor2_1, drove 98 fF at 1.02 ns to eco_clamp_55 in a
+# trial of the clamp on the base of RTL b75f571).
 proc largest_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
     return 1
@@ -928,13 +1089,14 @@ set units [$block getDbUnitsPerMicron]
 set wire_margin 0.1
 set wire_buffers 0
 foreach inst [$block getInsts] {
-  if {[dict exists $base_status [$inst getName]]} continue
+  set base [dict exists $base_status [$inst getName]]
+  if {$base && ![dict exists $sizable $inst]} continue
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master] || ![largest_size $master]} continue
+  if {[string match sg13g2_buf_* $master] || (!$base && ![largest_size $master])} continue
   foreach driver [$inst getITerms] {
     set net [$driver getNet]
     if {![$driver isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set loads [signal_loads $net]
     if {[llength $loads] != 1} continue
     lassign [$inst getLocation] x y
     lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
@@ -970,10 +1132,12 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0
+set changed_base {}
 dict for {name place} $base_place {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation]] ne $place} {
     incr moved
+    lappend changed_base $inst
   }
 }
 set reconnected 0
@@ -995,6 +1159,15 @@ foreach inst $added {
 foreach name $removed {
   puts $report "removed $name"
 }
+foreach inst $changed_base {
+  lassign [dict get $base_place [$inst getName]] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    puts $report "resized [$inst getName] $master [[$inst getMaster] getName]"
+  }
+  if {[$inst getLocation] ne $location} {
+    puts $report "moved [$inst getName]"
+  }
+}
 close $report
 if {[llength $added] + $moved > 300} {
   utl::error FLW 9189 "[expr {[llength $added] + $moved}] instances added or moved, more than 300"
@@ -1003,6 +1176,14 @@ if {[llength $added] + $moved > 300} {
 # new wires for every net of a new cell, and every net that lost a pin
 set touched [dict create]
 foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach inst $changed_base {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -1,16 +1,17 @@
 # Repair of a late-change revision bounded to its own cells (PEC_REVISION_REPAIR_TCL of flow/postroute_repair.tcl)
 
 # base instances
-# The base database's instance names are listed once a revision, in the
-# work folder, so that every session can tell the revision's cells (the
-# patch's, and whatever a repair added since) from the base's by name.
+# The base database's instances are listed once a revision, in the work
+# folder, with master and location, so that every session can tell the
+# revision's cells (the patch's, and whatever a repair added since) from the
+# base's by name, and count the base cells changed so far.
 set base_list $work/eco_base_instances.txt
 if {![file exists $base_list]} {
   set base_db [odb::dbDatabase_create]
   odb::read_db $base_db $work/eco_in.odb
   set channel [open $base_list.part w]
   foreach inst [[[$base_db getChip] getBlock] getInsts] {
-    puts $channel [$inst getName]
+    puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   close $channel
   odb::dbDatabase_destroy $base_db
@@ -18,8 +19,8 @@ if {![file exists $base_list]} {
 }
 set base_names [dict create]
 set channel [open $base_list]
-foreach name [split [string trim [read $channel]] \n] {
-  dict set base_names $name 1
+foreach line [split [string trim [read $channel]] \n] {
+  dict set base_names [lindex $line 0] [lrange $line 1 end]
 }
 close $channel
 
@@ -56,13 +57,98 @@ foreach net [dict keys $open_nets] {
   }
 }
 
+# base gates on the revision's paths
+# As in the patch session, a base gate on a path through revision cells
+# within size_margin of failing may be resized, while its nets stay held.
+set size_margin 0.3
+set revision_outputs {}
+dict for {inst unused} $revision_cells {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend revision_outputs {*}[get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+    }
+  }
+}
+set sizable [dict create]
+proc size_candidates {ends} {
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $::revision_cells $inst] || [[$inst getMaster] isBlock]} continue
+      if {[regexp {df|dl|lgcp|sighold|tie|antenna} [[$inst getMaster] getName]]} continue
+      set clocked 0
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {!$clocked} {
+        dict set ::sizable $inst 1
+      }
+    }
+  }
+}
+# Path ends of one search are freed by the next, so each is read at once.
+if {[llength $revision_outputs]} {
+  size_candidates [find_timing_paths -through $revision_outputs -path_delay max -group_path_count 20000 \
+    -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $size_margin -sort_by_slack]
+}
+dict for {inst unused} $revision_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [dict exists $revision_cells [$source getInst]]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+    if {$pin eq ""} continue
+    size_candidates [find_timing_paths -through $pin -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1 -slack_max $size_margin]
+  }
+}
+
+# budget
+# A revision adds or changes at most 300 instances (specification, Late
+# changes). The base gates open to sizing are cut to what is left, less
+# budget_room for the buffers of this session's repair, worst paths first.
+set budget 300
+set budget_room 40
+set used 0
+set changed_base [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+  set name [$inst getName]
+  if {![dict exists $base_names $name]} {
+    incr used
+    continue
+  }
+  lassign [dict get $base_names $name] master x y
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]} {
+    incr used
+    dict set changed_base $inst 1
+  }
+}
+set room [expr {$budget - $used - $budget_room}]
+set kept [dict create]
+foreach inst [dict keys $sizable] {
+  if {[dict exists $changed_base $inst]} {
+    dict set kept $inst 1
+  } elseif {$room > 0} {
+    dict set kept $inst 1
+    incr room -1
+  }
+}
+utl::info FLW 9217 "$mode: $used instances added or changed so far, [dict size $kept] of [dict size $sizable] base gates\
+ on the revision's paths open to sizing"
+set sizable $kept
+
 # hold the rest
-# Every base cell and every other net is dont_touch, so the base's own
+# Every other base cell and every other net is dont_touch, so the base's own
 # misses stay as the base left them, and the repair sees them only as
 # endpoints that it cannot mend.
 set ::revision_held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $revision_cells $inst] && ![$inst isDoNotTouch]} {
+  if {![dict exists $revision_cells $inst] && ![dict exists $sizable $inst] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend ::revision_held $inst
   }
@@ -75,8 +161,8 @@ foreach net [$block getNets] {
     incr held_nets
   }
 }
-utl::info FLW 9202 "$mode: repair bounded to [dict size $revision_cells] revision cells and [dict size $open_nets]\
- nets, [expr {[llength $::revision_held] - $held_nets}] base cells and $held_nets nets held"
+utl::info FLW 9202 "$mode: repair bounded to [dict size $revision_cells] revision cells, [dict size $sizable] base gates\
+ to size and [dict size $open_nets] nets, [expr {[llength $::revision_held] - $held_nets}] base cells and $held_nets nets held"
 
 # wire buffers on long one-load nets
 # The setup repair rebuffers only a driver of more than one load, and a gate
@@ -88,7 +174,7 @@ utl::info FLW 9202 "$mode: repair bounded to [dict size $revision_cells] revisio
 # revision gate on a path within the setup margin gets a sg13g2_buf_8 beside
 # its driver, which the repair can size. An open net can also hang on a held
 # base driver, where insert_buffer fails (RSZ-3003 on _163480_ in run
-# clamp_trial), so only revision drivers count.
+# clamp_trial), so only revision drivers and base gates open to sizing count.
 proc largest_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
     return 1
@@ -108,10 +194,13 @@ foreach net [dict keys $open_nets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {![dict exists $revision_cells $inst]} continue
+  set base [dict exists $sizable $inst]
+  if {!$base && ![dict exists $revision_cells $inst]} continue
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master] || ![largest_size $master]} continue
-  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[string match sg13g2_buf_* $master] || (!$base && ![largest_size $master])} continue
+  set loads [lmap term [$net getITerms] {
+    expr {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp" ? $term : [continue]}
+  }]
   if {[llength $loads] != 1} continue
   lassign [$inst getLocation] x y
   lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y

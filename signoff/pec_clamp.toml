@@ -17,18 +17,20 @@ gds = "$build/pec_clamp.gds"
 
 # Against the base database. The patch cells (eco_clamp_*) are new and only
 # they were placed. Base cells that the patch left without loads are removed,
-# and each new flop joins a leaf of the base clock tree. make writes both
-# lists by name into $build/pec_clamp_frozen.toml, from the ECO's own record
-# of what it changed.
+# so are base buffers that only add delay on the new paths, base gates on
+# those paths may be resized, and each new flop joins a leaf of the base
+# clock tree. make writes the changed cells by name into
+# $build/pec_clamp_frozen.toml, from the ECO's own record of what it changed.
 [frozen]
 start = "$build/$base.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO clamp: base cells left without loads by the patch are removed, and new flops join base clock leaves"
+reason = "ECO clamp: base cells left without loads and base buffers on the new paths are removed, base gates on those paths may be resized, and new flops join base clock leaves"
 
-# at most 300 instances added or moved (specification, Late changes)
+# at most 300 instances added or moved (specification, Late changes), with
+# resized base cells counted as moved
 [[goal]]
 figure = "eco_instances"
-value = "cells_added + cells_moved"
+value = "cells_added + cells_moved + cells_resized"
 max = 300
 
 # Outline fixed at RTL freeze: 46% utilization and 3:1 (specification, Floorplan)
