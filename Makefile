@@ -422,10 +422,11 @@ $(ECO_RTL_STAMP):
 	touch $@
 
 # The base cells that an ECO changes, for the [frozen] table of its sign-off:
-# new flops (on base clock leaves), removed cells, and moved or resized
-# cells, but not diodes, which frozen does not count.
+# new flops (on base clock leaves), removed cells and moved cells, but not
+# diodes, which frozen does not count. A cell resized in place is no change
+# of placement to frozen, which fails on an exception that matches nothing.
 eco_frozen = { echo '\# base cells changed by the ECO, from $(1)'; echo '[frozen]'; echo 'except = ['; \
-  awk '$$1 == "added" && $$3 ~ /sdf/ || $$1 == "removed" && $$2 !~ /^ANTENNA_/ || $$1 == "moved" || $$1 == "resized" { gsub(/\\/, "", $$2); print "  \"" $$2 "\"," }' $(1) | sort -u; \
+  awk '$$1 == "added" && $$3 ~ /sdf/ || $$1 == "removed" && $$2 !~ /^ANTENNA_/ || $$1 == "moved" { gsub(/\\/, "", $$2); print "  \"" $$2 "\"," }' $(1); \
   echo ']'; }
 
 define eco_revision
