@@ -834,12 +834,29 @@ behind a 20-bit write decode must keep its own ``o21ai``.
    the clock tree gets no new cell and every register stays on a chain.
 #. Every base cell is locked, and ``detailed_placement`` legalizes the new
    cells alone.
+#. Base buffers that only add delay on the new paths are taken out. The
+   base's own repairs left such buffers, and on the base of RTL b75f571 ten
+   ``sg13g2_buf_1`` in series, each the only load of the one before and all
+   within a few microns, took 1.04 ns ahead of the rounding's tap. A base
+   buffer on a path through new cells within 0.3 ns of failing goes when
+   its loads (at most four) lie within 30 um of the driver that feeds it,
+   and those loads move to that driver's net. Along a chain each buffer is
+   judged against the driver that is left, so a last buffer that drives a
+   long wire stays.
+#. Base gates on the paths through new cells within 0.3 ns of failing are
+   opened to sizing: the gates of the worst paths to each endpoint and of
+   the worst path through each new-cell input that a base cell drives.
+   Their nets stay held, so the repair can size them but not buffer or
+   reconnect them. A resized base cell may move when the new cells are
+   legalized, since it can overlap its neighbours. Base antenna diodes are
+   taken off nets whose other loads are all new, which would otherwise be
+   held, and the route repairs antennas again.
 #. The new cells are repaired in the functional mode, timed as sign-off
-   reads it, on placement parasitics. Every base cell is dont_touch, and so
-   is every net that has a base cell among its loads, since the resizer
-   stops (RSZ-3006) when a buffer would take a dont_touch load. So only new
-   cells are sized and only their own nets buffered, and the new cells are
-   legalized again. Setup repair can string buffers of its own in series,
+   reads it, on placement parasitics. Every other base cell is dont_touch,
+   and so is every net that has a base cell among its loads, since the
+   resizer stops (RSZ-3006) when a buffer would take a dont_touch load. So
+   only new cells and those base gates are sized and only the new cells'
+   own nets buffered, and the new cells are legalized again. Setup repair can string buffers of its own in series,
    each the only load of the one before, so every such chain is cut back
    to its first buffer and the setup repair runs once more, sizing only.
    The nets changed so far are globally routed before the cut, since the
@@ -851,10 +868,12 @@ behind a 20-bit write decode must keep its own ``o21ai``.
    driver, and the repair sizes once more. In the clamp on the base of RTL
    3144495 ``eco_clamp_71`` (``sg13g2_nor2_2``) drove 287 um and 54 fF to
    ``eco_clamp_70`` alone, 0.64 ns with the slow slew it left there, on the
-   path that missed by 0.061 ns.
-   The step stops when more than 300 instances are added or moved.
-#. The nets of new cells and the nets that lost a pin lose their wires,
-   the incremental global route ends, and the fillers go back in.
+   path that missed by 0.061 ns. A base gate opened to sizing whose only
+   load is now a far new cell gets the same buffer.
+   The step stops when more than 300 instances are added, moved or resized.
+#. The nets of new cells, of resized or moved base cells and the nets that
+   lost a pin lose their wires, the incremental global route ends, and the
+   fillers go back in.
 
 ``flow/eco_route.tcl`` then runs the detailed router, the flow's own
 antenna rounds (``flow/antenna_route.tcl``) and writes the routed database,
@@ -904,8 +923,13 @@ cell whose name is not on that list belongs to the revision: the patch's
 cells, its repair buffers, and whatever an earlier session added. Every
 base cell is set dont_touch, and so is every net other than the nets of
 revision cells that have no base cell or port among their loads, as in the
-patch session. So the resizer sizes and buffers only the revision's logic,
-and the base's own misses stay as the base left them. They show up in the
+patch session. The exception, as in the patch session, are base gates on
+paths through revision cells within 0.3 ns of failing, which may be
+resized with their nets held. They are cut, worst paths first, to the
+instance budget that is left less 40 for the session's own buffers, so
+that the stage cannot end over 300. So the resizer sizes and buffers the
+revision's logic and sizes the base gates that feed it, and the base's own
+misses stay as the base left them. They show up in the
 session's figures but cannot be repaired there, and they stay on the
 base's pending list. Setup repair runs without pin swaps and gate clones,
 which reconnect inputs and stopped on a held net (ODB-0373). The holds are
@@ -935,8 +959,9 @@ and 0 moved.
 ``flow/eco_count.tcl`` then compares the result with the base database
 cell by cell, fillers and diodes aside as in sign-off's frozen check. Every
 added, removed, moved and resized cell is listed in ``eco_changes.txt``,
-and the stage fails when more than 300 cells are added or moved (FLW-9199).
-A resized cell that kept its place is not counted, as in sign-off's goal.
+and the stage fails when more than 300 cells are added, moved or resized
+(FLW-9199). A resized base cell counts as a moved one, in sign-off's goal
+too.
 
 Each revision has its own sign-off configuration,
 ``signoff/pec_rounding.toml`` and ``signoff/pec_clamp.toml``, with the same
@@ -948,10 +973,12 @@ patched RTL as synthesized, and ``rtl`` against the patched RTL itself.
 The ``[frozen]`` table holds the pins, the pin order, the outline, the
 clock tree and the placement to the base database. Its exceptions are the
 new flops (the clock tree gains sinks), the removed base cells and the base
-cells that the repair moved, and ``make`` writes them by name to
-``pec_NAME_frozen.toml``, from the patch's own list after the route and
-from ``eco_changes.txt`` after the repair. A goal holds the added and
-moved cells to 300.
+cells that the patch session or the repair moved, and ``make`` writes them
+by name to ``pec_NAME_frozen.toml``, from the patch's own list after the
+route and from ``eco_changes.txt`` after the repair. A base cell resized in
+place is no change of placement to the frozen check, which fails on an
+exception that matches no change, so it is not listed. A goal holds the
+added, moved and resized cells to 300.
 ``make signoff-eco-rounding`` and ``make signoff-eco-clamp`` run that
 sign-off and the scan shift check on the revision. The run record
 ``runs/late_change_eco.rst`` gives the first results.

@@ -12,7 +12,7 @@ specification and the interface description.
 
 The layout figures below are those of the databases of RTL b75f571: the
 base, ``build/pec/postroute.odb`` of sign-off run pec_base_s30, and the two
-revisions built on it (runs pec_rounding_s30 and pec_clamp_s30). Figures
+revisions built on it (runs pec_rounding_s31 and pec_clamp_s31). Figures
 of the base were read with ``scripts/integration_figures.sh`` on sign-off's
 extraction (run figures_base_s30). Every figure names its run.
 
@@ -138,14 +138,14 @@ either way, which is what the chip's divider and clock tree may use.
      - 5.028, 0.213
      - 4.755, 0.186
      - -0.213 to +0.186
-   * - rounding (run pec_rounding_s30)
+   * - rounding (run pec_rounding_s31)
      - 5.029, 0.213
-     - 4.754, 0.187
+     - 4.755, 0.187
      - -0.213 to +0.187
-   * - clamp (run pec_clamp_s30)
-     - 4.989, 0.214
-     - 4.753, 0.190
-     - -0.214 to +0.190
+   * - clamp (run pec_clamp_s31)
+     - 4.984, 0.213
+     - 4.753, 0.189
+     - -0.213 to +0.189
 
 Hold at the fast corner binds on every database, in both modes. The early
 side is set by ``regfile.committed_values[33]`` to ``core_config.target[1]``
@@ -487,16 +487,16 @@ Address 0x030 stays reserved in all three, reading zero and ignoring writes
 with an OKAY response.
 
 Both revisions of RTL b75f571 were built on the base of run pec_base_s30
-(runs/revisions_b75f571.rst), and neither is signed off. The rounding
-added 205 cells, removed 3 and moved none, and misses setup by 0.367 ns
-into the interpolator's ``level_32`` (run pec_rounding_s30). The clamp
-added 230 cells, removed 65 and moved none, and misses setup by 0.261 ns
-into the updater's ``handover_word`` (run pec_clamp_s30). Every other
-check of sign-off passes on both, equivalence with the patched RTL, the
-netlist runs of the bench and the frozen base among them, and so do their
-own checks. Each change as laid out takes longer than the reserve that
-the base holds at its output stage. Until a revision is signed off, it
-must not be fitted; the base is the only revision to deliver.
+and are signed off (runs/revisions_b75f571.rst). The rounding added 207
+cells, removed 23, moved 3 and resized 7 (run pec_rounding_s31). The clamp
+added 231 cells, removed 65, moved 22 and resized 29 (run pec_clamp_s31).
+Besides the new logic, each ECO removed base buffers that only added delay
+on the paths that it taps and sized base gates on them, since each change
+as laid out takes longer than the reserve that the base holds at its
+output stage. Both revisions keep the base's pins, outline, clock tree
+and supply straps. Setup slack is +0.044 ns on the rounding and +0.023 ns
+on the clamp, in both cases on the base's own path into
+``window_tag[18]``, and hold slack at the fast corner 0.077 and 0.060 ns.
 
 Views
 -----

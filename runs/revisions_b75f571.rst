@@ -1,7 +1,9 @@
 Both revisions on the base of RTL b75f571
 =========================================
 
-Runs pec_rounding_s30, pec_clamp_s30, signoff_s30 and clamp_wire_trial.
+Runs pec_rounding_s30, pec_clamp_s30, signoff_s30 and clamp_wire_trial
+missed sign-off on setup. Runs trial_s31, round_trial_s31, pec_rounding_s31
+and pec_clamp_s31 then signed both revisions off (last section).
 
 The revisions' parts of ``make -j 2 signoff BUILD=build/pec SIGNOFF_JOBS=4
 SIGNOFF_RECORD=--record`` (commit 161a220, started at 13:26) built both
@@ -101,14 +103,149 @@ through ``eco_clamp_tap1`` (a ``sg13g2_buf_8`` driving 77 fF) and
 ``eco_clamp_34`` (0.46 ns). The gain was too small to land, and the trial
 was not routed.
 
-What is open
-------------
+What was open after the s30 runs
+--------------------------------
 
-Both revisions need about 0.5 ns (rounding) and 0.85 ns (clamp) more than
-the reserve that the base holds at their output stages. The reserve rule
+Both revisions needed about 0.5 ns (rounding) and 0.85 ns (clamp) more than
+the reserve that the base held at their output stages. The reserve rule
 counts the synthesised delay of each change plus 0.3 ns, and the changes
-as placed and routed take 1.65 and 1.90 ns. Not yet tried: a larger reserve
+as placed and routed took 1.65 and 1.90 ns. Not yet tried then: a larger reserve
 in the base's post-route stage (a new layout of the base), taking the base's
 buffer chains out of the paths that a revision taps (base cells removed, which
 the frozen check lists as exceptions), and a clamp whose compare is formed
 from fewer levels after the tap.
+
+Base buffers out, base gates sized
+----------------------------------
+
+Runs trial_s31, round_trial_s31, pec_rounding_s31 and pec_clamp_s31.
+
+Both misses lay mostly ahead of the taps, in base cells that the ECO held.
+The rounding's worst path carried ten ``sg13g2_buf_1`` in series, each
+within a few microns of the next, and the next worst carried single
+``sg13g2_buf_1`` cells with one or two nearby loads at 0.16 to 0.21 ns
+each. The clamp's paths ran through small base drivers: ``place45857`` and
+``place45856`` (``sg13g2_buf_1`` at fanouts 6 and 4, 0.31 and 0.26 ns), and,
+once those were sized in a first trial, ``_243379_`` (``sg13g2_nor2_1``),
+whose only load after the patch was the new mux ``eco_clamp_55``, at 98 fF
+and 1.02 ns. Commit af21141 lets the ECO change such base cells, in the
+patch session and in the rounds:
+
+- a base buffer on a path through new cells within 0.3 ns of failing is
+  removed when its loads (at most four) lie within 30 um of the driver
+  that feeds it;
+- base gates on those paths may be resized, with their nets held, and may
+  move when the new cells are legalised;
+- base diodes come off nets whose other loads are all new, and a sizable
+  base driver's long one-load net gets a wire buffer;
+- the rounds size base gates too, cut to the instance budget that is left
+  less 40, and resized base cells count against the 300-instance budget.
+
+The patch-session trials ran in a worktree on the ECO inputs of the s30
+runs (run trial_s31, setup through new cells on placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the trials
+     - rounding
+     - clamp
+   * - patch session of the s30 runs
+     - -0.291 ns
+     - -0.239 ns
+   * - base gates on the worst path to each endpoint open to sizing (the
+       chain search of this trial read each path backwards and found none)
+     - -0.273 ns
+     - -0.185 ns, 4 base gates resized
+   * - ten paths to each endpoint, chains of base buffers removed (14
+       buffers in the rounding), wire buffers for sizable base drivers
+     - -0.038 ns
+     - -0.175 ns
+   * - also the worst path through each new-cell input that a base cell
+       drives
+     - -0.038 ns
+     - +0.106 ns, 29 base cells resized or moved
+   * - single base buffers removed as well (20 buffers in the rounding,
+       none in reach in the clamp)
+     - +0.065 ns
+     - +0.106 ns
+
+The diode step found no base diode to take off in either revision.
+
+The first trial of the per-input paths crashed (signal 11 and 6 in the
+timer), because the path ends of one ``find_timing_paths`` were kept and
+read after the next search had freed them; each search's ends are now read
+at once. One functional session of round 1 with the new bounds on the s30
+clamp database (run round_trial_s31) took it from -0.261 to -0.147 ns on
+sign-off's extraction with two base gates resized, and cut the gates open
+to sizing from 275 to 30 by the budget.
+
+The revisions were then built at af21141 (``make -j 2 signoff-part-clamp
+signoff-part-rounding BUILD=build/pec SIGNOFF_JOBS=4
+SIGNOFF_RECORD=--record``, 8 threads, 18:15 to 19:20 for both ECO stages):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - rounding (run pec_rounding_s31)
+     - clamp (run pec_clamp_s31)
+   * - patch session, setup through new cells on estimates
+     - -0.366 ns before the repair, +0.065 ns after; 20 base buffers
+       removed, 200 cells added
+     - -1.515 ns before the repair, +0.106 ns after; 229 cells added, 29
+       base cells resized or moved, 12 long one-load nets buffered
+   * - ECO route
+     - 0 violations, 0 antenna nets
+     - 0 violations, 0 antenna nets
+   * - round 1, sign-off's extraction
+     - -0.125 ns; +0.025 ns on estimates after 34 instances
+     - +0.011 ns; +0.018 ns after 4 instances
+   * - round 2, sign-off's extraction
+     - +0.044 ns (the base's own path); nothing changed
+     - +0.023 ns; nothing changed
+   * - cells against the base
+     - 207 added, 23 removed, 3 moved, 7 resized
+     - 231 added, 65 removed, 22 moved, 29 resized
+   * - sign-off, first pass (commit af21141)
+     - SIGNOFF FAIL: frozen and slack
+     - SIGNOFF FAIL: frozen and slack
+   * - sign-off (commit 0e55fdc)
+     - SIGNOFF PASS, 30 checks: setup +0.044 ns (the base's own path from ``sb1.rdata[49]`` to ``window_tag[18]``; the rounding's own worst, ``column_fy[13]`` to ``level_fine[15]``, +0.055 ns), hold 0.077 ns, shift +0.234 ns, IR 0.17%, 217 instances against the budget
+     - SIGNOFF PASS, 30 checks: setup +0.023 ns (the base's own path from ``sb1.rdata[49]`` to ``window_tag[18]``; the clamp's own worst, ``product_digits[2]`` to ``handover_word[14]``, +0.025 ns), hold 0.060 ns, shift +0.213 ns, IR 0.17%, 282 instances against the budget
+   * - own checks
+     - scan shift, floorplan, clock trees and clock window (-0.213 to +0.187 ns) pass
+     - scan shift, floorplan, clock trees and clock window (-0.213 to +0.189 ns) pass
+
+The first pass failed on two items alone, in both revisions. Slack passed,
+so the pending rows of the s30 misses failed as rows under which nothing
+fails. Frozen failed on the exceptions for base cells resized in place (4
+in the rounding, 7 in the clamp), which its placement item does not count
+as changes::
+
+   FAIL  frozen       5 of 6 items passed, 424 s
+           fail listed: 4 frozen.except names that match no change: _211380_, _224582_, place46949, place46960
+
+Commit 0e55fdc lists moved cells only, as before af21141, and takes the
+two rows off the pending list. The budget goal still counts resized cells.
+
+In the second pass (``make -j 2 signoff-part-clamp signoff-part-rounding``
+at 0e55fdc, 20:03) the rounding's sign-off was killed by the kernel's
+out-of-memory handler after 870 s, while two more sign-off runs of the
+frozen check alone (started by hand to try the new lists early) ran beside
+both full runs. The frozen-only runs passed (26 and 87 exceptions) and the
+clamp's full run went on. The rounding's part was run again on its own
+(``make signoff-part-rounding``, 20:51 to 21:55)::
+
+   SIGNOFF PASS pec_clamp: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS pec_rounding: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The worst setup path of both revisions is now the base's own, at 0.044 ns
+on the rounding, as on the base, and 0.023 ns on the clamp, where the
+rerouted nets near the updater cost the base's ``window_tag[18]`` path
+0.021 ns. By the goal's count the clamp uses 282 of its 300 instances
+(231 added, 22 moved, 29 resized, a cell that was both counted twice), so
+a later change to it has little room.
+
+Not run on these databases: the kit's extra DRC rules.
+

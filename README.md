@@ -89,17 +89,17 @@ Targets table that name p17 or p18 belong to RTL 0ac3bcd.
 | Deposit loop | one cycle | 1,533 same-cell shots back to back, no stall | `make schedule` |
 | Utilization (placed cells and macros over the core) | 46% on the placed database | 46.4% placed (route_8); routed fill reported apart, 49.7% on the base of RTL b75f571 (run pec_base_s30; 49.6% on RTL 3144495) | `scripts/check_floorplan.tcl` |
 | Outline | 3:1, fixed at RTL freeze | die 4263.84 x 1421.28 um (6.060 mm2), core 4200.48 x 1398.60 um | `flow/config.mk`, die-area goal in the limits, aspect goal in `signoff/pec.toml` |
-| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | base of RTL b75f571 (sign-off's SPEF of run pec_base_s30): 1.147 ns interpolator, 1.057 ns updater, pass; RTL 3144495 1.139 and 1.126 ns. The clamp as laid out takes more than the updater's reserve on this base (Clamp revision row) | `scripts/reserve_check.tcl`, runs/base_close_3144495.rst |
+| Output stage reserve, slow corner | measured ECO delay plus 0.3 ns: 0.97 ns interpolator, 0.58 ns updater; 1.0 ns held | base of RTL b75f571 (sign-off's SPEF of run pec_base_s30): 1.147 ns interpolator, 1.057 ns updater, pass; RTL 3144495 1.139 and 1.126 ns. Both changes as laid out take more than this reserve (1.65 and 1.90 ns after their taps); the revisions pass only since their ECO also removes base buffers and sizes base gates on the tapped paths (revision rows) | `scripts/reserve_check.tcl`, runs/base_close_3144495.rst |
 | Scan | 8 core chains and 1 cfg chain | shift passes at 40 ns on the base of RTL b75f571 (run pec_base_s30: 11,685 registers, 9 chains: 7 of 1,420, 1 of 1,415, the cfg chain 330), and on CI's placed database | `scripts/scan_shift.sh` |
 | Clock trees | insertion 4.0 ns, spread 1.0 ns, clocks within 0.25 ns, SRAMs within 0.5 ns of their read registers | base of RTL b75f571 (SPEF of run pec_base_s30): pass; core_clk insertion 3.178 ns mean (3.614 ns max), spread 0.877 ns, cfg_clk's mean 0.058 ns before core_clk's, every SRAM within 0.384 ns (FB11) of its read registers | `scripts/clock_check.tcl` |
-| Clock phase window at the boundary | `cfg_clk` may reach its pin 0.05 ns before or after `core_clk` | base of RTL b75f571: -0.213 to +0.186 ns, bound by hold at the fast corner on both sides (run pec_base_s30); rounding -0.213 to +0.187 ns, clamp -0.214 to +0.190 ns (runs pec_rounding_s30, pec_clamp_s30); RTL 3144495 -0.104 to +0.264 ns | `scripts/clock_window.sh`, doc/integration.rst (Phase at the boundary) |
+| Clock phase window at the boundary | `cfg_clk` may reach its pin 0.05 ns before or after `core_clk` | base of RTL b75f571: -0.213 to +0.186 ns, bound by hold at the fast corner on both sides (run pec_base_s30); rounding -0.213 to +0.187 ns, clamp -0.213 to +0.189 ns (runs pec_rounding_s31, pec_clamp_s31); RTL 3144495 -0.104 to +0.264 ns | `scripts/clock_window.sh`, doc/integration.rst (Phase at the boundary) |
 | Global route overflow | 0 | base of RTL b75f571 (run pec_s29): 0 in the first route and after the repair (24.2% use); RTL 3144495 (run pec_mend) 0, and 0 in every ECO route | runs/rebuild_b75f571.rst, runs/rebuild_3144495.rst |
 | Detailed route | no violation | base of RTL b75f571: 0 violations and 0 antenna nets after the route stage, the post-route rounds and the close stage (runs pec_s29, pec_s29b, pec_s30); sign-off's routing and antenna checks pass (run pec_base_s30) | runs/rebuild_b75f571.rst |
 | Routed setup and hold, both modes (sign-off) | met at slow and fast | base of RTL b75f571 (run pec_base_s30): setup +0.044 ns (slow, func, `sb1.rdata[49]` to `window_tag[18]`), shift +0.235 ns (recovery from `core_rst_n`); hold 0.077 ns at fast in both modes; no capacitance or slew pin. RTL 3144495 (run pec_base): +0.014 ns and 0.053 ns | runs pec_base_s30 and pec_base, runs/rebuild_b75f571.rst |
 | DRC (sign-off) | no marker | base of RTL b75f571 (run pec_base_s30), the kit's main rules (590 rules): none. The extra rules have not run on RTL b75f571 or 3144495. On p17 of RTL 0ac3bcd (run p17_extra_drc) LU.a, LU.d, LU.d1, the 88-rule deck and the nwell and nbulay tables had none; the 179-rule deck and LU.c/LU.c1 had not finished after 3 h 05 min, nor the front-end tables after 8 min | runs pec_base_s30, p17_extra_drc |
 | Sign-off | SIGNOFF PASS | base of RTL b75f571 (run pec_base_s30, -j 4 inside `make -j 2 signoff` beside the clamp's ECO stage, 13:26 to 14:38, --record, commit 161a220): SIGNOFF PASS, 29 checks pass, among them slack, clocks, DRC, LVS, routing, antenna, equiv, gatesim (22 of 22), bench (15 of 15), coverage, mutants, electrical and IR (0.17% on VDD, 0.16% on VSS); not applicable: frozen, rebuilt, levels, faults, record. Base of RTL 3144495 (run pec_base, commit e1d272d): SIGNOFF PASS, 29 checks | runs/rebuild_b75f571.rst, runs/signoff.csv |
-| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | RTL b75f571: SIGNOFF FAIL on slack alone (run pec_rounding_s30, -j 4 inside `make -j 2 signoff`, --record, commit 161a220): setup -0.367 ns (9 endpoints into `level_32`, TNS -1.859 ns), hold 0.076 ns; 29 checks pass, among them equiv, frozen, bench (16 of 16), gatesim (24 of 24), LVS, DRC, routing and IR (0.17%); 205 cells added, 3 removed, 0 moved; ECO route 0 violations; scan shift, floorplan, clock checks and clock window pass. Pending row `pec_rounding:slack`. On the base of RTL 3144495 it passed (run pec_rounding_s28, +0.014 ns) | runs/revisions_b75f571.rst, runs/signoff.csv |
-| Clamp revision (pec_clamp) | as the rounding | RTL b75f571: SIGNOFF FAIL on slack alone (run pec_clamp_s30, as the rounding): setup -0.261 ns (22 endpoints into `handover_word`, TNS -2.699 ns), hold 0.060 ns; 29 checks pass, among them equiv, frozen, bench (16 of 16), gatesim (24 of 24), LVS, DRC, routing and IR; 230 cells added, 65 removed, 0 moved; own checks pass. Pending row `pec_clamp:slack`. On the base of RTL 3144495, rebuilt with the ECO flow of 82c5bab (run clamp_trial, not a delivered database), it read +0.006 ns | runs/revisions_b75f571.rst, runs/clamp_study.rst, runs/signoff.csv |
+| Rounding revision (pec_rounding) | SIGNOFF PASS at the same limits, at most 300 cells added or moved, zero overflow | RTL b75f571: SIGNOFF PASS, 30 checks (run pec_rounding_s31, ECO stage at commit af21141, sign-off at 0e55fdc, -j 4, --record): setup +0.044 ns (the base's own path; the rounding's own worst +0.055 ns, `column_fy[13]` to `level_fine[15]`), hold 0.077 ns, shift +0.234 ns, IR 0.17%; 207 cells added, 23 removed, 3 moved, 7 resized (217 counted of 300); ECO route 0 violations, 0 antenna nets; scan shift, floorplan, clock checks and clock window pass | runs/revisions_b75f571.rst, runs/signoff.csv |
+| Clamp revision (pec_clamp) | as the rounding | RTL b75f571: SIGNOFF PASS, 30 checks (run pec_clamp_s31, as the rounding): setup +0.023 ns (the base's own path `sb1.rdata[49]` to `window_tag[18]`; the clamp's own worst +0.025 ns into `handover_word[14]`), hold 0.060 ns, shift +0.213 ns, IR 0.17%; 231 cells added, 65 removed, 22 moved, 29 resized (282 counted of 300); ECO route 0 violations; own checks pass | runs/revisions_b75f571.rst, runs/signoff.csv |
 
 ## Closed and open
 
@@ -118,31 +118,30 @@ three, with each database's own checks and its clock phase window (`make clock-w
 signed off: SIGNOFF PASS in run pec_base_s30, every class among them slack (setup +0.044 ns, hold 0.077 ns), clocks,
 DRC of the kit's main rules, LVS, equivalence, gate-level simulation, IR drop (0.17% on VDD) and size, and the own
 clock, reserve, scan, floorplan, reset-state and clock-window checks pass (the schedule check fails on its listed
-miss); the hand-off views of the base of RTL b75f571 with their checks (`make views`, `make lef-check views-check`,
-run views_base_s30); the ECO route sessions' antenna
+miss); both revisions of RTL b75f571 signed off on that base: SIGNOFF PASS in runs pec_rounding_s31 (+0.044 ns) and
+pec_clamp_s31 (+0.023 ns), with their own scan, floorplan, clock and clock-window checks, now that the ECO removes
+base buffers that only add delay on its paths and sizes the base gates on them (`flow/eco_patch.tcl`,
+`flow/eco_repair_bounds.tcl`, runs/revisions_b75f571.rst); the hand-off views of the base of RTL b75f571 with their
+checks (`make views`, `make lef-check views-check`, run views_base_s30); the ECO route sessions' antenna
 repair on a base whose diode numbers have gaps (`flow/antenna_names.tcl`); both late changes as patches on copies of the sources, each with its bench run and measured delay (`make
 eco-rtl eco-bench eco-delay`); own checks for the floorplan, scan shift, reset state, schedule, clock trees and the
 late-change reserve, each with a bad input.
 
 Open (each in [signoff/pending](signoff/pending) with its figure where sign-off judges it):
 
-- Neither revision of RTL b75f571 is signed off; the base is (run pec_base_s30). Both fail sign-off on setup alone:
-  the rounding by 0.367 ns into `level_32` and the clamp by 0.261 ns into `handover_word` (runs pec_rounding_s30 and
-  pec_clamp_s30, pending rows `pec_rounding:slack` and `pec_clamp:slack`). As laid out, the rounding's six new gates
-  take 1.65 ns and the clamp's cells 1.90 ns after their taps, where the base holds 1.147 ns and 1.057 ns of reserve
-  at those output stages; the reserve rule (the synthesised delay plus 0.3 ns) is short of that. Every new gate on the
-  rounding's path is at its largest size or comes in one size, and the base path ahead of its tap holds a chain of ten
-  `sg13g2_buf_1` from the clock tree stage's repair (1.04 ns). The bounded rounds of the ECO stage recovered nothing
-  (rounding) and 0.058 ns (clamp). Wire buffers on long nets of any fanout gained 0.005 ns in a patch-session trial
-  (run clamp_wire_trial, not landed). runs/revisions_b75f571.rst lists what has not been tried: a larger reserve in
-  the base (a new layout), removing base buffer chains on the tapped paths, and a shallower clamp compare. The
-  revisions' views have not been written on RTL b75f571.
 - `make signoff` has not run as one command from an empty build folder to its end: the layout of RTL b75f571 alone
   takes about 6 hours to the end of the post-route stage, and a session stops before that. Its stages resume from
   their stamps (each post-route round has its own). On RTL b75f571 it ran from an empty folder to post-route round 2
   in one session (runs pec_s29, pec_s29b) and from there to its end in the next (`make postroute`, then `make -j 2
   signoff`, runs pec_s30 and signoff_s30, 12:03 to 17:12). Its three parts then all wrote exit status 1: the base for
-  the schedule check's listed miss alone, the revisions for their sign-offs' slack.
+  the schedule check's listed miss alone, the revisions for their sign-offs' slack. The revisions' parts then ran
+  again from their ECO stages at commits af21141 and 0e55fdc (`make -j 2 signoff-part-clamp signoff-part-rounding`,
+  runs pec_rounding_s31 and pec_clamp_s31) and wrote exit status 0; the base's part was not run again.
+- The late-change reserve that the base holds (1.147 ns and 1.057 ns) is shorter than either change as laid out (1.65
+  and 1.90 ns after the taps). The revisions meet timing only because their ECO also removes base buffers on the
+  tapped paths (20 in the rounding) and sizes base gates there (7 and 29), so the reserve rule (the synthesised delay
+  plus 0.3 ns) does not predict a revision's slack. The clamp counts 282 of its 300 instances, which leaves little
+  room for another change to it. The revisions' worst setup path is the base's own (+0.044 ns and +0.023 ns).
 - The requirements hold every tile at 4 lanes to 5,000 cycles. The workload, in writing order, takes 4,870 cycles at
   most, but other legal streams take up to 10,834 cycles a tile (5.7 Mshot/s, specification, Worst cases and
   throughput: 10,832 for its last stream, and two more for the first tile after a reset whose start meets a newly
