@@ -512,7 +512,12 @@ pec_base_s30 (run views_base_s30): 11 files, 264 ports and 345 arcs, no
 finding, and the abstract check passes. The functional readback gives
 +0.044 ns of setup and 0.272 ns of hold at the slow corner, as sign-off
 does, and the shift mode +0.235 ns. Where a figure below comes from an earlier build, it
-names it.
+names it. The views of both revisions (``make -j 2 views-clamp
+views-rounding``, run views_revisions_s31) have the same files, ports and
+arcs with no finding, and their abstracts pass. Read back, the rounding's
+give +0.044 ns of setup and 0.271 ns of hold at the slow corner (shift
++0.234 ns), and the clamp's +0.023 ns and 0.224 ns (shift +0.213 ns), as
+their sign-off runs do.
 
 .. list-table::
    :header-rows: 1

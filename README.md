@@ -167,7 +167,8 @@ Open (each in [signoff/pending](signoff/pending) with its figure where sign-off 
   the model with named streams, not proved on the RTL.
 - `make views` wrote the hand-off views of the base of RTL b75f571 (run views_base_s30, doc/integration.rst, Views):
   VIEWS PASS (11 files, 264 ports, 345 arcs), LEF PASS, and the SDC of each mode read back on the written netlist gives
-  sign-off's slack (+0.044 ns). The straps end at the core edges, 31.68 um inside the die, where the specification's
+  sign-off's slack (+0.044 ns). `make -j 2 views-clamp views-rounding` did the same for both revisions (run
+  views_revisions_s31: VIEWS PASS and LEF PASS on each, readback +0.044 ns and +0.023 ns). The straps end at the core edges, 31.68 um inside the die, where the specification's
   Power grid section has them run to the die edges.
 - Integration gaps found while writing doc/integration.rst: the capture mode (`test_mode` high, `scan_en` low) is
   not constrained as a mode; the SRAMs are on no scan chain and their BIST ports are tied off, so the chip cannot
